@@ -1,0 +1,510 @@
+Jawfish-IND specification
+=========================
+
+Jawfish-IND is the impulse and burst-noise detector of the full-band capture
+modem. It takes four 12-bit two's-complement samples per cycle from the ADC
+front end at 1.0625 GHz (4.25 GS/s), delays them by exactly 20 cycles, zeroes
+the samples that an impulse decision covers, and hands them to the
+channelizer. In parallel it marks every pair of samples with a 2-bit code,
+keeps 4,096 cycles (3.855 us) of those codes for every downstream channel in
+its own map SRAM, and replays the map to each channel's demodulator as one
+2-bit erasure code per channel sample.
+
+The block is one flat ASAP7 level, ``jawfish_ind``, with ``NUM_CHANNELS``
+aligners and as many 256x64 single-port map SRAMs (``fakeram_256x64``).
+``NUM_CHANNELS`` is 8 (see Size).
+
+This document is the specification. Every rule that the reference model and
+the testbench check is given here once. The plan's review and its tests are in
+the design review notes, and the ports and registers as seen from outside are
+tabled in the interface notes.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C
+     - datapath, maps, aligners, shadow registers
+   * - ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``core_clk``
+     - ring node and ring-side register file
+
+- Uncertainty is 28 ps for setup and 10 ps for hold on both clocks in both
+  modes. Timing uses 5% OCV on cells and nets and 10% on the SRAMs, whose
+  Liberty is a single typical view. Setup and hold are met at SS and FF in
+  both modes.
+- ``func`` is the functional mode (``scan_en`` = 0, ``test_mode`` = 0).
+  ``shift`` is scan shift with both clocks at 10 ns, ``scan_en`` = 1 and
+  ``test_mode`` = 1.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins.
+Each passes through its own two-flop synchronizer clocked by its own domain
+and then acts synchronously on both edges, because the ASAP7 scan flops have
+no asynchronous reset. In ``test_mode`` the synchronizer is bypassed from the
+pin.
+
+Let E be the first rising edge of a domain's clock at which the first
+synchronizer flop samples the pin high. The domain's internal reset is then
+deasserted in the cycle that ends with edge E+2, and edge E+2 is the first edge
+at which the domain accepts an input. Assertion takes the same path: if edge
+E' is the first edge that samples the pin low, the registers are cleared at
+edge E'+2 and the outputs are idle from the cycle after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length (pin low)
+     - Clears
+   * - ``core_rst_n``
+     - 32 ``core_clk`` rising edges
+     - every core register: sample pipeline, detectors, code stream, aligners,
+       shadows (to their defaults), commit acknowledge, core status
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` rising edges
+     - ring node, commit request, ring-side register file, ring status
+
+The core minimum covers the 20-stage delay line and the 16-cycle q history,
+which are flushed with zeros while reset is held (their clock gates are forced
+on during reset), with margin. Registers without a reset term are never read
+before they are written after a reset. Both clocks must run during their own
+reset.
+
+While a domain is in reset its ports accept nothing: ``adc_valid``,
+``ch_strobe`` and ring beats are ignored, and its outputs are idle (all zero).
+A reset of one domain alone does the following.
+
+- Core reset alone: the shadows return to their defaults (every channel
+  disabled), the commit acknowledge drops without a load, and every pipeline
+  and map pointer restarts. A commit whose request is still high when the reset
+  ends is loaded after it. The ring side sets its sticky "core reset seen" bit
+  from the synchronized core reset, which tells software to commit again.
+- Ring reset alone: the commit request drops in the first reset cycle and the
+  ring-side registers return to their defaults one ``ring_clk`` cycle later, so
+  that a core load that is already under way still sees stable values. The
+  core sees the request fall and drops its acknowledge without loading.
+
+Cycle numbering
+~~~~~~~~~~~~~~~
+
+Cycle n is the ``core_clk`` period that ends with rising edge n. Inputs driven
+in cycle n are sampled at edge n, and an output shown in cycle m is sampled by
+the receiver at edge m. After a core reset, n = 0 is the cycle whose inputs
+are sampled at edge E+2, and n counts every cycle from there whether or not
+``adc_valid`` is high. A register "at stage k" holds the data of cycle n during
+cycle n+k. The input register is stage 1.
+
+Samples of cycle n have sample indices 4n+j for lane j (bits [12j+11:12j]) and
+pair indices 2n and 2n+1. Pair indices are 13 bits and wrap at 8,192 (4,096
+cycles). A cycle in which ``adc_valid`` is low carries four zero samples
+through every unit.
+
+Sample path
+-----------
+
+Input and delay line
+~~~~~~~~~~~~~~~~~~~~
+
+The input register (stage 1) captures ``adc_valid`` and ``adc_data``. When
+``adc_valid`` is low, it loads zero data. The delay line carries each cycle's
+valid bit and four samples from stage 1 to the output register at stage 20,
+which drives ``blk_valid`` and ``blk_data`` directly. A sample therefore
+leaves exactly 20 cycles after it enters. ``blk_data`` is zero whenever
+``blk_valid`` is low.
+
+Squarer
+~~~~~~~
+
+For every sample x (stage 1), q = (x * x) >> 7 is registered at stage 2. x^2 is
+at most 2^22, a 23-bit value, and q keeps its top 16 bits (q = 32,768 for
+x = -2,048). Both detectors share q.
+
+Envelope detector
+~~~~~~~~~~~~~~~~~
+
+The envelope detector keeps a 64-sample sliding power for every lane position
+and compares it with a slow IIR average of itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register contents for cycle n
+   * - 3
+     - d_j = q_j(n) - q_j(n-16) and the prefix sums D_j = d_0 + ... + d_j
+   * - 4
+     - P_j(n) = R(n-1) + D_j for j = 0..3, and R(n) = P_3(n)
+   * - 4
+     - T, loaded every cycle with ``RATIO`` x (A_full >> 16)
+   * - 5
+     - A_full(n), and the raw flags 16 x P_j(n) > T
+   * - 6
+     - flag root: one register for each lane's impulse flag
+
+- The q history holds 16 cycles x 4 lanes x 16 bits, and q of a cycle before the
+  last reset is 0. P_j(n) is the sum of q over the 64 samples 4n+j-63 to 4n+j,
+  at most 2^21 (22 bits).
+- A_full is 38 bits, an unsigned value with 16 fraction bits. While A is not
+  loaded, A_full is 0. Let v(n) count the cycles with ``adc_valid`` high from
+  cycle 0 to cycle n. In the cycle n at which v(n) reaches 16, A_full(n) =
+  R(n) << 16 and A is loaded. In every later cycle, A_full(n) = A_full(n-1) +
+  floor(((R(n) << 16) - A_full(n-1)) / 2^s), with an arithmetic shift of the
+  39-bit signed difference and s = min(``IIR_SHIFT``, 16) as read in cycle n+4.
+- T in cycle n+4 is ``RATIO`` (u4.4, read in cycle n+3) times A_full(n-2) >> 16,
+  and the raw flag of sample 4n+j is 16 x P_j(n) > T. Flags are held at zero
+  unless A was loaded at or before cycle n-2, so that a reset never blanks the
+  band while the average warms up.
+- ``impulse_flag[j]`` is the stage 6 register of lane j. A sample's own
+  decision therefore reaches the blanker at stage 6, within the 12-cycle bound.
+
+Kurtosis detector
+~~~~~~~~~~~~~~~~~
+
+Window w covers cycles 64w to 64w+63 (samples 256w to 256w+255). For each
+window
+
+- S2 = sum of q, 24 bits, at most 2^23, so it cannot overflow.
+- S4 = sum of q^2, 39 bits, at most 256 x 2^30 = 2^38. The 39-bit sum is the
+  saturating sum of the requirements, whose bound can never be reached, and
+  all 39 bits reach the compare.
+- The burst flag is (S4 << 12) > ``K`` x S2^2, with ``K`` unsigned 8.4 (12 bits).
+  S4 << 12 has 51 bits, S2^2 48 bits and K x S2^2 60 bits. This is 256 x S4 >
+  (K/16) x S2^2 in integers.
+
+The stages are cut by delay against the S4 accumulate loop, a plain 39-bit add.
+Each kurtosis stage register carries its stage number in its name
+(``stage<N>_``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work (for the window's last cycle n = 64w+63 where it matters)
+   * - 3
+     - q^2 for the four lanes
+   * - 4
+     - per-cycle sums of q (18 bits) and q^2 (33 bits)
+   * - 5
+     - S2 and S4 accumulators, restarted at the first cycle of each window
+   * - 6
+     - window totals, captured at the window's last cycle
+   * - 7, 8
+     - S2^2
+   * - 9, 10
+     - K x S2^2 and the compare; ``K`` is read in cycle n+8
+   * - 10
+     - ``burst_flag``, with ``burst_flag_valid`` high for one cycle
+
+The burst flag of window w is therefore known in cycle 64w+73, ten cycles after
+the window's last sample entered, within the 16-cycle bound.
+
+Blanker
+~~~~~~~
+
+Sample s is blanked when any sample f with s - h <= f <= s + g has a raw
+impulse flag, where g = min(``GUARD``, 32) is the pre-trigger guard and
+h = ``HOLDOFF`` (0 to 255) the hold-off, both read in cycle n+18 for a sample
+of cycle n. Samples before the last core reset never count. The blank bits are
+final at stage 19, and the output register at stage 20 loads zero for each
+blanked sample. The flag of sample s+32 is at stage 6 when sample s is at stage
+14, so the decision is complete before the blank bits are set.
+
+``final_blank`` is the four stage-19 blank bits, which the code stream uses.
+
+Code stream
+-----------
+
+Each sample pair p (samples 2p and 2p+1) gets a 2-bit code.
+
+- Bit 0 (impulse) is the OR of the two samples' final blank bits, so the guard
+  and hold-off are marked as well as the flagged samples.
+- Bit 1 (burst) is the burst flag of the pair's window, p >> 7.
+
+The code of cycle u, pairs 2u (bits [1:0]) and 2u+1 (bits [3:2]), is presented
+to every aligner as ``code_pair`` in cycle u+80. That is 61 cycles after the
+final blank bits and late enough for the burst flag of the window's first
+cycle (64w+73 < 64w+80). The ``code_pair`` register is one register per bit,
+cloned by the layout flow.
+
+Channel aligners
+----------------
+
+Each aligner c (0 to ``NUM_CHANNELS`` - 1) widens the code stream by its
+channel's filter span, writes it into its map, reads the map back at the
+channel's group delay and returns one erasure code per strobe.
+
+Widening
+~~~~~~~~
+
+With span S (``SPAN``, pairs) let H = S >> 1. Each code bit has a hold counter.
+For each pair in order (2u before 2u+1): if the pair's bit is set, the counter
+is loaded with 2H and the widened bit is 1; otherwise, if the counter is above
+zero, the widened bit is 1 and the counter decrements; otherwise the widened
+bit is 0. H is read in cycle u+80 and the widened code is registered for cycle
+u+81. The counters reset to zero.
+
+Widening runs forward from the event, so an event at pair p marks p to p+2H.
+The read side adds H to its position (see Read position), so that a channel
+sample centred on pair m is marked for an event anywhere in m-H to m+H. The
+group delay refers to the filter's centre.
+
+Map write
+~~~~~~~~~
+
+- Map word k (address k mod 256) holds the widened pairs 32k to 32k+31, pair p
+  in bits [2(p mod 32)+1 : 2(p mod 32)].
+- Word k is complete in cycle 16k+97 and channel c writes it in cycle 16k+97+c,
+  that is in cycles with n mod 16 = c+1 (write slot c). A write happens only if
+  the channel is enabled in that cycle.
+- The channel counts the words written since its last reset or enable in wc,
+  which saturates at 256, and keeps the address lw of the last word written.
+  Both clear while the channel is disabled.
+
+Map read and word buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame f is cycles 16f+1 to 16f+16. Channel c reads in slot c+8, the cycle
+t = 16f+9+c, if enabled. Let Dn = (``DELAY`` - H) mod 8192, both read in cycle
+t. The word read is
+
+  a = (((32(f+1) - Dn) mod 8192) >> 5) + 1, modulo 256.
+
+The word enters buffer entry a mod 4 (four entries) for use from cycle t+2,
+with its tag a, a present bit, and a valid bit that is set when word a was
+written since the last reset or enable: wc = 256 is not enough for that, so
+valid = ((lw - a) mod 256) < min(wc, 240). Every entry's present bit clears
+while the channel is disabled.
+
+Write slot c and read slot c+8 give at most one SRAM access in any cycle for up
+to 8 channels, and each channel one write and one read per frame.
+
+Strobes and the phase accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ch_strobe[c]`` is sampled at edge n. If the channel is enabled in cycle n+2,
+its 24-bit phase accumulator (13 pair bits and 11 fraction bits) is updated in
+that cycle:
+
+  sum = acc + ``PHASE_INC``, modulo 2^24
+
+  acc = { ((2n - Dn) mod 8192) >> 1, sum[11:0] }
+
+The cycle part, bits [23:12], is re-anchored at every strobe to the write pair
+index of the strobe's cycle minus the group delay, and only the phase within
+the cycle, bits [11:0], is carried from strobe to strobe. The accumulator
+therefore never drifts from the map, whatever the strobe rate, a pause in the
+strobes or a rounded increment. The read pair is r = acc[23:11]. The
+increment is the channel's sample period in pairs times 2^11; only its bits
+[11:0] affect r. ``Dn`` and ``PHASE_INC`` are read in cycle n+2. The
+accumulator is zero while the channel is disabled.
+
+In cycle n+3 entry r[6:5] of the word buffer is looked up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry state
+     - Erasure code
+     - Event
+   * - not present, or tag differs from r[12:5]
+     - 00
+     - alignment miss
+   * - present, tag matches, not valid
+     - 00
+     - unwritten read
+   * - present, tag matches, valid
+     - bits [2(r mod 32)+1 : 2(r mod 32)] of the word
+     - none
+
+``ch_erasure_valid[c]`` is high in cycle n+5 for a strobe sampled at edge n,
+with the code on ``ch_erasure[2c+1:2c]``; otherwise both are zero. A strobe of
+a disabled channel gives no erasure and no event. Strobes may come in every
+cycle.
+
+Group delay range
+~~~~~~~~~~~~~~~~~
+
+With a constant Dn the buffer always holds the word that a strobe needs. The
+words read are written before they are read and not yet overwritten when
+
+  225 <= ``DELAY`` - H <= 7,904 pairs.
+
+Inside this range a channel that has been enabled for longer than its delay
+plus four frames never reports an alignment miss or an unwritten read.
+Outside it, or in the first frames after an enable, a commit that changes Dn,
+or a reset, the strobes return the clean code and set the status bits.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+The ring is a 16-bit bus with a valid bit on ``ring_clk``. A frame is exactly
+three consecutive valid beats followed by at least one idle cycle (valid low).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Contents
+   * - 0
+     - [15:12]
+     - node address (this node: ``RING_NODE``, 1)
+   * - 0
+     - [11]
+     - 1 for a write, 0 for a read
+   * - 0
+     - [10:8]
+     - reserved, ignored
+   * - 0
+     - [7:0]
+     - register address
+   * - 1
+     - [15:0]
+     - data [31:16]
+   * - 2
+     - [15:0]
+     - data [15:0]
+
+- Every input beat is forwarded on ``ring_out_*`` one ``ring_clk`` cycle later,
+  unchanged. ``ring_out_data`` is zero when ``ring_out_valid`` is low.
+- For a run of valid beats whose beat 0 is a read addressed to this node, beats
+  1 and 2 leave with the register's value in place of their data. The whole
+  32-bit value is taken in the cycle in which beat 1 arrives.
+- A write addressed to this node takes effect at the edge that samples the idle
+  cycle after beat 2. A run of any other length has no effect on this node and
+  is forwarded as it came.
+- During a ring reset the output is idle and input is ignored. After the reset
+  ends the node neither decodes nor forwards any beat until it has sampled one
+  idle input cycle, so that a frame cut by the reset is never taken in part.
+  A reset in mid-frame truncates the frame for the next node, which discards it.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 32 bits. Unlisted addresses read as zero and ignore writes.
+Read-only registers ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+   * - 0x00
+     - ``ID`` (read-only)
+     - 0x4A46_01NN, NN = ``NUM_CHANNELS``
+     - 0x4A46_0108
+   * - 0x01
+     - ``COMMIT``
+     - write: [0] start a commit, [1] clear status with it. Read: [0] busy
+     - 0
+   * - 0x02
+     - ``STATUS`` (read-only)
+     - [0] impulse seen, [1] burst seen, [4] write refused, [5] core reset
+       seen, [8+c] alignment miss on channel c, [16+c] unwritten read on
+       channel c
+     - 0
+   * - 0x04
+     - ``BLANK``
+     - [5:0] ``GUARD`` (samples, values above 32 act as 32), [15:8]
+       ``HOLDOFF`` (samples)
+     - 0
+   * - 0x05
+     - ``ENVELOPE``
+     - [7:0] ``RATIO`` (u4.4), [12:8] ``IIR_SHIFT`` (values above 16 act as 16)
+     - 0x0C40 (ratio 4.0, shift 12)
+   * - 0x06
+     - ``KURTOSIS``
+     - [11:0] ``K`` (u8.4)
+     - 0x030 (3.0)
+   * - 0x10 + 4c
+     - ``CH_CONTROL`` of channel c
+     - [0] ``ENABLE``, [15:8] ``SPAN`` (pairs)
+     - 0
+   * - 0x11 + 4c
+     - ``CH_DELAY`` of channel c
+     - [12:0] ``DELAY`` (pairs, group delay to the filter centre)
+     - 1024
+   * - 0x12 + 4c
+     - ``CH_PHASE_INC`` of channel c
+     - [23:0] ``PHASE_INC`` (pairs per channel sample x 2^11)
+     - 0
+
+Commit and shadow registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The settings that the core uses are shadow copies, loaded all together in one
+``core_clk`` cycle by a four-phase level handshake.
+
+- A write of ``COMMIT`` with bit 0 set raises the request. The ring side is busy
+  from then until the synchronized acknowledge has returned low. While busy,
+  the ring-side registers hold their values and every write, ``COMMIT``
+  included, is refused and sets the "write refused" status bit.
+- The core synchronizes the request with two flops. In a cycle in which the
+  synchronized request is high and the acknowledge is low, the core loads every
+  shadow register and raises the acknowledge. In a cycle in which the
+  synchronized request is low and the acknowledge is high, it drops the
+  acknowledge.
+- The ring side drops the request when its synchronized acknowledge is high.
+- Both request and acknowledge reset to 0. The new settings act from the cycle
+  after the load, each at the stage where this document says it is read.
+
+Status
+~~~~~~
+
+Impulse, burst, alignment-miss and unwritten-read events set sticky bits in
+the core, which reach the ring through two-flop synchronizers. "Write
+refused" and "core reset seen" are sticky bits of the ring side. A commit with
+bit 1 set clears the ring-side bits when its write is accepted and the core
+bits at its load (an event in the load cycle still sets its bit). A reset clears
+its own domain's bits.
+
+Test
+----
+
+Every flop except the first stage of each synchronizer is a scan flop (SDFH,
+which has only QN, so chains invert). The RTL has the scan ports with outputs
+tied low, and the layout flow swaps and stitches the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - ``scan_in[18:0]`` to ``scan_out[18:0]``
+     - ``core_clk``
+     - at most 600 flops each
+   * - ``scan_in[19]`` to ``scan_out[19]``
+     - ``ring_clk``
+     - at most 600 flops
+
+Chains are stitched by location after the first global placement, and none ends
+on a synchronizer's first stage. Clock gates take ``scan_en`` as their test
+enable. SRAM chip and write enables are held off while ``scan_en`` is high. In
+``shift`` the scan ports have 2 ns input and output budgets at 10 ns.
+
+Clock gating uses the ICG cell behind one wrapper. Gated groups: the datapath
+stages on the valid pipeline, the kurtosis end-of-window stages (one window in
+64 cycles), the aligner word registers (one write and one read in 16 cycles),
+the shadow registers and the ring registers. Every gate's enable is forced on
+while its domain's reset is asserted.
+
+Size
+----
+
+The first synthesis sets ``NUM_CHANNELS`` within 4 to 8 to come nearest to
+about 50,000 cells. The count and the choice are recorded in the run records.
