@@ -2,10 +2,62 @@
 module ind_code (
   input  logic       clk,
   input  logic       reset,
-  input  logic       scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic       scan_en,           // unused, no clock gate here
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [3:0] final_blank,
   input  logic       burst_flag,
   input  logic       burst_flag_valid,
   output logic [3:0] code_pair
 );
+
+  localparam int FIRST_STAGE = 20;
+  localparam int LAST_STAGE = 79;
+  localparam logic [5:0] BURST_LOAD = 6'd14;  // cycle 64w+78
+
+  // IMPULSE BITS
+  // The line is longer than the minimum reset, so it is reset rather than flushed.
+  logic [1:0] impulse_line [FIRST_STAGE:LAST_STAGE];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int k = FIRST_STAGE; k <= LAST_STAGE; k++) begin
+        impulse_line[k] <= '0;
+      end
+    end else begin
+      impulse_line[FIRST_STAGE] <= {|final_blank[3:2], |final_blank[1:0]};
+      for (int k = FIRST_STAGE + 1; k <= LAST_STAGE; k++) begin
+        impulse_line[k] <= impulse_line[k-1];
+      end
+    end
+  end
+
+  // BURST BIT
+  // The flag of window w arrives in cycle 64w+73, and the code of its first
+  // cycle is formed in cycle 64w+79, when the previous window's codes are done.
+  logic [5:0] window_position;  // cycles since reset, modulo 64
+  logic       burst_pending;
+  logic       burst_current;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_position <= '0;
+      burst_pending <= 1'b0;
+      burst_current <= 1'b0;
+    end else begin
+      window_position <= window_position + 6'd1;
+      if (burst_flag_valid) begin
+        burst_pending <= burst_flag;
+      end
+      if (window_position == BURST_LOAD) begin
+        burst_current <= burst_pending;
+      end
+    end
+  end
+
+  // CODE REGISTER
+  always_ff @(posedge clk) begin
+    code_pair <= {burst_current, impulse_line[LAST_STAGE][1], burst_current, impulse_line[LAST_STAGE][0]};
+  end
+
 endmodule

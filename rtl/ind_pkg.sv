@@ -11,11 +11,11 @@ package ind_pkg;
     logic [5:0]  guard;         // samples
   } ring_config_t;
 
-  // Per-channel settings, packed 46 bits a channel
+  // Per-channel settings, packed 50 bits a channel
   typedef struct packed {
     logic [23:0] phase_inc;
     logic [12:0] delay;         // pairs
-    logic [7:0]  span;          // pairs
+    logic [11:0] span;          // pairs
     logic        enable;
   } channel_config_t;
 

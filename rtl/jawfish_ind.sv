@@ -52,7 +52,7 @@ module jawfish_ind #(
   logic                         commit_req;
   logic                         commit_ack;
   ind_pkg::ring_config_t        ring_config;
-  logic [NUM_CHANNELS*46-1:0]   ring_channel_config;
+  logic [NUM_CHANNELS*50-1:0]   ring_channel_config;
   logic [2*NUM_CHANNELS+1:0]      core_status;
 
   logic [5:0]                   cfg_guard;
@@ -61,7 +61,7 @@ module jawfish_ind #(
   logic [4:0]                   cfg_iir_shift;
   logic [11:0]                  cfg_k;
   logic [NUM_CHANNELS-1:0]      cfg_ch_enable;
-  logic [NUM_CHANNELS*8-1:0]    cfg_ch_span;
+  logic [NUM_CHANNELS*12-1:0]   cfg_ch_span;
   logic [NUM_CHANNELS*13-1:0]   cfg_ch_delay;
   logic [NUM_CHANNELS*24-1:0]   cfg_ch_phase_inc;
 
@@ -194,6 +194,8 @@ module jawfish_ind #(
     .code_pair        (code_pair)
   );
 
+  logic [NUM_CHANNELS-1:0] map_ce;
+
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     logic        ram_ce;
     logic        ram_we;
@@ -209,7 +211,7 @@ module jawfish_ind #(
       .scan_en          (scan_en),
       .code_pair        (code_pair),
       .cfg_enable       (cfg_ch_enable[c]),
-      .cfg_span         (cfg_ch_span[8*c +: 8]),
+      .cfg_span         (cfg_ch_span[12*c +: 12]),
       .cfg_delay        (cfg_ch_delay[13*c +: 13]),
       .cfg_phase_inc    (cfg_ch_phase_inc[24*c +: 24]),
       .ch_strobe        (ch_strobe[c]),
@@ -224,6 +226,8 @@ module jawfish_ind #(
       .ram_rdata        (ram_rdata)
     );
 
+    assign map_ce[c] = ram_ce;
+
     ind_map_ram u_map_ram (
       .clk     (core_clk),
       .scan_en (scan_en),
@@ -234,6 +238,12 @@ module jawfish_ind #(
       .rdata   (ram_rdata)
     );
   end
+
+  // ASSERTIONS
+  // Write slot c and read slot c+8 leave at most one map SRAM enabled in any cycle. The check
+  // waits for a known reset, because the reset synchronizer starts unknown at power-up.
+  map_access_exclusive : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    (map_ce & (map_ce - NUM_CHANNELS'(1))) == '0);
 
   // SCAN
   // Chains are stitched by the layout flow, which drives these outputs.
