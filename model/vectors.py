@@ -1,0 +1,56 @@
+import os
+
+from block import CORE_PERIOD_PS, RING_PERIOD_PS
+
+FIRST_DEFINED_LINE = 3
+
+
+def first_checked_line(pin):
+    """Outputs are defined from the cycle after the first reset edge, edge 2."""
+    if pin[0] or pin[1]:
+        raise ValueError("a run must start with its reset pins low for two lines")
+    return FIRST_DEFINED_LINE
+
+
+def core_line(stim, k, out, check):
+    blk_valid, blk_data, erasure_valid, erasure = out if check else (0, 0, 0, 0)
+    return (
+        f"{stim.core_rst[k]:x}{stim.adc_valid[k]:x}{stim.adc_data[k]:012x}{stim.strobes[k]:02x}"
+        f"{check:x}{blk_valid:x}{blk_data:012x}{erasure_valid:02x}{erasure:04x}"
+    )
+
+
+def ring_line(stim, m, out, check):
+    out_valid, out_data = out if check else (0, 0)
+    return (
+        f"{stim.ring_rst[m]:x}{stim.ring_valid[m]:x}{stim.ring_data[m]:04x}"
+        f"{check:x}{out_valid:x}{out_data:04x}"
+    )
+
+
+def event_line(channel, kind, first, last):
+    return f"{channel:02x}{kind:02x}{first:06x}{last:06x}"
+
+
+def write_case(folder, stim, core_out, ring_out, events):
+    os.makedirs(folder, exist_ok=True)
+    core_first = first_checked_line(stim.core_rst)
+    ring_first = first_checked_line(stim.ring_rst)
+
+    lines = [core_line(stim, k, core_out[k], int(k >= core_first)) for k in range(stim.core_lines)]
+    with open(os.path.join(folder, "core.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    lines = [ring_line(stim, m, ring_out[m], int(m >= ring_first)) for m in range(stim.ring_lines)]
+    with open(os.path.join(folder, "ring.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    lines = [event_line(*entry) for entry in events] or ["0" * 16]
+    with open(os.path.join(folder, "events.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    meta = [stim.core_lines, stim.ring_lines, len(events), stim.core_period, RING_PERIOD_PS]
+    with open(os.path.join(folder, "meta.hex"), "w") as handle:
+        handle.write("\n".join(f"{value:08x}" for value in meta) + "\n")
+
+    assert stim.core_period == CORE_PERIOD_PS
