@@ -76,8 +76,10 @@ edge E'+2 and the outputs are idle from the cycle after it.
 The core minimum covers the 20-stage delay line and the 16-cycle q history,
 which are flushed with zeros while reset is held (their clock gates are forced
 on during reset), with margin. Registers without a reset term are never read
-before they are written after a reset. Both clocks must run during their own
-reset.
+before they are written after a reset. The synchronizers between the domains
+have no reset and keep sampling through a reset, so that a pending commit is
+loaded in the first cycle after a core reset. Both clocks must run during their
+own reset.
 
 While a domain is in reset its ports accept nothing: ``adc_valid``,
 ``ch_strobe`` and ring beats are ignored, and its outputs are idle (all zero).
@@ -163,8 +165,13 @@ and compares it with a slow IIR average of itself.
   and the raw flag of sample 4n+j is 16 x P_j(n) > T. Flags are held at zero
   unless A was loaded at or before cycle n-2, so that a reset never blanks the
   band while the average warms up.
-- ``impulse_flag[j]`` is the stage 6 register of lane j. A sample's own
-  decision therefore reaches the blanker at stage 6, within the 12-cycle bound.
+- ``impulse_flag[j]`` is the stage 6 register of lane j, a plain copy of the
+  raw flag with no reset term, which the layout flow clones. It is zero one
+  cycle after the raw flags are reset. A sample's own decision therefore reaches
+  the blanker at stage 6, within the 12-cycle bound.
+- The impulse status event is the OR of the stage 5 raw flags.
+- T is held as T >> 4 (26 bits), which is exact since 16 x P > T exactly when
+  P > T >> 4.
 
 Kurtosis detector
 ~~~~~~~~~~~~~~~~~
@@ -190,22 +197,29 @@ Each kurtosis stage register carries its stage number in its name
    * - Stage
      - Work (for the window's last cycle n = 64w+63 where it matters)
    * - 3
-     - q^2 for the four lanes
+     - q^2 for the four lanes, and the per-cycle sum of q
    * - 4
      - per-cycle sums of q (18 bits) and q^2 (33 bits)
    * - 5
-     - S2 and S4 accumulators, restarted at the first cycle of each window
+     - S2 and S4 of the window up to the previous cycle (the 39-bit loop), and
+       copies of this cycle's sums
    * - 6
-     - window totals, captured at the window's last cycle
+     - window totals, captured at the window's last cycle from the stage 5
+       adder; S4 is held here until the compare
    * - 7, 8
-     - S2^2
-   * - 9, 10
-     - K x S2^2 and the compare; ``K`` is read in cycle n+8
+     - S2^2, as partial products of 12-bit digits and their sum
+   * - 9
+     - ``K`` (read in cycle n+8, split into two 6-bit halves) times the digits
+       of S2^2
    * - 10
-     - ``burst_flag``, with ``burst_flag_valid`` high for one cycle
+     - the sum of those products inside the compare with S4 << 12, registered
+       as ``burst_flag`` with ``burst_flag_valid`` high for one cycle
 
 The burst flag of window w is therefore known in cycle 64w+73, ten cycles after
-the window's last sample entered, within the 16-cycle bound.
+the window's last sample entered, within the 16-cycle bound. ``burst_flag``
+holds its value between windows, and the burst status event is the flag while
+it is valid. The per-stage slacks of the first synthesis are in the run
+records.
 
 Blanker
 ~~~~~~~
@@ -245,7 +259,7 @@ channel's group delay and returns one erasure code per strobe.
 Widening
 ~~~~~~~~
 
-With span S (``SPAN``, pairs) let H = S >> 1. Each code bit has a hold counter.
+With span S (``SPAN``, 12 bits, pairs) let H = S >> 1. Each code bit has a hold counter.
 For each pair in order (2u before 2u+1): if the pair's bit is set, the counter
 is loaded with 2H and the widened bit is 1; otherwise, if the counter is above
 zero, the widened bit is 1 and the counter decrements; otherwise the widened
@@ -253,7 +267,7 @@ bit is 0. H is read in cycle u+80 and the widened code is registered for cycle
 u+81. The counters reset to zero.
 
 Widening runs forward from the event, so an event at pair p marks p to p+2H.
-The read side adds H to its position (see Read position), so that a channel
+The read side adds H to its position (Dn below), so that a channel
 sample centred on pair m is marked for an event anywhere in m-H to m+H. The
 group delay refers to the filter's centre.
 
@@ -263,8 +277,9 @@ Map write
 - Map word k (address k mod 256) holds the widened pairs 32k to 32k+31, pair p
   in bits [2(p mod 32)+1 : 2(p mod 32)].
 - Word k is complete in cycle 16k+97 and channel c writes it in cycle 16k+97+c,
-  that is in cycles with n mod 16 = c+1 (write slot c). A write happens only if
-  the channel is enabled in that cycle.
+  that is in cycles with n mod 16 = c+1 (write slot c). The SRAM inputs come
+  straight from registers, which are set up in the cycle before: a write
+  happens only if the channel is enabled in cycle 16k+96+c.
 - The channel counts the words written since its last reset or enable in wc,
   which saturates at 256, and keeps the address lw of the last word written.
   Both clear while the channel is disabled.
@@ -273,16 +288,18 @@ Map read and word buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Frame f is cycles 16f+1 to 16f+16. Channel c reads in slot c+8, the cycle
-t = 16f+9+c, if enabled. Let Dn = (``DELAY`` - H) mod 8192, both read in cycle
-t. The word read is
+t = 16f+9+c, if enabled in the set-up cycle t-1. Let Dn = (``DELAY`` - H) mod
+8192, both read in cycle t-1. The word read is
 
   a = (((32(f+1) - Dn) mod 8192) >> 5) + 1, modulo 256.
 
 The word enters buffer entry a mod 4 (four entries) for use from cycle t+2,
 with its tag a, a present bit, and a valid bit that is set when word a was
 written since the last reset or enable: wc = 256 is not enough for that, so
-valid = ((lw - a) mod 256) < min(wc, 240). Every entry's present bit clears
-while the channel is disabled.
+valid = ((lw - a) mod 256) < min(wc, 240), with wc and lw as they stand in
+cycle t+1. The present bit is set only if the channel is still enabled in
+cycle t+1, and every entry's present bit clears while the channel is
+disabled.
 
 Write slot c and read slot c+8 give at most one SRAM access in any cycle for up
 to 8 channels, and each channel one write and one read per frame.
@@ -304,7 +321,9 @@ the cycle, bits [11:0], is carried from strobe to strobe. The accumulator
 therefore never drifts from the map, whatever the strobe rate, a pause in the
 strobes or a rounded increment. The read pair is r = acc[23:11]. The
 increment is the channel's sample period in pairs times 2^11; only its bits
-[11:0] affect r. ``Dn`` and ``PHASE_INC`` are read in cycle n+2. The
+[11:0] affect r. The anchor (2n - Dn) keeps only its cycle part, so for an odd
+Dn the read lies up to three pairs from the exact position, well inside one
+channel sample at every DOCSIS rate. ``Dn`` and ``PHASE_INC`` are read in cycle n+2. The
 accumulator is zero while the channel is disabled.
 
 In cycle n+3 entry r[6:5] of the word buffer is looked up.
@@ -326,7 +345,8 @@ In cycle n+3 entry r[6:5] of the word buffer is looked up.
      - none
 
 ``ch_erasure_valid[c]`` is high in cycle n+5 for a strobe sampled at edge n,
-with the code on ``ch_erasure[2c+1:2c]``; otherwise both are zero. A strobe of
+with the code on ``ch_erasure[2c+1:2c]``; otherwise both are zero. The miss
+and unwritten events of that strobe occur in cycle n+4. A strobe of
 a disabled channel gives no erasure and no event. Strobes may come in every
 cycle.
 
@@ -432,7 +452,7 @@ Read-only registers ignore writes.
      - 0x030 (3.0)
    * - 0x10 + 4c
      - ``CH_CONTROL`` of channel c
-     - [0] ``ENABLE``, [15:8] ``SPAN`` (pairs)
+     - [0] ``ENABLE``, [19:8] ``SPAN`` (pairs, 0 to 4,095)
      - 0
    * - 0x11 + 4c
      - ``CH_DELAY`` of channel c
@@ -449,10 +469,11 @@ Commit and shadow registers
 The settings that the core uses are shadow copies, loaded all together in one
 ``core_clk`` cycle by a four-phase level handshake.
 
-- A write of ``COMMIT`` with bit 0 set raises the request. The ring side is busy
+- A write of ``COMMIT`` with bit 0 set raises the request. Bit 1 alone does
+  nothing. The ring side is busy
   from then until the synchronized acknowledge has returned low. While busy,
-  the ring-side registers hold their values and every write, ``COMMIT``
-  included, is refused and sets the "write refused" status bit.
+  the ring-side registers hold their values and every write addressed to this
+  node, to any address, is refused and sets the "write refused" status bit.
 - The core synchronizes the request with two flops. In a cycle in which the
   synchronized request is high and the acknowledge is low, the core loads every
   shadow register and raises the acknowledge. In a cycle in which the
@@ -469,8 +490,12 @@ Impulse, burst, alignment-miss and unwritten-read events set sticky bits in
 the core, which reach the ring through two-flop synchronizers. "Write
 refused" and "core reset seen" are sticky bits of the ring side. A commit with
 bit 1 set clears the ring-side bits when its write is accepted and the core
-bits at its load (an event in the load cycle still sets its bit). A reset clears
-its own domain's bits.
+bits at its load (an event in the load cycle still sets its bit). The clear bit
+is held with the other ring-side settings, so a ring reset clears it one
+``ring_clk`` cycle after the request. A reset clears its own domain's bits.
+"Core reset seen" is set whenever the synchronized core reset is high while
+the ring is out of reset, so at power-up it is set only if the core reset
+outlasts the ring reset.
 
 Test
 ----

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone. A second reading of the plan added four cases. Each finding below is
+fixed in the specification, and each names the bench run, assertion, script or
+flow run that covers it. Bench runs are named by their ``+test=`` plusarg.
+
+Findings of the plan review
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A toggle handshake read a one-sided reset as a commit: after one
+       commit a ring reset loaded ring defaults into every shadow.
+     - serious
+     - Four-phase level handshake, both sides reset to 0. A ring reset drops
+       the request and the core drops its acknowledge without loading. A core
+       reset returns the shadows to defaults, loads a pending commit after it
+       ends and sets "core reset seen".
+     - ``handshake`` (ring reset alone and core reset alone after one and two
+       commits, a core reset in each core cycle between request and load)
+   * - 2
+     - Synchronous reset could not reach clock-gated registers, so shadows
+       stayed X and an X address corrupted a whole map. A reset in a burst
+       left 16 cycles of q history for the cleared running sum to subtract.
+     - serious
+     - Every gate's enable is forced on during its domain's reset. The
+       sliding sums and their q history start from zero together.
+     - Four-state simulation from all X (no X on any control output after
+       each reset); ``core_reset`` (reset in a full-scale burst, then quiet
+       input, flags compared with the model)
+   * - 3
+     - After a core reset the maps replayed pre-reset or power-up codes for
+       about 3,000 cycles.
+     - serious
+     - Each channel counts the words written since reset or enable and
+       returns the clean code for a word not written since then, with a
+       sticky status bit. The SRAM is simulated with a model that overwrites.
+     - Gate-level bench runs from all-ones memories (sign-off gatesim);
+       ``map_history`` (an isolated event checked again 4,096 and 8,192 cycles
+       later)
+   * - 4
+     - The phase accumulator was loaded at the commit and then ran open loop,
+       so it left the read buffer within milliseconds or at once after a
+       strobe pause.
+     - serious
+     - At every strobe the cycle part of the accumulator is re-anchored to the
+       strobe's write pair index minus the group delay. Only the phase within
+       the cycle is carried.
+     - ``aligner`` (commits at several offsets before the first strobe, a
+       48-cycle pause, a coarse increment); model phase check of 10^9
+       strobes per rate
+   * - 5
+     - With the IIR average at zero after reset every sample was flagged for
+       thousands of cycles.
+     - serious
+     - The average is loaded from the first complete sliding sum and flags
+       are held off until then.
+     - ``core_reset`` (noise through a core reset, flags and ``blk_data``
+       compared with the model)
+   * - 6
+     - Guard and hold-off samples were zeroed but not marked in the maps.
+     - serious
+     - The impulse bit of a pair is the OR of its samples' final blank bits.
+     - ``blanking`` (one impulse with guard 32 and hold-off 255 on a
+       204.8 MS/s channel, first and last marks within one channel sample)
+   * - 7
+     - Kurtosis stages cut by operator left a slack spread of 220 to 320 ps.
+     - serious
+     - Stages are cut by delay against the 39-bit accumulate loop, the compare
+       is folded into the last multiply stage and the broadcast hops are not
+       kurtosis stages.
+     - Stage-slack report after synthesis, placement and routing with the
+       150 ps spread asserted; ``kurtosis`` (64 and 256 full-scale samples)
+   * - 8
+     - Three facing SRAM pairs did not fit on the south edge.
+     - serious
+     - Pin-side halos of about 4 um with a routing-only channel, at most two
+       pairs on the south edge, further pairs against the notch's west wall,
+       one more register stage on the strobe and erasure paths.
+     - Floorplan generator runs for 4, 6 and 8 channels; the CI floorplan
+       check; ``signoff run --early`` on the placed design
+   * - 9
+     - One source point per bump read about 3.2% of IR drop over the SRAMs.
+     - serious
+     - Each bump feeds source points on the M9 straps under its 16 um pad, with
+       a full M8 and M9 strap pair under every bump over an SRAM.
+     - Sign-off ``ir`` check on the routed layout, per rail
+   * - 10
+     - A full clone cluster drove 17 loads with the next flop's scan input.
+     - serious
+     - Clusters of at most 15 functional sinks, and the fanout report is
+       written after stitching and counts every input pin.
+     - Fanout report on the stitched netlist, at most 16 loads asserted
+   * - 11
+     - Map slots 2c and 2c+8 do not exist for c >= 4.
+     - minor
+     - Write in slot c, read in slot c+8.
+     - Aligner assertions (no write and read in one cycle, enables only in
+       the channel's slots); top assertion of at most one SRAM enabled per
+       cycle
+   * - 12
+     - The register table missed the 64-sample q history.
+     - minor
+     - Counted, and the floorplan is designed for 8 channels.
+     - Per-unit register counts of the first synthesis in the run records
+   * - 13
+     - Setup was planned at SS only.
+     - minor
+     - Setup and hold at both corners in both modes.
+     - Sign-off timing at SS and FF in ``func`` and ``shift``
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Clipping S4 to 36 bits missed strong bursts: 70 samples at -2,048 with
+       K = 3.5 must flag, and did not once S4 was clipped.
+     - serious
+     - All 39 bits of S4 reach the compare. The 39-bit sum cannot reach its
+       bound.
+     - ``kurtosis`` (the 70-sample case with K = 56)
+   * - A2
+     - A ring reset in mid-frame left the node out of step with its
+       neighbours, since frames had no defined start.
+     - serious
+     - A frame is exactly three valid beats and an idle cycle. Other runs have
+       no effect. After a reset the node waits for an idle cycle.
+     - ``ring_reset`` (reset in mid-frame, a frame right after the reset)
+   * - A3
+     - A ring reset could clear the ring-side registers while the core was
+       loading them.
+     - serious
+     - The request drops in the first ring reset cycle and the registers
+       clear one ring cycle later.
+     - ``handshake`` (ring reset with a commit pending)
+   * - A4
+     - The direction of widening was undefined, so erasures could lie half a
+       span off.
+     - serious
+     - Span S marks m-H to m+H with H = S >> 1, by a forward hold of 2H and a
+       read position advanced by H. The group delay refers to the filter's
+       centre.
+     - ``aligner`` (span 0, 255 and 4,095), ``blanking`` (alignment of the first and
+       last marks)

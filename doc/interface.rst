@@ -1,0 +1,178 @@
+Jawfish-IND interface
+=====================
+
+These notes give what is seen at the ports and registers of ``jawfish_ind``.
+The cycle-level rules behind them (stage numbers, cycle numbering, the code,
+the map slots and the phase accumulator) are in the specification, and the
+testbench is written from both.
+
+Ports
+-----
+
+``NUM_CHANNELS`` (N) is 8 and ``SCAN_CHAINS`` (C) is 20. Lane j of a sample bus
+is bits [12j+11:12j], two's complement, and the later sample for a larger j.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir.
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north, near the inner corner
+     - 1.0625 GHz core clock
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north, west leg
+     - 100 MHz ring clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north, west leg
+     - core reset, active low, at least 32 ``core_clk`` edges
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - north, west leg
+     - ring reset, active low, at least 4 ``ring_clk`` edges
+   * - ``adc_valid``
+     - in
+     - 1
+     - core
+     - west
+     - the cycle carries four samples
+   * - ``adc_data``
+     - in
+     - 48
+     - core
+     - west
+     - four samples
+   * - ``blk_valid``
+     - out
+     - 1
+     - core
+     - east, below the notch
+     - ``adc_valid`` exactly 20 cycles later
+   * - ``blk_data``
+     - out
+     - 48
+     - core
+     - east, below the notch
+     - the samples 20 cycles later, blanked samples zero, all zero when
+       ``blk_valid`` is low
+   * - ``ch_strobe``
+     - in
+     - N
+     - core
+     - south
+     - one pulse per channel sample, at most one per cycle per channel
+   * - ``ch_erasure``
+     - out
+     - 2N
+     - core
+     - south
+     - erasure code of channel c at [2c+1:2c]: bit 0 impulse, bit 1 burst;
+       zero when not valid
+   * - ``ch_erasure_valid``
+     - out
+     - N
+     - core
+     - south
+     - high 5 cycles after a strobe of an enabled channel
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ring
+     - north, west leg
+     - ring beats from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ring
+     - north, west leg
+     - ring beats to the next node, one ``ring_clk`` later; data zero when not
+       valid
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - north, west leg
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - C, C
+     - core, ring
+     - north, west leg
+     - chains 0 to 18 on ``core_clk``, chain 19 on ``ring_clk``
+
+All outputs are driven straight from registers. Port budgets in ``func`` count
+from the mean clock arrival at the registers: ``adc_*`` input 425 ps,
+``blk_*`` output 375 ps, ``ch_*`` input and output 515 ps, ``ring_*`` input and
+output 5 ns. The drivers are taken as BUFx4 (LVT) and the loads as 5 fF, or
+10 fF on the ``ch_*`` outputs.
+
+Registers
+---------
+
+The register map, frame format and defaults are in the specification
+(Register ring). Each register is reached by a three-beat frame addressed to
+node 1.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Ring write (any register, ``COMMIT`` included) while a commit is busy
+     - The write is refused and has no effect. ``STATUS`` bit 4 is set. Reads
+       are served.
+   * - Commit while samples, strobes and map traffic run
+     - Every shadow changes in one ``core_clk`` cycle, the load cycle. Each
+       unit uses the new value from the cycle in which the specification says
+       it reads it. A channel whose ``DELAY`` or ``SPAN`` changes may report
+       alignment misses for up to four frames, returning the clean code.
+   * - Channel enabled by a commit
+     - The map is written from the next write slot. Strobes whose pair was not
+       written since the enable return the clean code and set the unwritten
+       bit.
+   * - Strobe in a map write or read slot
+     - No effect on the strobe. Strobes read only the word buffer, never the
+       SRAM, and may arrive in any cycle.
+   * - Two channels' SRAM accesses
+     - Never in one cycle: channel c writes in slot c and reads in slot c+8.
+   * - Core reset during a commit, before the load
+     - The acknowledge stays low and the shadows take their defaults. The
+       request is still high when the reset ends, so the commit is loaded then.
+   * - Core reset after the load, before the ring has seen the acknowledge
+     - The shadows return to defaults and the acknowledge drops. The ring still
+       holds the request high, so the same values are loaded again after the
+       reset.
+   * - Core reset after the ring has dropped the request
+     - The shadows return to defaults and no load follows. "Core reset seen"
+       tells software to commit again.
+   * - Ring reset during a commit
+     - The request drops first and the ring-side registers clear one
+       ``ring_clk`` later. A load already under way sees stable values. After
+       the request falls the core drops its acknowledge without a new load.
+   * - Ring reset in mid-frame
+     - The frame has no effect here and reaches the next node truncated,
+       which discards it. After the reset the node waits for one idle input
+       cycle before it decodes or forwards.
+   * - Both resets together
+     - Each domain resets as alone. After both end the shadows hold defaults
+       and no commit is pending.
+   * - Sticky status bit set and cleared in one cycle
+     - The event wins: the bit stays set.
