@@ -263,7 +263,7 @@ def case_blanking():
 
 def case_kurtosis():
     rng = random.Random(1003)
-    stim = Stimulus(6800)
+    stim = Stimulus(10000)
     power_up(stim)
     configure(
         stim, blank=blank_word(0, 0), kurtosis=0,
@@ -308,6 +308,20 @@ def case_kurtosis():
         (15, [(lambda w: full_scale(w, 256), 1)]),
         (16, [(lambda w: full_scale(w, 256), 0)]),
     ]
+    # Small windows whose compare misses equality by less than the lowest digit of S2^2, so that
+    # an error in any partial product of K x S2^2 changes the flag. K is the largest that flags.
+    near_boundary = [
+        (3269, [(10, 95), (140, 34)]),
+        (2235, [(10, -60), (90, 45)]),
+        (2050, [(10, 46), (200, -44)]),
+        (2505, [(10, 75), (33, 124)]),
+        (2905, [(10, -90), (50, -196), (251, -15)]),
+        (3121, [(10, -23), (128, 57)]),
+    ]
+    for k_value, values in near_boundary:
+        plan.append((k_value, [(lambda w, v=values: single(w, v), 1)]))
+    for k_value, values in near_boundary[:2]:
+        plan.append((k_value + 1, [(lambda w, v=values: single(w, v), 0)]))
     expected = {}
     window = 22
     for k_value, patterns in plan:
