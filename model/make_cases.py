@@ -900,11 +900,14 @@ def case_random():
             stim.adc_data[k] = rng.getrandbits(48)
     # gaps on both sides of the 16 cycles after which the q history stops shifting
     gap_rng = random.Random(1011)
-    for _ in range(16):
+    for index in range(16):
         start = gap_rng.randrange(EPOCH_START + 100, stim.core_lines - 100)
         for k in range(start, start + gap_rng.choice((5, 12, 15, 16, 17, 20, 40))):
             stim.adc_valid[k] = 0
             stim.adc_data[k] = gap_rng.getrandbits(48)
+        # a full-scale cycle just before some gaps, whose q must leave the history during the gap
+        if index % 4 == 0:
+            stim.samples(start - 1, [-2048, -2048, -2048, -2048], 1)
     for _ in range(30):
         impulse(stim, rng, rng.randrange(200, stim.core_lines - 100), rng.randint(1, 20))
     for _ in range(10):
