@@ -8,6 +8,7 @@ module ind_reset_sync (
 
   logic sync_stage1;  // not scanned
   logic sync_stage2;
+  logic functional_mode;
 
   // Both edges of the reset are synchronized, because the scan flops have no asynchronous reset.
   always_ff @(posedge clk) begin
@@ -15,6 +16,20 @@ module ind_reset_sync (
     sync_stage2 <= sync_stage1;
   end
 
-  assign reset = test_mode ? ~rst_n_pin : ~sync_stage2;
+  // BYPASS
+  // The bypass is built from cells so that synthesis cannot add a redundant term through which
+  // the raw pin would reach the registers while test_mode is held low.
+  INVx1_ASAP7_75t_R u_test_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AOI22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_pin),
+    .B1 (functional_mode),
+    .B2 (sync_stage2),
+    .Y  (reset)
+  );
 
 endmodule
