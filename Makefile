@@ -1,0 +1,171 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+DESIGN_NAME := jawfish_ind
+NUM_CORES := 8
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+
+include tools/tools.mk
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+  $(error design.json lists no RTL files)
+endif
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+MACRO_LIB := $(LIB_DIR)/fakeram_256x64.lib
+SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT) $(call slow_libs,RVT) $(MACRO_LIB)
+
+FORCE:
+.PHONY: FORCE all synth floorplan gpl place check-gpl check-place equiv equiv-gpl equiv-synth early early-gpl bench ci \
+  check-floorplan picture signoff clean
+
+all: synth check-gpl check-place equiv early check-floorplan picture
+
+# SYNTHESIS
+# Flag broadcast nets, which the layout flow clones by name (FLAG_NETS of flow/physical.mk).
+FLAG_NETS := u_envelope.impulse_flag[*] u_kurtosis.burst_flag u_kurtosis.burst_flag_valid u_code.code_pair[*]
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+SYNTH_INPUTS := design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+SYNTH_SETTINGS = $(TOOL_VERSIONS) $(NUM_CORES) $(call slow_libs,LVT) $(MACRO_LIB) $(FLAG_NETS)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(SYNTH_SETTINGS)" $(SYNTH_INPUTS)
+
+# The RTL is copied before synthesis, and the equivalence checks read the copy, so that both sides of a
+# proof come from one version of the RTL while it is being edited.
+SYNTH_SOURCE := $(addprefix $(SYNTH_DIR)/source/,$(RTL_FILES))
+
+$(SYNTH_NETLIST): export DESIGN_NAME := $(DESIGN_NAME)
+$(SYNTH_NETLIST): export SYNTH_DIR := $(SYNTH_DIR)
+$(SYNTH_NETLIST): export NUM_CORES := $(NUM_CORES)
+$(SYNTH_NETLIST): export SYNTH_LIBS := $(call slow_libs,LVT)
+$(SYNTH_NETLIST): export SYNTH_RVT_SEQ_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+$(SYNTH_NETLIST): export SYNTH_MACRO_LIBS := $(MACRO_LIB)
+$(SYNTH_NETLIST): export SYNTH_RTL := $(SYNTH_SOURCE)
+$(SYNTH_NETLIST): export SYNTH_SDC := $(SYNTH_DIR)/source/constraints/func.sdc
+$(SYNTH_NETLIST): export SIGNOFF_SDC_DIR := /opt/signoff
+$(SYNTH_NETLIST): export SYNTH_KEEP_NETS := $(FLAG_NETS)
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/source
+	mkdir -p $(SYNTH_DIR)/source
+	cp --parents $(filter-out design.json,$(SYNTH_INPUTS)) $(SYNTH_DIR)/source/
+	$(call run_synthesis,$(SYNTH_DIR)/synth.log)
+	$(PYTHON) scripts/unit_report.py --netlist $@ --top-rtl $(SYNTH_DIR)/source/rtl/$(DESIGN_NAME).sv \
+	  $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_RVT_SEQ_LIB) $(MACRO_LIB)) -o $(SYNTH_DIR)/synth_units.tsv
+	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(SYNTH_DIR)/synth_results.txt
+	@column -t $(SYNTH_DIR)/synth_units.tsv
+
+# FLOW
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_HOME=$(CURDIR) WORK_HOME=$(CURDIR)/$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME)
+RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN_NAME)/base
+FLOW_FILES := $(wildcard flow/*.mk flow/*.tcl scripts/floorplan.py) \
+  constraints/func.sdc tools/tools.mk
+FLOW_SETTINGS = $(TOOL_VERSIONS) $(FLOW_HOME)
+
+# Writes a stage's DEF and netlist: $(call write_stage,ODB,NAME)
+write_stage = STAGE_ODB=$(1) STAGE_DEF=$(FLOW_DIR)/$(2).def STAGE_NETLIST=$(FLOW_DIR)/$(2).v \
+  STAGE_REMOVED_CELLS="TAPCELL* FILLER* DECAP*" $(call run_pnr_script,scripts/write_stage.tcl,$(FLOW_DIR)/$(2).write.log)
+
+floorplan: $(FLOW_DIR)/floorplan.def
+gpl: $(FLOW_DIR)/gpl.def
+place: $(FLOW_DIR)/place.def
+
+$(FLOW_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(FLOW_SETTINGS)" $(SYNTH_NETLIST) $(FLOW_FILES)
+
+$(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.sha256
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	$(call write_stage,$(RESULTS)/2_floorplan.odb,floorplan)
+
+$(FLOW_DIR)/gpl.sha256: $(FLOW_DIR)/floorplan.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(FLOW_SETTINGS)" $(RESULTS)/2_floorplan.odb $(FLOW_FILES)
+
+$(FLOW_DIR)/gpl.def: $(FLOW_DIR)/gpl.sha256
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call write_stage,$(RESULTS)/3_3_place_gp.odb,gpl)
+
+$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/gpl.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(FLOW_SETTINGS)" $(RESULTS)/3_3_place_gp.odb $(FLOW_FILES)
+
+$(FLOW_DIR)/place.def: $(FLOW_DIR)/place.sha256
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call write_stage,$(RESULTS)/3_place.odb,place)
+
+# FLOW CHECKS
+# Unconstrained endpoints, constraints that match nothing, illegal macros and open supplies fail the stage.
+# $(call check_stage,ODB,NAME,LEGAL): LEGAL is 1 once detailed placement has put the cells on the rows.
+check_stage = CHECK_ODB=$(1) CHECK_LEGAL=$(3) CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(SLOW_LIBS)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_REPORT=$(FLOW_DIR)/$(2).check.txt \
+  $(call run_pnr_script,scripts/check_flow.tcl,$(FLOW_DIR)/$(2).check.log)
+
+check-gpl: $(FLOW_DIR)/gpl.def
+	$(call check_stage,$(RESULTS)/3_3_place_gp.odb,gpl,0)
+	@grep -v '^power grid\|^\[INFO' $(FLOW_DIR)/gpl.check.txt
+
+check-place: $(FLOW_DIR)/place.def
+	$(call check_stage,$(RESULTS)/3_place.odb,place,1)
+	@grep -v '^power grid\|^\[INFO' $(FLOW_DIR)/place.check.txt
+
+# The floorplan and scan targets are held against the placed stage that CI reaches, unless PLACED_STAGE says otherwise.
+PLACED_STAGE ?= gpl
+OBJECTS := $(FLOW_DIR)/objects/asap7/$(DESIGN_NAME)/base
+
+check-floorplan: $(FLOW_DIR)/$(PLACED_STAGE).def
+	$(ORFS) vars > $(FLOW_DIR)/vars.log 2>&1 || { tail -20 $(FLOW_DIR)/vars.log; exit 1; }
+	$(PYTHON) scripts/check_placement.py --floorplan-def $(FLOW_DIR)/floorplan.def \
+	  --placed-def $(FLOW_DIR)/$(PLACED_STAGE).def --vars $(OBJECTS)/vars.sh
+
+# EQUIVALENCE
+equiv: $(FLOW_DIR)/place.def
+	$(call run_equivalence,$(FLOW_DIR)/place.v,$(FLOW_DIR)/equiv.place)
+
+equiv-gpl: $(FLOW_DIR)/gpl.def
+	$(call run_equivalence,$(FLOW_DIR)/gpl.v,$(FLOW_DIR)/equiv.gpl)
+
+equiv-synth: $(SYNTH_NETLIST)
+	$(call run_equivalence,$(SYNTH_NETLIST),$(SYNTH_DIR)/equiv)
+
+# SIGN-OFF
+early: $(FLOW_DIR)/place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
+
+early-gpl: $(FLOW_DIR)/gpl.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/gpl.def --out $(BUILD)/signoff/early-gpl
+
+bench:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Coverage and mutants reuse the bench's runs, so they join it in CI.
+ci:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+signoff:
+	signoff run signoff/$(DESIGN_NAME).toml
+
+# PICTURE
+picture: $(FLOW_DIR)/place.png
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def scripts/layout_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	@test -s $@
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -1,0 +1,131 @@
+# INPUTS
+foreach name {TIMING_ODB TIMING_SDC TIMING_LIBS TIMING_PARASITICS TIMING_TREE TIMING_REPORT PLATFORM_DIR} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    puts stderr "stage_timing: $name is not set"
+    exit 1
+  }
+}
+foreach lib $::env(TIMING_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(TIMING_ODB)
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+set ::clock_tree_built $::env(TIMING_TREE)
+read_sdc $::env(TIMING_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# PARASITICS
+# Placed stages take the clock wires at M5, as the tree step does. Routed stages are extracted here or read
+# the final SPEF.
+source $::env(PLATFORM_DIR)/setRC.tcl
+switch -glob -- $::env(TIMING_PARASITICS) {
+  placement {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  global_routing {
+    estimate_parasitics -global_routing
+  }
+  extracted {
+    extract_parasitics -ext_model_file $::env(TIMING_RCX_RULES)
+    write_spef $::env(TIMING_REPORT).spef
+    read_spef $::env(TIMING_REPORT).spef
+  }
+  *.spef {
+    read_spef $::env(TIMING_PARASITICS)
+  }
+  default {
+    puts stderr "stage_timing: unknown parasitics $::env(TIMING_PARASITICS)"
+    exit 1
+  }
+}
+
+set report [open $::env(TIMING_REPORT) w]
+proc figure {name value} {
+  puts $::report [format "%-28s %s" $name $value]
+}
+
+# SLACK
+foreach side {max min} word {setup hold} {
+  figure ${word}_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+  figure ${word}_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+  figure ${word}_failing [sta::endpoint_violation_count $side]
+}
+
+# CLOCKS
+# Latency is taken midway between the early and late arrival at each register clock pin, as for the port budgets.
+# SRAMs and clock gates are no sinks of the tree and are reported apart.
+set sinks {}
+set sram_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || [get_property $cell is_clock_gate]} {
+    continue
+  }
+  set latency [expr {($late + $early) / 2.0}]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+    lappend sram_pins [list $clock [get_full_name $pin] $latency]
+    continue
+  }
+  dict lappend sinks $clock [list $latency $slew [get_full_name $pin]]
+}
+dict for {clock pins} $sinks {
+  set latencies [lmap pin $pins {lindex $pin 0}]
+  set slews [lmap pin $pins {lindex $pin 1}]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  dict set means $clock $mean
+  figure ${clock}_sinks [llength $pins]
+  figure ${clock}_latency_ps [format "%.1f mean, %.1f to %.1f" $mean [tcl::mathfunc::min {*}$latencies] \
+    [tcl::mathfunc::max {*}$latencies]]
+  figure ${clock}_skew_ps [format %.1f [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
+  figure ${clock}_slew_max_ps [format %.1f [tcl::mathfunc::max {*}$slews]]
+  set ordered [lsort -real -index 0 $pins]
+  figure ${clock}_earliest [format "%s %.1f" [lindex $ordered 0 2] [lindex $ordered 0 0]]
+  figure ${clock}_latest [format "%s %.1f" [lindex $ordered end 2] [lindex $ordered end 0]]
+}
+foreach sram $sram_pins {
+  lassign $sram clock name latency
+  figure sram_clock [format "%s %.1f (%+.1f from the %s mean)" $name $latency [expr {$latency - [dict get $means $clock]}] $clock]
+}
+
+# CELLS
+set cells 0
+set slvt 0
+set area 0.0
+set buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[regexp {^(BUF|HB)} [$master getName]]} {
+    incr buffers
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+figure cells $cells
+figure cell_area_um2 [format %.1f [expr {$area / $dbu / $dbu}]]
+figure buffers $buffers
+figure slvt_pct [format %.2f [expr {100.0 * $slvt / $cells}]]
+set scan_enable [get_nets -of_objects [get_ports scan_en]]
+figure scan_en_loads [llength [get_pins -of_objects $scan_enable -filter "direction == input"]]
+close $report
+
+# PATHS
+report_checks -path_delay max -group_path_count 5 -format end > $::env(TIMING_REPORT).paths
+report_checks -path_delay min -group_path_count 5 -format end >> $::env(TIMING_REPORT).paths
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $::env(TIMING_REPORT).paths
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $::env(TIMING_REPORT).paths

@@ -1,0 +1,11 @@
+export FLOW_HOME=${FLOW_HOME:-$(pwd)}
+export TECH_LEF="${FLOW_HOME}/platforms/asap7/lef/asap7_tech_1x_201209.lef"
+export SC_LEF="${FLOW_HOME}/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"
+export ADDITIONAL_LEFS="${FLOW_HOME}/platforms/asap7/lef/fakeram_256x64.lef"
+export CORE_AREA="2.16 2.16 97.84 2.16 97.84 29.09 47.84 29.09 47.84 60.34 2.16 60.34"
+export MIN_ROUTING_LAYER="M2"
+export MAX_ROUTING_LAYER="M9"
+export FOOTPRINT_TCL="/work/floorplan.tcl"
+export MACRO_ROWS_HALO_X="1"
+export MACRO_ROWS_HALO_Y="2"
+export SCAN_CHAIN_LENGTH="1000"
