@@ -29,7 +29,7 @@ MACRO_LIB := $(LIB_DIR)/fakeram_256x64.lib
 SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT) $(call slow_libs,RVT) $(MACRO_LIB)
 
 FORCE:
-.PHONY: FORCE all synth floorplan gpl place check-gpl check-place equiv equiv-gpl equiv-synth early early-gpl bench ci \
+.PHONY: FORCE sim-models all synth floorplan gpl place check-gpl check-place equiv equiv-gpl equiv-synth early early-gpl bench ci \
   check-floorplan picture signoff clean
 
 all: synth check-gpl check-place equiv early check-floorplan picture
@@ -157,6 +157,18 @@ ci:
 
 signoff:
 	signoff run signoff/$(DESIGN_NAME).toml
+
+# SIMULATION MODELS
+# The kit ships Verilog models of its RVT cells only. The LVT cells that the RTL instantiates get
+# copies of those models under their own names, for the project's own simulation runs.
+SIM_DIR := $(BUILD)/sim
+SIM_MODELS := $(SIM_DIR)/asap7sc7p5t_AO_LVT.v $(SIM_DIR)/asap7sc7p5t_INVBUF_LVT.v
+
+sim-models: $(SIM_MODELS)
+
+$(SIM_DIR)/asap7sc7p5t_%_LVT.v:
+	mkdir -p $(SIM_DIR)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$*_RVT_TT_201020.v > $@
 
 # PICTURE
 picture: $(FLOW_DIR)/place.png

@@ -161,3 +161,43 @@ Cases of the second reading
        centre.
      - ``aligner`` (span 0, 255 and 4,095), ``blanking`` (alignment of the first and
        last marks)
+
+Changes after the first synthesis
+---------------------------------
+
+The first synthesis came to about 26,000 cells, half the estimate, so the L is
+smaller than planned and its legs are about 63 um high. The changed floorplan
+was worked through in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Two SRAM pairs stacked against the notch wall need about 88 um of
+       height with their halos, and the upper west leg has 63 um at 54%
+       utilization. The outline would have to grow by a quarter.
+     - serious
+     - The third and fourth pairs stand in one row, the third against the
+       notch wall and the fourth west of it, with the gap between them
+       narrowed to what the leg allows (at least 8 um). The ring, register
+       file and shadows take the strip under the north pins. Every channel
+       already has the extra register stage on its strobe and erasure paths,
+       which covers the longer run from the fourth pair to the south edge.
+     - Floorplan generator runs for 4, 6 and 8 channels; the CI floorplan
+       check (upper pairs in one row or column, the nearest touching the
+       notch wall); placed timing of the ``ch_*`` port paths
+   * - B2
+     - ``SPAN`` of 8 bits (255 pairs) is less than one SC-QAM channel sample
+       (396 to 420 pairs), so a filter span of a few SC-QAM symbols could not
+       be programmed.
+     - minor
+     - ``SPAN`` is 12 bits (up to 4,095 pairs). The hold counters grow to
+       12 bits.
+     - ``aligner`` (span 4,095), ``workload`` (SC-QAM spans of 600 to 1,200
+       pairs)

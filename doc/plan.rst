@@ -519,8 +519,20 @@ tied low, and the layout flow swaps and stitches the flops.
 
 Chains are stitched by location after the first global placement, and none ends
 on a synchronizer's first stage. Clock gates take ``scan_en`` as their test
-enable. SRAM chip and write enables are held off while ``scan_en`` is high. In
-``shift`` the scan ports have 2 ns input and output budgets at 10 ns.
+enable. SRAM chip and write enables are held off while ``scan_en`` is high.
+
+Port budgets of the test ports are our own, since the requirements give none.
+
+- In ``shift`` the scan ports and both reset pins have 2 ns input and output
+  budgets at 10 ns, and the functional ports keep their ``func`` budgets.
+- In ``func`` the scan ports carry no data, and get half a period of their
+  chain's clock each way (470 ps for the core chains, 5 ns for the ring chain),
+  so that the chain ends stay timed for setup and hold.
+- Each reset pin has a zero input delay on its own clock and a 941 ps bound
+  into its synchronizer, with hold not checked. The crossings between the
+  clocks are bounded at 941 ps with ``set_max_delay -ignore_clock_latency``:
+  a setting is stable for the two core cycles that the request spends in its
+  synchronizer, and every other crossing is a level into a synchronizer.
 
 Clock gating uses the ICG cell behind one wrapper. Gated groups: the datapath
 stages on the valid pipeline, the kurtosis end-of-window stages (one window in
@@ -532,4 +544,83 @@ Size
 ----
 
 The first synthesis sets ``NUM_CHANNELS`` within 4 to 8 to come nearest to
-about 50,000 cells. The count and the choice are recorded in the run records.
+about 50,000 cells. A channel costs about 1,300 cells, and the block came to
+25,904 cells at 8 channels (20,700 at 4, 23,300 at 6), so ``NUM_CHANNELS`` is
+8. The planned size is corrected to about 27,000 cells after synthesis and
+about 32,000 after scan, clock tree and repair. The estimate of 50,000 assumed
+simpler cells and more buffering than the ASAP7 mapping gives, and no logic is
+added to reach it.
+
+Floorplan
+---------
+
+The outline is an L: a 1.6:1 bounding box with its north-east quarter notched
+out for the channelizer's coefficient memories, drawn as a polygon die. The
+core is sized so that the standard cells after the scan swap and the SRAMs fill
+54% of the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells after synthesis
+     - 4,218 um2
+   * - scan swap (SDFH over DFFHQN)
+     - 576 um2
+   * - eight SRAMs (16.72 x 42 um each)
+     - 5,618 um2
+   * - L needed at 54%
+     - 19,281 um2
+   * - bounding box (1.6:1, 0.864 by 0.54 um steps)
+     - 210.8 x 131.8 um
+   * - notch corner
+     - (105.4, 65.9) um
+   * - core L
+     - 19,372 um2, 54.0% filled
+
+The generator (``scripts/floorplan.py``) reads the synthesized netlist and
+writes the outline, the macros, rows, keep-outs and pins, and the written pin
+order. These numbers are from the first synthesis, and the outline is fixed at
+RTL freeze.
+
+- Data runs from the west pins to the east pins along the south leg. The input
+  registers, squarers and both detectors sit in the lower west leg, and the
+  delay line runs east along the south leg to the east pins.
+- SRAM pairs face each other (MY on the left, R0 on the right) across a
+  routing-only channel of twice the 4 um pin-side halo. A pair is 41.4 um wide.
+  Other sides have 2 um halos, and row pieces under 14 um beside a macro are
+  removed.
+- Pairs 0 and 1 (channels 0 to 3) stand on the south edge under the notch.
+  Pairs 2 and 3 (channels 4 to 7) stand in one row in the upper west leg, pair
+  2 against the notch wall and pair 3 west of it. The legs are 66 um high, too
+  low for two pairs stacked (about 88 um with halos).
+- The ``ch_*`` pins of a pair sit on the south edge beside it. Every channel
+  has one register stage more on its strobe and erasure paths than the logic
+  needs, which the erasure latency of five cycles already holds.
+- The ring, the register file and the shadows take the strip under the north
+  pins of the west leg. ``core_clk`` enters on the north edge near the inner
+  corner.
+- Signals use M1 to M7. M8 and M9 carry only power.
+
+Power
+-----
+
+- Rails on M1 and M2, straps on M5 (2.16 um pitch) and M6 (4.32 um pitch), and a
+  mesh of 1.6 um straps on M8 and M9 with M7 stitching only.
+- The block is fed from bumps on a 25 um checkerboard, so each rail has one every
+  50 um. Every bump line has a VDD strap 3 um to one side and a VSS strap 3 um to
+  the other, so a 16 um pad always sits over an M8 and an M9 strap of its own
+  rail, including every bump over an SRAM. A second strap pair lies halfway
+  between the lines.
+- M5 straps over each SRAM reach its M4 supply pins.
+- Static IR drop is at most 3% per rail at the typical corner, with 2.5 mW for
+  each SRAM. Sign-off feeds each bump as source points on the M9 straps under
+  its pad.
+
+Vt and area
+-----------
+
+LVT is the base Vt. SLVT is left to repair where placed timing needs it and
+must stay at or below 28% of the cells. The instantiated clock gates and reset
+bypass cells are RVT.

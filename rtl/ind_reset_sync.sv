@@ -19,12 +19,12 @@ module ind_reset_sync (
   // BYPASS
   // The bypass is built from cells so that synthesis cannot add a redundant term through which
   // the raw pin would reach the registers while test_mode is held low.
-  INVx1_ASAP7_75t_R u_test_mode_inverter (
+  INVx1_ASAP7_75t_L u_test_mode_inverter (
     .A (test_mode),
     .Y (functional_mode)
   );
 
-  AOI22x1_ASAP7_75t_R u_bypass (
+  AOI22x1_ASAP7_75t_L u_bypass (
     .A1 (test_mode),
     .A2 (rst_n_pin),
     .B1 (functional_mode),
