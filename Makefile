@@ -159,16 +159,24 @@ signoff:
 	signoff run signoff/$(DESIGN_NAME).toml
 
 # SIMULATION MODELS
-# The kit ships Verilog models of its RVT cells only. The LVT cells that the RTL instantiates get
-# copies of those models under their own names, for the project's own simulation runs.
+# The kit ships Verilog models of its RVT cells only. The LVT and SLVT cells of the RTL and the
+# netlists get copies of those models under their own names, for the project's own simulation runs.
 SIM_DIR := $(BUILD)/sim
-SIM_MODELS := $(SIM_DIR)/asap7sc7p5t_AO_LVT.v $(SIM_DIR)/asap7sc7p5t_INVBUF_LVT.v
+SIM_GROUPS := AO INVBUF OA SEQ SIMPLE
+SIM_MODELS := $(foreach vt,LVT SLVT,$(patsubst %,$(SIM_DIR)/asap7sc7p5t_%_$(vt).v,$(SIM_GROUPS)))
+kit_model = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(1)_RVT_TT_*.v)
 
 sim-models: $(SIM_MODELS)
 
 $(SIM_DIR)/asap7sc7p5t_%_LVT.v:
 	mkdir -p $(SIM_DIR)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$*_RVT_TT_201020.v > $@
+	test -f "$(call kit_model,$*)"
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(call kit_model,$*) > $@
+
+$(SIM_DIR)/asap7sc7p5t_%_SLVT.v:
+	mkdir -p $(SIM_DIR)
+	test -f "$(call kit_model,$*)"
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(call kit_model,$*) > $@
 
 # PICTURE
 picture: $(FLOW_DIR)/place.png
@@ -181,3 +189,37 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def scripts/layout_picture.tcl
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# OWN CHECKS
+# Scan shift through every chain, unknown outputs after reset and the decision latencies, run in
+# the four-state simulator through the command that tools/ provides.
+CHECKS_DIR := $(BUILD)/checks
+FOUR_STATE_SIM ?= tools/four_state_sim.sh
+CHECK_MODELS := $(CHECKS_DIR)/fakeram_256x64.v $(SIM_MODELS) $(call kit_model,SEQ)
+SCAN_NETLIST ?= $(FLOW_DIR)/place.v
+SCAN_REPORT ?= $(FLOW_DIR)/reports/asap7/$(DESIGN_NAME)/base/scan_chains.rpt
+SCAN_DAMAGE ?= none
+RESET_X_NETLIST ?= $(FLOW_DIR)/place.v
+RESET_X_DAMAGE ?= none
+LATENCY_DAMAGE ?= none
+
+.PHONY: check-scan check-reset-x check-latency
+
+# The kit's SRAM model ORs a write into the old word, so the checks use a copy that overwrites it.
+$(CHECKS_DIR)/fakeram_256x64.v:
+	mkdir -p $(CHECKS_DIR)
+	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(PLATFORM_DIR)/verilog/fakeram_256x64.v > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+check-scan: $(CHECK_MODELS)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" $(PYTHON) scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) \
+	  --chains $(SCAN_REPORT) $(addprefix --model ,$(CHECK_MODELS)) --out $(CHECKS_DIR)/scan --damage $(SCAN_DAMAGE)
+
+check-reset-x: $(CHECK_MODELS)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_reset_x.sh --out $(CHECKS_DIR)/reset_x \
+	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) \
+	  $(if $(RESET_X_NETLIST),--netlist $(RESET_X_NETLIST)) --damage $(RESET_X_DAMAGE)
+
+check-latency: $(CHECK_MODELS)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_decision_latency.sh --out $(CHECKS_DIR)/latency \
+	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) --damage $(LATENCY_DAMAGE)

@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+fail() {
+  echo "check-reset-x: FAIL, $*"
+  exit 1
+}
+
+out=""
+netlist=""
+damage=none
+rtl=()
+models=()
+while (($#)); do
+  (($# >= 2)) || fail "no value for $1"
+  case $1 in
+    --out) out=$2 ;;
+    --netlist) netlist=$2 ;;
+    --rtl) rtl+=("$2") ;;
+    --model) models+=("$2") ;;
+    --damage) damage=$2 ;;
+    *) fail "unknown argument $1" ;;
+  esac
+  shift 2
+done
+
+bench=tb/checks/reset_x_tb.sv
+cases=(both core ring)
+read -r -a simulator <<< "${FOUR_STATE_SIM:-}"
+((${#simulator[@]})) || fail "FOUR_STATE_SIM names no simulator command"
+command -v "${simulator[0]}" > /dev/null || fail "simulator command ${simulator[0]} not found"
+[[ -n $out ]] || fail "no --out folder"
+((${#rtl[@]})) || fail "no --rtl files"
+for file in "${rtl[@]}" "${models[@]}" $bench ${netlist:+"$netlist"}; do
+  [[ -s $file ]] || fail "no file at $file"
+done
+mkdir -p "$out"
+
+# DAMAGED COPY
+# Drops the reset of the channel enable shadows, which then stay unknown until the first commit.
+if [[ $damage == shadow ]]; then
+  mkdir -p "$out/damaged"
+  for index in "${!rtl[@]}"; do
+    if [[ $(basename "${rtl[$index]}") == ind_shadow.sv ]]; then
+      sed "/cfg_ch_enable\[c\] *<= 1'b0;/d" "${rtl[$index]}" > "$out/damaged/ind_shadow.sv"
+      removed=$(diff "${rtl[$index]}" "$out/damaged/ind_shadow.sv" | grep -c '^<' || true)
+      ((removed == 1)) || fail "the shadow reset line was not found once in ${rtl[$index]}"
+      rtl[$index]=$out/damaged/ind_shadow.sv
+      echo "check-reset-x: damaged copy without the reset of cfg_ch_enable: $out/damaged/ind_shadow.sv"
+    fi
+  done
+  [[ -s $out/damaged/ind_shadow.sv ]] || fail "no ind_shadow.sv among the RTL files"
+  netlist=""
+elif [[ $damage != none ]]; then
+  fail "unknown damage $damage"
+fi
+
+# RUNS
+# Each case runs on the RTL and, when one is given, on the netlist.
+designs=(rtl)
+[[ -n $netlist ]] && designs+=(netlist)
+passed=()
+for design in "${designs[@]}"; do
+  list=$out/$design.f
+  if [[ $design == rtl ]]; then
+    printf '%s\n' "${rtl[@]}" "${models[@]}" $bench > "$list"
+  else
+    printf '%s\n' "$netlist" "${models[@]}" $bench > "$list"
+  fi
+  for run in "${cases[@]}"; do
+    log=$out/${design}_$run.log
+    [[ $damage == none ]] || log=$out/${design}_${run}_$damage.log
+    rm -f "$log"
+    status=0
+    timeout 300 "${simulator[@]}" "$list" reset_x_tb "$log" "+case=$run" || status=$?
+    ((status != 124)) || fail "$design $run ran over 300 s, see $log"
+    result=$(grep -E '^RESET_X (PASS|FAIL)' "$log" 2> /dev/null || true)
+    if ((status != 0)) || [[ $(wc -l <<< "$result") -ne 1 || $result != "RESET_X PASS"* ]]; then
+      grep -E '^unknown|^outputs unknown|ERROR|FATAL|^activity' "$log" 2> /dev/null | head -12 | sed 's/^/  /' || true
+      fail "$design $run: ${result:-no result line} (exit $status), see $log"
+    fi
+    passed+=("$design $run")
+  done
+done
+
+echo "check-reset-x: PASS, no unknown output after reset in ${#passed[@]} runs (rtl${netlist:+ and $netlist}: ${cases[*]})"
