@@ -87,3 +87,6 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold from ring_clk into core_clk, for the same reason.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Through the test bypass the tester's core_rst_n also reaches the ring side's core-reset synchronizer.
+# Its bound is the 2 ns input budget plus one core period, in place of the register bound above.
+set_max_delay 2941 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
