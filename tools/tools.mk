@@ -26,3 +26,7 @@ EQCHECK_WALL_S ?= 1800
 run_equivalence = DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(SYNTH_SOURCE)" EQCHECK_LIBS="$(SLOW_LIBS)" NUM_CORES=$(NUM_CORES) \
   EQCHECK_WALL_S=$(EQCHECK_WALL_S) EQCHECK_HINTS=$(SYNTH_DIR)/stages GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
   tools/eqcheck.sh $(1) $(2)
+
+# CLOCK TREE
+# laypnr's tree builder takes skew and slew limits of its own; OpenROAD's has no such options.
+CTS_LIMIT_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
