@@ -29,7 +29,7 @@ MACRO_LIB := $(LIB_DIR)/fakeram_256x64.lib
 SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT) $(call slow_libs,RVT) $(MACRO_LIB)
 
 FORCE:
-.PHONY: FORCE sim-models all synth floorplan gpl place check-gpl check-place equiv equiv-gpl equiv-synth early early-gpl bench ci \
+.PHONY: FORCE sim-models own-checks check-stages all synth floorplan gpl place check-gpl check-place equiv equiv-gpl equiv-synth early early-gpl bench ci \
   check-floorplan picture signoff clean
 
 all: synth check-gpl check-place equiv early check-floorplan picture
@@ -74,7 +74,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   DESIGN_HOME=$(CURDIR) WORK_HOME=$(CURDIR)/$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME)
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN_NAME)/base
-FLOW_FILES := $(wildcard flow/*.mk flow/*.tcl scripts/floorplan.py) \
+# The back end's hooks and settings rerun only the back end (flow/backend_targets.mk).
+BACKEND_ONLY_FILES := flow/backend.mk flow/backend_targets.mk flow/cts_prepare.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl
+FLOW_FILES := $(filter-out $(BACKEND_ONLY_FILES),$(wildcard flow/*.mk flow/*.tcl scripts/floorplan.py)) \
   constraints/func.sdc tools/tools.mk
 FLOW_SETTINGS = $(TOOL_VERSIONS) $(FLOW_HOME)
 
@@ -155,8 +157,21 @@ bench:
 ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-signoff:
-	signoff run signoff/$(DESIGN_NAME).toml
+# The whole sign-off: every stage from a clean checkout to GDS and the hand-off views, the sign-off
+# command, and the project's own checks of what the command does not measure.
+signoff: backend
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml --out $(BUILD)/signoff/$(DESIGN_NAME) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	$(MAKE) --no-print-directory check-floorplan PLACED_STAGE=place
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v
+	$(MAKE) --no-print-directory check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v
+	$(MAKE) --no-print-directory check-latency
+	$(MAKE) --no-print-directory check-stages
+	$(MAKE) --no-print-directory equiv-final
 
 # SIMULATION MODELS
 # The kit ships Verilog models of its RVT cells only. The LVT and SLVT cells of the RTL and the
@@ -223,3 +238,13 @@ check-reset-x: $(CHECK_MODELS)
 check-latency: $(CHECK_MODELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_decision_latency.sh --out $(CHECKS_DIR)/latency \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) --damage $(LATENCY_DAMAGE)
+
+# Kurtosis stage slacks on the routed database with its extracted parasitics at SS, spread at most 150 ps.
+check-stages: $(VIEWS_DIR)/checked
+	STAGES_ODB=$(BACKEND_RESULTS)/6_final.odb STAGES_SDC=constraints/func.sdc STAGES_LIBS="$(CORNER_LIBS_slow)" \
+	  STAGES_PARASITICS=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef STAGES_REPORT=$(BACKEND_DIR)/kurtosis_stages.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(call run_pnr_script,scripts/kurtosis_stages.tcl,$(BACKEND_DIR)/kurtosis_stages.log)
+	@cat $(BACKEND_DIR)/kurtosis_stages.txt
+
+# CLOCK TREE, ROUTING, GDS AND HAND-OFF VIEWS
+include flow/backend_targets.mk

@@ -54,3 +54,6 @@ export SKIP_REPORT_METRICS = 1
 
 # FLOORPLAN, PINS, GRID, SCAN AND CLONES
 include $(DESIGN_HOME)/flow/physical.mk
+
+# CLOCK TREE, ROUTING, FILL AND ECO
+include $(DESIGN_HOME)/flow/backend.mk

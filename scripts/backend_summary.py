@@ -78,9 +78,12 @@ def main():
             values, path = reports["func", "slow"]
             for name in ("cells", "cell_area_um2", "slvt_pct", "buffers"):
                 row[name] = number(values, name, path)
-            row["skew"] = number(values, "core_clk_skew_ps", path)
-            row["latency"] = number(values, "core_clk_latency_ps", path)
-            row["ring_skew"] = number(values, "ring_clk_skew_ps", path)
+            tree = "core_clk_skew_ps" in values
+            row["skew"] = number(values, "core_clk_skew_ps", path) if tree else None
+            row["latency"] = number(values, "core_clk_latency_ps", path) if tree else None
+            row["ring_skew"] = number(values, "ring_clk_skew_ps", path) if tree else None
+            row["electrical"] = sum(int(number(values, f"{kind}_violations", path))
+                                    for kind in ("slew", "capacitance"))
             row["sram"] = values["sram_clock"]
             row["overflow"] = ""
             row["markers"] = ""
@@ -112,8 +115,8 @@ def main():
         sys.exit(f"backend_summary: {problem}")
 
     header = ["stage", "func SS setup", "func SS TNS", "func FF setup", "func SS hold", "func FF hold", "shift setup",
-              "shift hold", "cells", "area um2", "SLVT %", "buffers", "skew SS", "latency SS", "overflow", "markers",
-              "runtime s"]
+              "shift hold", "slew/cap", "cells", "area um2", "SLVT %", "buffers", "skew SS", "latency SS", "overflow",
+              "markers", "runtime s"]
     lines = []
     for row in rows:
         shift_setup = min(row[f"shift_{corner}_setup"] for corner in CORNERS)
@@ -121,8 +124,10 @@ def main():
         runtime = f"{row['runtime']:.0f}" if row["runtime"] != "" else "-"
         lines.append([row["stage"], f"{row['func_slow_setup']:.1f}", f"{row['func_slow_setup_tns']:.1f}",
                       f"{row['func_fast_setup']:.1f}", f"{row['func_slow_hold']:.1f}", f"{row['func_fast_hold']:.1f}",
-                      f"{shift_setup:.1f}", f"{shift_hold:.1f}", f"{row['cells']:.0f}", f"{row['cell_area_um2']:.0f}",
-                      f"{row['slvt_pct']:.2f}", f"{row['buffers']:.0f}", f"{row['skew']:.1f}", f"{row['latency']:.1f}",
+                      f"{shift_setup:.1f}", f"{shift_hold:.1f}", str(row["electrical"]), f"{row['cells']:.0f}",
+                      f"{row['cell_area_um2']:.0f}", f"{row['slvt_pct']:.2f}", f"{row['buffers']:.0f}",
+                      "-" if row["skew"] is None else f"{row['skew']:.1f}",
+                      "-" if row["latency"] is None else f"{row['latency']:.1f}",
                       str(row["overflow"]) or "-", str(row["markers"]) or "-", runtime])
     widths = [max(len(str(line[index])) for line in [header] + lines) for index in range(len(header))]
     table = ["  ".join(str(cell).rjust(width) for cell, width in zip(line, widths)) for line in [header] + lines]
@@ -137,6 +142,8 @@ def main():
                 if final[f"{mode}_{corner}_{side}"] < 0:
                     misses.append(f"{side} in {mode} at {corner}: {final[f'{mode}_{corner}_{side}']:.1f} ps on "
                                   f"{final[f'{mode}_{corner}_{side}_ends']} ends")
+    if final["electrical"]:
+        misses.append(f"{final['electrical']} slew or capacitance violations")
     if final["slvt_pct"] > SLVT_LIMIT_PCT:
         misses.append(f"SLVT share {final['slvt_pct']:.2f}% over {SLVT_LIMIT_PCT}%")
     if final.get("slew_typical", 0) > CLOCK_SLEW_LIMIT_PS:

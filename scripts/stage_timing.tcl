@@ -77,6 +77,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   dict lappend sinks $clock [list $latency $slew [get_full_name $pin]]
 }
+if {!$::clock_tree_built} {
+  set sinks {}
+  set sram_pins {}
+}
 dict for {clock pins} $sinks {
   set latencies [lmap pin $pins {lindex $pin 0}]
   set slews [lmap pin $pins {lindex $pin 1}]
@@ -120,12 +124,21 @@ figure cells $cells
 figure cell_area_um2 [format %.1f [expr {$area / $dbu / $dbu}]]
 figure buffers $buffers
 figure slvt_pct [format %.2f [expr {100.0 * $slvt / $cells}]]
-set scan_enable [get_nets -of_objects [get_ports scan_en]]
-figure scan_en_loads [llength [get_pins -of_objects $scan_enable -filter "direction == input"]]
-close $report
 
 # PATHS
 report_checks -path_delay max -group_path_count 5 -format end > $::env(TIMING_REPORT).paths
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(TIMING_REPORT).paths
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $::env(TIMING_REPORT).paths
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $::env(TIMING_REPORT).paths
+
+# ELECTRICAL
+# The timer leaves nets that case analysis holds constant out of the slew and load checks, which sign-off
+# makes on every net, so the case is taken off the ports for the count. Slack is not read after this.
+foreach port [all_inputs] {
+  if {[sta::pin_case_logic_value [sta::find_pin [get_full_name $port]]] in {0 1}} {
+    unset_case_analysis $port
+  }
+}
+figure slew_violations [sta::max_slew_violation_count]
+figure capacitance_violations [sta::max_capacitance_violation_count]
+close $report

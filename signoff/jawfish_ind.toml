@@ -1,10 +1,10 @@
-include = "signoff/jawfish_ind.limits.toml"
+include = ["signoff/jawfish_ind.limits.toml", "signoff/jawfish_ind.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/jawfish_ind.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/views/jawfish_ind.def"
+gds = "build/views/jawfish_ind.gds"
 
 [[macro]]
 name = "fakeram_256x64"

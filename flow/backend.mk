@@ -1,0 +1,37 @@
+BACKEND_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# CLOCK TREE
+# The SRAM clock pins leave the net while the tree is built and join the register tree afterwards.
+export PRE_CTS_TCL = $(BACKEND_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(BACKEND_SCRIPTS)/cts.tcl
+export CTS_CLOCK_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Skew and slew aims of the tree, in ps. The slew aim keeps the clock pins under the kit's 60 ps at typical.
+export CTS_MAX_SKEW = 25
+export CTS_MAX_SLEW = 45
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_LIMIT_ARGS)
+export SMALL_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+
+# SRAM clock pins are aimed 40 ps ahead of the registers' mean at SS, which pays for most of their 50 ps
+# hold time.
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export SRAM_CLOCK_ADVANCE = 40
+
+# The SDC is read again once the tree stands, so that port budgets count from its mean arrival.
+export TREE_SDC_FILE = $(DESIGN_HOME)/constraints/func.sdc
+
+# Nets that case analysis holds constant are repaired after the tree with this slew and load margin, in percent.
+export CONSTANT_NET_MARGIN = 20
+
+# ROUTING
+export POST_DETAIL_ROUTE_TCL = $(BACKEND_SCRIPTS)/route.tcl
+
+# FILL
+# Plain fillers of every Vt, so that each gap takes the implant of its neighbours. The platform adds decap
+# cells, whose M1 shapes can meet wires once they are placed after routing, so the list is an override.
+override FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export FILL_CELLS
+
+# ECO
+# The routed database is timed with extracted parasitics, one corner to a session, so a small margin serves.
+export ECO_HOLD_MARGIN = 5

@@ -1,0 +1,181 @@
+# BACK END
+# The back end runs the stock flow from the placed database on, in a work folder of its own, with the hooks
+# and settings of flow/backend.mk, which flow/config.mk includes.
+BACKEND_DIR := $(BUILD)/backend
+VIEWS_DIR := $(BUILD)/views
+BACKEND_CONFIG ?= $(CURDIR)/flow/config.mk
+BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BACKEND_CONFIG) \
+  DESIGN_HOME=$(CURDIR) WORK_HOME=$(CURDIR)/$(BACKEND_DIR) FLOW_HOME=$(FLOW_HOME)
+BACKEND_RESULTS := $(BACKEND_DIR)/results/asap7/$(DESIGN_NAME)/base
+BACKEND_LOGS := $(BACKEND_DIR)/logs/asap7/$(DESIGN_NAME)/base
+BACKEND_REPORTS := $(BACKEND_DIR)/reports/asap7/$(DESIGN_NAME)/base
+BACKEND_FILES := flow/backend.mk flow/cts_prepare.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl \
+  constraints/func.sdc constraints/shift.sdc
+REMOVED_CELLS := TAPCELL* FILLER* DECAP*
+
+# Libraries of one corner: $(call corner_libs,SS|FF|TT). The SRAM has a typical view alone.
+corner_libs = $(foreach vt,LVT SLVT RVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(MACRO_LIB)
+CORNER_LIBS_slow = $(call corner_libs,SS)
+CORNER_LIBS_fast = $(call corner_libs,FF)
+CORNER_LIBS_typical = $(call corner_libs,TT)
+
+.PHONY: backend backend-cts backend-grt backend-route backend-final backend-timing backend-summary views \
+  backend-picture equiv-final clean-backend
+
+backend: backend-timing views backend-picture backend-summary
+
+# CLOCK TREE
+$(BACKEND_DIR)/cts.sha256: $(FLOW_DIR)/place.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(FLOW_SETTINGS)" $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
+	  $(BACKEND_FILES) $(FLOW_FILES)
+
+backend-cts: $(BACKEND_RESULTS)/4_cts.odb
+
+$(BACKEND_RESULTS)/3_place.odb: $(BACKEND_DIR)/cts.sha256
+	mkdir -p $(BACKEND_RESULTS)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BACKEND_RESULTS)/
+
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb
+	@$(BACKEND_ORFS) print-POST_CTS_TCL | grep -q '/flow/cts.tcl$$' \
+	  || { echo "backend: $(BACKEND_CONFIG) does not include flow/backend.mk"; exit 1; }
+	$(BACKEND_ORFS) do-4_1_cts do-4_cts
+
+# ROUTING
+backend-grt: $(BACKEND_RESULTS)/5_1_grt.odb
+backend-route: $(BACKEND_RESULTS)/5_route.odb
+
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb
+	$(BACKEND_ORFS) do-5_1_grt
+
+$(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb
+	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# ECO
+# Each mode and corner in turn repairs what the routed database still misses, in a session of its own.
+ECO_SESSIONS := shift.fast shift.slow func.fast func.slow
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb
+	mkdir -p $(BACKEND_DIR)/eco
+	rm -f $(BACKEND_DIR)/eco/*.txt
+	input=$(CURDIR)/$<; \
+	for session in $(ECO_SESSIONS); do \
+	  output=$(CURDIR)/$(BACKEND_RESULTS)/5_4_eco_$$session.odb; \
+	  ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_SDC=$(CURDIR)/constraints/$${session%.*}.sdc \
+	  ECO_MODE=$${session%.*} ECO_CORNER=$${session#*.} ECO_REPORT=$(CURDIR)/$(BACKEND_DIR)/eco/$$session.txt \
+	    $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$session > /dev/null \
+	    || { tail -30 $(BACKEND_LOGS)/5_4_eco_$$session.log; exit 1; }; \
+	  cat $(BACKEND_DIR)/eco/$$session.txt; \
+	  input=$$output; \
+	done; \
+	cp $$input $@
+
+# FINAL DATABASE AND GDS
+backend-final: $(BACKEND_RESULTS)/6_final.gds
+
+$(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb
+	$(BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.odb
+	$(BACKEND_ORFS) do-gds
+
+# STAGE TIMING
+# Every stage is timed in each mode at each corner, one corner to a session, as sign-off does.
+# $(call stage_timing,NAME,ODB,PARASITICS,TREE)
+TIMING_DIR := $(BACKEND_DIR)/timing
+timing_session = TIMING_ODB=$(2) TIMING_SDC=constraints/$(5).sdc TIMING_PARASITICS=$(3) TIMING_TREE=$(4) \
+  TIMING_LIBS="$(CORNER_LIBS_$(6))" TIMING_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
+  TIMING_REPORT=$(TIMING_DIR)/$(1).$(5).$(6).txt \
+  $(call run_pnr_script,scripts/stage_timing.tcl,$(TIMING_DIR)/$(1).$(5).$(6).log);
+stage_timing = mkdir -p $(TIMING_DIR); \
+  $(foreach mode,func shift,$(foreach corner,slow fast,$(call timing_session,$(1),$(2),$(3),$(4),$(mode),$(corner))))
+
+$(TIMING_DIR)/place.done: $(BACKEND_RESULTS)/3_place.odb scripts/stage_timing.tcl
+	@echo "stage timing: place"
+	@$(call stage_timing,place,$<,placement,0)
+	touch $@
+
+$(TIMING_DIR)/cts.done: $(BACKEND_RESULTS)/4_cts.odb scripts/stage_timing.tcl
+	@echo "stage timing: cts"
+	@$(call stage_timing,cts,$<,placement,1)
+	touch $@
+
+$(TIMING_DIR)/grt.done: $(BACKEND_RESULTS)/5_1_grt.odb scripts/stage_timing.tcl
+	@echo "stage timing: grt"
+	@$(call stage_timing,grt,$<,global_routing,1)
+	touch $@
+
+$(TIMING_DIR)/route.done: $(BACKEND_RESULTS)/5_3_fillcell.odb scripts/stage_timing.tcl
+	@echo "stage timing: route"
+	@$(call stage_timing,route,$<,extracted,1)
+	touch $@
+
+# The typical corner gives the clock pin slew that the ASAP7 limit of 60 ps applies to.
+$(TIMING_DIR)/final.done: $(BACKEND_RESULTS)/6_final.odb scripts/stage_timing.tcl
+	@echo "stage timing: final"
+	@$(call stage_timing,final,$<,$(BACKEND_RESULTS)/6_final.spef,1)
+	@$(call timing_session,final,$<,$(BACKEND_RESULTS)/6_final.spef,1,func,typical)
+	touch $@
+
+TIMING_STAGES := place cts grt route final
+backend-timing: $(foreach stage,$(TIMING_STAGES),$(TIMING_DIR)/$(stage).done)
+
+# SUMMARY
+# Fails where the final database misses a target: slack in any mode or corner, SLVT share, clock slew,
+# router markers or global route overflow.
+backend-summary: backend-timing $(BACKEND_RESULTS)/6_final.gds
+	$(PYTHON) scripts/backend_summary.py --timing $(TIMING_DIR) --logs $(BACKEND_LOGS) --eco $(BACKEND_DIR)/eco \
+	  --stages $(TIMING_STAGES) --out $(BACKEND_DIR)/summary.txt
+
+# HAND-OFF VIEWS
+# The timing models come from an SDC without the input drivers, since a model would count the driver of the
+# clock port into every arc. ASAP7 has one set of extraction rules, so both corners take the same parasitics.
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .def .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
+  .func.sdc .shift.sdc) $(VIEWS_DIR)/pin_order.txt
+PIN_ORDER := $(BUILD)/phys/floorplan/pin_order.txt
+view_session = VIEW_ODB=$(BACKEND_RESULTS)/6_final.odb VIEW_SPEF=$(BACKEND_RESULTS)/6_final.spef \
+  VIEW_LIBS="$(CORNER_LIBS_$(1))" VIEW_REMOVED_CELLS="$(REMOVED_CELLS)"
+
+views: $(VIEWS_DIR)/checked
+
+$(VIEW_FILES) &: $(BACKEND_RESULTS)/6_final.gds scripts/write_views.tcl $(PIN_ORDER)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^ *set_driving_cell' constraints/func.sdc > $(BACKEND_DIR)/model.sdc
+	$(call view_session,slow) VIEW_SDC=$(BACKEND_DIR)/model.sdc VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib \
+	  VIEW_LIBRARY=$(DESIGN_NAME)_slow VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
+	  $(call run_pnr_script,scripts/write_views.tcl,$(BACKEND_DIR)/views_slow.log)
+	$(call view_session,fast) VIEW_SDC=$(BACKEND_DIR)/model.sdc VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib \
+	  VIEW_LIBRARY=$(DESIGN_NAME)_fast $(call run_pnr_script,scripts/write_views.tcl,$(BACKEND_DIR)/views_fast.log)
+	for mode in func shift; do \
+	  $(call view_session,slow) VIEW_SDC=constraints/$$mode.sdc VIEW_WRITTEN_SDC=$(VIEWS_DIR)/$(DESIGN_NAME).$$mode.sdc \
+	    $(call run_pnr_script,scripts/write_views.tcl,$(BACKEND_DIR)/views_$$mode.log); \
+	done
+	cp $(BACKEND_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	cp $(BACKEND_RESULTS)/6_final.def $(VIEWS_DIR)/$(DESIGN_NAME).def
+	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
+	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+	cp $(PIN_ORDER) $(VIEWS_DIR)/pin_order.txt
+
+$(VIEWS_DIR)/checked: $(VIEW_FILES) scripts/check_views.py
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) --pin-order $(PIN_ORDER) \
+	  --removed $(foreach pattern,$(REMOVED_CELLS),'$(pattern)')
+	touch $@
+
+# EQUIVALENCE
+# The routed netlist, with the tree, repairs and ECO cells, proved equal to the RTL.
+equiv-final: $(VIEWS_DIR)/checked
+	$(call run_equivalence,$(VIEWS_DIR)/$(DESIGN_NAME).v,$(BACKEND_DIR)/equiv)
+
+# PICTURE
+backend-picture: $(BACKEND_DIR)/final.png
+
+$(BACKEND_DIR)/final.png: $(BACKEND_RESULTS)/6_final.gds scripts/layout_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BACKEND_RESULTS)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BACKEND_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/picture.log; exit 1; }
+	@test -s $@
+
+clean-backend:
+	rm -rf $(BACKEND_DIR) $(VIEWS_DIR)

@@ -1,0 +1,225 @@
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set candidates {}
+
+proc buffer_output {inst} {
+  global buffer_master
+  set master [[$inst getMaster] getName]
+  if {![info exists buffer_master($master)]} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    set buffer_master($master) [expr {$cell ne "" && [get_property $cell is_buffer]}]
+  }
+  if {!$buffer_master($master)} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Nets of the free-running buffer tree below a root net, with their drivers. Nets behind clock gates
+# are not entered, so that an SRAM never hangs on a gated branch.
+proc tree_nets {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [buffer_output [$iterm getInst]]
+      if {$output ne ""} {
+        dict set nets [[$output getNet] getName] $output
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc late_arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc first_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock whose source port drives a net.
+proc clock_of_net {net} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq [get_full_name $source]} {
+          return $clock
+        }
+      }
+    }
+  }
+  utl::error FLW 957 "net [$net getName] carries no clock from a port"
+}
+
+# Mean late arrival at the edge-triggered registers of a clock, SRAMs and clock gates aside.
+proc register_mean {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || [get_property $cell is_memory] || [get_property $cell is_macro]} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# The tree net nearest in arrival to the wanted one, among those whose driver lies within reach of the pin.
+proc nearest_net {nets pin wanted} {
+  lassign [centre [$pin getBBox]] x y
+  foreach reach {30 60 120 1000} {
+    set best ""
+    dict for {name output} $nets {
+      lassign [centre [[$output getInst] getBBox]] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach * $::dbu} {
+        continue
+      }
+      set miss [expr {abs([late_arrival $output] - $wanted)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $name
+        set best_miss $miss
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  return ""
+}
+
+# SRAM CLOCKS
+# Each SRAM gets a clock buffer of its own, on the tree net whose arrival puts its clock pin SRAM_CLOCK_ADVANCE
+# ahead of the registers' mean. The early clock pays for the SRAM hold time, so that its inputs need few hold
+# buffers, and the 25 fF clock pin slows no register leaf. The buffer delay is first guessed, then measured.
+if {![info exists ::sram_clock_nets] || ![dict size $::sram_clock_nets]} {
+  utl::error FLW 953 "no SRAM clock pins were taken off before the tree was built"
+}
+set advance $::env(SRAM_CLOCK_ADVANCE)
+set guessed_delay 40.0
+set sram_clocks {}
+dict for {name root_name} $::sram_clock_nets {
+  if {![dict exists $candidates $root_name]} {
+    dict set candidates $root_name [tree_nets [$block findNet $root_name]]
+  }
+  set nets [dict get $candidates $root_name]
+  if {![dict size $nets]} {
+    utl::error FLW 954 "clock net $root_name has no buffer tree to hang $name on"
+  }
+  set wanted [expr {[register_mean [clock_of_net [$block findNet $root_name]]] - $advance}]
+  set pin [[$block findInst $name] findITerm clk]
+  $pin connect [$block findNet [nearest_net $nets $pin [expr {$wanted - $guessed_delay}]]]
+  lassign [centre [$pin getBBox]] x y
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins "$name/clk"] \
+    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name sram_clock -net_name sram_clock
+  dict set sram_clocks $name $wanted
+}
+
+estimate_parasitics -placement
+dict for {name wanted} $sram_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  set buffer_input [first_input [[driver_of [$pin getNet]] getInst]]
+  set delay [expr {[late_arrival $pin] - [late_arrival $buffer_input]}]
+  set nets [dict get $candidates [dict get $::sram_clock_nets $name]]
+  set net [nearest_net $nets $pin [expr {$wanted - $delay}]]
+  if {$net ne [[$buffer_input getNet] getName]} {
+    $buffer_input disconnect
+    $buffer_input connect [$block findNet $net]
+  }
+}
+
+estimate_parasitics -placement
+dict for {name wanted} $sram_clocks {
+  set arrival [late_arrival [[$block findInst $name] findITerm clk]]
+  utl::info FLW 955 [format "%s clocked at %.1f ps, %+.1f ps from the wanted %.1f ps" $name $arrival \
+    [expr {$arrival - $wanted}] $wanted]
+}
+
+# CLOCK PORTS
+# A clock port that still drives registers directly, as the tree builder may leave a clock of ten registers
+# or fewer, gets a buffer after it.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set cell [get_cells [[$iterm getInst] getName]]
+      if {[$iterm isInputSignal] && [get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      insert_buffer -buffer_cell $::env(SMALL_CLOCK_BUFFER) -net [get_nets [$net getName]] \
+        -buffer_name [$bterm getName]_root -net_name [$bterm getName]_root
+      utl::info FLW 956 "[$bterm getName] drove $registers registers directly and got a root buffer"
+    }
+  }
+}
+
+# CONSTANT NETS
+# Case analysis holds scan_en and test_mode in both modes, so repairs leave their trees alone, while
+# sign-off holds every net to the slew and load limits. They are repaired here with the case taken off,
+# with a margin for what routing adds. The SDC read below sets the case again.
+foreach port [all_inputs] {
+  if {[sta::pin_case_logic_value [sta::find_pin [get_full_name $port]]] in {0 1}} {
+    unset_case_analysis $port
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin $::env(CONSTANT_NET_MARGIN) -cap_margin $::env(CONSTANT_NET_MARGIN)
+
+# TIMING AFTER THE TREE
+# The SDC is read again with the tree in place, so that port budgets count from the mean register arrival.
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
