@@ -239,12 +239,12 @@ check-latency: $(CHECK_MODELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_decision_latency.sh --out $(CHECKS_DIR)/latency \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) --damage $(LATENCY_DAMAGE)
 
+# CLOCK TREE, ROUTING, GDS AND HAND-OFF VIEWS
+include flow/backend_targets.mk
+
 # Kurtosis stage slacks on the routed database with its extracted parasitics at SS, spread at most 150 ps.
 check-stages: $(VIEWS_DIR)/checked
 	STAGES_ODB=$(BACKEND_RESULTS)/6_final.odb STAGES_SDC=constraints/func.sdc STAGES_LIBS="$(CORNER_LIBS_slow)" \
 	  STAGES_PARASITICS=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef STAGES_REPORT=$(BACKEND_DIR)/kurtosis_stages.txt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call run_pnr_script,scripts/kurtosis_stages.tcl,$(BACKEND_DIR)/kurtosis_stages.log)
 	@cat $(BACKEND_DIR)/kurtosis_stages.txt
-
-# CLOCK TREE, ROUTING, GDS AND HAND-OFF VIEWS
-include flow/backend_targets.mk

@@ -565,24 +565,27 @@ core is sized so that the standard cells after the scan swap and the SRAMs fill
    * - Quantity
      - Value
    * - standard cells after synthesis
-     - 4,218 um2
+     - 4,108 um2
    * - scan swap (SDFH over DFFHQN)
      - 576 um2
    * - eight SRAMs (16.72 x 42 um each)
      - 5,618 um2
    * - L needed at 54%
-     - 19,281 um2
-   * - bounding box (1.6:1, 0.864 by 0.54 um steps)
-     - 210.8 x 131.8 um
+     - 19,078 um2
+   * - die bounding box (1.6:1, in 0.864 by 0.54 um steps)
+     - 209.952 x 131.220 um
    * - notch corner
-     - (105.4, 65.9) um
-   * - core L
-     - 19,372 um2, 54.0% filled
+     - (104.976, 65.610) um
+   * - die L
+     - 20,662 um2
+   * - core L (2.16 um inside the die)
+     - 19,207 um2, 53.8% filled
 
 The generator (``scripts/floorplan.py``) reads the synthesized netlist and
 writes the outline, the macros, rows, keep-outs and pins, and the written pin
-order. These numbers are from the first synthesis, and the outline is fixed at
-RTL freeze.
+order. These numbers are from the synthesis of commit 944501f, the die steps
+up to the next 1.6:1 size that holds the area, and the outline is fixed at RTL
+freeze.
 
 - Data runs from the west pins to the east pins along the south leg. The input
   registers, squarers and both detectors sit in the lower west leg, and the
@@ -593,8 +596,8 @@ RTL freeze.
   removed.
 - Pairs 0 and 1 (channels 0 to 3) stand on the south edge under the notch.
   Pairs 2 and 3 (channels 4 to 7) stand in one row in the upper west leg, pair
-  2 against the notch wall and pair 3 west of it. The legs are 66 um high, too
-  low for two pairs stacked (about 88 um with halos).
+  2 against the notch wall and pair 3 west of it, at least 8 um apart. The legs are
+  66 um high, too low for two pairs stacked (about 88 um with halos).
 - The ``ch_*`` pins of a pair sit on the south edge beside it. Every channel
   has one register stage more on its strobe and erasure paths than the logic
   needs, which the erasure latency of five cycles already holds.

@@ -157,6 +157,8 @@ $(VIEW_FILES) &: $(BACKEND_RESULTS)/6_final.gds scripts/write_views.tcl $(PIN_OR
 	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
 	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
 	cp $(PIN_ORDER) $(VIEWS_DIR)/pin_order.txt
+	# The committed abstract and timing views carry no tool stamp, so that they compare with a rebuild.
+	sed -i '1{/generated-by/d}' $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
 
 $(VIEWS_DIR)/checked: $(VIEW_FILES) scripts/check_views.py
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) --pin-order $(PIN_ORDER) \

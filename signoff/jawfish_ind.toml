@@ -20,7 +20,9 @@ sdc = ["constraints/shift.sdc"]
 
 # TIMING
 [timing]
-max_delay_ns = 0.941
+# The crossings between the clocks are bounded at one core period. In shift the tester's core_rst_n reaches the
+# ring side's core-reset synchronizer through the test bypass, with its 2 ns input budget counted in the bound.
+max_delay_ns = 2.941
 
 # PORTS, ALL MODES
 [[timing.port]]
@@ -131,3 +133,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains; the RTL ties the scan outputs low"
+
+# HAND-OFF VIEWS
+# The abstract, the timing views at both corners and the pin order are committed; make views rebuilds them.
+[[rebuilt]]
+committed = "views/jawfish_ind.lef"
+built = "build/views/jawfish_ind.lef"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_slow.lib"
+built = "build/views/jawfish_ind_slow.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_fast.lib"
+built = "build/views/jawfish_ind_fast.lib"
+
+[[rebuilt]]
+committed = "views/pin_order.txt"
+built = "build/views/pin_order.txt"
