@@ -627,3 +627,27 @@ Vt and area
 LVT is the base Vt. SLVT is left to repair where placed timing needs it and
 must stay at or below 28% of the cells. The instantiated clock gates and reset
 bypass cells are RVT.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 944501f, the RTL of the first full sign-off run.
+From then on an RTL change needs a reason from a report, a review or a failing
+test. The outline is frozen with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - die polygon (um)
+     - (0, 0), (209.952, 0), (209.952, 65.610), (104.976, 65.610),
+       (104.976, 131.220), (0, 131.220)
+   * - bounding box
+     - 209.952 x 131.220 um (1.6:1), 27,550 um2
+   * - die area of the L
+     - 20,662 um2
+   * - core L
+     - 19,207 um2
+   * - utilization of the L at the floorplan
+     - 53.6% (cells after the scan swap and SRAMs; 54% target)

@@ -209,3 +209,22 @@ Limits
   patterns leave no unknown output, not that no other pattern can.
 - The netlist runs have no timing, so they say nothing about hold or reset
   recovery.
+
+Mutant survivors
+----------------
+
+The sign-off command's mutant check passes, with three survivors that no test
+can kill. We found each by reasoning and did not prove it with a tool.
+
+- ``rtl/ind_aligner.sv:141``, bit 3 of ``{read_frame, 5'd0} + 13'd64`` stuck at
+  0. Bits 4 to 0 of both operands are zero, so bit 3 of the sum is always zero.
+- ``rtl/ind_envelope.sv:37``, bit 1 of the idle counter inverted in its
+  increment. The counter then runs 0, 3, 2, 1, 4, 7 and so on, still reaching 16
+  after 16 idle cycles, so the history gate closes in the same cycle.
+- ``rtl/ind_envelope.sv:35``, bit 0 of the increment's result inverted. The
+  counter stays at 0, so the history gate never closes during idle input. The
+  history then keeps shifting in zeros, which changes power and no output.
+
+Two earlier survivors got better tests: the ``random`` run has idle gaps of
+5 to 40 cycles, some behind a full-scale cycle, and the ``kurtosis`` run has
+windows whose compare misses equality by less than the lowest digit of S2^2.

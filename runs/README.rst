@@ -69,3 +69,13 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 5,706 (cells)
      - ``r05_constant_nets_and_eco.rst``
+   * - r06
+     - 944501f
+     - whole sign-off
+     - +32.1
+     - 0
+     - +35.4 / +15.1
+     - 0
+     - 0
+     - 5,706 (cells)
+     - ``r06_first_signoff.rst``
