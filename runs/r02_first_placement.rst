@@ -31,3 +31,21 @@ above the south pairs, as planned.
 
 CI's flow on commit c0d73b7 (global placement only) read +42.8 ps setup and
 -2.6 ps hold with 2.1% SLVT cells and no findings of the flow check.
+
+Kurtosis stages at this placement (ideal clocks, placement parasitics, SS),
+from ``scripts/kurtosis_stages.tcl``:
+
+.. code-block:: text
+
+   stage  registers   slack_ps
+   3            146       76.1
+   4             57      111.6
+   5            115      105.5
+   6             64      128.3
+   7             75       67.2
+   8             49      104.3
+   9            139       49.1
+   10             2       99.1
+   spread_ps 79.2 (limit 150.0)
+
+The SLVT share after global placement was 2.1% (CI's flow check).
