@@ -35,7 +35,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # REPAIR
-# Hold is repaired with a margin of its own because the map SRAM pins need extra buffering at every corner.
+# Hold is repaired to 20 ps. Most ends under it are the scan QN to SI hops, which meet hold at FF by about
+# 11 ps unbuffered, so nearly every scan link gets a buffer. The margin covers the gap between the flow's
+# extraction and sign-off's. 10 ps would save about 5,500 cells and leave 4 ps of hold at FF (run r04).
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
