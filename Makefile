@@ -163,15 +163,20 @@ signoff: backend
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(BUILD)/signoff/$(DESIGN_NAME) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
+# Every own check runs, and any failure fails the target.
+OWN_CHECKS := "check-floorplan PLACED_STAGE=place" "check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" \
+  "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-stages check-fanout equiv-final
+
 own-checks:
-	$(MAKE) --no-print-directory check-floorplan PLACED_STAGE=place
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v
-	$(MAKE) --no-print-directory check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v
-	$(MAKE) --no-print-directory check-latency
-	$(MAKE) --no-print-directory check-stages
-	$(MAKE) --no-print-directory equiv-final
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	if [[ -n $$failed ]]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks: PASS"
 
 # SIMULATION MODELS
 # The kit ships Verilog models of its RVT cells only. The LVT and SLVT cells of the RTL and the
@@ -245,6 +250,6 @@ include flow/backend_targets.mk
 # Kurtosis stage slacks on the routed database with its extracted parasitics at SS, spread at most 150 ps.
 check-stages: $(VIEWS_DIR)/checked
 	STAGES_ODB=$(BACKEND_RESULTS)/6_final.odb STAGES_SDC=constraints/func.sdc STAGES_LIBS="$(CORNER_LIBS_slow)" \
-	  STAGES_PARASITICS=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef STAGES_REPORT=$(BACKEND_DIR)/kurtosis_stages.txt \
+	  STAGES_PARASITICS=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef STAGES_REPORT=$(VIEWS_DIR)/kurtosis_stages.txt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call run_pnr_script,scripts/kurtosis_stages.tcl,$(BACKEND_DIR)/kurtosis_stages.log)
-	@cat $(BACKEND_DIR)/kurtosis_stages.txt
+	@cat $(VIEWS_DIR)/kurtosis_stages.txt

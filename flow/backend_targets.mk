@@ -23,7 +23,7 @@ CORNER_LIBS_fast = $(call corner_libs,FF)
 CORNER_LIBS_typical = $(call corner_libs,TT)
 
 .PHONY: backend backend-cts backend-grt backend-route backend-final backend-timing backend-summary views \
-  backend-picture equiv-final clean-backend
+  backend-picture equiv-final check-fanout clock-insertion handoff clean-backend
 
 backend: backend-timing views backend-picture backend-summary
 
@@ -130,40 +130,68 @@ backend-summary: backend-timing $(BACKEND_RESULTS)/6_final.gds
 	  --stages $(TIMING_STAGES) --out $(BACKEND_DIR)/summary.txt
 
 # HAND-OFF VIEWS
-# The timing models come from an SDC without the input drivers, since a model would count the driver of the
-# clock port into every arc. ASAP7 has one set of extraction rules, so both corners take the same parasitics.
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .def .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
-  .func.sdc .shift.sdc) $(VIEWS_DIR)/pin_order.txt
+# The timing models come from each mode's SDC without the input drivers, since a model would count the driver
+# of the clock port into every arc. Each model is written in a session of its own, with one corner loaded.
+# ASAP7 has one set of extraction rules, so both corners take the same parasitics.
+VIEW_MODES := func shift
+VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .def .lef .v _slow.spef _fast.spef .func.sdc .shift.sdc) \
+  $(VIEW_LIBERTY) $(VIEWS_DIR)/pin_order.txt
 PIN_ORDER := $(BUILD)/phys/floorplan/pin_order.txt
 view_session = VIEW_ODB=$(BACKEND_RESULTS)/6_final.odb VIEW_SPEF=$(BACKEND_RESULTS)/6_final.spef \
   VIEW_LIBS="$(CORNER_LIBS_$(1))" VIEW_REMOVED_CELLS="$(REMOVED_CELLS)"
+# $(call view_model,MODE,CORNER)
+view_model = $(call view_session,$(2)) VIEW_SDC=$(BACKEND_DIR)/model.$(1).sdc \
+  VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib VIEW_LIBRARY=$(DESIGN_NAME)_$(1)_$(2) \
+  $(call run_pnr_script,scripts/write_views.tcl,$(BACKEND_DIR)/views_$(1)_$(2).log);
 
 views: $(VIEWS_DIR)/checked
 
 $(VIEW_FILES) &: $(BACKEND_RESULTS)/6_final.gds scripts/write_views.tcl $(PIN_ORDER)
 	mkdir -p $(VIEWS_DIR)
-	grep -v '^ *set_driving_cell' constraints/func.sdc > $(BACKEND_DIR)/model.sdc
-	$(call view_session,slow) VIEW_SDC=$(BACKEND_DIR)/model.sdc VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib \
-	  VIEW_LIBRARY=$(DESIGN_NAME)_slow VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
-	  $(call run_pnr_script,scripts/write_views.tcl,$(BACKEND_DIR)/views_slow.log)
-	$(call view_session,fast) VIEW_SDC=$(BACKEND_DIR)/model.sdc VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib \
-	  VIEW_LIBRARY=$(DESIGN_NAME)_fast $(call run_pnr_script,scripts/write_views.tcl,$(BACKEND_DIR)/views_fast.log)
-	for mode in func shift; do \
+	$(call view_session,slow) VIEW_SDC=constraints/func.sdc VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v $(call run_pnr_script,scripts/write_views.tcl,$(BACKEND_DIR)/views_abstract.log)
+	for mode in $(VIEW_MODES); do \
+	  grep -v '^ *set_driving_cell' constraints/$$mode.sdc > $(BACKEND_DIR)/model.$$mode.sdc; \
 	  $(call view_session,slow) VIEW_SDC=constraints/$$mode.sdc VIEW_WRITTEN_SDC=$(VIEWS_DIR)/$(DESIGN_NAME).$$mode.sdc \
 	    $(call run_pnr_script,scripts/write_views.tcl,$(BACKEND_DIR)/views_$$mode.log); \
 	done
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(call view_model,$(mode),$(corner))))
 	cp $(BACKEND_RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 	cp $(BACKEND_RESULTS)/6_final.def $(VIEWS_DIR)/$(DESIGN_NAME).def
 	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
 	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
 	cp $(PIN_ORDER) $(VIEWS_DIR)/pin_order.txt
 	# The committed abstract and timing views carry no tool stamp, so that they compare with a rebuild.
-	sed -i '1{/generated-by/d}' $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
+	sed -i '1{/generated-by/d}' $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_LIBERTY)
 
 $(VIEWS_DIR)/checked: $(VIEW_FILES) scripts/check_views.py
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) --pin-order $(PIN_ORDER) \
 	  --removed $(foreach pattern,$(REMOVED_CELLS),'$(pattern)')
 	touch $@
+
+# FLAG FANOUT
+# Every flag register and clone of the clone map, with its loads on the final routed database counted
+# through buffers and inverters. The specification allows 16 loads.
+FLAG_MAX_LOADS := 16
+FLAG_CLONE_MAP := $(FLOW_DIR)/reports/asap7/$(DESIGN_NAME)/base/flag_clones.rpt
+FANOUT_DAMAGE ?= none
+FANOUT_REPORT = $(if $(filter none,$(FANOUT_DAMAGE)),$(VIEWS_DIR),$(CHECKS_DIR))/flag_fanout$(if $(filter none,$(FANOUT_DAMAGE)),,.$(FANOUT_DAMAGE)).txt
+
+check-fanout: $(BACKEND_RESULTS)/6_final.odb
+	mkdir -p $(dir $(FANOUT_REPORT))
+	FANOUT_ODB=$< FANOUT_LIBS="$(CORNER_LIBS_slow)" FANOUT_CLONE_MAP=$(FLAG_CLONE_MAP) FANOUT_LIMIT=$(FLAG_MAX_LOADS) \
+	  FANOUT_DAMAGE=$(FANOUT_DAMAGE) FANOUT_REPORT=$(FANOUT_REPORT) \
+	  $(call run_pnr_script,scripts/flag_fanout.tcl,$(basename $(FANOUT_REPORT)).log)
+	@cat $(FANOUT_REPORT)
+
+# ROUTED DATABASE
+# The hand-off set carries the final database with the constraints of both modes.
+$(VIEWS_DIR)/database/$(DESIGN_NAME).odb: $(BACKEND_RESULTS)/6_final.odb constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(dir $@)
+	cp $(BACKEND_RESULTS)/6_final.sdc $(dir $@)$(DESIGN_NAME).final.sdc
+	cp constraints/func.sdc constraints/shift.sdc $(dir $@)
+	cp $< $@
 
 # EQUIVALENCE
 # The routed netlist, with the tree, repairs and ECO cells, proved equal to the RTL.
@@ -181,3 +209,21 @@ $(BACKEND_DIR)/final.png: $(BACKEND_RESULTS)/6_final.gds scripts/layout_picture.
 
 clean-backend:
 	rm -rf $(BACKEND_DIR) $(VIEWS_DIR)
+
+# CLOCK INSERTION
+# Insertion delay and skew of both clocks on the final database, one corner to a session.
+CLOCK_INSERTION_REPORTS := $(foreach corner,slow fast,$(VIEWS_DIR)/clock_insertion_$(corner).txt)
+
+clock-insertion: $(CLOCK_INSERTION_REPORTS)
+
+$(VIEWS_DIR)/clock_insertion_%.txt: $(VIEWS_DIR)/checked scripts/clock_insertion.tcl constraints/func.sdc
+	CLOCKS_ODB=$(BACKEND_RESULTS)/6_final.odb CLOCKS_SPEF=$(BACKEND_RESULTS)/6_final.spef CLOCKS_SDC=constraints/func.sdc \
+	  CLOCKS_LIBS="$(CORNER_LIBS_$*)" CLOCKS_CORNER=$* CLOCKS_NAMES="core_clk ring_clk" CLOCKS_REPORT=$@ \
+	  $(call run_pnr_script,scripts/clock_insertion.tcl,$(BACKEND_DIR)/clock_insertion_$*.log)
+	@cat $@
+
+# HAND-OFF SET
+# The views, the routed database with its constraints, and the stage-slack, fanout and clock reports of
+# the final database, all in build/views.
+handoff: views check-fanout check-stages clock-insertion $(VIEWS_DIR)/database/$(DESIGN_NAME).odb
+	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/database

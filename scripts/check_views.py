@@ -4,6 +4,8 @@ import re
 import sys
 from pathlib import Path
 
+MODES = ("func", "shift")
+
 
 def read_def(path):
     """Design name, die outline points and pin names of a DEF."""
@@ -156,11 +158,13 @@ def main():
 
     name = args.design
     files = {
-        "def": f"{name}.def", "gds": f"{name}.gds", "lef": f"{name}.lef", "slow_lib": f"{name}_slow.lib",
-        "fast_lib": f"{name}_fast.lib", "netlist": f"{name}.v", "slow_spef": f"{name}_slow.spef",
+        "def": f"{name}.def", "gds": f"{name}.gds", "lef": f"{name}.lef", "netlist": f"{name}.v", "slow_spef": f"{name}_slow.spef",
         "fast_spef": f"{name}_fast.spef", "func_sdc": f"{name}.func.sdc", "shift_sdc": f"{name}.shift.sdc",
         "pin_order": "pin_order.txt",
     }
+    for mode in MODES:
+        for corner in ("slow", "fast"):
+            files[f"{mode}_{corner}_lib"] = f"{name}_{mode}_{corner}.lib"
     paths = {key: args.views / file for key, file in files.items()}
     missing = [str(path) for path in paths.values() if not path.is_file() or path.stat().st_size == 0]
     if missing:
@@ -173,7 +177,13 @@ def main():
         problems.append(f"{files['def']}: design {design}, not {name}")
     pins |= supplies
     check_lef(paths["lef"], name, points, pins, supplies, problems)
-    check_liberties(paths["slow_lib"], paths["fast_lib"], name, pins, supplies, problems)
+    for mode in MODES:
+        check_liberties(paths[f"{mode}_slow_lib"], paths[f"{mode}_fast_lib"], name, pins, supplies, problems)
+    # Each mode's view must come from its own constraints.
+    for corner in ("slow", "fast"):
+        texts = [re.sub(r"library\s*\(\s*\S+?\s*\)", "", paths[f"{mode}_{corner}_lib"].read_text()) for mode in MODES]
+        if texts[0] == texts[1]:
+            problems.append(f"the {corner} views of {' and '.join(MODES)} are the same model")
     check_netlist(paths["netlist"], name, pins, supplies, args.removed, problems)
     for key in ("slow_spef", "fast_spef"):
         head = paths[key].read_text(errors="replace")[:4000]

@@ -68,11 +68,24 @@ if {[wanted VIEW_LEF]} {
   set file [open $::env(VIEW_LEF)]
   set lines [split [read $file] "\n"]
   close $file
+  # The block draws nothing on the bump layer, and the top lands its bumps on the M9 supply pins, so that
+  # layer is left free.
+  set open_layers {Pad}
   set carved {}
   set obstructions 0
+  set layer ""
   foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set obstructions 1
+    } elseif {$obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      if {$layer in $open_layers} {
+        continue
+      }
+    } elseif {$obstructions && $layer in $open_layers} {
+      if {![regexp {^\s*END(\s|$)} $line]} {
+        continue
+      }
+      set obstructions 0
     } elseif {$obstructions && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
       foreach slab $slabs {
         lassign $slab left bottom right top

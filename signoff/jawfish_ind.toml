@@ -135,18 +135,27 @@ stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains; the RTL ties the scan outputs low"
 
 # HAND-OFF VIEWS
-# The abstract, the timing views at both corners and the pin order are committed; make views rebuilds them.
+# The abstract, the timing views of both modes at both corners and the pin order are committed; make views
+# rebuilds them.
 [[rebuilt]]
 committed = "views/jawfish_ind.lef"
 built = "build/views/jawfish_ind.lef"
 
 [[rebuilt]]
-committed = "views/jawfish_ind_slow.lib"
-built = "build/views/jawfish_ind_slow.lib"
+committed = "views/jawfish_ind_func_slow.lib"
+built = "build/views/jawfish_ind_func_slow.lib"
 
 [[rebuilt]]
-committed = "views/jawfish_ind_fast.lib"
-built = "build/views/jawfish_ind_fast.lib"
+committed = "views/jawfish_ind_func_fast.lib"
+built = "build/views/jawfish_ind_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_shift_slow.lib"
+built = "build/views/jawfish_ind_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_shift_fast.lib"
+built = "build/views/jawfish_ind_shift_fast.lib"
 
 [[rebuilt]]
 committed = "views/pin_order.txt"

@@ -1824,9 +1824,6 @@ MACRO jawfish_ind
     LAYER M9 ;
      RECT  0.000 0.000 209.952 65.610 ;
      RECT  0.000 65.610 104.976 131.220 ;
-    LAYER Pad ;
-     RECT  0.000 0.000 209.952 65.610 ;
-     RECT  0.000 65.610 104.976 131.220 ;
   END
 END jawfish_ind
 END LIBRARY
