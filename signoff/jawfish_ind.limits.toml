@@ -71,3 +71,9 @@ max = 20
 [[goal]]
 figure = "bench_alignment_error_samples"
 max = 1.0
+
+# OUTLINE, FROZEN WITH THE RTL
+# Bounding box of the L: 209.952 x 131.220 um at 1.6:1, the north-east quarter notched.
+[[goal]]
+figure = "die_area_um2"
+max = 27550
