@@ -12,8 +12,9 @@ export CTS_MAX_SLEW = 45
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_LIMIT_ARGS)
 export SMALL_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
-# SRAM clock pins are aimed 40 ps ahead of the registers' mean at SS, which pays for most of their 50 ps
-# hold time.
+# SRAM clock pins are aimed 40 ps ahead of the registers' mean at SS, to pay for most of their 50 ps hold
+# time. The tree nets within reach of the pins leave them 17 to 26 ps ahead after routing (run r07), and
+# the SRAM inputs meet hold with that.
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE = 40
 
