@@ -167,7 +167,7 @@ signoff: backend
 	exit $$status
 
 # Every own check runs, and any failure fails the target.
-OWN_CHECKS := "check-floorplan PLACED_STAGE=place" "check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" \
+OWN_CHECKS = "check-floorplan PLACED_STAGE=place" "check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" \
   "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-stages check-fanout equiv-final
 
 own-checks:
