@@ -38,6 +38,13 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; t
   grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings" | head -20
 fi
 
+# A named reset limits the proof to the states that both designs reach from it.
+reset=""
+if [[ -n ${EQCHECK_RESET:-} ]]; then
+  reset="reset: {$EQCHECK_RESET}
+reset_cycles: ${EQCHECK_RESET_CYCLES:?}"
+fi
+
 hints=""
 if [[ -n ${EQCHECK_HINTS:-} && -d $EQCHECK_HINTS ]]; then
   cp -r "$EQCHECK_HINTS" "$work/in/stages"
@@ -59,6 +66,7 @@ coarse_cells: true
 clock: ['core_clk', 'ring_clk']
 constants: {scan_en: 0}
 control_rule: off
+$reset
 $hints
 threads: $NUM_CORES
 budget_wall_s: $EQCHECK_WALL_S

@@ -27,6 +27,11 @@ run_equivalence = DESIGN_NAME=$(DESIGN_NAME) RTL_FILES="$(SYNTH_SOURCE)" EQCHECK
   EQCHECK_WALL_S=$(EQCHECK_WALL_S) EQCHECK_HINTS=$(SYNTH_DIR)/stages GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
   tools/eqcheck.sh $(1) $(2)
 
+# $(call run_mutant_equivalence,ARGUMENTS): scripts/equiv_mutants.sh, proving the netlist equal to mutated RTL copies.
+run_mutant_equivalence = DESIGN_NAME=$(DESIGN_NAME) EQCHECK_LIBS="$(SLOW_LIBS)" NUM_CORES=$(NUM_CORES) \
+  EQCHECK_WALL_S=$(EQCHECK_WALL_S) EQCHECK_HINTS=$(SYNTH_DIR)/stages GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
+  MUTANT_EQUIVALENCE=tools/mutant_equiv.sh scripts/equiv_mutants.sh $(1)
+
 # CLOCK TREE
 # laypnr's tree builder takes skew and slew limits of its own; OpenROAD's has no such options.
 CTS_LIMIT_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
