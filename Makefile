@@ -18,6 +18,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 ifeq ($(strip $(RTL_FILES)),)
   $(error design.json lists no RTL files)
 endif
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -30,7 +31,7 @@ SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT) $(call slow_libs,RVT) 
 
 FORCE:
 .PHONY: FORCE sim-models own-checks check-stages all synth floorplan gpl place check-gpl check-place equiv equiv-gpl equiv-synth early early-gpl bench ci \
-  check-floorplan picture signoff clean
+  check-floorplan picture signoff clean equiv-mutants
 
 all: synth check-gpl check-place equiv early check-floorplan picture
 
@@ -143,6 +144,15 @@ equiv-gpl: $(FLOW_DIR)/gpl.def
 equiv-synth: $(SYNTH_NETLIST)
 	$(call run_equivalence,$(SYNTH_NETLIST),$(SYNTH_DIR)/equiv)
 
+# The surviving mutants of the sign-off mutant check, each proved equal to the netlist synthesized from the
+# unchanged RTL, after that netlist is proved equal to the unchanged RTL.
+EQUIV_MUTANTS ?= aligner-141-bit3 envelope-37-bit1
+
+equiv-mutants: $(SYNTH_NETLIST)
+	$(call run_equivalence,$(SYNTH_NETLIST),$(SYNTH_DIR)/equiv)
+	$(call run_mutant_equivalence,--out $(BUILD)/equiv_mutants --top $(DESIGN_NAME) --netlist $(SYNTH_NETLIST) \
+	  $(addprefix --rtl ,$(SYNTH_SOURCE)) $(addprefix --mutant ,$(EQUIV_MUTANTS)))
+
 # SIGN-OFF
 early: $(FLOW_DIR)/place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
@@ -168,7 +178,8 @@ signoff: backend
 
 # Every own check runs, and any failure fails the target.
 OWN_CHECKS = "check-floorplan PLACED_STAGE=place" "check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" \
-  "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-stages check-fanout equiv-final
+  "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-history-gate equiv-mutants \
+  check-stages check-fanout equiv-final
 
 own-checks:
 	@failed=""; \
@@ -222,8 +233,11 @@ SCAN_DAMAGE ?= none
 RESET_X_NETLIST ?= $(FLOW_DIR)/place.v
 RESET_X_DAMAGE ?= none
 LATENCY_DAMAGE ?= none
+HISTORY_GATE_DAMAGE ?= none
+FOLD_NETLIST ?= $(FLOW_DIR)/gpl.v
+FOLD_DAMAGE ?= none
 
-.PHONY: check-scan check-reset-x check-latency
+.PHONY: check-scan check-reset-x check-latency check-history-gate check-fold
 
 # The kit's SRAM model ORs a write into the old word, so the checks use a copy that overwrites it.
 $(CHECKS_DIR)/fakeram_256x64.v:
@@ -243,6 +257,17 @@ check-reset-x: $(CHECK_MODELS)
 check-latency: $(CHECK_MODELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_decision_latency.sh --out $(CHECKS_DIR)/latency \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) --damage $(LATENCY_DAMAGE)
+
+# The q history's clock gate against its rule in every cycle of the bench's runs. Only the RTL has the
+# envelope's names, so this check never runs on a netlist.
+check-history-gate: $(CHECK_MODELS)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_history_gate.sh --out $(CHECKS_DIR)/history_gate \
+	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
+	  --damage $(HISTORY_GATE_DAMAGE)
+
+# The clone folding ahead of the CI equivalence proof, on a stitched netlist or a damaged copy of it.
+check-fold:
+	$(PYTHON) scripts/check_fold_clones.py --netlist $(FOLD_NETLIST) --out $(CHECKS_DIR)/fold --damage $(FOLD_DAMAGE)
 
 # CLOCK TREE, ROUTING, GDS AND HAND-OFF VIEWS
 include flow/backend_targets.mk

@@ -540,6 +540,12 @@ stages on the valid pipeline, the kurtosis end-of-window stages (one window in
 the shadow registers and the ring registers. Every gate's enable is forced on
 while its domain's reset is asserted.
 
+The q history's gate stays open in every cycle with a valid squarer output or
+the core reset, and for 16 cycles after the last of them. It is closed from the
+17th such idle cycle on, when every row holds zero, and opens again in the next
+cycle with a valid squarer output. Like every gate, it is open while
+``scan_en`` is high.
+
 Size
 ----
 

@@ -2,11 +2,14 @@ Jawfish-IND own checks
 ======================
 
 Jawfish-IND is verified against its reference model by the top-level testbench
-(see the testbench notes) and by sign-off. Three short simulations of our own
+(see the testbench notes) and by sign-off. Four short simulations of our own
 cover what neither of them measures: a shift through every scan chain of a
-stitched netlist, the outputs after each reset from an unknown start, and the
-two decision latencies of the requirements. All three run in the four-state
-simulator and finish in a few seconds.
+stitched netlist, the outputs after each reset from an unknown start, the two
+decision latencies of the requirements, and the q history's clock gate in every
+cycle of the bench's runs. All four run in the four-state simulator and finish
+in seconds. Two more checks run no simulation: the clone folding ahead of the
+CI equivalence proof, and the proofs of the mutants that survive the sign-off
+mutant check (see Mutant survivors).
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +30,10 @@ simulator and finish in a few seconds.
      - RTL
      - ``tb/checks/decision_latency_tb.sv``
      - ``scripts/check_decision_latency.sh``
+   * - ``make check-history-gate``
+     - RTL
+     - ``tb/jawfish_ind_tb.sv`` with ``tb/checks/history_gate_monitor.sv``
+     - ``scripts/check_history_gate.sh``
 
 Running
 -------
@@ -53,9 +60,16 @@ plusargs. Everything else goes to ``build/checks``.
    * - ``RESET_X_NETLIST``
      - ``build/flow/place.v``
      - netlist run after the RTL; empty for the RTL alone
-   * - ``SCAN_DAMAGE``, ``RESET_X_DAMAGE``, ``LATENCY_DAMAGE``
+   * - ``SCAN_DAMAGE``, ``RESET_X_DAMAGE``, ``LATENCY_DAMAGE``,
+       ``HISTORY_GATE_DAMAGE``, ``FOLD_DAMAGE``
      - ``none``
      - run on a damaged copy instead (see Bad inputs)
+   * - ``FOLD_NETLIST``
+     - ``build/flow/gpl.v``
+     - stitched netlist for the clone folding
+   * - ``EQUIV_MUTANTS``
+     - ``aligner-141-bit3 envelope-37-bit1``
+     - mutants that ``make equiv-mutants`` proves (see Mutant survivors)
 
 A check prints one line that starts with its target name and PASS or FAIL, and
 exits with 0 only on a pass. A missing netlist, report, model or simulator, a
@@ -135,13 +149,64 @@ set, for 16 cycles of amplitude 1,024 in windows 14 and 20. The worst case of
 each must be at most 12 and 16 cycles. A flag that does not come within 128
 cycles, or an impulse flag already high in its sample's cycle, fails.
 
+History clock gate
+------------------
+
+The q history of the envelope detector (16 rows of four 16-bit q values) has a
+clock gate of its own, which the specification (section Clock gating) closes
+after 16 idle cycles, when every row holds zero because an invalid cycle
+carries zero q. The check holds the gate to this rule in every cycle:
+
+- The enable is high in every cycle in which the squarer's valid
+  (``sq_valid``) or the core reset is high.
+- It stays high for the first 16 cycles after the last such cycle and is low
+  from the 17th until the next valid cycle, in which it is high again.
+- The gate's test enable equals ``scan_en``, and the enable or the test enable
+  is high whenever ``scan_en`` is.
+
+``tb/checks/history_gate_monitor.sv`` is bound into ``ind_envelope`` and
+keeps its own count of idle cycles from ``sq_valid`` and the reset. It compares
+the gate's pins with that count at every falling edge from the first reset
+cycle on, and reports every mismatch or unknown value. The check runs the
+top-level testbench with the monitor on each of the bench's ten runs, and
+passes only if every run ends with ``BENCH PASS``, no monitor error, and the
+runs together reset, close and reopen the gate at least once. Only the
+``random`` run has idle stretches that long. Its gaps of 15 and 16 cycles must
+leave the gate open, a gap of 17 closes it for one cycle and two gaps of 40 for
+24 cycles each.
+
+The monitor is not part of the top-level testbench, for two reasons. The
+sign-off design check refuses a bench that reaches inside ``dut``. A trial with
+a hierarchical reference to ``dut.u_envelope`` failed it with ``bench/inside:
+1 places where the bench reaches inside the design``. The sign-off gate-level
+runs also use the same bench on the synthesized and the routed netlist, where
+the envelope's names are gone. The monitor is therefore bound by this check
+alone, on the RTL only, and the sign-off mutant check does not see it.
+
+Clone folding
+-------------
+
+Before the CI equivalence proof, ``scripts/fold_clones.py`` folds every flag
+clone of the stitched netlist into its source. It refuses a clone whose cell,
+data, clock or scan-enable source differs from its source register's (see
+``tools/README.rst``). ``make check-fold`` runs it on ``FOLD_NETLIST`` or on a
+damaged copy in ``build/checks/fold``, through ``scripts/check_fold_clones.py``.
+A pass needs exit 0, a report with no fault and as many folded clones as the
+netlist holds (at least one), and a folded netlist with no clone left.
+``FOLD_DAMAGE=data`` gives the first clone the data net of the first other
+register in the netlist, and ``FOLD_DAMAGE=clock`` gives it the clock net that
+most other registers use.
+
 Results
 -------
 
 These were run on the RTL of the working tree and on ``build/flow/place.v``
-with its chain report. The routed netlist of the back-end build
-(``build/backend/results/asap7/jawfish_ind/base/6_final.v``, 389 to 512 flops
-a chain, 7,908 flops) passed the scan shift and the reset check too.
+with its chain report. The clone folding ran on ``build/flow/gpl.v`` of
+``make gpl`` on this tree, which holds the two clones of
+``u_code.code_pair[0]`` and ``u_code.code_pair[1]``. The routed netlist of the
+back-end build (``build/backend/results/asap7/jawfish_ind/base/6_final.v``,
+389 to 512 flops a chain, 7,908 flops) passed the scan shift and the reset
+check too.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +226,13 @@ a chain, 7,908 flops) passed the scan shift and the reset check too.
      - pass: impulse decision after 6 cycles in every lane (limit 12), burst
        flag after 10 cycles in both windows (limit 16)
      - 1 s
+   * - ``check-history-gate``
+     - pass: 10 runs, 152,280 cycles checked, 1,198 of them in reset, the gate
+       closed 3 times for 49 cycles and reopened 3 times (all in ``random``)
+     - 11 s
+   * - ``check-fold``
+     - pass: 2 clones folded
+     - 3 s
 
 In every reset case the RTL and the placed netlist gave the same activity
 counts (for ``both``: 7,463 valid output cycles, 8,878 erasures, 1,688 of them
@@ -171,8 +243,9 @@ specification derives (stage 6, and cycle 64w+73 for a window ending in cycle
 Bad inputs
 ----------
 
-Each driver can damage a copy in ``build/checks`` and run on it. Every damaged
-run fails.
+Each driver can damage a copy in ``build/checks`` and run on it, and
+``make equiv-mutants`` takes mutants that are not equivalent. Every damaged run
+fails.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +269,35 @@ run fails.
    * - ``make check-latency LATENCY_DAMAGE=late-flag``
      - seven more stages in front of ``impulse_flag``
      - FAIL, impulse decision after 13 cycles
+   * - ``make check-history-gate HISTORY_GATE_DAMAGE=never-close``
+     - bit 0 of the idle counter's next value inverted outside valid cycles
+       (the sign-off mutant at ``rtl/ind_envelope.sv:35``), so the counter
+       stays at 0
+     - FAIL in ``random`` with 49 errors, the first ``HISTORY GATE cycle 2606:
+       enable 1 test_enable 0, expected 0 after 16 idle cycles (reset 0
+       sq_valid 0)``. The testbench itself passes every run.
+   * - ``make check-history-gate HISTORY_GATE_DAMAGE=early-close``
+     - the gate closes after 15 idle cycles
+     - FAIL in ``random``, ``expected 1 after 15 idle cycles``, and the
+       testbench's ``blk_data`` mismatches from line 2,626 on
+   * - ``make check-fold FOLD_DAMAGE=data``
+     - D of ``u_code.code_pair[0]$_DFF_P__clone1`` moved to ``_09121_``
+     - FAIL, ``fold_clones: \u_code.code_pair[0]$_DFF_P__clone1/D comes from
+       ('\\u_ring.beat_count[2]$_SDFFE_PP0P_', 1), its source's from
+       ('\\u_code.impulse_line[79][0]$_SDFF_PP0_', 1)``
+   * - ``make check-fold FOLD_DAMAGE=clock``
+     - CLK of the same clone moved from ``core_clk`` to ``_08512_``, the q
+       history's gated clock
+     - FAIL, ``fold_clones: \u_code.code_pair[0]$_DFF_P__clone1/CLK comes from
+       ('_08512_', 0), its source's from ('core_clk', 0)``
+   * - ``make equiv-mutants EQUIV_MUTANTS=aligner-141-bit6``
+     - bit 6 of ``{read_frame, 5'd0} + 13'd64`` stuck at 0 in channel 6
+     - FAIL, ``NOT EQUIVALENT at jawfish_ind in 53 s``, with the read address
+       of channel 6 (``ram_addr``) named as the place of the difference
+   * - ``make equiv-mutants EQUIV_MUTANTS=envelope-22-early``
+     - the history gate closes after 15 idle cycles, proved at
+       ``ind_envelope``
+     - FAIL, ``NOT EQUIVALENT at ind_envelope in 25 s``
 
 Limits
 ------
@@ -209,21 +311,94 @@ Limits
   patterns leave no unknown output, not that no other pattern can.
 - The netlist runs have no timing, so they say nothing about hold or reset
   recovery.
+- The history gate check sees ``scan_en`` at 0 only, as the testbench holds
+  it. No run starts a reset while the gate is closed, so the reset term of the
+  enable is never the only thing that holds it open.
 
 Mutant survivors
 ----------------
 
-The sign-off command's mutant check passes, with three survivors that no test
-can kill. We found each by reasoning and did not prove it with a tool.
+The sign-off mutant check passes with three survivors (``make ci`` on this
+tree: 28 of 30 drawn mutants caught and one proved equivalent by the check
+itself, 19 of 20 in control logic). None of them changes an output in the
+testbench's runs. One is now killed by the history gate check, and the
+equivalence tool proves the other two equal to the unchanged design, one of
+them at the top and one at the ports of its unit.
 
-- ``rtl/ind_aligner.sv:141``, bit 3 of ``{read_frame, 5'd0} + 13'd64`` stuck at
-  0. Bits 4 to 0 of both operands are zero, so bit 3 of the sum is always zero.
-- ``rtl/ind_envelope.sv:37``, bit 1 of the idle counter inverted in its
-  increment. The counter then runs 0, 3, 2, 1, 4, 7 and so on, still reaching 16
-  after 16 idle cycles, so the history gate closes in the same cycle.
-- ``rtl/ind_envelope.sv:35``, bit 0 of the increment's result inverted. The
-  counter stays at 0, so the history gate never closes during idle input. The
-  history then keeps shifting in zeros, which changes power and no output.
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Shown by
+     - Result
+   * - ``rtl/ind_envelope.sv:35`` (control)
+     - bit 0 of the idle counter's next value inverted outside valid cycles.
+       The counter stays at 0 and the history gate never closes.
+     - ``make check-history-gate HISTORY_GATE_DAMAGE=never-close``
+     - killed (see Bad inputs). The sign-off check still lists it as a
+       survivor, because its testbench cannot see the gate.
+   * - ``rtl/ind_aligner.sv:141``
+     - bit 3 of ``{read_frame, 5'd0} + 13'd64`` stuck at 0 in channel 6
+     - ``make equiv-mutants``, at ``jawfish_ind``, from any power-up state
+     - EQUIVALENT in 14 s
+   * - ``rtl/ind_envelope.sv:37``
+     - bit 1 of the idle counter inverted at the increment's input. The
+       counter runs 0, 3, 2, 1, 4, 7, 6, 5 and so on, and still reaches 16
+       after 16 idle cycles.
+     - ``make equiv-mutants``, at ``ind_envelope``, from the states after 2
+       reset cycles
+     - EQUIVALENT in 96 s. At ``jawfish_ind`` the proof found no answer.
+
+``make equiv-mutants`` first proves the netlist synthesized from the
+unchanged RTL (``build/synth/jawfish_ind.v``) equal to that RTL, as
+``make equiv-synth`` does (22 s). For each mutant, ``scripts/equiv_mutants.sh``
+writes a copy of the RTL in ``build/equiv_mutants`` in which a ``sed`` line
+changes the one line as the sign-off report gives it, and proves the same
+netlist equal to the copy. The aligner's mutant is confined to channel 6 by
+the ``CHANNEL`` parameter, as in the report. Every proof holds ``scan_en`` at
+0 and shows that each power-up state of the netlist behaves as some state of
+the RTL. The mutated and the unchanged RTL therefore have one implementation
+in common. The ``rtl/`` files are never changed.
+
+The second envelope mutant changes the counter's code, not the cycle in which
+it reaches 16. Bit 1 of the mutant's counter is the XOR of bits 1 and 0 of the
+unchanged one, so no register of one design pairs with a register of the
+other. At ``jawfish_ind`` the tool found no such relation from any power-up
+state, nor from a reset of 4 or 40 cycles, within budgets of 900 to 1,800 s
+(the jobs and answers are in ``tools/README.rst``). We therefore proved it at
+the ports of ``ind_envelope``. A netlist of the unchanged unit, synthesized
+for the proof, is proved equal to the unchanged unit (2 s) and to the mutated
+one (96 s), both from the states after the unit's reset has been high for 2
+cycles. The top instantiates ``ind_envelope`` once and drives its reset from
+the core reset, which a reset of the minimum length holds high for 32 cycles.
+The top therefore behaves the same after every core reset. This step rests on
+that argument, and the proof at the top level stays open.
+
+Bits 0 to 5 of ``{read_frame, 5'd0} + 13'd64`` are always zero, so bit 4
+stuck at 0 (``EQUIV_MUTANTS=aligner-141-bit4``) is equivalent too (15 s). The
+failing input of the target is bit 6 stuck at 0 (see Bad inputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Output
+     - Run time
+   * - ``make equiv-mutants``
+     - ``aligner-141-bit3: EQUIVALENT at jawfish_ind``,
+       ``ind_envelope unchanged: EQUIVALENT``,
+       ``envelope-37-bit1: EQUIVALENT at ind_envelope``,
+       ``equiv-mutants: PASS, 2 mutants proved equal to the unchanged RTL's
+       netlist``
+     - 2 min 7 s
+   * - ``make equiv-mutants EQUIV_MUTANTS=aligner-141-bit4``
+     - ``EQUIVALENT at jawfish_ind``
+     - 15 s for the proof
+   * - ``make equiv-mutants EQUIV_MUTANTS=envelope-37-bit1-top``
+     - ``envelope-37-bit1-top: NO ANSWER at jawfish_ind``, from the states
+       after a 4-cycle core reset, and the target fails
+     - 22 min 39 s
 
 Two earlier survivors got better tests: the ``random`` run has idle gaps of
 5 to 40 cycles, some behind a full-scale cycle, and the ``kurtosis`` run has
