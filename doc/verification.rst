@@ -240,6 +240,36 @@ marked, 393 ring output beats). Both latencies are the ones that the
 specification derives (stage 6, and cycle 64w+73 for a window ending in cycle
 64w+63).
 
+Layout checks
+-------------
+
+Four checks of our own read the layout rather than simulate it. They run in
+``make own-checks`` and ``make handoff`` on the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Fails when
+   * - ``make check-floorplan``
+     - floorplan and placed DEF, flow settings
+     - the outline, utilization, SRAM rows, keep-outs, pin sides and
+       layers, scan swap or chain lengths miss the specification
+   * - ``make check-stages``
+     - final database, extracted parasitics at SS
+     - the worst setup slacks of the kurtosis stages spread over more than
+       150 ps
+   * - ``make check-fanout``
+     - final database, the clone map of the cloning stage
+     - a flag register or clone drives more than 16 loads, counted through
+       buffers and inverters, or a register or clone of the map is missing
+       from the database, or a clone stands outside the map
+   * - ``make views``
+     - the hand-off views and the final DEF
+     - a view is missing, differs from the DEF in pins or outline, a fast
+       model is no faster than its slow one, or two modes give the same model
+
 Bad inputs
 ----------
 
@@ -290,6 +320,23 @@ fails.
        history's gated clock
      - FAIL, ``fold_clones: \u_code.code_pair[0]$_DFF_P__clone1/CLK comes from
        ('_08512_', 0), its source's from ('core_clk', 0)``
+   * - ``make check-fanout FANOUT_DAMAGE=merge``
+     - the loads of ``u_code.code_pair[0]``'s clone moved onto its source, in
+       the session's copy of the final database
+     - FAIL, ``flag fanout: FAIL, 12 registers and clones, at most 28 loads
+       (limit 16), 1 over``
+   * - ``make check-stages STAGES_SPREAD_LIMIT_PS=100``
+     - the limit lowered below the measured spread
+     - FAIL, ``spread_ps 119.1 (limit 100.0)``, ``KURTOSIS STAGES FAIL``
+   * - ``scripts/check_placement.py`` on a placed DEF with the SRAM of
+       channel 0 moved to (150, 90) um
+     - an SRAM in the notch
+     - FAIL, ``SRAM pairs``, ``SRAM legality  outside the L`` and
+       ``keep-outs (rows)``, 3 checks failed
+   * - ``scripts/check_views.py`` on a copy of the views whose ``shift`` SS
+       model is the ``func`` one
+     - one mode's model for the other's
+     - FAIL, ``the slow views of func and shift are the same model``
    * - ``make equiv-mutants EQUIV_MUTANTS=aligner-141-bit6``
      - bit 6 of ``{read_frame, 5'd0} + 13'd64`` stuck at 0 in channel 6
      - FAIL, ``NOT EQUIVALENT at jawfish_ind in 53 s``, with the read address
