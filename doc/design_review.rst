@@ -100,7 +100,8 @@ Findings of the plan review
      - serious
      - Clusters of at most 15 functional sinks, and the fanout report is
        written after stitching and counts every input pin.
-     - Fanout report on the stitched netlist, at most 16 loads asserted
+     - Fanout report on the stitched netlist, at most 16 loads asserted, and
+       again on the final routed database (``make check-fanout``, run r07)
    * - 11
      - Map slots 2c and 2c+8 do not exist for c >= 4.
      - minor

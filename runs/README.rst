@@ -79,3 +79,23 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 5,706 (cells)
      - ``r06_first_signoff.rst``
+   * - r07
+     - 8b48a86 (RTL 944501f)
+     - whole sign-off from a clean checkout, die-area goal
+     - +32.1
+     - 0
+     - +35.4 / +15.1
+     - 0
+     - 0
+     - 5,706 (cells)
+     - ``r07_closure_against_outline.rst``
+   * - r08
+     - 8b48a86 (RTL 944501f)
+     - release sign-off on the r07 build
+     - +32.1
+     - 0
+     - +35.4 / +15.1
+     - 0
+     - 0
+     - 5,706 (cells)
+     - ``r08_release_1_0.rst``
