@@ -202,3 +202,99 @@ was worked through in the same way.
        12 bits.
      - ``aligner`` (span 4,095), ``workload`` (SC-QAM spans of 600 to 1,200
        pairs)
+
+Map SRAM clock gate
+-------------------
+
+Release 1.1 gates each map SRAM clock (see the RTL freeze in the
+specification). Before the RTL was changed, the change was reviewed from the
+specification and the change alone, and the cases below were worked through
+it. For channel c the read slot is cycle t = 16f+9+c and the next write slot is
+t+8, so an enabled channel's SRAM sees an edge every 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 36
+
+   * - No.
+     - Case and finding
+     - Change
+     - Covered by
+   * - R1
+     - Read data between accesses. The word buffer takes ``rd_out`` only at
+       edge t+1. ``rd_out`` now keeps the last word until the next access
+       instead of turning unknown in the SRAM model, so behaviour is
+       unchanged, but a stray read of ``rd_out`` would no longer show X.
+     - none
+     - All ten bench runs, unchanged, compared with the model (sign-off
+       bench). The word-buffer assertion that the review asked for was not
+       added, and the lost X is listed as a weakness.
+   * - R2
+     - First access after each reset. From edge E'+2 the chip enable is 0,
+       so the gate stays closed for the rest of the reset, and the first
+       gated edge after it is the first access, with a clean enable.
+     - none
+     - ``core_reset`` and the power-up of every bench run; ``make
+       check-reset-x`` on the routed netlist. The review's assertions on the
+       gated clock in reset were not added, since the bench is locked.
+   * - R3
+     - The rule that every gate is forced on in reset does not hold for
+       this gate. The rule serves registers behind a gate, and the SRAM has
+       no reset.
+     - specification: the map SRAM gates are stated as the exception
+     - Clock gating in the specification. No check lists the gates'
+       enables against the rule.
+   * - R4
+     - Shift. The gate is open, the chip and write enables are held off,
+       and nothing is written.
+     - none
+     - ``make check-scan`` on the routed netlist (every chain shifted). No
+       assertion on the SRAM enables in shift was added.
+   * - R5
+     - Capture. With ``scan_en`` low the gate follows the chip enable, and
+       a capture can write the map, as before the change. The wrapper
+       comment claimed that scan never writes the map.
+     - RTL comment: shifting never writes the map
+     - Not simulated: capture mode is not modelled (listed in the README).
+   * - R6
+     - The test enable could act after the gate's latch.
+     - none: the cell's Liberty gives ``latch_posedge_precontrol``, so the
+       test enable is latched with the enable
+     - Sign-off timing of both modes at SS and FF.
+   * - R7
+     - SRAM inputs. Unless the flow moves the gate's clock pin up the tree,
+       the SRAM clock arrives later by the gate's delay, and hold at every
+       SRAM input fails. The x1 gate cannot drive the 25 fF clock pin.
+     - layout flow: the gate's clock pin is hung after the tree on the net
+       that puts the SRAM clock pin 40 ps ahead of the registers' mean, and
+       the gate drives the pin through a clock buffer of its own
+     - Clock insertion reports (SRAM arrivals) and sign-off slack at SS and
+       FF in both modes, run r12.
+   * - R8
+     - The gate's enable is a new setup end, captured early. The test
+       enable is held by case analysis in both modes.
+     - none
+     - Enable slack in run r10: setup +556 ps or more at SS, hold +90 ps or
+       more at FF.
+   * - R9
+     - Read data path. The SRAM arrival does not change, and hold at
+       ``rd_out`` is still timed against edge t+1, which capture can use.
+     - none: no exception is added
+     - Sign-off slack, run r12.
+   * - R10
+     - The gate cannot stand beside the clock pin, which faces the channel.
+     - layout flow: the gate and its buffer are put at the pin and
+       legalized to the nearest rows
+     - Gate positions in run r10. No own check measures the gated clock
+       wire.
+   * - R11
+     - Stuck-at faults on the gate's enable are seen only through the SRAM,
+       and a stuck-at-0 would stop every map access.
+     - specification (Test): a functional map test covers it
+     - Not run: there is no fault simulation with the SRAMs (sign-off's
+       fault check is not applicable).
+   * - R12
+     - Power. 14 idle edges in 16 are removed, about 20 mW for eight
+       channels. The 2.5 mW per SRAM that the limits take for IR stays.
+     - none
+     - Sign-off power, run r12.

@@ -517,9 +517,16 @@ tied low, and the layout flow swaps and stitches the flops.
      - ``ring_clk``
      - at most 600 flops
 
-Chains are stitched by location after the first global placement, and none ends
-on a synchronizer's first stage. Clock gates take ``scan_en`` as their test
-enable. SRAM chip and write enables are held off while ``scan_en`` is high.
+Chains are stitched by location after the first global placement, and again
+along the leaves of the clock tree once it is built, and none ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` as their test enable.
+SRAM chip and write enables are held off while ``scan_en`` is high.
+
+The map SRAMs are black boxes to pattern generation, so the enable of each map
+SRAM's clock gate and the SRAM's chip and write enables can be seen only
+through the SRAM. A stuck-at-0 on the gate's enable would stop every map
+access. It is left to a functional map test, a write followed by a read into
+the word buffer, as every aligner run of the bench does.
 
 Port budgets of the test ports are our own, since the requirements give none.
 
@@ -537,8 +544,11 @@ Port budgets of the test ports are our own, since the requirements give none.
 Clock gating uses the ICG cell behind one wrapper. Gated groups: the datapath
 stages on the valid pipeline, the kurtosis end-of-window stages (one window in
 64 cycles), the aligner word registers (one write and one read in 16 cycles),
-the shadow registers and the ring registers. Every gate's enable is forced on
-while its domain's reset is asserted.
+the map SRAM clocks (the same two access cycles in 16), the shadow registers
+and the ring registers. Every gate's enable is forced on while its domain's
+reset is asserted, so that the registers behind it are cleared. The map SRAM
+gates are the exception. Their enable is the SRAM chip enable alone, because
+the SRAM has no reset, so they stay closed during reset.
 
 The q history's gate stays open in every cycle with a valid squarer output or
 the core reset, and for 16 cycles after the last of them. It is closed from the
@@ -640,6 +650,15 @@ RTL freeze
 The RTL is frozen at commit 944501f, the RTL of the first full sign-off run.
 From then on an RTL change needs a reason from a report, a review or a failing
 test. The outline is frozen with it.
+
+Release 1.1 changes the RTL once after the freeze. Each map SRAM is clocked
+through a clock gate in the map memory wrapper, opened by the SRAM chip enable
+and held open while ``scan_en`` is high. The reason is the sign-off power
+report of release 1.0 (TT, workload). Each map SRAM drew 2.86 mW on its clock
+pin, charged on every ``core_clk`` edge whatever the chip enable, while a map
+is accessed in 2 cycles of 16. The change was reviewed against this
+specification before it was made, and the design review notes list the
+findings with their tests.
 
 .. list-table::
    :header-rows: 1
