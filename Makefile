@@ -76,7 +76,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   DESIGN_HOME=$(CURDIR) WORK_HOME=$(CURDIR)/$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME)
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN_NAME)/base
 # The back end's hooks and settings rerun only the back end (flow/backend_targets.mk).
-BACKEND_ONLY_FILES := flow/backend.mk flow/backend_targets.mk flow/cts_prepare.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl
+BACKEND_ONLY_FILES := flow/backend.mk flow/backend_targets.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_restitch.tcl \
+  flow/route.tcl flow/eco.tcl
 FLOW_FILES := $(filter-out $(BACKEND_ONLY_FILES),$(wildcard flow/*.mk flow/*.tcl scripts/floorplan.py)) \
   constraints/func.sdc tools/tools.mk
 FLOW_SETTINGS = $(TOOL_VERSIONS) $(FLOW_HOME)
@@ -177,7 +178,8 @@ signoff: backend
 	exit $$status
 
 # Every own check runs, and any failure fails the target.
-OWN_CHECKS = "check-floorplan PLACED_STAGE=place" "check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" \
+OWN_CHECKS = "check-floorplan PLACED_STAGE=place" \
+  "check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v SCAN_REPORT=$(BACKEND_REPORTS)/scan_chains.rpt" \
   "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-history-gate equiv-mutants \
   check-stages check-fanout equiv-final
 

@@ -9,7 +9,7 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 BACKEND_RESULTS := $(BACKEND_DIR)/results/asap7/$(DESIGN_NAME)/base
 BACKEND_LOGS := $(BACKEND_DIR)/logs/asap7/$(DESIGN_NAME)/base
 BACKEND_REPORTS := $(BACKEND_DIR)/reports/asap7/$(DESIGN_NAME)/base
-BACKEND_FILES := flow/backend.mk flow/cts_prepare.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl \
+BACKEND_FILES := flow/backend.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_restitch.tcl flow/route.tcl flow/eco.tcl \
   constraints/func.sdc constraints/shift.sdc
 REMOVED_CELLS := TAPCELL* FILLER* DECAP*
 

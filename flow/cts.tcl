@@ -54,24 +54,6 @@ proc late_arrival {iterm} {
   return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
 }
 
-proc first_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # The clock whose source port drives a net.
 proc clock_of_net {net} {
   foreach clock [all_clocks] {
@@ -126,16 +108,18 @@ proc nearest_net {nets pin wanted} {
 }
 
 # SRAM CLOCKS
-# Each SRAM gets a clock buffer of its own, on the tree net whose arrival puts its clock pin SRAM_CLOCK_ADVANCE
-# ahead of the registers' mean. The early clock pays for the SRAM hold time, so that its inputs need few hold
-# buffers, and the 25 fF clock pin slows no register leaf. The buffer delay is first guessed, then measured.
-if {![info exists ::sram_clock_nets] || ![dict size $::sram_clock_nets]} {
-  utl::error FLW 953 "no SRAM clock pins were taken off before the tree was built"
+# Each SRAM clock gate hangs on the tree net whose arrival puts the SRAM clock pin SRAM_CLOCK_ADVANCE ahead of
+# the registers' mean. The early clock pays for the SRAM hold time, so that its inputs need few hold buffers.
+# The gate stands beside the clock pin and drives it through a buffer of its own, because the gate cannot drive
+# the 25 fF pin. The delay through both is first guessed, then measured.
+if {![info exists ::sram_clock_gates] || ![dict size $::sram_clock_gates]} {
+  utl::error FLW 953 "no SRAM clock gates were taken off before the tree was built"
 }
 set advance $::env(SRAM_CLOCK_ADVANCE)
-set guessed_delay 40.0
+set guessed_delay 60.0
 set sram_clocks {}
-dict for {name root_name} $::sram_clock_nets {
+dict for {name gate_info} $::sram_clock_gates {
+  lassign $gate_info gate_name root_name
   if {![dict exists $candidates $root_name]} {
     dict set candidates $root_name [tree_nets [$block findNet $root_name]]
   }
@@ -145,32 +129,41 @@ dict for {name root_name} $::sram_clock_nets {
   }
   set wanted [expr {[register_mean [clock_of_net [$block findNet $root_name]]] - $advance}]
   set pin [[$block findInst $name] findITerm clk]
-  $pin connect [$block findNet [nearest_net $nets $pin [expr {$wanted - $guessed_delay}]]]
   lassign [centre [$pin getBBox]] x y
-  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins "$name/clk"] \
-    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] -buffer_name sram_clock -net_name sram_clock
-  dict set sram_clocks $name $wanted
+  set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins "$name/clk"] -location $location \
+    -buffer_name sram_clock -net_name sram_clock
+  set gate [$block findInst $gate_name]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect [$block findNet [nearest_net $nets $pin [expr {$wanted - $guessed_delay}]]]
+  dict set sram_clocks $name [list $wanted $gate]
 }
 
 estimate_parasitics -placement
-dict for {name wanted} $sram_clocks {
+dict for {name clock_info} $sram_clocks {
+  lassign $clock_info wanted gate
+  set gate_clock [$gate findITerm CLK]
   set pin [[$block findInst $name] findITerm clk]
-  set buffer_input [first_input [[driver_of [$pin getNet]] getInst]]
-  set delay [expr {[late_arrival $pin] - [late_arrival $buffer_input]}]
-  set nets [dict get $candidates [dict get $::sram_clock_nets $name]]
+  set delay [expr {[late_arrival $pin] - [late_arrival $gate_clock]}]
+  set nets [dict get $candidates [lindex [dict get $::sram_clock_gates $name] 1]]
   set net [nearest_net $nets $pin [expr {$wanted - $delay}]]
-  if {$net ne [[$buffer_input getNet] getName]} {
-    $buffer_input disconnect
-    $buffer_input connect [$block findNet $net]
+  if {$net ne [[$gate_clock getNet] getName]} {
+    $gate_clock disconnect
+    $gate_clock connect [$block findNet $net]
   }
 }
 
 estimate_parasitics -placement
-dict for {name wanted} $sram_clocks {
+dict for {name clock_info} $sram_clocks {
+  set wanted [lindex $clock_info 0]
   set arrival [late_arrival [[$block findInst $name] findITerm clk]]
   utl::info FLW 955 [format "%s clocked at %.1f ps, %+.1f ps from the wanted %.1f ps" $name $arrival \
     [expr {$arrival - $wanted}] $wanted]
 }
+
+# SCAN CHAINS ALONG THE TREE
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # CLOCK PORTS
 # A clock port that still drives registers directly, as the tree builder may leave a clock of ten registers
