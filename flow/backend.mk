@@ -34,5 +34,7 @@ override FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7
 export FILL_CELLS
 
 # ECO
-# The routed database is timed with extracted parasitics, one corner to a session, so a small margin serves.
-export ECO_HOLD_MARGIN = 5
+# The routed database is timed with extracted parasitics, one corner to a session, and hold is repaired to the
+# sign-off aim of 10 ps plus 2 ps, which covers the 0.8 ps by which sign-off read hold below our extraction (run
+# r07).
+export ECO_HOLD_MARGIN = 12

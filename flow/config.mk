@@ -21,9 +21,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # The platform assigns its own list after this file, so ours is an override. Flops without an SDFHx1 twin
-# and every RVT cell are barred, which keeps the scan swap one to one.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* \
-  DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
+# and every RVT cell are barred, which keeps the scan swap one to one. The platform bars the weak xp cells to
+# ease congestion; the list names their families one by one so that the hold buffers (HB1xp67 to HB4xp67)
+# stay free for hold repair.
+override DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* \
+  MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* XOR*xp*_ASAP7* \
+  XNOR*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
 export DONT_USE_CELLS
 
 # SYNTHESIS
@@ -35,10 +38,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # REPAIR
-# Hold is repaired to 20 ps. Most ends under it are the scan QN to SI hops, which meet hold at FF by about
-# 11 ps unbuffered, so nearly every scan link gets a buffer. The margin covers the gap between the flow's
-# extraction and sign-off's. 10 ps would save about 5,500 cells and leave 4 ps of hold at FF (run r04).
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired before routing to the sign-off aim of 10 ps plus 2 ps, the median drop of hold from global
+# route to the extracted database (run r10). One end in ten drops 7 ps or more. The ECO repairs those on
+# extracted parasitics, since a margin that covered them would buffer nearly every scan hop.
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

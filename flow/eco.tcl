@@ -60,7 +60,7 @@ set report [open $::env(ECO_REPORT) w]
 puts $report "mode $::env(ECO_MODE), corner $::env(ECO_CORNER)"
 extract
 lassign [measure before] setup hold electrical
-if {$setup >= 0 && $hold >= 0 && !$electrical} {
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && !$electrical} {
   puts $report "setup, hold and electrical limits are met, the database is kept"
   puts $report "runtime_s [expr {[clock seconds] - $started}]"
   close $report
@@ -82,7 +82,7 @@ global_route -start_incremental
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0 -verbose
 }
-if {$hold < 0} {
+if {$hold < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 if {$electrical} {
