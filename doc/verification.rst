@@ -243,7 +243,7 @@ specification derives (stage 6, and cycle 64w+73 for a window ending in cycle
 Layout checks
 -------------
 
-Four checks of our own read the layout rather than simulate it. They run in
+Five checks of our own read the layout rather than simulate it. They run in
 ``make own-checks`` and ``make handoff`` on the final database.
 
 .. list-table::
@@ -265,6 +265,11 @@ Four checks of our own read the layout rather than simulate it. They run in
      - a flag register or clone drives more than 16 loads, counted through
        buffers and inverters, or a register or clone of the map is missing
        from the database, or a clone stands outside the map
+   * - ``make check-hold-buffers``
+     - final database
+     - more than 3,500 buffers come from hold repair, or a buffer carries a
+       name that none of the flow's steps gives (it could be an uncounted
+       hold repair), or no clock tree buffer is found
    * - ``make views``
      - the hand-off views and the final DEF
      - a view is missing, differs from the DEF in pins or outline, a fast
@@ -325,6 +330,18 @@ fails.
        the session's copy of the final database
      - FAIL, ``flag fanout: FAIL, 12 registers and clones, at most 28 loads
        (limit 16), 1 over``
+   * - ``make check-hold-buffers HOLD_BUFFERS_DAMAGE=unlisted``
+     - one hold buffer renamed ``delay_fix_1``, in the session's copy of the
+       final database
+     - FAIL, ``1 buffers of no known origin (delay_fix_1)``
+   * - ``make check-hold-buffers HOLD_BUFFERS_DAMAGE=excess``
+     - a BUFx2 in front of the D pin of 3,501 registers, under the hold
+       repair's names
+     - FAIL, ``5669 hold-repair buffers, over the limit of 3500``
+   * - ``scripts/hold_buffers.tcl`` on the final database of release 1.0
+       (run r07)
+     - a real database over the limit
+     - FAIL, ``10597 hold-repair buffers, over the limit of 3500``
    * - ``make check-stages STAGES_SPREAD_LIMIT_PS=100``
      - the limit lowered below the measured spread
      - FAIL, ``spread_ps 119.1 (limit 100.0)``, ``KURTOSIS STAGES FAIL``

@@ -23,7 +23,7 @@ CORNER_LIBS_fast = $(call corner_libs,FF)
 CORNER_LIBS_typical = $(call corner_libs,TT)
 
 .PHONY: backend backend-cts backend-grt backend-route backend-final backend-timing backend-summary views \
-  backend-picture equiv-final check-fanout clock-insertion handoff clean-backend
+  backend-picture equiv-final check-fanout check-hold-buffers clock-insertion handoff clean-backend
 
 backend: backend-timing views backend-picture backend-summary
 
@@ -185,6 +185,20 @@ check-fanout: $(BACKEND_RESULTS)/6_final.odb
 	  $(call run_pnr_script,scripts/flag_fanout.tcl,$(basename $(FANOUT_REPORT)).log)
 	@cat $(FANOUT_REPORT)
 
+# HOLD REPAIR
+# Hold-repair buffers on the final routed database, every buffer counted under the step that made it. Release
+# 1.1 allows 3,500.
+HOLD_BUFFER_LIMIT := 3500
+HOLD_BUFFERS_DAMAGE ?= none
+HOLD_BUFFERS_REPORT = $(if $(filter none,$(HOLD_BUFFERS_DAMAGE)),$(VIEWS_DIR),$(CHECKS_DIR))/hold_buffers$(if $(filter none,$(HOLD_BUFFERS_DAMAGE)),,.$(HOLD_BUFFERS_DAMAGE)).txt
+
+check-hold-buffers: $(BACKEND_RESULTS)/6_final.odb
+	mkdir -p $(dir $(HOLD_BUFFERS_REPORT))
+	HOLD_ODB=$< HOLD_LIBS="$(CORNER_LIBS_slow)" HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) HOLD_DAMAGE=$(HOLD_BUFFERS_DAMAGE) \
+	  HOLD_REPORT=$(HOLD_BUFFERS_REPORT) $(call run_pnr_script,scripts/hold_buffers.tcl,$(basename $(HOLD_BUFFERS_REPORT)).log) \
+	  || { cat $(HOLD_BUFFERS_REPORT) 2>/dev/null; exit 1; }
+	@cat $(HOLD_BUFFERS_REPORT)
+
 # ROUTED DATABASE
 # The hand-off set carries the final database with the constraints of both modes.
 $(VIEWS_DIR)/database/$(DESIGN_NAME).odb: $(BACKEND_RESULTS)/6_final.odb constraints/func.sdc constraints/shift.sdc
@@ -225,5 +239,5 @@ $(VIEWS_DIR)/clock_insertion_%.txt: $(VIEWS_DIR)/checked scripts/clock_insertion
 # HAND-OFF SET
 # The views, the routed database with its constraints, and the stage-slack, fanout and clock reports of
 # the final database, all in build/views.
-handoff: views check-fanout check-stages clock-insertion $(VIEWS_DIR)/database/$(DESIGN_NAME).odb
+handoff: views check-fanout check-hold-buffers check-stages clock-insertion $(VIEWS_DIR)/database/$(DESIGN_NAME).odb
 	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/database
