@@ -134,6 +134,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains; the RTL ties the scan outputs low"
 
+# RELEASE 1.1 TARGETS
+# Power and area recovery on the outline and port budgets of release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 40.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5300
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 # HAND-OFF VIEWS
 # The abstract, the timing views of both modes at both corners and the pin order are committed; make views
 # rebuilds them.
