@@ -1,7 +1,8 @@
 BACKEND_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # CLOCK TREE
-# The SRAM clock pins leave the net while the tree is built and join the register tree afterwards.
+# The SRAM clock gates leave the net while the tree is built and join the register tree afterwards, and the
+# scan chains are stitched again along the tree's leaves.
 export PRE_CTS_TCL = $(BACKEND_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(BACKEND_SCRIPTS)/cts.tcl
 export CTS_CLOCK_LAYER = M5
@@ -13,8 +14,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export SMALL_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
 # SRAM clock pins are aimed 40 ps ahead of the registers' mean at SS, to pay for most of their 50 ps hold
-# time. The tree nets within reach of the pins leave them 17 to 26 ps ahead after routing (run r07), and
-# the SRAM inputs meet hold with that.
+# time. Each SRAM's clock gate hangs on the tree net within reach that comes nearest, and drives the pin through
+# this buffer. After routing the pins lead by 16 to 49 ps (run r10), and the SRAM inputs that still miss hold
+# get hold buffers.
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE = 40
 
