@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that reached the stage named. Slacks are at SS in ``func``
 unless marked, in ps, from the flow's own timing (placement or global-route
-parasitics, or extraction after routing). The records beside this file give
+parasitics, or extraction after routing). Cell area is the area of the
+standard cells without the SRAMs, measured as sign-off's cell area. The records beside this file give
 the paths, the diagnosis and the fix of each run that decided something.
 
 .. list-table::
@@ -17,7 +18,7 @@ the paths, the diagnosis and the fix of each run that decided something.
      - Hold (SS / FF)
      - Overflow
      - DRC
-     - Area (um2)
+     - Cell area (um2)
      - Record
    * - r01
      - 12ed96c
@@ -27,7 +28,7 @@ the paths, the diagnosis and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
-     - 9,581 (cells and SRAMs)
+     - 4,076
      - ``r01_first_synthesis.rst``
    * - r02
      - 12ed96c
@@ -37,7 +38,7 @@ the paths, the diagnosis and the fix of each run that decided something.
      - -18.3 / n/a (before the tree)
      - n/a
      - n/a
-     - 19,372 core L
+     - not recorded
      - ``r02_first_placement.rst``
    * - r03
      - c0d73b7
@@ -47,7 +48,7 @@ the paths, the diagnosis and the fix of each run that decided something.
      - +12.1 / +9.1
      - 0
      - 0
-     - 5,844 (cells)
+     - 5,844
      - ``r03_first_routed_layout.rst``
    * - r04
      - c0d73b7
@@ -57,7 +58,7 @@ the paths, the diagnosis and the fix of each run that decided something.
      - +8.4 / +4.3
      - 0
      - 0
-     - 5,404 (cells)
+     - 5,404
      - ``r04_hold_margin.rst``
    * - r05
      - 944501f
@@ -67,7 +68,7 @@ the paths, the diagnosis and the fix of each run that decided something.
      - +35.6 / +15.9
      - 0
      - 0
-     - 5,706 (cells)
+     - 5,706
      - ``r05_constant_nets_and_eco.rst``
    * - r06
      - 944501f
@@ -77,7 +78,7 @@ the paths, the diagnosis and the fix of each run that decided something.
      - +35.4 / +15.1
      - 0
      - 0
-     - 5,706 (cells)
+     - 5,706
      - ``r06_first_signoff.rst``
    * - r07
      - 8b48a86 (RTL 944501f)
@@ -87,7 +88,7 @@ the paths, the diagnosis and the fix of each run that decided something.
      - +35.4 / +15.1
      - 0
      - 0
-     - 5,706 (cells)
+     - 5,706
      - ``r07_closure_against_outline.rst``
    * - r08
      - 8b48a86 (RTL 944501f)
@@ -97,5 +98,35 @@ the paths, the diagnosis and the fix of each run that decided something.
      - +35.4 / +15.1
      - 0
      - 0
-     - 5,706 (cells)
+     - 5,706
      - ``r08_release_1_0.rst``
+   * - r09
+     - e78df93
+     - detailed route, map SRAM clock gate, chains along the tree, 1.0 hold settings
+     - +35.6
+     - 0
+     - +38.1 / +16.8
+     - 0
+     - 0
+     - 5,491
+     - ``r09_power_and_hold_recovery.rst``
+   * - r10
+     - 44d23f0
+     - detailed route and ECO, hold margins 12 ps, kit hold buffers; sign-off on its build
+     - +34.0 (sign-off +37.3)
+     - 0
+     - +35.7 / +12.9 (sign-off FF +12.6)
+     - 0
+     - 0
+     - 5,017
+     - ``r09_power_and_hold_recovery.rst``
+   * - r11
+     - 44d23f0, xp cells all barred
+     - detailed route and ECO, hold margins 12 ps, BUFx2 and BUFx4 hold buffers
+     - +36.8
+     - 0
+     - +33.5 / +12.9
+     - 0
+     - 0
+     - 5,090
+     - ``r09_power_and_hold_recovery.rst``
