@@ -8,9 +8,11 @@ resets, lands bumps on the M9 mesh and uses the notch for its own memories.
 These notes take the block in R0, with the notch at its north-east corner.
 Cycle-level behaviour is in the specification and the interface notes.
 
-These notes go with release 1.0. Unless a figure names another source, it
-comes from the routed layout of that release (RTL commit 944501f), rebuilt
-from a clean checkout and signed off in runs r07 and r08.
+These notes go with release 1.1. Unless a figure names another source, it
+comes from the routed layout of that release (RTL commit 781888e, flow commit
+ec1b536), rebuilt from a clean checkout and signed off in runs r12 and r13.
+Release 1.1 has the outline, pins, port budgets and supply grid of release
+1.0. Its clock tree, scan chains, timing views and power differ.
 
 Outline and notch
 -----------------
@@ -54,7 +56,7 @@ the south leg end 1.0 um below its floor. The obstructions reach the die edge,
 so a router that keeps its spacing to them keeps it to our shapes.
 
 Over the L itself the top must not place or route anything. We route signals
-on M2 to M7 (180 mm of wire in run r08), and power uses M1, M2 and M5 to M9. The
+on M2 to M7 (192 mm of wire in run r13), and power uses M1, M2 and M5 to M9. The
 only ways in are the signal pins on the die edges, the bumps on the M9 straps
 and the M8 strap ends on the west and east edges.
 
@@ -175,7 +177,7 @@ Seen from the clock port, the reference edge is later by the mean insertion
 delay of the next section. The top's clock tree should therefore take each
 clock port as a sink with that insertion delay, so that our registers and the
 top's registers see the same edge. An input then has to arrive at the pin
-within 425 ps of the registers' edge, which is 644.4 ps after the edge at the
+within 425 ps of the registers' edge, which is 668.9 ps after the edge at the
 ``core_clk`` port at SS.
 
 Clock insertion delay and skew
@@ -187,9 +189,9 @@ clocks and the extracted parasitics, and writes
 ``build/views/clock_insertion_slow.txt`` and ``clock_insertion_fast.txt``. A
 sink's arrival is taken midway between its early and late arrival (5% OCV),
 for the rising edge, from the clock port. The port is driven as by
-``BUFx4_ASAP7_75t_L`` (40.4 ps of slew at the ``core_clk`` port at SS and 21.2
+``BUFx4_ASAP7_75t_L`` (43.0 ps of slew at the ``core_clk`` port at SS and 22.0
 ps at FF), and the arrival at the port itself is 0. The figures below are from
-those two reports of the release build (``make handoff`` in run r07).
+those two reports of the release build (``make handoff`` in run r12).
 
 .. list-table::
    :header-rows: 1
@@ -205,60 +207,65 @@ those two reports of the release build (``make handoff`` in run r07).
    * - ``core_clk``
      - SS
      - registers
-     - 7,398
-     - 210.0
-     - 219.4
-     - 228.8
-     - 18.8
+     - 7,400
+     - 236.4
+     - 243.9
+     - 254.8
+     - 18.4
    * - ``core_clk``
      - SS
      - SRAM clock pins (estimate)
      - 8
-     - 193.7
-     - 197.2
-     - 202.6
-     - 8.9
+     - 195.3
+     - 210.9
+     - 228.3
+     - 33.0
    * - ``core_clk``
      - FF
      - registers
-     - 7,398
-     - 120.3
-     - 126.3
-     - 133.5
-     - 13.2
+     - 7,400
+     - 135.6
+     - 140.4
+     - 149.7
+     - 14.1
    * - ``core_clk``
      - FF
      - SRAM clock pins (estimate)
      - 8
-     - 109.3
-     - 113.8
-     - 117.3
-     - 8.0
+     - 107.1
+     - 118.3
+     - 128.7
+     - 21.6
    * - ``ring_clk``
      - SS
      - registers
      - 533
-     - 155.7
-     - 160.1
-     - 161.5
-     - 5.8
+     - 172.8
+     - 177.3
+     - 179.4
+     - 6.5
    * - ``ring_clk``
      - FF
      - registers
      - 533
-     - 87.8
-     - 89.6
-     - 92.1
-     - 4.4
+     - 102.3
+     - 104.2
+     - 105.6
+     - 3.3
 
 The mean at the registers is the figure that the port budgets count from. With
-the derates applied the register arrivals of ``core_clk`` span 192.7 ps early to
-247.6 ps late at SS and 111.2 to 143.5 ps at FF, and those of ``ring_clk``
-144.6 to 176.1 ps and 80.7 to 98.0 ps.
+the derates applied the register arrivals of ``core_clk`` span 218.8 ps early to
+275.8 ps late at SS and 125.3 to 161.2 ps at FF, and those of ``ring_clk``
+160.9 to 194.0 ps and 95.5 to 113.6 ps. Release 1.0 had a ``core_clk`` mean of
+219.4 ps at SS and 126.3 ps at FF, so a top balanced to 1.0 must move its
+``core_clk`` sink by 24.5 ps at SS and 14.1 ps at FF.
 
 The SRAM clock pins are hung ahead of the registers on purpose, to pay for the
-SRAM's hold time. They lead the register mean by 16.7 to 25.7 ps at SS and by
-9.1 to 17.0 ps at FF. Their load comes from the SRAM's typical-only model, so
+SRAM's hold time. Each SRAM is clocked through its clock gate in the map
+memory wrapper and a clock buffer beside its pin, and the gate hangs on the
+tree net that comes nearest to the aim of 40 ps ahead. They lead the register
+mean by 15.6 to 48.6 ps at SS and by 11.7 to 33.3 ps at FF, channels 0 and 1
+least. Their load comes from the SRAM's typical-only model, so
 the SRAM rows are estimates. ``ring_clk`` reaches no SRAM. Clock gates are not
 counted as sinks, and the registers behind them are.
 
@@ -349,14 +356,15 @@ reproduces from the routed DEF).
      - Value
      - Source
    * - static IR drop, ``VDD``
-     - 1.19% (8.35 mV), worst at ``g_channel[1].u_map_ram.u_sram`` (estimate)
-     - sign-off ``ir``, run r08, typical corner
+     - 0.72% (5.04 mV), worst at a clock buffer at (93.96, 123.93) um
+     - sign-off ``ir``, run r12, typical corner
    * - static IR drop, ``VSS``
-     - 1.23% (8.63 mV), worst at ``g_channel[2].u_map_ram.u_sram`` (estimate)
-     - sign-off ``ir``, run r08, typical corner
+     - 0.77% (5.37 mV), worst at a clock buffer at (5.29, 22.68) um
+     - sign-off ``ir``, run r12, typical corner
    * - power in the sustained workload
-     - 58.1 mW at TT (estimate)
-     - sign-off ``power``, run r08
+     - 36.9 mW at TT (estimate), 23.8 mW of it in the SRAMs and the 2.5 mW
+       each assumed for IR
+     - sign-off ``power``, run r12
    * - power of each SRAM
      - 2.5 mW, assumed
      - the specification's figure for IR analysis
@@ -442,11 +450,11 @@ respect to ``scan_in``, and a chain of even length does not.
      - Clock
      - Length (flops)
      - Polarity at ``scan_out``
-   * - 0, 1, 3, 5, 6
+   * - 0, 1, 3, 4, 7, 9, 10
      - ``core_clk``
      - 390
      - true
-   * - 2, 4, 7 to 18
+   * - 2, 5, 6, 8, 11 to 18
      - ``core_clk``
      - 389
      - inverted
@@ -456,14 +464,17 @@ respect to ``scan_in``, and a chain of even length does not.
      - true
 
 The lengths are from the scan chain report of that layout
-(``build/flow/reports/asap7/jawfish_ind/base/scan_chains.rpt``, with the flop
-order in ``scan_chains.txt`` beside it). Run r07 shifted all 20 chains in the
-routed netlist at 10 ns. A new layout gives new chains, so test patterns must
+(``build/backend/reports/asap7/jawfish_ind/base/scan_chains.rpt``, with the
+flop order in ``scan_chains.txt`` beside it). The chains are stitched again
+along the clock tree's leaves after the tree is built, so the report of the
+placement stage no longer gives the final order. Run r12 shifted all 20
+chains in the routed netlist at 10 ns. A new layout gives new chains, so test patterns must
 be made from its own report.
 
 - Shift: ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 10 ns (100 MHz).
-  Clock gates take ``scan_en`` as their test enable, and the SRAM chip and
-  write enables are held off while ``scan_en`` is high.
+  Clock gates take ``scan_en`` as their test enable, the map SRAM clock
+  gates included, and the SRAM chip and write enables are held off while
+  ``scan_en`` is high.
 - Functional mode: the top must tie ``scan_en`` and ``test_mode`` to 0. The
   ``func`` constraints and timing models assume both at 0 and carry no arcs on
   them.

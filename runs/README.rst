@@ -130,3 +130,23 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 5,090
      - ``r09_power_and_hold_recovery.rst``
+   * - r12
+     - ec1b536 (RTL 781888e)
+     - whole sign-off from a clean checkout, release 1.1 goals
+     - +37.3
+     - 0
+     - +35.7 / +12.6
+     - 0
+     - 0
+     - 5,017
+     - ``r12_release_1_1.rst``
+   * - r13
+     - ec1b536 (RTL 781888e)
+     - release sign-off on the r12 build
+     - +37.3
+     - 0
+     - +35.7 / +12.6
+     - 0
+     - 0
+     - 5,017
+     - ``r12_release_1_1.rst``
