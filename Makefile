@@ -180,8 +180,8 @@ signoff: backend
 # Every own check runs, and any failure fails the target.
 OWN_CHECKS = "check-floorplan PLACED_STAGE=place" \
   "check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v SCAN_REPORT=$(BACKEND_REPORTS)/scan_chains.rpt" \
-  "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-history-gate equiv-mutants \
-  check-stages check-fanout check-hold-buffers equiv-final
+  "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-history-gate check-map-clock \
+  equiv-mutants check-stages check-fanout check-hold-buffers equiv-final
 
 own-checks:
 	@failed=""; \
@@ -236,10 +236,11 @@ RESET_X_NETLIST ?= $(FLOW_DIR)/place.v
 RESET_X_DAMAGE ?= none
 LATENCY_DAMAGE ?= none
 HISTORY_GATE_DAMAGE ?= none
+MAP_CLOCK_DAMAGE ?= none
 FOLD_NETLIST ?= $(FLOW_DIR)/gpl.v
 FOLD_DAMAGE ?= none
 
-.PHONY: check-scan check-reset-x check-latency check-history-gate check-fold
+.PHONY: check-scan check-reset-x check-latency check-history-gate check-map-clock check-fold
 
 # The kit's SRAM model ORs a write into the old word, so the checks use a copy that overwrites it.
 $(CHECKS_DIR)/fakeram_256x64.v:
@@ -266,6 +267,13 @@ check-history-gate: $(CHECK_MODELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_history_gate.sh --out $(CHECKS_DIR)/history_gate \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
 	  --damage $(HISTORY_GATE_DAMAGE)
+
+# The map SRAM clock gates and the word-buffer loads against the rules of the design review (section Map SRAM
+# clock gate), in every cycle of the bench's runs. Like the history gate check, it runs on the RTL only.
+check-map-clock: $(CHECK_MODELS)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_map_clock.sh --out $(CHECKS_DIR)/map_clock \
+	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
+	  --damage $(MAP_CLOCK_DAMAGE)
 
 # The clone folding ahead of the CI equivalence proof, on a stitched netlist or a damaged copy of it.
 check-fold:

@@ -227,16 +227,17 @@ t+8, so an enabled channel's SRAM sees an edge every 8 cycles.
        unchanged, but a stray read of ``rd_out`` would no longer show X.
      - none
      - All ten bench runs, unchanged, compared with the model (sign-off
-       bench). The word-buffer assertion that the review asked for was not
-       added, and the lost X is listed as a weakness.
+       bench). ``make check-map-clock`` holds every word-buffer load to a
+       gated read at the edge before, in all ten runs. The bench alone
+       misses a late load, since ``rd_out`` now keeps its word.
    * - R2
      - First access after each reset. From edge E'+2 the chip enable is 0,
        so the gate stays closed for the rest of the reset, and the first
        gated edge after it is the first access, with a clean enable.
      - none
-     - ``core_reset`` and the power-up of every bench run; ``make
-       check-reset-x`` on the routed netlist. The review's assertions on the
-       gated clock in reset were not added, since the bench is locked.
+     - ``make check-map-clock`` in all ten bench runs: the gated clock is
+       known from edge E'+3, does not rise in reset and rises exactly in the
+       cycles with ``ce`` high. ``make check-reset-x`` on the routed netlist.
    * - R3
      - The rule that every gate is forced on in reset does not hold for
        this gate. The rule serves registers behind a gate, and the SRAM has

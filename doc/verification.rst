@@ -2,13 +2,14 @@ Jawfish-IND own checks
 ======================
 
 Jawfish-IND is verified against its reference model by the top-level testbench
-(see the testbench notes) and by sign-off. Four short simulations of our own
+(see the testbench notes) and by sign-off. Five short simulations of our own
 cover what neither of them measures: a shift through every scan chain of a
 stitched netlist, the outputs after each reset from an unknown start, the two
-decision latencies of the requirements, and the q history's clock gate in every
-cycle of the bench's runs. All four run in the four-state simulator and finish
-in seconds. Two more checks run no simulation: the clone folding ahead of the
-CI equivalence proof, and the proofs of the mutants that survive the sign-off
+decision latencies of the requirements, the q history's clock gate in every
+cycle of the bench's runs, and the map SRAM clock gates and word-buffer loads in
+the same runs. All five run in the four-state simulator and finish in seconds.
+Two more checks run no simulation: the clone folding ahead of the CI
+equivalence proof, and the proofs of the mutants that survive the sign-off
 mutant check (see Mutant survivors).
 
 .. list-table::
@@ -34,6 +35,10 @@ mutant check (see Mutant survivors).
      - RTL
      - ``tb/jawfish_ind_tb.sv`` with ``tb/checks/history_gate_monitor.sv``
      - ``scripts/check_history_gate.sh``
+   * - ``make check-map-clock``
+     - RTL
+     - ``tb/jawfish_ind_tb.sv`` with ``checks/map_clock_monitor.sv``
+     - ``scripts/check_map_clock.sh``
 
 Running
 -------
@@ -61,7 +66,7 @@ plusargs. Everything else goes to ``build/checks``.
      - ``build/flow/place.v``
      - netlist run after the RTL; empty for the RTL alone
    * - ``SCAN_DAMAGE``, ``RESET_X_DAMAGE``, ``LATENCY_DAMAGE``,
-       ``HISTORY_GATE_DAMAGE``, ``FOLD_DAMAGE``
+       ``HISTORY_GATE_DAMAGE``, ``MAP_CLOCK_DAMAGE``, ``FOLD_DAMAGE``
      - ``none``
      - run on a damaged copy instead (see Bad inputs)
    * - ``FOLD_NETLIST``
@@ -182,6 +187,45 @@ a hierarchical reference to ``dut.u_envelope`` failed it with ``bench/inside:
 runs also use the same bench on the synthesized and the routed netlist, where
 the envelope's names are gone. The monitor is therefore bound by this check
 alone, on the RTL only, and the sign-off mutant check does not see it.
+
+Map SRAM clock gate
+-------------------
+
+Each map SRAM takes its clock from a clock gate in ``ind_map_ram``, which the
+aligner's chip enable ``ce`` or ``scan_en`` opens. The check holds the gate and
+the word buffer behind it to the rules that the design review asks for (section
+Map SRAM clock gate), in every cycle of the bench's ten runs:
+
+- From the edge after the first edge in reset (E'+3 of the power-up reset,
+  see the specification, section Resets), the gated clock is never unknown.
+- While the core reset is asserted, from its second edge on, the gated clock
+  does not rise.
+- With ``scan_en`` low, the gated clock rises at a core edge exactly when
+  ``ce`` is 1 in the cycle that the edge ends, and never between core edges.
+- The word buffer loads (``read_capture`` high at an edge) only at the edge
+  right after a gated edge at which the SRAM reads, with ``ce_in`` 1 and
+  ``we_in`` 0.
+
+``checks/map_clock_monitor.sv`` is bound into ``ind_map_ram``, so each channel
+has its own monitor. It reads the gated clock and both enables at the SRAM's
+pins, and the core reset and ``read_capture`` in the channel's aligner. At each
+core edge it takes the values that the SRAM and the word buffer see, it notes
+every change of the gated clock, and it judges the edge in the middle of the
+cycle. A run passes only with ``BENCH PASS``, no monitor error, and at least one
+gated edge, one reset cycle and one word-buffer load checked. The counts are
+summed over the eight channels. As with the history gate, the monitor is bound
+by this check alone and on the RTL only. The bench holds ``scan_en`` at 0, so
+the gate's test enable is never exercised.
+
+At power-up ``ram_ce`` is unknown until the first edge in reset clears it, so
+the gate's latch takes an unknown enable before that edge and the gated clock
+may rise to X there, once in each run. The SRAM can therefore see one access
+with unknown inputs during the power-up reset, as it could with the free-running
+clock of release 1.0. The design review accepts this (finding R2), because a
+word counts as valid only through the written-word count and the last written
+word, which the reset clears. The checks therefore start one edge later. All
+ten runs pass, with 92,470 gated edges, 9,360 reset cycles (summed over the
+channels) and 46,232 word-buffer loads checked, in about 12 s.
 
 Clone folding
 -------------
@@ -315,6 +359,21 @@ fails.
      - the gate closes after 15 idle cycles
      - FAIL in ``random``, ``expected 1 after 15 idle cycles``, and the
        testbench's ``blk_data`` mismatches from line 2,626 on
+   * - ``make check-map-clock MAP_CLOCK_DAMAGE=free-running``
+     - the gate's enable in ``ind_map_ram`` tied high, so the SRAM sees every
+       core edge as in release 1.0
+     - FAIL in all ten runs with 1,134,970 monitor errors, from edge 4 on
+       ``MAP CLOCK channel 0 edge 4: gated edge while the core reset is
+       asserted`` and then ``gated edge with ce 0``.
+       The testbench itself passes every run.
+   * - ``make check-map-clock MAP_CLOCK_DAMAGE=late-load``
+     - one more register in front of ``read_capture``, so the word buffer
+       loads two edges after the read
+     - FAIL in all ten runs with 46,226 monitor errors, about one for each
+       load. The first load error in
+       ``random`` is ``MAP CLOCK channel 0 edge 1286: word buffer loads
+       without a gated read at the edge before``. The testbench passes every
+       run, because ``rd_out`` keeps the word until the next access.
    * - ``make check-fold FOLD_DAMAGE=data``
      - D of ``u_code.code_pair[0]$_DFF_P__clone1`` moved to ``_09121_``
      - FAIL, ``fold_clones: \u_code.code_pair[0]$_DFF_P__clone1/D comes from
