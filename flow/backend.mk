@@ -13,12 +13,12 @@ export CTS_MAX_SLEW = 45
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_LIMIT_ARGS)
 export SMALL_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
-# SRAM clock pins are aimed 40 ps ahead of the registers' mean at SS, to pay for most of their 50 ps hold
-# time. Each SRAM's clock gate hangs on the tree net within reach that comes nearest, and drives the pin through
-# this buffer. After routing the pins lead by 16 to 49 ps (run r10), and the SRAM inputs that still miss hold
-# get hold buffers.
+# SRAM clock pins are aimed 80 ps ahead of the registers' mean at SS, to pay for their 50 ps hold time. In run
+# r12 the SRAM inputs had 550 ps of setup slack at SS and the read data 136 ps of hold at FF, with the pins 16 to
+# 49 ps ahead, while 549 hold buffers sat on the SRAM inputs. Each SRAM's clock gate hangs on the tree net that
+# comes nearest, and drives the pin through this buffer.
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
-export SRAM_CLOCK_ADVANCE = 40
+export SRAM_CLOCK_ADVANCE = 80
 
 # The SDC is read again once the tree stands, so that port budgets count from its mean arrival.
 export TREE_SDC_FILE = $(DESIGN_HOME)/constraints/func.sdc

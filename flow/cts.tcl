@@ -107,6 +107,19 @@ proc nearest_net {nets pin wanted} {
   return ""
 }
 
+# Tree nets whose drivers lie within reach of the pin, nearest in arrival to the wanted one first.
+proc candidate_nets {nets pin wanted reach count} {
+  lassign [centre [$pin getBBox]] x y
+  set ranked {}
+  dict for {name output} $nets {
+    lassign [centre [[$output getInst] getBBox]] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach * $::dbu} {
+      lappend ranked [list [expr {abs([late_arrival $output] - $wanted)}] $name]
+    }
+  }
+  return [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $item 1}]
+}
+
 # SRAM CLOCKS
 # Each SRAM clock gate hangs on the tree net whose arrival puts the SRAM clock pin SRAM_CLOCK_ADVANCE ahead of
 # the registers' mean. The early clock pays for the SRAM hold time, so that its inputs need few hold buffers.
@@ -140,6 +153,8 @@ dict for {name gate_info} $::sram_clock_gates {
   dict set sram_clocks $name [list $wanted $gate]
 }
 
+# The wire from the tree net to the gate adds its own delay, so the nets nearest in arrival are each tried and
+# the one that puts the pin nearest the wanted arrival is kept.
 estimate_parasitics -placement
 dict for {name clock_info} $sram_clocks {
   lassign $clock_info wanted gate
@@ -147,11 +162,20 @@ dict for {name clock_info} $sram_clocks {
   set pin [[$block findInst $name] findITerm clk]
   set delay [expr {[late_arrival $pin] - [late_arrival $gate_clock]}]
   set nets [dict get $candidates [lindex [dict get $::sram_clock_gates $name] 1]]
-  set net [nearest_net $nets $pin [expr {$wanted - $delay}]]
-  if {$net ne [[$gate_clock getNet] getName]} {
+  set best [[$gate_clock getNet] getName]
+  set best_miss [expr {abs([late_arrival $pin] - $wanted)}]
+  foreach net [candidate_nets $nets $pin [expr {$wanted - $delay}] 60 6] {
     $gate_clock disconnect
     $gate_clock connect [$block findNet $net]
+    estimate_parasitics -placement
+    set miss [expr {abs([late_arrival $pin] - $wanted)}]
+    if {$miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
   }
+  $gate_clock disconnect
+  $gate_clock connect [$block findNet $best]
 }
 
 estimate_parasitics -placement
