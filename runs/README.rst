@@ -150,3 +150,13 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 5,017
      - ``r12_release_1_1.rst``
+   * - r14
+     - def1fda
+     - detailed route and ECO, SRAM clocks aimed 80 ps ahead by measured arrival; sign-off on its build
+     - +38.3 (sign-off +43.2)
+     - 0
+     - +35.2 / +13.0 (sign-off FF +12.6)
+     - 0
+     - 0
+     - 4,987
+     - ``r14_sram_clock_aim.rst``
