@@ -267,26 +267,28 @@ t+8, so an enabled channel's SRAM sees an edge every 8 cycles.
        the SRAM clock arrives later by the gate's delay, and hold at every
        SRAM input fails. The x1 gate cannot drive the 25 fF clock pin.
      - layout flow: the gate's clock pin is hung after the tree on the net
-       that puts the SRAM clock pin 40 ps ahead of the registers' mean, and
-       the gate drives the pin through a clock buffer of its own
+       that puts the SRAM clock pin nearest 80 ps ahead of the registers'
+       mean, by measured arrival (run r14), and the gate drives the pin
+       through a clock buffer of its own
      - Clock insertion reports (SRAM arrivals) and sign-off slack at SS and
-       FF in both modes, run r12.
+       FF in both modes, runs r15 and r16. No SRAM input needs a hold buffer.
    * - R8
      - The gate's enable is a new setup end, captured early. The test
        enable is held by case analysis in both modes.
      - none
-     - Enable slack in run r10: setup +556 ps or more at SS, hold +90 ps or
+     - Enable slack in run r15: setup +548 ps or more at SS, hold +120 ps or
        more at FF.
    * - R9
      - Read data path. The SRAM arrival does not change, and hold at
        ``rd_out`` is still timed against edge t+1, which capture can use.
      - none: no exception is added
-     - Sign-off slack, run r12.
+     - Sign-off slack, run r16. Read data hold at FF was +116 to +134 ps in
+       channels 0, 2, 4 and 7, the ones read out (run r14).
    * - R10
      - The gate cannot stand beside the clock pin, which faces the channel.
      - layout flow: the gate and its buffer are put at the pin and
        legalized to the nearest rows
-     - Gate positions in run r10. No own check measures the gated clock
+     - Gate positions in run r15. No own check measures the gated clock
        wire.
    * - R11
      - Stuck-at faults on the gate's enable are seen only through the SRAM,
@@ -298,4 +300,4 @@ t+8, so an enabled channel's SRAM sees an edge every 8 cycles.
      - Power. 14 idle edges in 16 are removed, about 20 mW for eight
        channels. The 2.5 mW per SRAM that the limits take for IR stays.
      - none
-     - Sign-off power, run r12.
+     - Sign-off power, run r16.

@@ -10,7 +10,7 @@ Cycle-level behaviour is in the specification and the interface notes.
 
 These notes go with release 1.1. Unless a figure names another source, it
 comes from the routed layout of that release (RTL commit 781888e, flow commit
-ec1b536), rebuilt from a clean checkout and signed off in runs r12 and r13.
+7f12790), rebuilt from a clean checkout and signed off in runs r15 and r16.
 Release 1.1 has the outline, pins, port budgets and supply grid of release
 1.0. Its clock tree, scan chains, timing views and power differ.
 
@@ -56,7 +56,7 @@ the south leg end 1.0 um below its floor. The obstructions reach the die edge,
 so a router that keeps its spacing to them keeps it to our shapes.
 
 Over the L itself the top must not place or route anything. We route signals
-on M2 to M7 (192 mm of wire in run r13), and power uses M1, M2 and M5 to M9. The
+on M2 to M7 (189 mm of wire in run r16), and power uses M1, M2 and M5 to M9. The
 only ways in are the signal pins on the die edges, the bumps on the M9 straps
 and the M8 strap ends on the west and east edges.
 
@@ -177,7 +177,7 @@ Seen from the clock port, the reference edge is later by the mean insertion
 delay of the next section. The top's clock tree should therefore take each
 clock port as a sink with that insertion delay, so that our registers and the
 top's registers see the same edge. An input then has to arrive at the pin
-within 425 ps of the registers' edge, which is 668.9 ps after the edge at the
+within 425 ps of the registers' edge, which is 674.0 ps after the edge at the
 ``core_clk`` port at SS.
 
 Clock insertion delay and skew
@@ -189,9 +189,9 @@ clocks and the extracted parasitics, and writes
 ``build/views/clock_insertion_slow.txt`` and ``clock_insertion_fast.txt``. A
 sink's arrival is taken midway between its early and late arrival (5% OCV),
 for the rising edge, from the clock port. The port is driven as by
-``BUFx4_ASAP7_75t_L`` (43.0 ps of slew at the ``core_clk`` port at SS and 22.0
+``BUFx4_ASAP7_75t_L`` (42.6 ps of slew at the ``core_clk`` port at SS and 21.8
 ps at FF), and the arrival at the port itself is 0. The figures below are from
-those two reports of the release build (``make handoff`` in run r12).
+those two reports of the release build (``make handoff`` in run r15).
 
 .. list-table::
    :header-rows: 1
@@ -208,64 +208,65 @@ those two reports of the release build (``make handoff`` in run r12).
      - SS
      - registers
      - 7,400
-     - 236.4
-     - 243.9
-     - 254.8
-     - 18.4
+     - 238.2
+     - 249.0
+     - 267.9
+     - 29.7
    * - ``core_clk``
      - SS
      - SRAM clock pins (estimate)
      - 8
-     - 195.3
-     - 210.9
-     - 228.3
-     - 33.0
+     - 175.7
+     - 181.1
+     - 186.6
+     - 10.9
    * - ``core_clk``
      - FF
      - registers
      - 7,400
-     - 135.6
-     - 140.4
-     - 149.7
-     - 14.1
+     - 135.2
+     - 142.9
+     - 152.4
+     - 17.1
    * - ``core_clk``
      - FF
      - SRAM clock pins (estimate)
      - 8
-     - 107.1
-     - 118.3
-     - 128.7
-     - 21.6
+     - 94.5
+     - 99.7
+     - 105.3
+     - 10.8
    * - ``ring_clk``
      - SS
      - registers
      - 533
-     - 172.8
-     - 177.3
-     - 179.4
-     - 6.5
+     - 173.2
+     - 176.8
+     - 178.4
+     - 5.2
    * - ``ring_clk``
      - FF
      - registers
      - 533
-     - 102.3
-     - 104.2
-     - 105.6
-     - 3.3
+     - 102.4
+     - 103.7
+     - 104.7
+     - 2.4
 
 The mean at the registers is the figure that the port budgets count from. With
-the derates applied the register arrivals of ``core_clk`` span 218.8 ps early to
-275.8 ps late at SS and 125.3 to 161.2 ps at FF, and those of ``ring_clk``
-160.9 to 194.0 ps and 95.5 to 113.6 ps. Release 1.0 had a ``core_clk`` mean of
+the derates applied the register arrivals of ``core_clk`` span 220.1 ps early to
+290.8 ps late at SS and 125.3 to 164.2 ps at FF, and those of ``ring_clk``
+161.2 to 193.0 ps and 94.9 to 112.7 ps. Release 1.0 had a ``core_clk`` mean of
 219.4 ps at SS and 126.3 ps at FF, so a top balanced to 1.0 must move its
-``core_clk`` sink by 24.5 ps at SS and 14.1 ps at FF.
+``core_clk`` sink by 29.6 ps at SS and 16.6 ps at FF. The register skew of
+``core_clk`` rose from 18.8 ps to 29.7 ps at SS, since the SRAM clock gates now
+hang on trunk nets of the tree.
 
 The SRAM clock pins are hung ahead of the registers on purpose, to pay for the
 SRAM's hold time. Each SRAM is clocked through its clock gate in the map
 memory wrapper and a clock buffer beside its pin, and the gate hangs on the
-tree net that comes nearest to the aim of 40 ps ahead. They lead the register
-mean by 15.6 to 48.6 ps at SS and by 11.7 to 33.3 ps at FF, channels 0 and 1
-least. Their load comes from the SRAM's typical-only model, so
+tree net that comes nearest to the aim of 80 ps ahead. They lead the register
+mean by 62.4 to 73.3 ps at SS and by 37.5 to 48.4 ps at FF. Their load comes from the SRAM's typical-only model, so
 the SRAM rows are estimates. ``ring_clk`` reaches no SRAM. Clock gates are not
 counted as sinks, and the registers behind them are.
 
@@ -356,15 +357,15 @@ reproduces from the routed DEF).
      - Value
      - Source
    * - static IR drop, ``VDD``
-     - 0.72% (5.04 mV), worst at a clock buffer at (93.96, 123.93) um
-     - sign-off ``ir``, run r12, typical corner
+     - 0.72% (5.05 mV), worst at a clock buffer at (93.96, 123.93) um
+     - sign-off ``ir``, run r16, typical corner
    * - static IR drop, ``VSS``
      - 0.77% (5.37 mV), worst at a clock buffer at (5.29, 22.68) um
-     - sign-off ``ir``, run r12, typical corner
+     - sign-off ``ir``, run r16, typical corner
    * - power in the sustained workload
      - 36.9 mW at TT (estimate), 23.8 mW of it in the SRAMs and the 2.5 mW
        each assumed for IR
-     - sign-off ``power``, run r12
+     - sign-off ``power``, run r16
    * - power of each SRAM
      - 2.5 mW, assumed
      - the specification's figure for IR analysis
@@ -467,7 +468,7 @@ The lengths are from the scan chain report of that layout
 (``build/backend/reports/asap7/jawfish_ind/base/scan_chains.rpt``, with the
 flop order in ``scan_chains.txt`` beside it). The chains are stitched again
 along the clock tree's leaves after the tree is built, so the report of the
-placement stage no longer gives the final order. Run r12 shifted all 20
+placement stage no longer gives the final order. Run r15 shifted all 20
 chains in the routed netlist at 10 ns. A new layout gives new chains, so test patterns must
 be made from its own report.
 

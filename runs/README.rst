@@ -160,3 +160,23 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 4,987
      - ``r14_sram_clock_aim.rst``
+   * - r15
+     - 7f12790 (RTL 781888e)
+     - whole sign-off from a clean checkout, release 1.1 goals
+     - +43.2
+     - 0
+     - +35.9 / +12.6
+     - 0
+     - 0
+     - 4,987
+     - ``r15_release_1_1.rst``
+   * - r16
+     - 7f12790 (RTL 781888e)
+     - release sign-off on the r15 build
+     - +43.2
+     - 0
+     - +35.9 / +12.6
+     - 0
+     - 0
+     - 4,987
+     - ``r15_release_1_1.rst``

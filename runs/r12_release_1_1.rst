@@ -1,5 +1,8 @@
-Runs r12 and r13: release 1.1
-=============================
+Runs r12 and r13: first release 1.1 sign-off
+============================================
+
+These runs signed off the first layout of release 1.1. Run r14 then moved the
+SRAM clocks earlier, and runs r15 and r16 signed off the released layout.
 
 ``make signoff`` rebuilt the block from a clean checkout of commit ec1b536,
 with an empty home folder, through synthesis, placement, the clock tree,

@@ -41,10 +41,10 @@ Results
    * - of which on SRAM inputs
      - 549
      - 0
-   * - worst SRAM input hold, FF (ps)
+   * - worst SRAM input hold, FF, channels 0, 2, 4 and 7 (ps)
      - +16.6 (with buffers)
      - +20.4 (without buffers)
-   * - worst SRAM read data hold, FF (ps)
+   * - worst SRAM read data hold, FF, channels 0, 2, 4 and 7 (ps)
      - +136.0
      - +116.2
    * - worst SRAM input setup, SS (ps)
