@@ -44,6 +44,35 @@ The sign-off power report (TT, workload, at the signed-off period):
 Each SRAM now shows 0.47 mW in the instance table, against 3.00 mW. The
 combinational line fell with the hold buffers.
 
+Review of the clock gate
+------------------------
+
+Before the RTL changed, the gate was reviewed from the specification and the
+change alone. Its twelve findings (R1 to R12) stand with their tests in the
+design review notes. Those that asked for a change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Change
+   * - R3, the rule that every gate is forced on in reset
+     - the specification states the map SRAM gates as the exception
+   * - R5, capture can write the map
+     - the wrapper's comment now says that shifting never writes the map
+   * - R6, the test enable might act after the latch
+     - none: the ICG's Liberty latches it with the enable
+   * - R7, the SRAM clock would arrive later by the gate's delay
+     - the tree step hangs the gate's clock pin on an early tree net and
+       drives the pin through a clock buffer (these runs and run r14)
+   * - R10, the gate cannot stand beside the clock pin
+     - the gate and its buffer are legalized next to the pin
+   * - R11, the gate's enable faults are seen only through the SRAM
+     - the specification names a functional map test for them
+
+The checks that the review asked of the bench became ``make
+check-map-clock``, since the bench is locked.
+
 Why nearly every scan hop had a hold buffer
 -------------------------------------------
 
