@@ -181,7 +181,7 @@ signoff: backend
 OWN_CHECKS = "check-floorplan PLACED_STAGE=place" \
   "check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v SCAN_REPORT=$(BACKEND_REPORTS)/scan_chains.rpt" \
   "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-history-gate check-map-clock \
-  equiv-mutants check-stages check-fanout check-hold-buffers equiv-final
+  check-gate-reset equiv-mutants check-stages check-fanout check-hold-buffers equiv-final
 
 own-checks:
 	@failed=""; \
@@ -237,10 +237,11 @@ RESET_X_DAMAGE ?= none
 LATENCY_DAMAGE ?= none
 HISTORY_GATE_DAMAGE ?= none
 MAP_CLOCK_DAMAGE ?= none
+GATE_RESET_DAMAGE ?= none
 FOLD_NETLIST ?= $(FLOW_DIR)/gpl.v
 FOLD_DAMAGE ?= none
 
-.PHONY: check-scan check-reset-x check-latency check-history-gate check-map-clock check-fold
+.PHONY: check-scan check-reset-x check-latency check-history-gate check-map-clock check-gate-reset check-fold
 
 # The kit's SRAM model ORs a write into the old word, so the checks use a copy that overwrites it.
 $(CHECKS_DIR)/fakeram_256x64.v:
@@ -274,6 +275,12 @@ check-map-clock: $(CHECK_MODELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_map_clock.sh --out $(CHECKS_DIR)/map_clock \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
 	  --damage $(MAP_CLOCK_DAMAGE)
+
+# Every clock gate held open in its domain's reset, but the map SRAM gates, in every cycle of the bench's runs.
+check-gate-reset: $(CHECK_MODELS)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_gate_reset.sh --out $(CHECKS_DIR)/gate_reset \
+	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
+	  --damage $(GATE_RESET_DAMAGE)
 
 # The clone folding ahead of the CI equivalence proof, on a stitched netlist or a damaged copy of it.
 check-fold:

@@ -2,12 +2,13 @@ Jawfish-IND own checks
 ======================
 
 Jawfish-IND is verified against its reference model by the top-level testbench
-(see the testbench notes) and by sign-off. Five short simulations of our own
+(see the testbench notes) and by sign-off. Six short simulations of our own
 cover what neither of them measures: a shift through every scan chain of a
 stitched netlist, the outputs after each reset from an unknown start, the two
 decision latencies of the requirements, the q history's clock gate in every
-cycle of the bench's runs, and the map SRAM clock gates and word-buffer loads in
-the same runs. All five run in the four-state simulator and finish in seconds.
+cycle of the bench's runs, the map SRAM clock gates and word-buffer loads in
+the same runs, and every clock gate's enable in reset. All six run in the
+four-state simulator and finish in seconds.
 Two more checks run no simulation: the clone folding ahead of the CI
 equivalence proof, and the proofs of the mutants that survive the sign-off
 mutant check (see Mutant survivors).
@@ -39,6 +40,10 @@ mutant check (see Mutant survivors).
      - RTL
      - ``tb/jawfish_ind_tb.sv`` with ``checks/map_clock_monitor.sv``
      - ``scripts/check_map_clock.sh``
+   * - ``make check-gate-reset``
+     - RTL
+     - ``tb/jawfish_ind_tb.sv`` with ``checks/gate_reset_monitor.sv``
+     - ``scripts/check_gate_reset.sh``
 
 Running
 -------
@@ -66,7 +71,8 @@ plusargs. Everything else goes to ``build/checks``.
      - ``build/flow/place.v``
      - netlist run after the RTL; empty for the RTL alone
    * - ``SCAN_DAMAGE``, ``RESET_X_DAMAGE``, ``LATENCY_DAMAGE``,
-       ``HISTORY_GATE_DAMAGE``, ``MAP_CLOCK_DAMAGE``, ``FOLD_DAMAGE``
+       ``HISTORY_GATE_DAMAGE``, ``MAP_CLOCK_DAMAGE``, ``GATE_RESET_DAMAGE``,
+       ``FOLD_DAMAGE``
      - ``none``
      - run on a damaged copy instead (see Bad inputs)
    * - ``FOLD_NETLIST``
@@ -227,6 +233,22 @@ word, which the reset clears. The checks therefore start one edge later. All
 ten runs pass, with 92,470 gated edges, 9,360 reset cycles (summed over the
 channels) and 46,232 word-buffer loads checked, in about 12 s.
 
+Clock gates in reset
+--------------------
+
+The specification forces every clock gate's enable on while its domain's reset
+is asserted, so that the registers behind it are cleared, with the map SRAM
+gates as the one exception. ``checks/gate_reset_monitor.sv`` is bound into the
+clock-gate wrapper, so every gate of the design has a monitor, including gates
+added later. A gate inside the ring node takes the ring reset, every other gate
+the core reset, and the map SRAM gates are only counted. From the second cycle
+of a reset on, the enable must be 1 in the middle of every cycle.
+``make check-gate-reset`` runs the bench's ten runs with it. A run passes only
+with ``BENCH PASS``, no monitor error, the same number of gates as the other
+runs, one exempt gate per channel, and at least one reset cycle seen by every
+other gate. All ten runs pass, with 84 gates (one in the ring node, eight map
+SRAM gates) and 87,833 gate cycles in reset checked, in about 10 s.
+
 Clone folding
 -------------
 
@@ -374,6 +396,12 @@ fails.
        ``random`` is ``MAP CLOCK channel 0 edge 1286: word buffer loads
        without a gated read at the edge before``. The testbench passes every
        run, because ``rd_out`` keeps the word until the next access.
+   * - ``make check-gate-reset GATE_RESET_DAMAGE=output-gate``
+     - the reset term taken out of the enable of the blanker's output gate,
+       which has no RTL assertion of its own
+     - FAIL in all ten runs with 847 monitor errors, ``GATE RESET
+       jawfish_ind_tb.dut.u_blanker.u_output_gate.u_gate_reset_monitor:
+       enable x in reset``
    * - ``make check-fold FOLD_DAMAGE=data``
      - D of ``u_code.code_pair[0]$_DFF_P__clone1`` moved to ``_09121_``
      - FAIL, ``fold_clones: \u_code.code_pair[0]$_DFF_P__clone1/D comes from

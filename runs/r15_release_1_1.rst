@@ -65,7 +65,9 @@ Own checks (r15)
    own checks: PASS
 
 The envelope's line 37 mutant is still proved at the envelope's ports only,
-as in release 1.0.
+as in release 1.0. ``make check-gate-reset`` came after this run. It reads the
+RTL of commit 781888e alone and passes on it (84 gates, 87,833 gate cycles in
+reset).
 
 Clock insertion (r15)
 ---------------------
