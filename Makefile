@@ -55,7 +55,8 @@ $(SYNTH_NETLIST): export DESIGN_NAME := $(DESIGN_NAME)
 $(SYNTH_NETLIST): export SYNTH_DIR := $(SYNTH_DIR)
 $(SYNTH_NETLIST): export NUM_CORES := $(NUM_CORES)
 $(SYNTH_NETLIST): export SYNTH_LIBS := $(call slow_libs,LVT)
-$(SYNTH_NETLIST): export SYNTH_RVT_SEQ_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+$(SYNTH_NETLIST): export SYNTH_RVT_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
 $(SYNTH_NETLIST): export SYNTH_MACRO_LIBS := $(MACRO_LIB)
 $(SYNTH_NETLIST): export SYNTH_RTL := $(SYNTH_SOURCE)
 $(SYNTH_NETLIST): export SYNTH_SDC := $(SYNTH_DIR)/source/constraints/func.sdc
@@ -67,7 +68,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	cp --parents $(filter-out design.json,$(SYNTH_INPUTS)) $(SYNTH_DIR)/source/
 	$(call run_synthesis,$(SYNTH_DIR)/synth.log)
 	$(PYTHON) scripts/unit_report.py --netlist $@ --top-rtl $(SYNTH_DIR)/source/rtl/$(DESIGN_NAME).sv \
-	  $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_RVT_SEQ_LIB) $(MACRO_LIB)) -o $(SYNTH_DIR)/synth_units.tsv
+	  $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_RVT_LIBS) $(MACRO_LIB)) -o $(SYNTH_DIR)/synth_units.tsv
 	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(SYNTH_DIR)/synth_results.txt
 	@column -t $(SYNTH_DIR)/synth_units.tsv
 

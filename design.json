@@ -11,6 +11,7 @@
     "rtl/ind_kurtosis.sv",
     "rtl/ind_map_ram.sv",
     "rtl/ind_reset_sync.sv",
+    "rtl/ind_revision_cell.sv",
     "rtl/ind_ring.sv",
     "rtl/ind_shadow.sv",
     "rtl/ind_square.sv",

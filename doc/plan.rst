@@ -425,7 +425,7 @@ Read-only registers ignore writes.
      - Reset
    * - 0x00
      - ``ID`` (read-only)
-     - 0x4A46_01NN, NN = ``NUM_CHANNELS``
+     - [31:16] 0x4A46, [15:8] revision (0x01), [7:0] ``NUM_CHANNELS``
      - 0x4A46_0108
    * - 0x01
      - ``COMMIT``
@@ -462,6 +462,15 @@ Read-only registers ignore writes.
      - ``CH_PHASE_INC`` of channel c
      - [23:0] ``PHASE_INC`` (pairs per channel sample x 2^11)
      - 0
+
+The revision field starts at 0x01 and counts metal-only revisions. Each of its
+bits is driven by a revision cell, a tie-high and a tie-low cell placed side by
+side, of which one drives the bit and the other has an open output. Both cells
+are kept through synthesis and layout. A metal change moves the bit's net from
+one cell's output to the other's, so the field changes with no cell added,
+moved or removed. The cells' outputs are on M1 inside the cells, and the
+router reaches them from M2, so the change lies in V1 and M2, with M3 where the
+router needs a jog (the trial ECO of run r17 shows which layers moved).
 
 Commit and shadow registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,6 +536,14 @@ SRAM's clock gate and the SRAM's chip and write enables can be seen only
 through the SRAM. A stuck-at-0 on the gate's enable would stop every map
 access. It is left to a functional map test, a write followed by a read into
 the word buffer, as every aligner run of the bench does.
+
+Spare flops (see Spare cells) are scan flops with ``D``, ``SI`` and ``SE``
+tied low, on no chain. Their faults are untestable while they are unused and
+stand outside the chain table. A metal ECO that takes a spare flop leaves it
+off the chains, and the new logic is then covered by functional vectors only,
+or threads it into the chain of its clock leaf (``SI`` from a neighbour, ``SE``
+on ``scan_en``). That chain grows by one flop, and its patterns must be
+regenerated.
 
 Port budgets of the test ports are our own, since the requirements give none.
 
@@ -622,6 +639,54 @@ freeze.
   corner.
 - Signals use M1 to M7. M8 and M9 carry only power.
 
+Spare cells
+-----------
+
+Clusters of spare cells carry metal-only fixes after tape-out. They take about
+2% of the standard-cell area and are created after the first global placement,
+so that their places follow the logic.
+
+- The first clusters sit at the stages that late fixes most often touch: the
+  output stage of each aligner (the erasure registers), the ring node, the
+  register file, the shadow registers, and the flag registers of both
+  detectors. Each of these takes three sets of the mix below.
+- Further clusters of one set each are added where cells would otherwise lie
+  farther than 26 um from a cluster, which leaves 4 um for legalization
+  within the 30 um rule.
+- Every logic input is tied low through a tie cell of the cluster, and outputs
+  are open. Logic spares and tie cells are ``dont_touch``. Spare flops stay
+  free for the tree builder, which hangs their clock pins on the local leaf:
+  ``ring_clk`` in the ring node and register file clusters, ``core_clk``
+  elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a set
+     - Serves
+   * - ``INVx2``
+     - 2
+     - inversion, and the select's inverted input
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - rebuffering, delay for hold
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating a term, and any function in two levels
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - forcing a value under a condition (a reset value, a mask)
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - flipping a bit, comparators
+   * - ``AO22x1``
+     - 1
+     - 2:1 select with one of the inverters, since ASAP7 has no multiplexer
+   * - ``SDFHx1``
+     - 2
+     - a new register or a register stage
+
 Power
 -----
 
@@ -659,6 +724,12 @@ pin, charged on every ``core_clk`` edge whatever the chip enable, while a map
 is accessed in 2 cycles of 16. The change was reviewed against this
 specification before it was made, and the design review notes list the
 findings with their tests.
+
+Release 1.2 changes the RTL once more, to make the ID register's revision
+field (bits [15:8]) metal-programmable. The field was a constant folded into
+the read logic, which a metal-only revision cannot change. Each bit now comes
+from a revision cell of its own (see Register map), and the value read stays
+0x4A46_0108.
 
 .. list-table::
    :header-rows: 1

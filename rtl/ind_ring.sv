@@ -1,7 +1,8 @@
 // Register ring node and ring-side register file.
 module ind_ring #(
   parameter int         NUM_CHANNELS = 8,
-  parameter logic [3:0] RING_NODE = 4'h1
+  parameter logic [3:0] RING_NODE = 4'h1,
+  parameter logic [7:0] REVISION = 8'h01
 ) (
   input  logic                         clk,
   input  logic                         reset,
@@ -27,7 +28,19 @@ module ind_ring #(
   localparam logic [7:0] ADDR_KURTOSIS = 8'h06;
   localparam logic [7:0] ADDR_CHANNEL  = 8'h10;
 
-  localparam logic [31:0] ID_VALUE = {24'h4A4601, 8'(NUM_CHANNELS)};
+  // ID: bits [15:8] are the revision, each bit from a revision cell that a metal-only change can move.
+  logic [7:0]  revision;
+  logic [31:0] id_value;
+
+  for (genvar b = 0; b < 8; b++) begin : g_revision
+    ind_revision_cell #(
+      .VALUE (REVISION[b])
+    ) u_cell (
+      .value (revision[b])
+    );
+  end
+
+  assign id_value = {16'h4A46, revision, 8'(NUM_CHANNELS)};
 
   localparam ind_pkg::ring_config_t CONFIG_DEFAULT = '{
     clear_status: 1'b0,
@@ -259,7 +272,7 @@ module ind_ring #(
 
     case (frame_address)
       ADDR_ID: begin
-        read_value = ID_VALUE;
+        read_value = id_value;
       end
       ADDR_COMMIT: begin
         read_value[0] = busy;
