@@ -9,10 +9,10 @@ file mkdir $out_dir
 set_thread_count [need NUM_CORES]
 
 # LIBRARIES
-# The slow corner's LVT cells come first and set the units. The RVT sequential view only serves the
-# instantiated clock gates, and the SRAM view comes last because it is in ns and pF.
+# The slow corner's LVT cells come first and set the units. The RVT views only serve the instantiated clock gates
+# and revision tie cells, and the SRAM view comes last because it is in ns and pF.
 read_liberty {*}[need SYNTH_LIBS]
-read_liberty [need SYNTH_RVT_SEQ_LIB]
+read_liberty {*}[need SYNTH_RVT_LIBS]
 read_liberty {*}[need SYNTH_MACRO_LIBS]
 
 # Every RVT cell is barred, and so is every flop without an SDFHx1 scan twin.
@@ -35,6 +35,13 @@ read_sdc -read_dir [need SIGNOFF_SDC_DIR] [need SYNTH_SDC]
 # Clock gates whose enable is constant would go without this.
 set clock_gates [get_cells -quiet -hierarchical *u_icg]
 if { [llength $clock_gates] } { set_dont_touch $clock_gates }
+
+# Each revision bit keeps its tie-high and its tie-low cell, and the bit's net stays, so that a metal-only change
+# can move the bit from one cell to the other.
+set revision_cells [get_cells -quiet -hierarchical {*u_tie_high *u_tie_low}]
+if { [llength $revision_cells] != 16 } { error "synth.tcl: [llength $revision_cells] revision tie cells, not 16" }
+set_dont_touch $revision_cells
+set_dont_touch [get_nets -hierarchical *g_revision*value]
 
 # The layout flow clones the flag broadcast registers and finds them by these nets.
 set flag_nets [get_nets [need SYNTH_KEEP_NETS]]
