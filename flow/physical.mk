@@ -11,6 +11,7 @@ include $(FLOORPLAN_DIR)/floorplan.mk
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export PRE_FLOORPLAN_TCL = $(PHYSICAL_DIR)/revision_cells.tcl
 export POST_FLOORPLAN_TCL = $(PHYSICAL_DIR)/scan_swap.tcl
 
 $(FLOORPLAN_DIR)/floorplan.mk $(FLOORPLAN_DIR)/floorplan.tcl &: $(FLOORPLAN_NETLIST) $(PROJECT_DIR)/scripts/floorplan.py
@@ -26,10 +27,16 @@ export PRE_FINAL_REPORT_TCL = $(PHYSICAL_DIR)/pdn_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.60
-export POST_GLOBAL_PLACE_TCL = $(PHYSICAL_DIR)/clone_flags.tcl
+export POST_GLOBAL_PLACE_TCL = $(PHYSICAL_DIR)/global_place.tcl
 export FLAG_NETS = u_envelope/impulse_flag[0] u_envelope/impulse_flag[1] u_envelope/impulse_flag[2] \
   u_envelope/impulse_flag[3] u_kurtosis/burst_flag u_kurtosis/burst_flag_valid \
   u_code/code_pair[0] u_code/code_pair[1] u_code/code_pair[2] u_code/code_pair[3]
 export SCAN_CHAIN_LENGTH = 600
 export SCAN_OUT_BUFFER = $(MIN_BUF_CELL_AND_PORTS)
 export FLAG_CLUSTER_SINKS = 15
+
+# SPARE CELLS
+# About 2% of the standard-cell area (release 1.1 routed 4,987 um2), with no cell farther than 30 um from a
+# cluster. The plan's radius leaves 4 um for legalization.
+export SPARE_AREA_UM2 = 100
+export SPARE_RADIUS = 26

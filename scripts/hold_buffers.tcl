@@ -53,6 +53,7 @@ set origins {
   {setup and slew repair} {^(rebuffer|split|wire|load_slew|max_cap|max_length)[0-9]+$}
   {port buffers}         {^(input|output)[0-9]+$}
   {scan outputs}         {^scan_out_[0-9]+_buffer$}
+  {spare cells}          {^spare_c[0-9]+_buf[24]_[0-9]+$}
 }
 set counts [dict create]
 foreach {origin pattern} $origins {

@@ -1,0 +1,372 @@
+# SPARE CELLS
+# Clusters of spare cells for metal-only changes, made once global placement has spread the logic. The first
+# clusters sit at the stages that late fixes most often touch, and further ones are added until every cell lies
+# within SPARE_RADIUS of a cluster. Logic spares and their tie cells are dont_touch. Spare flops stay free, since
+# the tree builder must connect their clock pins to a leaf.
+foreach name {SPARE_AREA_UM2 SPARE_RADIUS REPORTS_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 980 "spare cells: $name is not set"
+  }
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# MIX
+# One set of each cluster. ASAP7 has no 2:1 multiplexer, so the select is an AO22 with one of the inverters.
+set mix {
+  inv   INVx2_ASAP7_75t_L   2
+  buf2  BUFx2_ASAP7_75t_L   1
+  buf4  BUFx4_ASAP7_75t_L   1
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2  NOR2x1_ASAP7_75t_L  2
+  ao21  AO21x1_ASAP7_75t_L  1
+  oa21  OA21x2_ASAP7_75t_L  1
+  xor2  XOR2x1_ASAP7_75t_L  1
+  xnor2 XNOR2x1_ASAP7_75t_L 1
+  ao22  AO22x1_ASAP7_75t_L  1
+  dff   SDFHx1_ASAP7_75t_L  2
+}
+set masters {}
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set set_area 0.0
+foreach {kind master_name count} $mix {
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 981 "spare cells: no master $master_name"
+  }
+  dict set masters $kind $master
+  set set_area [expr {$set_area + $count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set tie_loads 12
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# OCCUPIED BINS
+# Every standard cell, taps included, marks its 2 um bin.
+# The stock flow sources hooks inside a procedure, so the procedures below read globals of their own.
+set bin 2.0
+set ::spare_bin $bin
+set ::spare_block $block
+set ::spare_dbu $dbu
+set occupied {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [box_of $inst] x0 y0 x1 y1
+  set i [expr {int(($x0 + $x1) / 2.0 / $dbu / $bin)}]
+  set j [expr {int(($y0 + $y1) / 2.0 / $dbu / $bin)}]
+  dict set occupied "$i $j" 1
+}
+
+set ::spare_occupied $occupied
+
+proc bin_centre {key} {
+  lassign $key i j
+  return [list [expr {($i + 0.5) * $::spare_bin}] [expr {($j + 0.5) * $::spare_bin}]]
+}
+
+# The occupied bin nearest a point, so that no cluster is planned over an SRAM.
+proc snap {x y} {
+  set best ""
+  set best_distance 1e12
+  dict for {key value} $::spare_occupied {
+    lassign [bin_centre $key] bx by
+    set distance [expr {hypot($bx - $x, $by - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $bx $by]
+    }
+  }
+  return $best
+}
+
+# ANCHORS
+# The aligners' output stages, the ring node, the register file, the shadow registers and the detectors' flags.
+# Each anchor is the centre of its registers.
+set anchors {
+  ring_node     ring_clk {u_ring.ring_out_ u_ring.held_word u_ring.frame_address u_ring.beat_count}
+  register_file ring_clk {u_ring.ring_config u_ring.channel_config}
+  shadow        core_clk {u_shadow.cfg_}
+  impulse_flag  core_clk {u_envelope.impulse_flag}
+  burst_flag    core_clk {u_kurtosis.stage10_flag u_kurtosis.stage10_valid}
+}
+for {set channel 0} {$channel < 8} {incr channel} {
+  lappend anchors aligner_$channel core_clk [list "g_channel\[$channel\].u_aligner.ch_erasure"]
+}
+
+set anchor_sums {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  foreach {anchor clock prefixes} $anchors {
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        lassign [box_of $inst] x0 y0 x1 y1
+        dict lappend anchor_sums $anchor [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+        break
+      }
+    }
+  }
+}
+
+set clusters {}
+foreach {anchor clock prefixes} $anchors {
+  if {![dict exists $anchor_sums $anchor]} {
+    utl::error FLW 982 "spare cells: no register of anchor $anchor ($prefixes)"
+  }
+  set points [dict get $anchor_sums $anchor]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lappend clusters [list $anchor $clock {*}[snap $x $y]]
+}
+
+# COVER
+# Greedy cover of the occupied bins: each new cluster goes to the candidate point, on a 4 um grid, that brings
+# the most uncovered bins within the radius. The radius is planned below the 30 um rule, since legalization
+# moves the spares.
+set radius $::env(SPARE_RADIUS)
+set ::spare_radius $radius
+set ::spare_reach [expr {int(ceil($radius / $bin))}]
+set ::spare_uncovered $occupied
+proc cover {x y} {
+  set i0 [expr {int($x / $::spare_bin)}]
+  set j0 [expr {int($y / $::spare_bin)}]
+  for {set i [expr {$i0 - $::spare_reach}]} {$i <= $i0 + $::spare_reach} {incr i} {
+    for {set j [expr {$j0 - $::spare_reach}]} {$j <= $j0 + $::spare_reach} {incr j} {
+      if {[dict exists $::spare_uncovered "$i $j"]} {
+        lassign [bin_centre "$i $j"] bx by
+        if {hypot($bx - $x, $by - $y) <= $::spare_radius} {
+          dict unset ::spare_uncovered "$i $j"
+        }
+      }
+    }
+  }
+}
+proc gain {x y} {
+  set i0 [expr {int($x / $::spare_bin)}]
+  set j0 [expr {int($y / $::spare_bin)}]
+  set count 0
+  for {set i [expr {$i0 - $::spare_reach}]} {$i <= $i0 + $::spare_reach} {incr i} {
+    for {set j [expr {$j0 - $::spare_reach}]} {$j <= $j0 + $::spare_reach} {incr j} {
+      if {[dict exists $::spare_uncovered "$i $j"]} {
+        lassign [bin_centre "$i $j"] bx by
+        if {hypot($bx - $x, $by - $y) <= $::spare_radius} {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+foreach cluster $clusters {
+  cover [lindex $cluster 2] [lindex $cluster 3]
+}
+
+set candidates {}
+dict for {key value} $occupied {
+  lassign $key i j
+  if {$i % 2 == 0 && $j % 2 == 0} {
+    lappend candidates [bin_centre $key]
+  }
+}
+set gains [lmap candidate $candidates {gain {*}$candidate}]
+while {[dict size $::spare_uncovered]} {
+  # Gains only fall as bins are covered, so a candidate whose fresh gain still leads is the best.
+  while {1} {
+    set best [lindex [lsort -integer -decreasing -indices $gains] 0]
+    set fresh [gain {*}[lindex $candidates $best]]
+    lset gains $best $fresh
+    if {$fresh >= [tcl::mathfunc::max {*}$gains]} {
+      break
+    }
+  }
+  if {$fresh == 0} {
+    utl::error FLW 983 "spare cells: [dict size $::spare_uncovered] bins can not be covered"
+  }
+  lassign [lindex $candidates $best] x y
+  lappend clusters [list cover core_clk $x $y]
+  cover $x $y
+}
+
+# PRUNE
+# The greedy cover leaves late clusters that cover little of their own. A covering cluster goes again where every
+# bin that it reaches is also reached by another cluster.
+proc reached {x y} {
+  set bins {}
+  set i0 [expr {int($x / $::spare_bin)}]
+  set j0 [expr {int($y / $::spare_bin)}]
+  for {set i [expr {$i0 - $::spare_reach}]} {$i <= $i0 + $::spare_reach} {incr i} {
+    for {set j [expr {$j0 - $::spare_reach}]} {$j <= $j0 + $::spare_reach} {incr j} {
+      if {[dict exists $::spare_occupied "$i $j"]} {
+        lassign [bin_centre "$i $j"] bx by
+        if {hypot($bx - $x, $by - $y) <= $::spare_radius} {
+          lappend bins "$i $j"
+        }
+      }
+    }
+  }
+  return $bins
+}
+set reach_count {}
+foreach cluster $clusters {
+  foreach key [reached [lindex $cluster 2] [lindex $cluster 3]] {
+    dict incr reach_count $key
+  }
+}
+for {set index [expr {[llength $clusters] - 1}]} {$index >= 0} {incr index -1} {
+  lassign [lindex $clusters $index] anchor clock x y
+  if {$anchor ne "cover"} {
+    continue
+  }
+  set bins [reached $x $y]
+  if {[llength [lmap key $bins {expr {[dict get $reach_count $key] < 2 ? $key : [continue]}}]] == 0} {
+    foreach key $bins {
+      dict incr reach_count $key -1
+    }
+    set clusters [lreplace $clusters $index $index]
+  }
+}
+
+# SETS
+# The area budget is shared out in whole sets: one for each cluster, and the rest to the anchors in turn.
+set budget [expr {int(round($::env(SPARE_AREA_UM2) / $set_area))}]
+set count [llength $clusters]
+set anchor_count [expr {[llength $anchors] / 3}]
+set sets [lrepeat $count 1]
+for {set k 0} {$k < $budget - $count} {incr k} {
+  set index [expr {$k % $anchor_count}]
+  lset sets $index [expr {[lindex $sets $index] + 1}]
+}
+
+# CELLS
+proc clock_net {port} {
+  set bterm [$::spare_block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 984 "spare cells: no net on port $port"
+  }
+  return [$bterm getNet]
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {int($x * $::spare_dbu)}] [expr {int($y * $::spare_dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+set report [open $::env(REPORTS_DIR)/spare_cells.rpt w]
+puts $report [format "%-10s %-14s %8s %8s %-8s %4s %5s" cluster anchor x_um y_um clock sets cells]
+set total_area 0.0
+set total_cells 0
+set row_width 6.0
+set row_height 0.27
+for {set index 0} {$index < $count} {incr index} {
+  lassign [lindex $clusters $index] anchor clock x y
+  set prefix [format "spare_c%02d" $index]
+  set clock_net [clock_net $clock]
+  set cells {}
+  set number {}
+  for {set copy 0} {$copy < [lindex $sets $index]} {incr copy} {
+    foreach {kind master_name per_set} $mix {
+      for {set k 0} {$k < $per_set} {incr k} {
+        set n [expr {[dict exists $number $kind] ? [dict get $number $kind] : 0}]
+        dict set number $kind [expr {$n + 1}]
+        lappend cells [odb::dbInst_create $block [dict get $masters $kind] ${prefix}_${kind}_$n]
+      }
+    }
+  }
+
+  # Cells are laid out in rows around the centre, for the legalizer to settle.
+  set cursor 0.0
+  set row 0
+  foreach inst $cells {
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    if {$cursor + $width > $row_width} {
+      set cursor 0.0
+      incr row
+    }
+    set offset [expr {($row % 2 ? -1 : 1) * (($row + 1) / 2) * $row_height}]
+    place_at $inst [expr {$x - $row_width / 2 + $cursor}] [expr {$y + $offset}]
+    set cursor [expr {$cursor + $width}]
+  }
+
+  # Inputs are tied low, a tie cell for every few of them. Flop clocks join the clock net.
+  set ties 0
+  set tie_net NULL
+  set loads $tie_loads
+  set tie_cells {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        $iterm connect $clock_net
+        continue
+      }
+      if {$loads == $tie_loads} {
+        set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$ties]
+        set tie_net [odb::dbNet_create $block ${prefix}_low_$ties]
+        [$tie findITerm L] connect $tie_net
+        lappend tie_cells $tie $tie_net
+        lassign [box_of $inst] tx ty
+        place_at $tie [expr {$tx / double($dbu)}] [expr {$ty / double($dbu) + $row_height}]
+        incr ties
+        set loads 0
+      }
+      $iterm connect $tie_net
+      incr loads
+    }
+  }
+  foreach {tie net} $tie_cells {
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+  foreach inst $cells {
+    if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_L"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set total_area [expr {$total_area + $area}]
+  incr total_cells [llength $cells]
+  puts $report [format "%-10s %-14s %8.2f %8.2f %-8s %4d %5d" $prefix $anchor $x $y $clock [lindex $sets $index] \
+    [llength $cells]]
+}
+puts $report [format "total: %d clusters, %d spare cells, %.2f um2 without the tie cells" $count $total_cells \
+  $total_area]
+close $report
+utl::info FLW 985 [format "spare cells: %d clusters, %d cells, %.2f um2" $count $total_cells $total_area]
+
+# REVISION PAIRS
+# The open cell of each revision bit moves beside the one that drives the bit, so that a change of the bit is a
+# short jog of metal.
+for {set bit 0} {$bit < 8} {incr bit} {
+  set prefix "u_ring.g_revision\\\[$bit\\\].u_cell"
+  set high [$block findInst $prefix.u_tie_high]
+  set low [$block findInst $prefix.u_tie_low]
+  if {$high eq "NULL" || $low eq "NULL"} {
+    utl::error FLW 986 "revision bit $bit has lost a cell"
+  }
+  set driver $high
+  set open $low
+  set net [[$low findITerm L] getNet]
+  if {$net ne "NULL" && [$net getName] eq "$prefix.value"} {
+    set driver $low
+    set open $high
+  }
+  lassign [box_of $driver] x0 y0 x1 y1
+  $open setLocation $x1 $y0
+  $open setPlacementStatus PLACED
+}
+
+global_connect
