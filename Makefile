@@ -182,7 +182,7 @@ signoff: backend
 OWN_CHECKS = "check-floorplan PLACED_STAGE=place" \
   "check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v SCAN_REPORT=$(BACKEND_REPORTS)/scan_chains.rpt" \
   "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-history-gate check-map-clock \
-  check-gate-reset equiv-mutants check-stages check-fanout check-hold-buffers equiv-final
+  check-gate-reset equiv-mutants check-stages check-fanout check-hold-buffers check-spares equiv-final
 
 own-checks:
 	@failed=""; \

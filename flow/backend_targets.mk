@@ -23,7 +23,7 @@ CORNER_LIBS_fast = $(call corner_libs,FF)
 CORNER_LIBS_typical = $(call corner_libs,TT)
 
 .PHONY: backend backend-cts backend-grt backend-route backend-final backend-timing backend-summary views \
-  backend-picture equiv-final check-fanout check-hold-buffers clock-insertion handoff clean-backend
+  backend-picture equiv-final check-fanout check-hold-buffers check-spares clock-insertion handoff clean-backend
 
 backend: backend-timing views backend-picture backend-summary
 
@@ -199,6 +199,34 @@ check-hold-buffers: $(BACKEND_RESULTS)/6_final.odb
 	  || { cat $(HOLD_BUFFERS_REPORT) 2>/dev/null; exit 1; }
 	@cat $(HOLD_BUFFERS_REPORT)
 
+# SPARE CELLS
+# Spare clusters, their ties, loads and clocks, and the revision cells, on the final routed database. A placed
+# database can stand in through SPARES_ODB, which puts the report under build/checks. Spares must take 1.5% to 3%
+# of the standard-cell area, and every standard cell must lie within 30 um of a cluster's centre. SPARES_USED names
+# the spares that an ECO has taken, which may then have loads and open inputs.
+SPARES_FINAL := $(BACKEND_RESULTS)/6_final.odb
+SPARES_ODB ?= $(SPARES_FINAL)
+SPARES_LIMIT_UM := 30
+SPARES_AREA_MIN_PCT := 1.5
+SPARES_AREA_MAX_PCT := 3
+SPARES_REVISION := 0x01
+SPARES_USED ?=
+SPARES_DAMAGE ?= none
+SPARES_TAG = $(if $(filter-out $(SPARES_FINAL),$(SPARES_ODB)),.$(basename $(notdir $(SPARES_ODB))))$(if \
+  $(filter-out none,$(SPARES_DAMAGE)),.$(SPARES_DAMAGE))
+SPARES_REPORT = $(if $(SPARES_TAG),$(CHECKS_DIR),$(VIEWS_DIR))/spare_cells$(SPARES_TAG).txt
+
+check-spares: $(SPARES_ODB)
+	mkdir -p $(dir $(SPARES_REPORT))
+	rm -f $(SPARES_REPORT)
+	SPARES_ODB=$< SPARES_LIBS="$(CORNER_LIBS_slow)" SPARES_LIMIT_UM=$(SPARES_LIMIT_UM) \
+	  SPARES_AREA_MIN_PCT=$(SPARES_AREA_MIN_PCT) SPARES_AREA_MAX_PCT=$(SPARES_AREA_MAX_PCT) \
+	  SPARES_REVISION=$(SPARES_REVISION) SPARES_USED="$(SPARES_USED)" SPARES_REMOVED_CELLS="$(REMOVED_CELLS)" \
+	  SPARES_DAMAGE=$(SPARES_DAMAGE) SPARES_REPORT=$(SPARES_REPORT) \
+	  $(call run_pnr_script,scripts/spare_cells.tcl,$(basename $(SPARES_REPORT)).log) \
+	  || { cat $(SPARES_REPORT) 2>/dev/null; exit 1; }
+	@cat $(SPARES_REPORT)
+
 # ROUTED DATABASE
 # The hand-off set carries the final database with the constraints of both modes.
 $(VIEWS_DIR)/database/$(DESIGN_NAME).odb: $(BACKEND_RESULTS)/6_final.odb constraints/func.sdc constraints/shift.sdc
@@ -237,7 +265,8 @@ $(VIEWS_DIR)/clock_insertion_%.txt: $(VIEWS_DIR)/checked scripts/clock_insertion
 	@cat $@
 
 # HAND-OFF SET
-# The views, the routed database with its constraints, and the stage-slack, fanout and clock reports of
-# the final database, all in build/views.
-handoff: views check-fanout check-hold-buffers check-stages clock-insertion $(VIEWS_DIR)/database/$(DESIGN_NAME).odb
+# The views, the routed database with its constraints, and the stage-slack, fanout, spare-cell and clock
+# reports of the final database, all in build/views.
+handoff: views check-fanout check-hold-buffers check-spares check-stages clock-insertion \
+  $(VIEWS_DIR)/database/$(DESIGN_NAME).odb
 	@ls -l $(VIEWS_DIR) $(VIEWS_DIR)/database
