@@ -309,7 +309,7 @@ specification derives (stage 6, and cycle 64w+73 for a window ending in cycle
 Layout checks
 -------------
 
-Five checks of our own read the layout rather than simulate it. They run in
+Six checks of our own read the layout rather than simulate it. They run in
 ``make own-checks`` and ``make handoff`` on the final database.
 
 .. list-table::
@@ -336,10 +336,29 @@ Five checks of our own read the layout rather than simulate it. They run in
      - more than 3,500 buffers come from hold repair, or a buffer carries a
        name that none of the flow's steps gives (it could be an uncounted
        hold repair), or no clock tree buffer is found
+   * - ``make check-spares``
+     - final database, or a placed one through ``SPARES_ODB``
+     - a cluster lacks a kind of the mix, spares fall outside 1.5% to 3% of
+       the standard-cell area, a standard cell lies more than 30 um from every
+       cluster's centre, an unused spare drives a load or has an input that no
+       tie cell alone drives, a spare flop's clock reaches neither clock port
+       through buffers and inverters, a logic spare or tie is not dont_touch,
+       or the revision cells do not read 0x01 from exactly one cell of each
+       pair, with a load, within 1 um of each other
    * - ``make views``
      - the hand-off views and the final DEF
      - a view is missing, differs from the DEF in pins or outline, a fast
        model is no faster than its slow one, or two modes give the same model
+
+``make check-spares`` finds the clusters by the instance prefix ``spare_cNN_``
+and takes a cluster's centre as the mean of its spares' centres. The
+standard-cell area counts every instance but the SRAMs and the fill, tap and
+decap cells, spares and ties included, as the sign-off's cell area does, and
+the spare area leaves the tie cells out. A revision bit is 1 where the tie-high
+cell drives the bit's net. ``SPARES_USED`` names the spares that an ECO has
+taken, whose loads and inputs are then not checked. The report goes to
+``build/views/spare_cells.txt``, or to ``build/checks`` for a placed database
+or a damaged run.
 
 Bad inputs
 ----------
@@ -429,6 +448,36 @@ fails.
        (run r07)
      - a real database over the limit
      - FAIL, ``10597 hold-repair buffers, over the limit of 3500``
+   * - ``make check-spares SPARES_DAMAGE=untied``
+     - input A of ``spare_c00_nand2_0`` disconnected, in the session's copy of
+       the final database
+     - FAIL, ``spare inputs not tied: spare_c00_nand2_0/A open``
+   * - ``make check-spares SPARES_DAMAGE=loaded``
+     - the output of ``spare_c00_inv_0`` wired to the input of a new buffer
+     - FAIL, ``spare outputs with a load: spare_c00_inv_0/Y drives 1 on
+       spare_damage_load``
+   * - ``make check-spares SPARES_DAMAGE=loaded SPARES_USED=spare_c00_inv_0``
+     - the same load on a spare listed as used
+     - PASS, as it must
+   * - ``make check-spares SPARES_DAMAGE=unclocked``
+     - CLK of ``spare_c00_dff_0`` disconnected
+     - FAIL, ``spare flops off the clocks: spare_c00_dff_0 CLK reaches no
+       port``
+   * - ``make check-spares SPARES_DAMAGE=untouched``
+     - dont_touch lifted from ``spare_c00_tie_0``
+     - FAIL, ``spare ties not dont_touch: spare_c00_tie_0``
+   * - ``make check-spares SPARES_DAMAGE=far``
+     - the 18 cells of ``spare_c15``, the cluster whose loss leaves a cell
+       farthest from the rest, deleted
+     - FAIL, ``cells beyond the reach of a cluster: 1089 cells over 30.0 um,
+       farthest g_channel\[5\].u_aligner.g_entry\[3\].word\[57\]$_DFF_P_
+       at (101.98, 112.45) um, 50.50 um from spare_c13``
+   * - ``make check-spares SPARES_DAMAGE=revision``
+     - revision bit 0 moved from its tie-high to its tie-low cell
+     - FAIL, ``revision read off the database: 0x00, expected 0x01``
+   * - ``make check-spares SPARES_DAMAGE=missing-kind``
+     - the three XOR2 spares of ``spare_c00`` deleted
+     - FAIL, ``clusters without the whole mix: spare_c00 has no xor2``
    * - ``make check-stages STAGES_SPREAD_LIMIT_PS=100``
      - the limit lowered below the measured spread
      - FAIL, ``spread_ps 119.1 (limit 100.0)``, ``KURTOSIS STAGES FAIL``
@@ -452,6 +501,13 @@ fails.
 
 Limits
 ------
+
+- ``make check-spares`` measures from cell centres to cluster centres, so a
+  cell within 30 um of a centre can still be farther from the spare that an
+  ECO would take. The revision cells are compared box to box (at most 1 um
+  apart), not by row.
+- A spare flop's clock is traced through buffers and inverters only, so a
+  spare behind a clock gate fails the check.
 
 - The expected inversion of a chain is its length. An inverter added on a scan
   path after stitching fails the check until the chain report is written again.
