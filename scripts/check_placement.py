@@ -29,9 +29,10 @@ HOOKS = {
     "FOOTPRINT_TCL": "floorplan.tcl",
     "POST_FLOORPLAN_TCL": "scan_swap.tcl",
     "PDN_TCL": "pdn.tcl",
-    "POST_GLOBAL_PLACE_TCL": "clone_flags.tcl",
+    "POST_GLOBAL_PLACE_TCL": "global_place.tcl",
 }
 FIRST_STAGE = re.compile(r"(^|[./])sync_stage1(\\?\[|\$|$)")
+SPARE_NAME = re.compile(r"^spare_c\d+_")
 CHANNEL_NAME = re.compile(r"g_channel\\?\[(\d+)\\?\]")
 PIN_SIDES = [
     (re.compile(r"^adc_"), "west"),
@@ -659,15 +660,21 @@ def check_chains(report, design, macros):
                         frontier.append(pin_net[(instance, output)])
         return reached
 
+    # Spare flops stay off the chains until an ECO takes them.
     registers = {}
+    spares = 0
     for name, component in design["components"].items():
         master = macros[component["master"]]
         pins = master["pins"]
         if "CLK" in pins and pins["CLK"]["use"] == "CLOCK" and ("QN" in pins or "Q" in pins):
+            if SPARE_NAME.match(name):
+                spares += 1
+                continue
             registers[name] = "SI" in pins
     plain = [name for name, scan in registers.items() if not scan and not FIRST_STAGE.search(name)]
     report.check("scan flops", not plain, f"{sum(registers.values())} scan flops, "
-                 f"{sum(not scan for scan in registers.values())} plain (synchronizer first stages only)"
+                 f"{sum(not scan for scan in registers.values())} plain (synchronizer first stages only), "
+                 f"{spares} spare flops off the chains"
                  + (f"; plain: {', '.join(plain[:3])}" if plain else ""))
 
     chains = []
