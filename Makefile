@@ -229,7 +229,7 @@ clean:
 # the four-state simulator through the command that tools/ provides.
 CHECKS_DIR := $(BUILD)/checks
 FOUR_STATE_SIM ?= tools/four_state_sim.sh
-CHECK_MODELS := $(CHECKS_DIR)/fakeram_256x64.v $(SIM_MODELS) $(call kit_model,SEQ)
+CHECK_MODELS := $(CHECKS_DIR)/fakeram_256x64.v $(SIM_MODELS) $(call kit_model,SEQ) $(call kit_model,SIMPLE)
 SCAN_NETLIST ?= $(FLOW_DIR)/place.v
 SCAN_REPORT ?= $(FLOW_DIR)/reports/asap7/$(DESIGN_NAME)/base/scan_chains.rpt
 SCAN_DAMAGE ?= none
