@@ -649,10 +649,12 @@ so that their places follow the logic.
 - The first clusters sit at the stages that late fixes most often touch: the
   output stage of each aligner (the erasure registers), the ring node, the
   register file, the shadow registers, and the flag registers of both
-  detectors. Each of these takes three sets of the mix below.
-- Further clusters of one set each are added where cells would otherwise lie
-  farther than 26 um from a cluster, which leaves 4 um for legalization
-  within the 30 um rule.
+  detectors.
+- Further clusters are added where cells would otherwise lie farther than
+  26 um from a cluster, which leaves 4 um for legalization within the 30 um
+  rule.
+- The area is shared out in whole sets of the mix below: one set for each
+  cluster, and the rest to the first clusters in turn.
 - Every logic input is tied low through a tie cell of the cluster, and outputs
   are open. Logic spares and tie cells are ``dont_touch``. Spare flops stay
   free for the tree builder, which hangs their clock pins on the local leaf:
