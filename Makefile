@@ -263,12 +263,17 @@ check-latency: $(CHECK_MODELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_decision_latency.sh --out $(CHECKS_DIR)/latency \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) --damage $(LATENCY_DAMAGE)
 
-# The q history's clock gate against its rule in every cycle of the bench's runs. Only the RTL has the
-# envelope's names, so this check never runs on a netlist.
+# The q history's clock gate against its rule in every cycle of the bench's runs and of one more run, whose
+# input stays idle for up to 40 cycles right after core resets. Only the RTL has the envelope's names, so
+# this check never runs on a netlist.
+HISTORY_GATE_CASES := $(CHECKS_DIR)/history_gate/cases
+
 check-history-gate: $(CHECK_MODELS)
+	rm -rf $(HISTORY_GATE_CASES)
+	$(PYTHON) scripts/make_history_gate_case.py --out $(HISTORY_GATE_CASES)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_history_gate.sh --out $(CHECKS_DIR)/history_gate \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
-	  --damage $(HISTORY_GATE_DAMAGE)
+	  --case $(HISTORY_GATE_CASES)/reset_idle --damage $(HISTORY_GATE_DAMAGE)
 
 # The map SRAM clock gates and the word-buffer loads against the rules of the design review (section Map SRAM
 # clock gate), in every cycle of the bench's runs. Like the history gate check, it runs on the RTL only.

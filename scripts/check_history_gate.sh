@@ -8,13 +8,18 @@ source "$(dirname "$0")/monitor_runs.sh"
 
 # DAMAGED COPY
 # never-close inverts bit 0 of the idle counter's next value outside valid cycles, as the mutant of
-# ind_envelope.sv line 35 does, so the counter stays at 0. early-close lets the gate close after 15 idle
-# cycles instead of 16.
+# ind_envelope.sv line 35 does, so the counter stays at 0. reset-one inverts bit 0 of the counter's reset
+# value, as the mutant of line 33 does, so the gate closes after 15 idle cycles when they follow a reset;
+# only the run reset_idle (--case) has such cycles. early-close lets the gate close after 15 idle cycles
+# instead of 16.
 case $damage in
   none) ;;
   never-close)
     damage_copy ind_envelope.sv 2 -e 's/^\( *\)end else if (!quiet_cycles\[4\]) begin$/\1end else begin/' \
       -e "s/^\( *\)quiet_cycles <= quiet_cycles + 5'd1;$/\1quiet_cycles <= (quiet_cycles[4] ? quiet_cycles : quiet_cycles + 5'd1) ^ 5'd1;/" ;;
+  reset-one)
+    damage_copy ind_envelope.sv 1 \
+      -e "/^ *if (reset) begin$/,/^ *end else if (sq_valid) begin$/s/^\( *\)quiet_cycles <= 5'd0;$/\1quiet_cycles <= 5'd1;/" ;;
   early-close)
     damage_copy ind_envelope.sv 1 \
       -e "s/^\( *\)assign history_enable = reset | sq_valid | ~quiet_cycles\[4\];$/\1assign history_enable = reset | sq_valid | (quiet_cycles < 5'd15);/" ;;
@@ -22,7 +27,8 @@ case $damage in
 esac
 
 # RUNS
-# The top-level bench replays its own vectors, and the monitor is bound into the envelope detector.
+# The top-level bench replays its own vectors, and the monitor is bound into the envelope detector. The run
+# reset_idle, if given, replays the vectors of scripts/make_history_gate_case.py.
 total_cycles=0
 total_reset=0
 total_closed=0

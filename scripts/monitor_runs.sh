@@ -12,6 +12,7 @@ damage=none
 rtl=()
 models=()
 runs=()
+declare -A case_dirs=()
 while (($#)); do
   (($# >= 2)) || fail "no value for $1"
   case $1 in
@@ -19,6 +20,7 @@ while (($#)); do
     --rtl) rtl+=("$2") ;;
     --model) models+=("$2") ;;
     --run) runs+=("$2") ;;
+    --case) runs+=("$(basename "$2")"); case_dirs[$(basename "$2")]=$(dirname "$2") ;;
     --damage) damage=$2 ;;
     *) fail "unknown argument $1" ;;
   esac
@@ -34,6 +36,9 @@ command -v "${simulator[0]}" > /dev/null || fail "simulator command ${simulator[
 ((${#runs[@]})) || fail "no --run names"
 for file in "${rtl[@]}" "${models[@]}" "$bench" "$monitor"; do
   [[ -s $file ]] || fail "no file at $file"
+done
+for run in "${!case_dirs[@]}"; do
+  [[ -s ${case_dirs[$run]}/$run/meta.hex ]] || fail "no run vectors in ${case_dirs[$run]}/$run"
 done
 mkdir -p "$out"
 
@@ -57,14 +62,17 @@ damage_copy() {
 }
 
 # ONE RUN
-# run_bench RUN: the bench's run RUN with the monitor, logged to $log, its exit status in $status.
+# run_bench RUN: the bench's run RUN with the monitor, logged to $log, its exit status in $status. A run
+# given by --case reads its vectors from that folder instead of tests/cases.
 run_bench() {
   list=$out/files.f
   printf '%s\n' "${rtl[@]}" "${models[@]}" "$bench" "$monitor" > "$list"
   log=$out/${1}_$damage.log
   rm -f "$log"
   status=0
-  timeout 300 "${simulator[@]}" "$list" jawfish_ind_tb "$log" "+test=$1" || status=$?
+  local plusargs=("+test=$1")
+  [[ -z ${case_dirs[$1]:-} ]] || plusargs+=("+cases=${case_dirs[$1]}")
+  timeout 300 "${simulator[@]}" "$list" jawfish_ind_tb "$log" "${plusargs[@]}" || status=$?
   ((status != 124)) || fail "run $1 took over 300 s, see $log"
   bench_result=$(grep -E '^BENCH (PASS|FAIL)' "$log" 2> /dev/null || true)
 }
