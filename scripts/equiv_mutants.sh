@@ -50,6 +50,11 @@ mutant_form() {
       expression="141s/$sum/(($sum) \\& ~(CHANNEL == 6 ? 13'd16 : 13'd0))/" ;;
     aligner-141-bit6) file=ind_aligner.sv line=141 start=any
       expression="141s/$sum/(($sum) \\& ~(CHANNEL == 6 ? 13'd64 : 13'd0))/" ;;
+    envelope-33-bit0-top) file=ind_envelope.sv line=33 start=reset
+      expression="33s/quiet_cycles <= 5'd0;/quiet_cycles <= 5'd0 ^ 5'd1;/" ;;
+    envelope-33-bit0) file=ind_envelope.sv line=33 start=reset unit=ind_envelope
+      unit_files=(ind_pkg.sv ind_clock_gate.sv ind_envelope.sv)
+      expression="33s/quiet_cycles <= 5'd0;/quiet_cycles <= 5'd0 ^ 5'd1;/" ;;
     envelope-37-bit1-top) file=ind_envelope.sv line=37 start=reset
       expression="37s/quiet_cycles + 5'd1;/(quiet_cycles ^ 5'd2) + 5'd1;/" ;;
     envelope-37-bit1) file=ind_envelope.sv line=37 start=reset unit=ind_envelope
