@@ -6,9 +6,9 @@ Jawfish-IND is verified against its reference model by the top-level testbench
 cover what neither of them measures: a shift through every scan chain of a
 stitched netlist, the outputs after each reset from an unknown start, the two
 decision latencies of the requirements, the q history's clock gate in every
-cycle of the bench's runs, the map SRAM clock gates and word-buffer loads in
-the same runs, and every clock gate's enable in reset. All six run in the
-four-state simulator and finish in seconds.
+cycle of the bench's runs and of one run of its own, the map SRAM clock gates
+and word-buffer loads in the bench's runs, and every clock gate's enable in
+reset. All six run in the four-state simulator and finish in seconds.
 Two more checks run no simulation: the clone folding ahead of the CI
 equivalence proof, and the proofs of the mutants that survive the sign-off
 mutant check (see Mutant survivors).
@@ -34,7 +34,8 @@ mutant check (see Mutant survivors).
      - ``scripts/check_decision_latency.sh``
    * - ``make check-history-gate``
      - RTL
-     - ``tb/jawfish_ind_tb.sv`` with ``tb/checks/history_gate_monitor.sv``
+     - ``tb/jawfish_ind_tb.sv`` with ``tb/checks/history_gate_monitor.sv``,
+       and the run ``reset_idle`` of ``scripts/make_history_gate_case.py``
      - ``scripts/check_history_gate.sh``
    * - ``make check-map-clock``
      - RTL
@@ -179,12 +180,27 @@ carries zero q. The check holds the gate to this rule in every cycle:
 keeps its own count of idle cycles from ``sq_valid`` and the reset. It compares
 the gate's pins with that count at every falling edge from the first reset
 cycle on, and reports every mismatch or unknown value. The check runs the
-top-level testbench with the monitor on each of the bench's ten runs, and
-passes only if every run ends with ``BENCH PASS``, no monitor error, and the
-runs together reset, close and reopen the gate at least once. Only the
-``random`` run has idle stretches that long. Its gaps of 15 and 16 cycles must
-leave the gate open, a gap of 17 closes it for one cycle and two gaps of 40 for
-24 cycles each.
+top-level testbench with the monitor on each of the bench's ten runs and on
+the run ``reset_idle``, and passes only if every run ends with ``BENCH PASS``,
+no monitor error, and the runs together reset, close and reopen the gate at
+least once. Of the bench's runs only ``random`` has idle stretches that long.
+Its gaps of 15 and 16 cycles must leave the gate open, a gap of 17 closes it
+for one cycle and two gaps of 40 for 24 cycles each.
+
+In the bench's runs fewer than 15 idle cycles follow each reset, so the idle
+count never starts from a reset and reaches 16, and a counter that leaves
+reset at 1 instead of 0 passes them (the sign-off mutant at
+``rtl/ind_envelope.sv:33``, see Mutant survivors). The run ``reset_idle``
+covers this. ``scripts/make_history_gate_case.py`` builds it with the
+reference model of ``model/``, as ``model/make_cases.py`` builds the bench's
+runs, and writes it to ``build/checks/history_gate/cases``, so the bench and
+``tests/cases`` stay as they are. Its input is idle for 40, 14, 15, 16 and 17
+cycles from the first cycle that the core accepts after the power-up reset
+and after four minimum core resets, each of which cuts off full-scale input.
+The envelope sees 42, 16, 17, 18 and 19 idle cycles, so the gate stays open
+after the second and closes for 26, 1, 2 and 3 cycles after the others. The
+bench replays the run from that folder through its ``+cases=`` plusarg and
+passes it.
 
 The monitor is not part of the top-level testbench, for two reasons. The
 sign-off design check refuses a bench that reaches inside ``dut``. A trial with
@@ -293,9 +309,10 @@ check too.
        flag after 10 cycles in both windows (limit 16)
      - 1 s
    * - ``check-history-gate``
-     - pass: 10 runs, 152,280 cycles checked, 1,198 of them in reset, the gate
-       closed 3 times for 49 cycles and reopened 3 times (all in ``random``)
-     - 11 s
+     - pass: 11 runs, 155,878 cycles checked, 1,366 of them in reset, the gate
+       closed 7 times for 81 cycles and reopened 7 times (3 in ``random``, 4 in
+       ``reset_idle``)
+     - 13 s
    * - ``check-fold``
      - pass: 2 clones folded
      - 3 s
@@ -395,11 +412,21 @@ fails.
        stays at 0
      - FAIL in ``random`` with 49 errors, the first ``HISTORY GATE cycle 2606:
        enable 1 test_enable 0, expected 0 after 16 idle cycles (reset 0
-       sq_valid 0)``. The testbench itself passes every run.
+       sq_valid 0)``, and in ``reset_idle`` with 32. The testbench itself
+       passes every run.
+   * - ``make check-history-gate HISTORY_GATE_DAMAGE=reset-one``
+     - bit 0 of the idle counter's reset value inverted (the sign-off mutant
+       at ``rtl/ind_envelope.sv:33``), so the gate closes after 15 idle cycles
+       when they follow a reset
+     - FAIL in ``reset_idle`` with 5 errors, one after each reset, the first
+       ``HISTORY GATE cycle 56: enable 0 test_enable 0, expected 1 after 15
+       idle cycles (reset 0 sq_valid 0)``. The testbench itself passes every
+       run, and the bench's ten runs pass the monitor.
    * - ``make check-history-gate HISTORY_GATE_DAMAGE=early-close``
      - the gate closes after 15 idle cycles
      - FAIL in ``random``, ``expected 1 after 15 idle cycles``, and the
-       testbench's ``blk_data`` mismatches from line 2,626 on
+       testbench's ``blk_data`` mismatches from line 2,626 on. It fails in
+       ``reset_idle`` too, with 5 errors, where the testbench passes.
    * - ``make check-map-clock MAP_CLOCK_DAMAGE=free-running``
      - the gate's enable in ``ind_map_ram`` tied high, so the SRAM sees every
        core edge as in release 1.0
@@ -521,16 +548,26 @@ Limits
 - The history gate check sees ``scan_en`` at 0 only, as the testbench holds
   it. No run starts a reset while the gate is closed, so the reset term of the
   enable is never the only thing that holds it open.
+- ``reset_idle`` uses resets of the minimum length only. A reset of one cycle
+  is outside the specification, and no run has one.
 
 Mutant survivors
 ----------------
 
-The sign-off mutant check passes with three survivors (``make ci`` on this
-tree: 28 of 30 drawn mutants caught and one proved equivalent by the check
-itself, 19 of 20 in control logic). None of them changes an output in the
-testbench's runs. One is now killed by the history gate check, and the
-equivalence tool proves the other two equal to the unchanged design, one of
-them at the top and one at the ports of its unit.
+The sign-off mutant check does not draw the same mutants in every run of one
+build (see The mutant draw), so each figure here names its run. In run m1 of
+2026-12-26 (``signoff run signoff/jawfish_ind.toml --only
+lock,design,bench,mutants --out build/signoff/mut_a`` on commit 87ff315, the
+RTL of release 1.1, with no layout built) it passes with three survivors: 28
+of 30 drawn mutants caught and one more proved equivalent by the check itself,
+19 of 20 in control logic and one more proved. Runs r15 and r16 of release 1.1
+gave the same figures. A clean rebuild of release 1.1 (``make signoff``) drew
+differently: the check proved the line 37 mutant and three others equivalent,
+caught 29 of 30 drawn mutants and left two survivors, those of lines 35 and
+33. None of the four survivors changes an output in the testbench's runs. The
+history gate check kills the two of lines 35 and 33, and the equivalence tool
+proves the other two equal to the unchanged design, one of them at the top and
+one at the ports of its unit.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +581,16 @@ them at the top and one at the ports of its unit.
        The counter stays at 0 and the history gate never closes.
      - ``make check-history-gate HISTORY_GATE_DAMAGE=never-close``
      - killed (see Bad inputs). The sign-off check still lists it as a
-       survivor, because its testbench cannot see the gate.
+       survivor (runs m1 to m5 and the clean rebuild), because its testbench
+       cannot see the gate.
+   * - ``rtl/ind_envelope.sv:33``
+     - bit 0 of the idle counter's reset value inverted. The counter leaves
+       reset at 1, and the history gate closes after 15 idle cycles that
+       follow a reset, one cycle early.
+     - ``make check-history-gate HISTORY_GATE_DAMAGE=reset-one``, in the run
+       ``reset_idle``
+     - killed (see Bad inputs). A survivor of the clean rebuild only. It is
+       not equivalent: it changes outputs after a reset of one cycle.
    * - ``rtl/ind_aligner.sv:141``
      - bit 3 of ``{read_frame, 5'd0} + 13'd64`` stuck at 0 in channel 6
      - ``make equiv-mutants``, at ``jawfish_ind``, from any power-up state
@@ -582,6 +628,29 @@ the core reset, which a reset of the minimum length holds high for 32 cycles.
 The top therefore behaves the same after every core reset. This step rests on
 that argument, and the proof at the top level stays open.
 
+The line 33 mutant has no such proof, because it is not equivalent. From the
+first reset edge on, the squarer's q is zero, and the history shifts it in
+while the reset holds its gate open. After a reset of 2 cycles or more, the
+15 idle cycles in which the mutant's gate stays open therefore leave only
+zeros in the history, and the outputs are those of the unchanged design. After
+a reset of one cycle, the oldest row still holds the q of the cycle before the
+reset when the mutant's gate closes, and the running power drifts by it in
+every cycle until valid input returns. ``make equiv-mutants
+EQUIV_MUTANTS=envelope-33-bit0-top`` gives ``NOT EQUIVALENT at jawfish_ind``
+in 526 s, with ``blk_data[25]`` differing in frame 544: the proof starts from
+a 4-cycle core reset, but ``core_rst_n`` and ``test_mode`` are free after it,
+and the tool's diagnosis names ``core_rst_n`` at 0 with ``test_mode`` at 1,
+the reset bypass. At ``ind_envelope`` (``EQUIV_MUTANTS=envelope-33-bit0``),
+where ``sq_q`` is free in invalid cycles as well, it gives ``NOT EQUIVALENT``
+in 33 s, with ``impulse_event`` differing in frame 80. A four-state
+simulation of the squarer with the unchanged and the mutated envelope side by
+side, not kept, drove 20 resets, each after full-scale input and before 20
+idle cycles: resets of 1 cycle gave 479 cycles in which ``impulse_flag`` or
+``impulse_event`` differ, resets of 2, 3 and 32 cycles none. The
+specification's minimum reset is 32 core edges, so the mutant changes no
+output in the specification's use, and it is killed on the gate's rule by the
+history gate check instead.
+
 Bits 0 to 5 of ``{read_frame, 5'd0} + 13'd64`` are always zero, so bit 4
 stuck at 0 (``EQUIV_MUTANTS=aligner-141-bit4``) is equivalent too (15 s). The
 failing input of the target is bit 6 stuck at 0 (see Bad inputs).
@@ -606,7 +675,103 @@ failing input of the target is bit 6 stuck at 0 (see Bad inputs).
      - ``envelope-37-bit1-top: NO ANSWER at jawfish_ind``, from the states
        after a 4-cycle core reset, and the target fails
      - 22 min 39 s
+   * - ``make equiv-mutants EQUIV_MUTANTS=envelope-33-bit0-top``
+     - ``envelope-33-bit0-top: NOT EQUIVALENT at jawfish_ind``, from the
+       states after a 4-cycle core reset, and the target fails
+     - 526 s for the proof
+   * - ``make equiv-mutants EQUIV_MUTANTS=envelope-33-bit0``
+     - ``ind_envelope unchanged: EQUIVALENT`` (3 s),
+       ``envelope-33-bit0: NOT EQUIVALENT at ind_envelope``, from the states
+       after 2 reset cycles, and the target fails
+     - 33 s for the proof
 
 Two earlier survivors got better tests: the ``random`` run has idle gaps of
 5 to 40 cycles, some behind a full-scale cycle, and the ``kurtosis`` run has
 windows whose compare misses equality by less than the lowest digit of S2^2.
+
+The mutant draw
+---------------
+
+The sign-off mutant check can draw other mutants, and give other verdicts, in
+two runs of one build. Runs m1 to m6 of 2026-12-26 show where. Each ran
+``signoff run signoff/jawfish_ind.toml --only lock,design,bench,mutants --out
+build/signoff/NAME`` (what ``make ci`` runs, without coverage) on commit
+87ff315, from a build folder without layout: these checks need only the
+sources. Runs m4 and m5 also found the synthesized netlist, which a proof of
+ours had built meanwhile. Each ``--out`` folder holds ``report.json`` and
+``mutants/mutants.csv``, with each mutant's place, change, verdict and the
+bench run that caught it, and ``mutants/proofs``, with each proof's command and
+log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``NAME`` and options
+     - Load
+     - Mutant check
+     - Result (all; control)
+     - Survivors
+   * - m1
+     - ``mut_a``
+     - alone, load average 0.2 at the start
+     - 122 s
+     - 28 of 30 caught, 1 proved; 19 of 20 caught, 1 proved
+     - ``rtl/ind_aligner.sv:141``, ``rtl/ind_envelope.sv:37`` and ``:35``
+   * - m2, m3
+     - ``mut_b``, ``mut_c``
+     - both at once, load average 14 on 15 cores
+     - 152 s, 153 s
+     - as m1
+     - as m1
+   * - m4
+     - ``mut_d``
+     - beside 12 busy loops of ours and an equivalence proof on 4 threads,
+       load average up to 49
+     - 383 s
+     - as m1
+     - as m1
+   * - m5
+     - ``mut_e``, ``-j 2``
+     - beside our own checks, load average 6 at its end
+     - 399 s
+     - as m1
+     - as m1
+   * - m6
+     - ``mut_s1``, ``--seed 1``
+     - alone
+     - 79 s
+     - 28 of 30 caught, 1 proved; 19 of 20 caught, none proved
+     - ``rtl/ind_reset_sync.sv:22`` (``test_mode`` stuck at 0 at the bypass
+       inverter), ``rtl/ind_code.sv:30`` twice
+
+Runs m1 to m5 drew the same 52 mutants in the same order (31 for all and 21
+for control, one of each replaced after its proof) and gave each the same
+verdict. Only the column ``run`` changed, for 2 to 10 caught mutants, because
+the bench's runs go in parallel and the first to fail is named. Load and cores
+took the check from 122 s to up to 399 s and changed nothing else. ``--seed``
+moved the whole draw.
+
+Sign-off's help names what else moves it. The draw comes from each
+expression's own text, a mutant that a proof shows to change no output is
+replaced by a new draw, and one still undecided after about a minute is a
+survivor. The proofs are where runs differ. Each proof command
+(``mutants/proofs/proofN.log.cmd``) runs under ``prlimit --cpu=20``, and the
+search before it (``spreadN.log.cmd``) under ``--cpu=13``. Mutants 24 and 97
+(``rtl/ind_ring.sv:95`` and ``:200``) were proved in every run, by that search
+in under 0.2 s. The proofs of the three survivors take close to their limit.
+In m2 and m3 all three ended undecided with ``Reached limit on the number of
+timeframes (8)`` after 15 to 18 s. In m1 that of line 37 did so, while those
+of lines 141 and 35 left empty logs, stopped before an answer, and in m5
+those of lines 141 and 37 ended undecided and that of line 35 left an empty
+log. In m4 all three left empty logs. No run ended one of them in a proof, so the draw stayed.
+
+A run in which such a proof ends in a proof within its limit replaces the
+mutant by a new draw, whose verdict can differ. The clean rebuild of release
+1.1 proved the line 37 mutant and three others (the line 141 mutant among
+them, as it is no survivor there), and one of the mutants drawn in their place
+was that of line 33, which survived. The mutant figures are therefore those of
+one run, and another run of the same build may give others. What let those
+proofs end there is not known: none of runs m1 to m6, quiet or loaded, proved
+them, and a loaded run only stopped more of them early. Every run met both
+bars.
