@@ -733,7 +733,8 @@ log.
      - as m1
    * - m5
      - ``mut_e``, ``-j 2``
-     - beside our own checks, load average 6 at its end
+     - beside our own checks and other jobs of the machine, load average 6
+       at its end
      - 399 s
      - as m1
      - as m1
@@ -747,7 +748,8 @@ log.
 
 Runs m1 to m5 drew the same 52 mutants in the same order (31 for all and 21
 for control, one of each replaced after its proof) and gave each the same
-verdict. Only the column ``run`` changed, for 2 to 10 caught mutants, because
+verdict. The machine is shared, so the load averages count other jobs too.
+Only the column ``run`` changed, for 2 to 10 caught mutants, because
 the bench's runs go in parallel and the first to fail is named. Load and cores
 took the check from 122 s to up to 399 s and changed nothing else. ``--seed``
 moved the whole draw.
