@@ -164,7 +164,7 @@ dict for {name clock_info} $sram_clocks {
   set nets [dict get $candidates [lindex [dict get $::sram_clock_gates $name] 1]]
   set best [[$gate_clock getNet] getName]
   set best_miss [expr {abs([late_arrival $pin] - $wanted)}]
-  foreach net [candidate_nets $nets $pin [expr {$wanted - $delay}] 60 6] {
+  foreach net [candidate_nets $nets $pin [expr {$wanted - $delay}] 120 12] {
     $gate_clock disconnect
     $gate_clock connect [$block findNet $net]
     estimate_parasitics -placement
