@@ -1,138 +1,10 @@
-include = ["signoff/jawfish_ind.limits.toml", "signoff/jawfish_ind.power.toml"]
+include = ["signoff/jawfish_ind.limits.toml", "signoff/jawfish_ind.power.toml", "signoff/jawfish_ind.common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/jawfish_ind.v"
 def = "build/views/jawfish_ind.def"
 gds = "build/views/jawfish_ind.gds"
-
-[[macro]]
-name = "fakeram_256x64"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# TIMING
-[timing]
-# The crossings between the clocks are bounded at one core period. In shift the tester's core_rst_n reaches the
-# ring side's core-reset synchronizer through the test bypass, with its 2 ns input budget counted in the bound.
-max_delay_ns = 2.941
-
-# PORTS, ALL MODES
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
-name = ["ch_erasure*"]
-load_ff = 10
-
-# PORTS, FUNCTIONAL MODE
-# The scan ports carry no data in this mode and get half a period of their chain's clock.
-[[timing.port]]
-name = ["scan_in[19]"]
-modes = ["func"]
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = ["scan_out[19]"]
-modes = ["func"]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.47]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.47]
-
-# PORTS, SHIFT MODE
-[[timing.port]]
-name = ["scan_in*", "core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["shift"]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["adc_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.425]
-
-[[timing.port]]
-name = ["blk_*"]
-modes = ["shift"]
-output_ns = [0.0, 0.375]
-
-[[timing.port]]
-name = ["ch_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.515]
-output_ns = [0.0, 0.515]
-
-[[timing.port]]
-name = ["ring_in_*", "ring_out_*"]
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets on its own clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.commit_req*"]
-reason = "commit request, a level held until the acknowledge returns, into u_shadow.u_request_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_shadow.commit_ack*"]
-reason = "commit acknowledge, a level that follows the synchronized request, into u_ring.u_ack_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_shadow.core_status*"]
-reason = "sticky status bits, each an independent level, into u_ring.u_status_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset_sync.sync_stage2*"]
-reason = "synchronized core reset, a level, into u_ring.u_core_reset_sync for the core reset seen bit"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.ring_config*", "u_ring.channel_config*"]
-reason = "ring-side settings held stable from the commit until the handshake completes; the shadow clock gate opens on the synchronized request"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches the chains; the RTL ties the scan outputs low"
 
 # RELEASE 1.1 TARGETS
 # Power and area recovery on the outline and port budgets of release 1.0.
