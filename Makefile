@@ -301,3 +301,6 @@ check-stages: $(VIEWS_DIR)/checked
 	  STAGES_PARASITICS=$(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef STAGES_REPORT=$(VIEWS_DIR)/kurtosis_stages.txt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call run_pnr_script,scripts/kurtosis_stages.tcl,$(BACKEND_DIR)/kurtosis_stages.log)
 	@cat $(VIEWS_DIR)/kurtosis_stages.txt
+
+# METAL-ONLY ECO
+include flow/eco.mk

@@ -1,0 +1,388 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+foreach name {ECO_BASE_ODB ECO_PATCH ECO_OUTPUT ECO_REPORT} {
+  if {![env_var_exists_and_non_empty $name]} {
+    error "metal_eco: $name is not set"
+  }
+}
+set started [clock seconds]
+# ECO_DAMAGE=keep_ties leaves the tie nets of the used clusters as they are, which left open nets in run r17.
+set damage [expr {[env_var_exists_and_non_empty ECO_DAMAGE] ? $::env(ECO_DAMAGE) : "none"}]
+
+read_db $::env(ECO_BASE_ODB)
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set report [open $::env(ECO_REPORT) w]
+puts $report "base $::env(ECO_BASE_ODB)"
+puts $report "patch $::env(ECO_PATCH)"
+
+# PATCH COMMANDS
+# Names are compared without the escapes that the database keeps in front of brackets.
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc eco_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1000 "metal_eco: no instance $name"
+  }
+  return $inst
+}
+
+# The one instance whose plain name matches the pattern, such as a register with its cell suffix. Only * is a
+# wildcard, and brackets stand for themselves.
+proc eco_register {pattern} {
+  set glob [string map {[ \\[ ] \\] ? \\?} $pattern]
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $glob [plain [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 1001 "metal_eco: [llength $found] instances match $pattern, not one"
+  }
+  return [lindex $found 0]
+}
+
+proc eco_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 1002 "metal_eco: [$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc eco_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 1003 "metal_eco: [$inst getName] has no output"
+}
+
+proc eco_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    utl::error FLW 1004 "metal_eco: net $name exists already"
+  }
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+proc eco_location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_distance {inst x y} {
+  lassign [eco_location $inst] ix iy
+  return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+
+# Moves a pin to a net, or leaves it open with NULL. The database refuses to connect a pin of a dont_touch cell or
+# a dont_touch net, so the flags are taken off for the change and set again after it.
+proc eco_connect {inst pin net} {
+  set iterm [eco_pin $inst $pin]
+  set kept {}
+  foreach object [list $inst [$iterm getNet] $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend kept $object
+    }
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+  puts $::report [format "connect %-60s %-4s %s" [plain [$inst getName]] $pin \
+    [expr {$net eq "NULL" ? "open" : [plain [$net getName]]}]]
+}
+
+# Half the perimeter of the box around a net's pins and a point, in database units: the wire that is routed
+# again when a pin at that point joins the net.
+proc eco_span {net x y} {
+  set xs [list $x]
+  set ys [list $y]
+  foreach iterm [$net getITerms] {
+    lassign [eco_location [$iterm getInst]] pin_x pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# TRACING
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_sequential {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+# The nets of a fan-in cone, up to a number of cell levels and never through a register.
+proc eco_cone {net levels} {
+  set cone [dict create [$net getName] $net]
+  set front [list $net]
+  for {set level 0} {$level < $levels && [llength $front]} {incr level} {
+    set next {}
+    foreach current $front {
+      set driver [eco_driver $current]
+      if {$driver eq "NULL" || [eco_sequential [$driver getInst]]} {
+        continue
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isInputSignal] && $input ne "NULL" && ![dict exists $cone [$input getName]]} {
+          dict set cone [$input getName] $input
+          lappend next $input
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $cone]
+}
+
+# A net and its copies through buffers and inverters, each with its parity against the net (1 where inverted).
+proc eco_copies {net parity} {
+  set copies [dict create [$net getName] [list $net $parity]]
+  set front [list $net $parity]
+  while {[llength $front]} {
+    set next {}
+    foreach {current current_parity} $front {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![string match {BUF*} $master] && ![string match {HB*} $master]
+          && ![string match {INV*} $master]} {
+          continue
+        }
+        set output [[eco_output $inst] getNet]
+        if {$output eq "NULL" || [dict exists $copies [$output getName]]} {
+          continue
+        }
+        set output_parity [expr {[string match {INV*} $master] ? !$current_parity : $current_parity}]
+        dict set copies [$output getName] [list $output $output_parity]
+        lappend next $output $output_parity
+      }
+    }
+    set front $next
+  }
+  return $copies
+}
+
+# SPARE CELLS
+# A spare is free while its output drives nothing and each input hangs on a tie cell of its own cluster.
+proc spare_free {inst} {
+  set name [$inst getName]
+  if {![regexp {^(spare_c[0-9]+)_} $name -> cluster]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        return 0
+      }
+    } elseif {$net eq "NULL"} {
+      return 0
+    } else {
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match ${cluster}_tie_* [[$other getInst] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Takes the free spare of a kind (inv, nand2, ao21, ...) nearest to a point, and opens its inputs, which leaves
+# them for the patch to connect.
+set spare_clusters {}
+proc eco_spare {kind x y} {
+  set best NULL
+  foreach inst [$::block getInsts] {
+    if {![string match "spare_c*_${kind}_*" [$inst getName]] || ![spare_free $inst]} {
+      continue
+    }
+    set distance [eco_distance $inst $x $y]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 1005 "metal_eco: no free spare of kind $kind"
+  }
+  regexp {^(spare_c[0-9]+)_} [$best getName] -> cluster
+  dict set ::spare_clusters $cluster 1
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} {
+      eco_connect $best [[$iterm getMTerm] getName] NULL
+    }
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  puts $::report [format "spare %s (%s), %.1f um from (%.1f, %.1f)" [$best getName] [[$best getMaster] getName] \
+    [expr {double($best_distance) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  return $best
+}
+
+# REVISION CELLS
+# Each bit's net is driven by the tie-high or the tie-low cell of its pair, and the other cell's output hangs on
+# a net of its own. Changing a bit swaps the two nets between the cells.
+proc eco_revision {value} {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set prefix "u_ring.g_revision\\\[$bit\\\].u_cell"
+    set high [eco_inst $prefix.u_tie_high]
+    set low [eco_inst $prefix.u_tie_low]
+    set bit_net [$::block findNet $prefix.value]
+    if {$bit_net eq "NULL"} {
+      utl::error FLW 1006 "metal_eco: no net $prefix.value"
+    }
+    set high_net [[eco_pin $high H] getNet]
+    set low_net [[eco_pin $low L] getNet]
+    set wanted [expr {($value >> $bit) & 1}]
+    if {$high_net eq $bit_net} {
+      set now 1
+    } elseif {$low_net eq $bit_net} {
+      set now 0
+    } else {
+      utl::error FLW 1007 "metal_eco: neither cell of revision bit $bit drives $prefix.value"
+    }
+    if {$wanted == $now} {
+      continue
+    }
+    set open_net [expr {$now ? $low_net : $high_net}]
+    eco_connect $high H NULL
+    eco_connect $low L NULL
+    eco_connect $high H [expr {$wanted ? $bit_net : $open_net}]
+    eco_connect $low L [expr {$wanted ? $open_net : $bit_net}]
+  }
+}
+
+# BASE
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# CHANGE
+global_route -start_incremental
+source $::env(ECO_PATCH)
+
+# A metal-only change leaves every cell where it stands.
+set cell_changes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    puts $report "cell added: [plain $name]"
+    incr cell_changes
+  } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    puts $report "cell moved or resized: [plain $name]"
+    incr cell_changes
+  }
+  dict unset cells_before $name
+}
+foreach name [dict keys $cells_before] {
+  puts $report "cell removed: [plain $name]"
+  incr cell_changes
+}
+if {$cell_changes} {
+  close $report
+  utl::error FLW 1008 "metal_eco: the patch added, moved, resized or removed $cell_changes cells"
+}
+
+# REROUTE
+# Every net whose pins changed loses its wires, and so does a net that the patch left without pins.
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+
+# The tie nets of a cluster cross it on M2. A spare that takes three or four nets of its own found no free track
+# to its pins among them (run r17), so every tie net of a cluster that gave a spare is routed again too.
+if {$damage ne "keep_ties"} {
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_c[0-9]+)_tie_} [$inst getName] -> cluster] && [dict exists $spare_clusters $cluster]} {
+      set net [[eco_output $inst] getNet]
+      if {$net ne "NULL"} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $report "reroute [plain $name]: [llength [net_pins $net]] pins"
+}
+puts $report "nets rerouted [dict size $changed]"
+if {![dict size $changed]} {
+  close $report
+  utl::error FLW 1009 "metal_eco: the patch changed no net"
+}
+
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_REPORT).drc -verbose 1
+set ::route_check_stage 6_0_metal_eco
+source [file join [file dirname [info script]] route.tcl]
+puts $report "router markers 0"
+
+# OPEN NETS
+# The router's markers do not show a pin that its net's metal misses, and extraction stops on one.
+if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+  close $report
+  utl::error FLW 1010 "metal_eco: the routed nets are not all connected ($message)"
+}
+puts $report "open nets 0"
+
+puts $report "runtime_s [expr {[clock seconds] - $started}]"
+close $report
+write_db $::env(ECO_OUTPUT)
