@@ -180,3 +180,13 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 4,987
      - ``r15_release_1_1.rst``
+   * - r17
+     - 3a53ab9 (RTL d70ef53 and the trial patch)
+     - metal-only ECO trial on the release 1.2 database, not released
+     - +58.4
+     - 0
+     - +30.6 / +12.6
+     - n/a
+     - 0
+     - 5,161
+     - ``r17_trial_eco.rst``
