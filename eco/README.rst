@@ -108,6 +108,44 @@ The base must be the release rebuilt from its commit by ``make signoff``, or
 a copy of such a build with its ``build/synth`` and ``build/phys``, because
 the stock flow's final steps read the floorplan files of that build.
 
+Checks
+------
+
+Two checks of our own guard the layout of an ECO, besides the router checks
+of ``flow/route.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - ECO session, open nets
+     - extraction of the routed database finds a pin that its net's metal does
+       not reach. The router's markers do not show such an open.
+   * - ``make eco-layers``
+     - the ECO's GDS differs from the release's on any layer below V1 (wells,
+       fins, gates, diffusion, local interconnect, V0, implant and Vt layers,
+       M1, the boundary and the outline), by the area of the XOR or by a count
+       of labels. The router draws nothing below V1, since signals start on M2
+       and M1 holds only the cells' own wiring, pins and rails.
+
+Each was seen to fail on a damaged input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Damage
+     - Result
+   * - ``make eco-damage ECO=trial``
+     - the tie nets of the used clusters are not routed again
+       (``ECO_DAMAGE=keep_ties``)
+     - FAIL, ``metal_eco: the routed nets are not all connected (RCX-0577)``
+       after 6 open nets, with no router marker
+   * - ``make eco-layers LAYERS_DAMAGE=m1``
+     - a 0.1 um square added on M1 to the ECO's GDS
+     - FAIL, ``base layers changed: 19/0 M1``
+
 Sign-off
 --------
 
