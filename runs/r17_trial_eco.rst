@@ -181,6 +181,13 @@ Damaged runs
   nets are not all connected (RCX-0577)``.
 - ``make eco-layers ECO=trial LAYERS_DAMAGE=m1``: ``base layers changed:
   19/0 M1``, ``compare_layers: FAIL``.
+- The release's DEF and GDS without the database patch, against the trial's
+  resynthesized netlist (``signoff run signoff/jawfish_ind_eco.toml -D
+  eco=nopatch --only equiv``): ``FAIL equiv``, ``4 of 7956 registers' next
+  states differ from the synthesised netlist: u_ring.held_word[8],
+  u_ring.held_word[9], u_ring.ring_config[30], u_shadow.cfg_k[3]``. These are
+  the two revision bits as the ID read captures them and the two flops whose
+  reset value changed, so ``equiv`` holds the database patch to the RTL patch.
 
 Before the base existed, the flow was developed on the release 1.1 database,
 with a patch that swapped the nets of two tie-low cells and a copy that had
