@@ -282,7 +282,9 @@ check-map-clock: $(CHECK_MODELS)
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
 	  --damage $(MAP_CLOCK_DAMAGE)
 
-# Every clock gate held open in its domain's reset, but the map SRAM gates, in every cycle of the bench's runs.
+# Every clock gate held open in its domain's reset, but the map SRAM gates, in every cycle of the bench's runs. The
+# same runs check that the first reset edge clears the input register, the impulse line and the flag history,
+# and that the first kurtosis window after a reset closes in cycle 63.
 check-gate-reset: $(CHECK_MODELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_gate_reset.sh --out $(CHECKS_DIR)/gate_reset \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \

@@ -1,5 +1,6 @@
-# Shared by the own checks that bind a monitor into the RTL and replay the bench's runs in the four-state
-# simulator. The sourcing script sets check (its target name), bench and monitor first.
+# Shared by the own checks that bind monitors into the RTL and replay the bench's runs in the four-state
+# simulator. The sourcing script sets check (its target name), bench and monitor first. monitor may name
+# several files.
 
 fail() {
   echo "$check: FAIL, $*"
@@ -34,7 +35,9 @@ command -v "${simulator[0]}" > /dev/null || fail "simulator command ${simulator[
 [[ -n $out ]] || fail "no --out folder"
 ((${#rtl[@]})) || fail "no --rtl files"
 ((${#runs[@]})) || fail "no --run names"
-for file in "${rtl[@]}" "${models[@]}" "$bench" "$monitor"; do
+read -r -a monitors <<< "$monitor"
+((${#monitors[@]})) || fail "no monitor file"
+for file in "${rtl[@]}" "${models[@]}" "$bench" "${monitors[@]}"; do
   [[ -s $file ]] || fail "no file at $file"
 done
 for run in "${!case_dirs[@]}"; do
@@ -66,7 +69,7 @@ damage_copy() {
 # given by --case reads its vectors from that folder instead of tests/cases.
 run_bench() {
   list=$out/files.f
-  printf '%s\n' "${rtl[@]}" "${models[@]}" "$bench" "$monitor" > "$list"
+  printf '%s\n' "${rtl[@]}" "${models[@]}" "$bench" "${monitors[@]}" > "$list"
   log=$out/${1}_$damage.log
   rm -f "$log"
   status=0
