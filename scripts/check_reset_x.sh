@@ -25,13 +25,14 @@ while (($#)); do
 done
 
 bench=tb/checks/reset_x_tb.sv
+bypass_bench=checks/reset_bypass_tb.sv
 cases=(both core ring)
 read -r -a simulator <<< "${FOUR_STATE_SIM:-}"
 ((${#simulator[@]})) || fail "FOUR_STATE_SIM names no simulator command"
 command -v "${simulator[0]}" > /dev/null || fail "simulator command ${simulator[0]} not found"
 [[ -n $out ]] || fail "no --out folder"
 ((${#rtl[@]})) || fail "no --rtl files"
-for file in "${rtl[@]}" "${models[@]}" $bench ${netlist:+"$netlist"}; do
+for file in "${rtl[@]}" "${models[@]}" $bench $bypass_bench ${netlist:+"$netlist"}; do
   [[ -s $file ]] || fail "no file at $file"
 done
 mkdir -p "$out"
@@ -50,6 +51,29 @@ if [[ $damage == shadow ]]; then
     fi
   done
   [[ -s $out/damaged/ind_shadow.sv ]] || fail "no ind_shadow.sv among the RTL files"
+  netlist=""
+
+# Ties the test_mode pin of the ring synchronizer's inverter to 0, as a survivor of the sign-off mutant check
+# does. The ring instance gets a copy of the module with that change, and the core instance keeps the original.
+elif [[ $damage == bypass ]]; then
+  mkdir -p "$out/damaged"
+  for index in "${!rtl[@]}"; do
+    case $(basename "${rtl[$index]}") in
+      ind_reset_sync.sv)
+        { cat "${rtl[$index]}"
+          sed -e 's/^module ind_reset_sync (/module ind_reset_sync_ring_damaged (/' \
+            -e 's/^\( *\)\.A (test_mode),$/\1.A (1'"'"'b0),/' "${rtl[$index]}"; } > "$out/damaged/ind_reset_sync.sv"
+        rtl[$index]=$out/damaged/ind_reset_sync.sv ;;
+      jawfish_ind.sv)
+        sed 's/^\( *\)ind_reset_sync u_ring_reset_sync (/\1ind_reset_sync_ring_damaged u_ring_reset_sync (/' \
+          "${rtl[$index]}" > "$out/damaged/jawfish_ind.sv"
+        rtl[$index]=$out/damaged/jawfish_ind.sv ;;
+    esac
+  done
+  grep -q "^ *\.A (1'b0),\$" "$out/damaged/ind_reset_sync.sv" 2> /dev/null \
+    && grep -q '^ *ind_reset_sync_ring_damaged u_ring_reset_sync ($' "$out/damaged/jawfish_ind.sv" 2> /dev/null \
+    || fail "the ring synchronizer's bypass inverter was not found as expected"
+  echo "check-reset-x: damaged copies with the ring bypass inverter's input at 0: $out/damaged"
   netlist=""
 elif [[ $damage != none ]]; then
   fail "unknown damage $damage"
@@ -83,4 +107,23 @@ for design in "${designs[@]}"; do
   done
 done
 
-echo "check-reset-x: PASS, no unknown output after reset in ${#passed[@]} runs (rtl${netlist:+ and $netlist}: ${cases[*]})"
+# BYPASS
+# Both synchronizers with and without test_mode, on the RTL only.
+list=$out/bypass.f
+printf '%s\n' "${rtl[@]}" "${models[@]}" $bypass_bench > "$list"
+log=$out/rtl_bypass.log
+[[ $damage == none ]] || log=$out/rtl_bypass_$damage.log
+rm -f "$log"
+status=0
+timeout 300 "${simulator[@]}" "$list" reset_bypass_tb "$log" || status=$?
+((status != 124)) || fail "rtl bypass ran over 300 s, see $log"
+result=$(grep -E '^RESET_BYPASS (PASS|FAIL)' "$log" 2> /dev/null || true)
+summary=$(grep -E '^BYPASS checks [0-9]+ errors [0-9]+$' "$log" 2> /dev/null || true)
+if ((status != 0)) || [[ $(wc -l <<< "$result") -ne 1 || $result != "RESET_BYPASS PASS" || -z $summary ]]; then
+  grep -E '^BYPASS|ERROR|FATAL' "$log" 2> /dev/null | head -6 | sed 's/^/  /' || true
+  fail "rtl bypass: ${result:-no result line} (exit $status), see $log"
+fi
+read -r _ _ bypass_checks _ _ <<< "$summary"
+
+echo "check-reset-x: PASS, no unknown output after reset in ${#passed[@]} runs (rtl${netlist:+ and $netlist}: ${cases[*]})," \
+  "and both synchronizers follow their pins as the mode requires ($bypass_checks checks)"
