@@ -276,11 +276,16 @@ check-history-gate: $(CHECK_MODELS)
 	  --case $(HISTORY_GATE_CASES)/reset_idle --damage $(HISTORY_GATE_DAMAGE)
 
 # The map SRAM clock gates and the word-buffer loads against the rules of the design review (section Map SRAM
-# clock gate), in every cycle of the bench's runs. Like the history gate check, it runs on the RTL only.
+# clock gate), in every cycle of the bench's runs and of one more run, in which commits move a delay right
+# before a read set-up. Like the history gate check, it runs on the RTL only.
+MAP_CLOCK_CASES := $(CHECKS_DIR)/map_clock/cases
+
 check-map-clock: $(CHECK_MODELS)
+	rm -rf $(MAP_CLOCK_CASES)
+	$(PYTHON) scripts/make_map_clock_case.py --out $(MAP_CLOCK_CASES)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_map_clock.sh --out $(CHECKS_DIR)/map_clock \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
-	  --damage $(MAP_CLOCK_DAMAGE)
+	  --case $(MAP_CLOCK_CASES)/read_setup_load --damage $(MAP_CLOCK_DAMAGE)
 
 # Every clock gate held open in its domain's reset, but the map SRAM gates, in every cycle of the bench's runs. The
 # same runs check that the first reset edge clears the input register, the impulse line and the flag history,

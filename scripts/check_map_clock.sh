@@ -11,7 +11,9 @@ channels_expected=$(sed -n 's/^ *parameter int NUM_CHANNELS = \([0-9]*\).*/\1/p'
 
 # DAMAGED COPY
 # free-running ties the gate enable high, as release 1.0 clocked the SRAM. late-load puts one more
-# register in front of read_capture, so the word buffer loads two edges after the read.
+# register in front of read_capture, so the word buffer loads two edges after the read. read-setup inverts
+# read_setup where it selects the read address in channel 5, as a survivor of the sign-off mutant check does:
+# the address then follows read_word in every other cycle and holds through the set-up cycle.
 case $damage in
   none) ;;
   free-running)
@@ -21,11 +23,15 @@ case $damage in
       -e 's/^\( *\)logic        read_capture;$/\1logic        read_capture;\n\1logic        read_issued;/' \
       -e "s/^\( *\)read_capture <= 1'b0;$/\1{read_capture, read_issued} <= 2'b00;/" \
       -e 's/^\( *\)read_capture <= ram_ce & ~ram_we;$/\1{read_capture, read_issued} <= {read_issued, ram_ce \& ~ram_we};/' ;;
+  read-setup)
+    damage_copy ind_aligner.sv 1 \
+      -e 's/^\( *\)end else if (read_setup) begin$/\1end else if (CHANNEL == 5 ? !read_setup : read_setup) begin/' ;;
   *) fail "unknown damage $damage" ;;
 esac
 
 # RUNS
-# The top-level bench replays its own vectors, and the monitor is bound into each map memory wrapper.
+# The top-level bench replays its own vectors, and the monitor is bound into each map memory wrapper. The run
+# read_setup_load, if given, replays the vectors of scripts/make_map_clock_case.py.
 total_edges=0
 total_reset=0
 total_loads=0
