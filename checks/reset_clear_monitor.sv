@@ -45,7 +45,8 @@ module input_clear_monitor (
 endmodule
 
 // IMPULSE LINE
-// Every stage is zero after each reset edge. loaded counts the reset edges that met a mark in the line.
+// Every stage is zero after each reset edge. loaded counts the reset edges that met a known mark in the line,
+// which leaves out the unknown line of the power-up reset.
 module code_clear_monitor (
   input logic clk,
   input logic reset
@@ -67,6 +68,13 @@ module code_clear_monitor (
     return text;
   endfunction
 
+  function automatic bit known_marks();
+    for (int k = 20; k <= 79; k++)
+      if (!$isunknown(ind_code.impulse_line[k]) && ind_code.impulse_line[k] != 2'b00)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(posedge clk) begin
     edge_reset = reset === 1'b1;
     if (edge_reset) begin
@@ -85,7 +93,7 @@ module code_clear_monitor (
       if (errors <= MAX_REPORTED)
         $error("RESET CLEAR code: impulse line not clear after a reset edge, stages%s", stages);
     end
-    held_marks = stages != "";
+    held_marks = known_marks();
   end
 
   final
@@ -116,6 +124,13 @@ module blanker_clear_monitor (
     return text;
   endfunction
 
+  function automatic bit known_flags();
+    for (int k = 7; k <= 18; k++)
+      if (!$isunknown(ind_blanker.flag_history[k]) && ind_blanker.flag_history[k] != 4'b0000)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(posedge clk) begin
     edge_reset = reset === 1'b1;
     if (edge_reset) begin
@@ -134,7 +149,7 @@ module blanker_clear_monitor (
       if (errors <= MAX_REPORTED)
         $error("RESET CLEAR blanker: flag history not clear after a reset edge, stages%s", stages);
     end
-    held_flags = stages != "";
+    held_flags = known_flags();
   end
 
   final
