@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Write the vectors of the run read_setup_load, which make check-map-clock adds to the bench's runs.
 
-Channel 5 reads its map word in slot 13 and sets the read up in cycle 12 of each frame. Two commits move its delay
-by two words, one loading in cycle 11 and one in cycle 12, so the new delay reaches the read set-up in one and
-misses it in the other. In each case an impulse is placed in the word that the set-up cycle's delay reads and
+Channel 5 reads its map word in the cycles with n mod 16 = 14 and sets the read up in the cycle before. Two
+commits move its delay by two words, one loading in a cycle with n mod 16 = 12 and one in the set-up cycle, so
+the new delay reaches the read set-up in one and misses it in the other. In each case an impulse is placed in the word that the set-up cycle's delay reads and
 none in the word two away, which the other delay would need. A read that takes its address or its tag from
 any other cycle then shows as marks in the wrong channel samples. The reference model in model/ writes the
 expected outputs, as for tests/cases, and the vectors go to the check's own folder.
