@@ -148,7 +148,7 @@ equiv-synth: $(SYNTH_NETLIST)
 
 # The surviving mutants of the sign-off mutant check, each proved equal to the netlist synthesized from the
 # unchanged RTL, after that netlist is proved equal to the unchanged RTL.
-EQUIV_MUTANTS ?= aligner-141-bit3 envelope-37-bit1
+EQUIV_MUTANTS ?= aligner-141-bit3 envelope-37-bit1 aligner-166-bit5
 
 equiv-mutants: $(SYNTH_NETLIST)
 	$(call run_equivalence,$(SYNTH_NETLIST),$(SYNTH_DIR)/equiv)

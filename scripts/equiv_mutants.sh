@@ -36,9 +36,10 @@ for file in "${rtl[@]}"; do
 done
 
 # MUTANTS
-# Each is written as the sign-off mutant report gives it, and the aligner's sits in channel 6 alone.
-# unit is where the proof is made: the top, or one unit with its own files. start is the set of states
-# that the proof begins from: any power-up state, or those after a reset.
+# Each is written as the sign-off mutant report gives it. At the top the aligner's sit in the report's channel
+# alone (6 for line 141, 7 for line 166). A unit proof of the aligner takes its default CHANNEL of 0, so there
+# the change is made in every channel. unit is where the proof is made: the top, or one unit with its own
+# files. start is the set of states that the proof begins from: any power-up state, or those after a reset.
 mutant_form() {
   local sum="{read_frame, 5'd0} + 13'd64"
   unit=$top
@@ -50,6 +51,16 @@ mutant_form() {
       expression="141s/$sum/(($sum) \\& ~(CHANNEL == 6 ? 13'd16 : 13'd0))/" ;;
     aligner-141-bit6) file=ind_aligner.sv line=141 start=any
       expression="141s/$sum/(($sum) \\& ~(CHANNEL == 6 ? 13'd64 : 13'd0))/" ;;
+    aligner-166-bit5-top) file=ind_aligner.sv line=168 start=any
+      expression="168s/last_word <= '0;/last_word <= (CHANNEL == 7 ? 8'h20 : 8'h00);/" ;;
+    aligner-166-bit5-top-reset) file=ind_aligner.sv line=168 start=reset
+      expression="168s/last_word <= '0;/last_word <= (CHANNEL == 7 ? 8'h20 : 8'h00);/" ;;
+    aligner-166-bit5) file=ind_aligner.sv line=168 start=any unit=ind_aligner
+      unit_files=(ind_pkg.sv ind_clock_gate.sv ind_aligner.sv)
+      expression="168s/last_word <= '0;/last_word <= 8'h20;/" ;;
+    aligner-166-count1) file=ind_aligner.sv line=167 start=any unit=ind_aligner
+      unit_files=(ind_pkg.sv ind_clock_gate.sv ind_aligner.sv)
+      expression="167s/words_written <= '0;/words_written <= 9'd1;/" ;;
     envelope-33-bit0-top) file=ind_envelope.sv line=33 start=reset
       expression="33s/quiet_cycles <= 5'd0;/quiet_cycles <= 5'd0 ^ 5'd1;/" ;;
     envelope-33-bit0) file=ind_envelope.sv line=33 start=reset unit=ind_envelope
