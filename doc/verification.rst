@@ -4,11 +4,13 @@ Jawfish-IND own checks
 Jawfish-IND is verified against its reference model by the top-level testbench
 (see the testbench notes) and by sign-off. Six short simulations of our own
 cover what neither of them measures: a shift through every scan chain of a
-stitched netlist, the outputs after each reset from an unknown start, the two
-decision latencies of the requirements, the q history's clock gate in every
-cycle of the bench's runs and of one run of its own, the map SRAM clock gates
-and word-buffer loads in the bench's runs, and every clock gate's enable in
-reset. All six run in the four-state simulator and finish in seconds.
+stitched netlist, the outputs after each reset from an unknown start and the
+reset synchronizers in both modes, the two decision latencies of the
+requirements, the q history's clock gate in every cycle of the bench's runs
+and of one run of its own, the map SRAM clock gates and word-buffer loads in
+the bench's runs and one of its own, and every clock gate's enable and the
+registers that the first reset edge clears. All six run in the four-state
+simulator and finish in seconds.
 Two more checks run no simulation: the clone folding ahead of the CI
 equivalence proof, and the proofs of the mutants that survive the sign-off
 mutant check (see Mutant survivors).
@@ -25,8 +27,8 @@ mutant check (see Mutant survivors).
      - ``tb/checks/scan_shift_tb.sv``
      - ``scripts/check_scan_shift.py``
    * - ``make check-reset-x``
-     - RTL and the placed netlist
-     - ``tb/checks/reset_x_tb.sv``
+     - RTL and the placed netlist, and the RTL alone for the bypass
+     - ``tb/checks/reset_x_tb.sv`` and ``checks/reset_bypass_tb.sv``
      - ``scripts/check_reset_x.sh``
    * - ``make check-latency``
      - RTL
@@ -39,11 +41,13 @@ mutant check (see Mutant survivors).
      - ``scripts/check_history_gate.sh``
    * - ``make check-map-clock``
      - RTL
-     - ``tb/jawfish_ind_tb.sv`` with ``checks/map_clock_monitor.sv``
+     - ``tb/jawfish_ind_tb.sv`` with ``checks/map_clock_monitor.sv``, and
+       the run ``read_setup_load`` of ``scripts/make_map_clock_case.py``
      - ``scripts/check_map_clock.sh``
    * - ``make check-gate-reset``
      - RTL
-     - ``tb/jawfish_ind_tb.sv`` with ``checks/gate_reset_monitor.sv``
+     - ``tb/jawfish_ind_tb.sv`` with ``checks/gate_reset_monitor.sv`` and
+       ``checks/reset_clear_monitor.sv``
      - ``scripts/check_gate_reset.sh``
 
 Running
@@ -80,7 +84,7 @@ plusargs. Everything else goes to ``build/checks``.
      - ``build/flow/gpl.v``
      - stitched netlist for the clone folding
    * - ``EQUIV_MUTANTS``
-     - ``aligner-141-bit3 envelope-37-bit1``
+     - ``aligner-141-bit3 envelope-37-bit1 aligner-166-bit5``
      - mutants that ``make equiv-mutants`` proves (see Mutant survivors)
 
 A check prints one line that starts with its target name and PASS or FAIL, and
@@ -146,6 +150,19 @@ the ring reset has acted. A run also fails if its outputs were known before the
 first clock edge (a two-state start) or if it saw no valid output, no marked
 erasure or no ring output beat. Note that the RTL is optimistic about an
 unknown ``if`` condition, which the netlist run does not share.
+
+The same target then runs ``checks/reset_bypass_tb.sv`` on the RTL, which
+holds the internal resets ``core_reset`` and ``ring_reset`` to the reset
+synchronizer's two modes (see the specification, section Resets). Both pins
+are pulsed four times with ``test_mode`` at 0 and four times with it at 1,
+the two domains at once, each pin falling and rising between clock edges.
+With ``test_mode`` at 0 a reset must follow its pin through two edges of its
+clock. With ``test_mode`` at 1 it must follow the pin at once, before the next
+edge. The reset is read just after each pin change and after one and two
+edges, 102 readings in all, and the run passes with ``RESET_BYPASS PASS``
+only if every reading matches and all 102 were made. The bench holds
+``test_mode`` at 0, so this is the only run in which the bypass acts. It
+needs the internal nets by name and therefore runs on the RTL only.
 
 Decision latency
 ----------------
@@ -249,8 +266,27 @@ word, which the reset clears. The checks therefore start one edge later. All
 ten runs pass, with 92,470 gated edges, 9,360 reset cycles (summed over the
 channels) and 46,232 word-buffer loads checked, in about 12 s.
 
-Clock gates in reset
---------------------
+The check also runs ``read_setup_load``, which
+``scripts/make_map_clock_case.py`` builds with the reference model and writes
+to ``build/checks/map_clock/cases``, as the history gate check does for its
+own run. The specification reads the delay for a map read in the set-up cycle
+before the slot (section Map read and word buffer), and the bench's
+``handshake`` run loads a new delay in that cycle for channel 6 only. Channel
+5 reads in the cycles with n mod 16 = 14 and sets the read up in those with
+13. In ``read_setup_load`` it strobes every cycle at span 0, and two commits
+move its delay by two words, 600 to 536 pairs and back. The first loads in a
+cycle with n mod 16 = 12, so the set-up cycle reads the new delay, and the
+second in the set-up cycle itself, so the read still uses the old one. An
+impulse is placed in the word that each of these reads fetches and none in
+the word two away, which the other delay would have fetched. A read that takes its address
+or tag from another cycle then gives marks in the wrong channel samples, and
+the bench's compare with the model fails. The case generator stops with an
+error unless both loads fall on their lines (2,406 and 3,607). With this run
+the check passes 11 runs, with 93,851 gated edges, 9,672 reset cycles and
+46,922 word-buffer loads checked, in 12 s.
+
+Clock gates and registers in reset
+----------------------------------
 
 The specification forces every clock gate's enable on while its domain's reset
 is asserted, so that the registers behind it are cleared, with the map SRAM
@@ -264,6 +300,44 @@ with ``BENCH PASS``, no monitor error, the same number of gates as the other
 runs, one exempt gate per channel, and at least one reset cycle seen by every
 other gate. All ten runs pass, with 84 gates (one in the ring node, eight map
 SRAM gates) and 87,833 gate cycles in reset checked, in about 10 s.
+
+The same runs hold some registers to what the first reset edge must do.
+``checks/reset_clear_monitor.sv`` binds one monitor into each of four units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Rule
+     - Source
+   * - ``ind_input``
+     - from the first reset edge on, ``in_data`` is zero in every cycle in
+       which ``in_valid`` is low, in reset as well
+     - specification, sections Cycle numbering and Input and delay line
+   * - ``ind_code``
+     - every stage of ``impulse_line`` is zero after each reset edge
+     - specification, section Resets (every core register is cleared at the
+       first reset edge)
+   * - ``ind_blanker``
+     - every stage of ``flag_history`` is zero after each reset edge
+     - as above
+   * - ``ind_kurtosis``
+     - with n = 0 in the cycle after the last reset edge,
+       ``burst_flag_valid`` is high exactly in the cycles n = 64w + 73 for
+       w >= 0, so the first wrap of the window count closes no window
+     - specification, section Kurtosis detector (the flag of window w in cycle
+       64w + 73)
+
+Each monitor prints one summary line. A run also fails unless every unit has
+its monitor and has seen at least one reset edge. Over the ten runs the check
+fails unless some reset edge met known marks in the impulse line, some met
+known flags in the flag history, and some burst flag was checked, because the
+two line rules show nothing on an empty line. The power-up reset meets an
+unknown line and is not counted. All ten runs pass, with 1,198 reset edges
+seen by each monitor, 7 of them with marks in the impulse line (one in
+``core_reset``, five in ``handshake``, one in ``random``) and 2 with flags in
+the history (``core_reset`` and ``handshake``), and 2,344 burst flags, in
+14 s in all.
 
 Clone folding
 -------------
@@ -304,6 +378,10 @@ check too.
      - pass: 3 cases on the RTL and 3 on the placed netlist, 7,997 core and
        751 ring cycles each with no unknown output
      - 7 s
+   * - ``check-reset-x RESET_X_NETLIST=``
+     - pass: the 3 cases on the RTL, and the bypass run with 102 readings of
+       both internal resets
+     - 3 s
    * - ``check-latency``
      - pass: impulse decision after 6 cycles in every lane (limit 12), burst
        flag after 10 cycles in both windows (limit 16)
@@ -525,6 +603,70 @@ fails.
      - the history gate closes after 15 idle cycles, proved at
        ``ind_envelope``
      - FAIL, ``NOT EQUIVALENT at ind_envelope in 25 s``
+   * - ``make equiv-mutants EQUIV_MUTANTS=aligner-166-count1``
+     - ``words_written`` cleared to 1 instead of 0 while in reset or
+       disabled, proved at ``ind_aligner``
+     - FAIL, ``NOT EQUIVALENT at ind_aligner in 10 s``, with
+       ``unwritten_event`` named as the differing output
+   * - ``make check-reset-x RESET_X_DAMAGE=bypass``
+     - ``test_mode`` tied to 0 at the input of the ring synchronizer's bypass
+       inverter, in the ring instance only (mutant 11 of seed 1 at
+       ``rtl/ind_reset_sync.sv:22``)
+     - FAIL in the bypass run with 8 of 102 readings wrong, all of the ring
+       reset with ``test_mode`` at 1, the first ``BYPASS ring reset 0,
+       expected 1, test_mode 1, just after the pin fell``. The three reset
+       cases pass.
+   * - ``make check-gate-reset GATE_RESET_DAMAGE=code-stage-41``
+     - stage 41 of the impulse line takes stage 40 at a reset edge (mutant 28
+       of seed 1 at ``rtl/ind_code.sv:30``)
+     - FAIL in all ten runs with 15 errors. Every run fails after the
+       power-up reset (``stages 41:xx``), and ``core_reset`` and
+       ``handshake`` also fail with known marks, the first of them ``RESET
+       CLEAR code: impulse line not clear after a reset edge, stages
+       41:11``. The
+       testbench passes every run.
+   * - ``make check-gate-reset GATE_RESET_DAMAGE=code-stage-76``
+     - stage 76 of the impulse line takes stage 75 at a reset edge (mutant 100
+       of seed 1 and 96 of seed 3 at ``rtl/ind_code.sv:30``)
+     - FAIL in all ten runs with 11 errors, with known marks in ``random``
+       (``stages 76:11``). The testbench passes every run.
+   * - ``make check-gate-reset GATE_RESET_DAMAGE=flag-stage-9``
+     - stage 9 of the flag history takes stage 8 at a reset edge (mutant 93
+       of seed 2 at ``rtl/ind_blanker.sv:69``)
+     - FAIL in all ten runs with 12 errors, with known flags in
+       ``core_reset`` and ``handshake`` (``stages 9:1111``). The testbench
+       passes every run.
+   * - ``make check-gate-reset GATE_RESET_DAMAGE=flag-stage-16``
+     - stage 16 of the flag history takes stage 15 at a reset edge (mutant 4
+       of seed 3 at ``rtl/ind_blanker.sv:69``)
+     - FAIL in all ten runs with 12 errors, with known flags in
+       ``core_reset`` and ``handshake`` (``stages 16:1111``). The testbench
+       passes every run.
+   * - ``make check-gate-reset GATE_RESET_DAMAGE=input-reset-value``
+     - bit 45 of the input register's reset value set (mutant 12 of seed 3
+       at ``rtl/ind_input.sv:13``)
+     - FAIL in all ten runs with 1,198 errors, one in each cycle after a
+       reset edge, the first ``RESET CLEAR input: in_valid 0 in_data
+       200000000000, reset at the last edge 1``. The testbench passes every
+       run.
+   * - ``make check-gate-reset GATE_RESET_DAMAGE=window-held``
+     - ``stage5_in_window`` read as 1 (mutant 5 of seed 3 at
+       ``rtl/ind_kurtosis.sv:24``)
+     - FAIL in all ten runs with 28 errors, one after each core reset (13 in
+       ``handshake``), the first
+       ``RESET CLEAR kurtosis: burst_flag_valid 1 in cycle 9 after the
+       reset, expected 0``. The testbench passes every run.
+   * - ``make check-gate-reset GATE_RESET_DAMAGE=window-boundary``
+     - ``stage5_in_window`` set in the first cycle after a reset (mutant 95 of
+       seed 2 at ``rtl/ind_kurtosis.sv:30``)
+     - FAIL as ``window-held``, with the same 28 errors
+   * - ``make check-map-clock MAP_CLOCK_DAMAGE=read-setup``
+     - ``read_setup`` inverted where it selects the read address of channel
+       5 (mutant 111 of seed 2 at ``rtl/ind_aligner.sv:157``)
+     - FAIL in ``read_setup_load`` only, ``BENCH FAIL`` with 20 mismatches
+       (the bench's limit), the first ``MISMATCH core cycle 2427 (n 2385)
+       ch_erasure expected 0x800 got 0x0``, 21 cycles after the first delay
+       load. The map monitor reports no error, and the bench's ten runs pass.
 
 Limits
 ------
@@ -550,6 +692,20 @@ Limits
   enable is never the only thing that holds it open.
 - ``reset_idle`` uses resets of the minimum length only. A reset of one cycle
   is outside the specification, and no run has one.
+- The bypass run checks the internal resets, not the registers behind them,
+  and never shifts or captures with ``test_mode`` at 1. Capture is not one of
+  our modes (see the integration notes, section Scan).
+- The reset-clear monitors watch the input register, the impulse line, the
+  flag history and the kurtosis window count. Other registers with a reset
+  term are held to it only through the outputs that the bench compares. The
+  line rules mean something only at reset edges that meet known marks, and
+  the ten runs give only 7 such edges for the impulse line and 2 for the flag
+  history. A stage that the line rules watch is caught only if the stage
+  before it holds a mark at one of them, which is true for the four stages of
+  the survivors below but is not shown for every stage.
+- ``read_setup_load`` moves the delay of channel 5 only, around its own read
+  set-up. The same timing for the other channels rests on the identical RTL of
+  their aligners, which differ only in their slot constants.
 
 Mutant survivors
 ----------------
@@ -608,8 +764,9 @@ unchanged RTL (``build/synth/jawfish_ind.v``) equal to that RTL, as
 ``make equiv-synth`` does (22 s). For each mutant, ``scripts/equiv_mutants.sh``
 writes a copy of the RTL in ``build/equiv_mutants`` in which a ``sed`` line
 changes the one line as the sign-off report gives it, and proves the same
-netlist equal to the copy. The aligner's mutant is confined to channel 6 by
-the ``CHANNEL`` parameter, as in the report. Every proof holds ``scan_en`` at
+netlist equal to the copy. At the top the aligner's mutants are confined to
+the report's channel by the ``CHANNEL`` parameter (6 for line 141, 7 for line
+166). Every proof holds ``scan_en`` at
 0 and shows that each power-up state of the netlist behaves as some state of
 the RTL. The mutated and the unchanged RTL therefore have one implementation
 in common. The ``rtl/`` files are never changed.
@@ -662,12 +819,15 @@ failing input of the target is bit 6 stuck at 0 (see Bad inputs).
      - Output
      - Run time
    * - ``make equiv-mutants``
-     - ``aligner-141-bit3: EQUIVALENT at jawfish_ind``,
+     - ``aligner-141-bit3: EQUIVALENT at jawfish_ind`` (18 s),
        ``ind_envelope unchanged: EQUIVALENT``,
-       ``envelope-37-bit1: EQUIVALENT at ind_envelope``,
-       ``equiv-mutants: PASS, 2 mutants proved equal to the unchanged RTL's
+       ``envelope-37-bit1: EQUIVALENT at ind_envelope`` (151 s),
+       ``ind_aligner unchanged: EQUIVALENT``,
+       ``aligner-166-bit5: EQUIVALENT at ind_aligner`` (4 s),
+       ``equiv-mutants: PASS, 3 mutants proved equal to the unchanged RTL's
        netlist``
-     - 2 min 7 s
+     - 3 min 17 s, on a machine with other jobs (2 min 7 s for the first two
+       alone, before)
    * - ``make equiv-mutants EQUIV_MUTANTS=aligner-141-bit4``
      - ``EQUIVALENT at jawfish_ind``
      - 15 s for the proof
@@ -688,6 +848,191 @@ failing input of the target is bit 6 stuck at 0 (see Bad inputs).
 Two earlier survivors got better tests: the ``random`` run has idle gaps of
 5 to 40 cycles, some behind a full-scale cycle, and the ``kurtosis`` run has
 windows whose compare misses equality by less than the lowest digit of S2^2.
+
+Seed runs r20
+~~~~~~~~~~~~~
+
+Seed runs r20 (seeds 1, 2, 3) are ``signoff run signoff/jawfish_ind.toml
+--only lock,design,bench,mutants --seed N`` with N = 1, 2 and 3, each with its
+own ``--out`` folder, on commit 1b3df34, whose RTL is that of release 1.1.
+The figures below are from their first pass on that commit, without ``drc``
+and ``lvs``, which the release build repeats under the same name with both
+added. Every run met both bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Mutant check
+     - Survivors
+   * - 1
+     - 28 caught, 1 more proved
+     - 19 caught
+     - 315 s
+     - 11, 28, 100
+   * - 2
+     - 30 caught, 1 set aside
+     - 17 caught, 1 more proved, 1 set aside
+     - 384 s
+     - 93, 95, 111
+   * - 3
+     - 26 caught
+     - 19 caught
+     - 307 s
+     - 4, 5, 12, 15, 96
+
+Mutants 100 of seed 1 and 96 of seed 3 are the same change, so the runs left
+ten distinct mutants. We read each one's change in ``mutants.csv`` and in the
+mutated netlist of its run (``mutants/mutated.v``), where a mutant is one
+term of the ``signoff_select`` vector. The testbench passes all ten in its
+ten runs, in sign-off and, for the nine that we planted, in our damaged runs
+of those runs as well. One is proved equivalent by ``make equiv-mutants``,
+and our own checks kill the other nine, each planted by a damage mode of its
+own (see Bad inputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed and number
+     - Mutant
+     - Change
+     - Killed or proved by
+     - Result
+     - Run time
+   * - 1: 11 (all)
+     - ``rtl/ind_reset_sync.sv:22``
+     - ``test_mode`` stuck at 0 at the input of the ring synchronizer's bypass
+       inverter. With ``test_mode`` at 1 the ring reset then also needs the
+       synchronizer, so it is asserted two ring edges after the pin falls
+       instead of at once.
+     - ``make check-reset-x RESET_X_DAMAGE=bypass``
+     - killed in the bypass run
+     - 3 s
+   * - 1: 28 (all)
+     - ``rtl/ind_code.sv:30``
+     - the core reset stuck at 0 in the shift enable of impulse line stage
+       41, which takes stage 40 at a reset edge instead of zero
+     - ``make check-gate-reset GATE_RESET_DAMAGE=code-stage-41``
+     - killed in ``core_reset`` and ``handshake``, and at power-up in every
+       run
+     - 12 s
+   * - 1: 100 (control), 3: 96 (control)
+     - ``rtl/ind_code.sv:30``
+     - the shift enable of impulse line stage 76 stuck at 1, so stage 76
+       takes stage 75 at a reset edge
+     - ``make check-gate-reset GATE_RESET_DAMAGE=code-stage-76``
+     - killed in ``random``, and at power-up in every run
+     - 12 s
+   * - 2: 93 (control)
+     - ``rtl/ind_blanker.sv:69``
+     - the core reset stuck at 0 in the shift enable of flag history stage
+       9, which takes stage 8 at a reset edge
+     - ``make check-gate-reset GATE_RESET_DAMAGE=flag-stage-9``
+     - killed in ``core_reset`` and ``handshake``, and at power-up in every
+       run
+     - 11 s
+   * - 3: 4 (all)
+     - ``rtl/ind_blanker.sv:69``
+     - the shift enable of flag history stage 16 stuck at 1, so stage 16
+       takes stage 15 at a reset edge
+     - ``make check-gate-reset GATE_RESET_DAMAGE=flag-stage-16``
+     - killed in ``core_reset`` and ``handshake``, and at power-up in every
+       run
+     - 12 s
+   * - 3: 12 (all)
+     - ``rtl/ind_input.sv:13``
+     - bit 45 of ``in_data``'s reset value set, so the delay line fills with
+       it during a reset
+     - ``make check-gate-reset GATE_RESET_DAMAGE=input-reset-value``
+     - killed in every run
+     - 13 s
+   * - 2: 95 (control)
+     - ``rtl/ind_kurtosis.sv:30``
+     - ``window_boundary`` stuck at 1 in the next value of
+       ``stage5_in_window``, which is then set in the first cycle after a
+       reset
+     - ``make check-gate-reset GATE_RESET_DAMAGE=window-boundary``
+     - killed after every reset
+     - 11 s
+   * - 3: 5 (all)
+     - ``rtl/ind_kurtosis.sv:24``
+     - ``stage5_in_window`` stuck at 1 where it is read
+     - ``make check-gate-reset GATE_RESET_DAMAGE=window-held``
+     - killed after every reset
+     - 11 s
+   * - 2: 111 (control)
+     - ``rtl/ind_aligner.sv:157``
+     - ``read_setup`` inverted where it selects the read address of channel
+       5. The address register then loads ``read_word`` in every cycle but
+       the two set-up cycles and holds it through the read set-up.
+     - ``make check-map-clock MAP_CLOCK_DAMAGE=read-setup``, in the run
+       ``read_setup_load``
+     - killed by the bench's compare
+     - 11 s
+   * - 3: 15 (all)
+     - ``rtl/ind_aligner.sv:166``
+     - bit 5 of ``last_word``'s value while in reset or disabled (line 168)
+       set in channel 7
+     - ``make equiv-mutants``, at ``ind_aligner``, from any power-up state
+     - EQUIVALENT in 4 s
+     - 23 s alone (``EQUIV_MUTANTS=aligner-166-bit5``), with the netlist's
+       own proof
+
+Seven of them act only around a reset, and none of these changes an output
+after a reset of the specified minimum of 32 edges, by the following
+reasoning. The stage mutants of the impulse line and the flag history differ
+from the unchanged design for one reset edge: at the second edge the stage
+before them is zero, and so are they. The kurtosis pair closes window -1 at
+the first wrap of the window count, four cycles after the reset, and gives
+``burst_flag_valid`` in cycle 9. The cycles of that window lie in the reset,
+so after a reset of the minimum length it holds only zeros and flags nothing,
+and ``burst_pending`` is already zero. The input mutant leaves the bit in
+delay-line stages whose valid bit is 0. After a reset that flushes all 18
+stages these stages lie ahead of the first valid cycle, which overwrites
+them. A reset of one cycle, or a few, could carry the difference to an output,
+as with the envelope's line 33, and we did not try to prove any of the seven
+equivalent under longer resets. Each one breaks a rule of the specification,
+however, and the monitors of ``make check-gate-reset`` hold the design to
+those rules after every reset. The impulse line and the flag history are zero
+after the first reset edge (section Resets), an invalid cycle carries zero
+samples, in reset too (sections Cycle numbering and Input and delay line),
+and the flag of window w is valid in cycle 64w + 73, so none comes before
+cycle 73 (section Kurtosis detector).
+
+Mutant 11 acts only with ``test_mode`` at 1, which the bench never sets. The
+specification bypasses the synchronizer from the pin in ``test_mode``
+(section Resets), and the bypass run of ``make check-reset-x`` holds both
+internal resets to that. Capture with ``test_mode`` at 1 is not one of our
+modes, but the tester drives the resets through the bypass.
+
+Mutant 111 is a fault in the specified use. The specification reads the delay
+of a map read in the set-up cycle (section Map read and word buffer). The
+mutant reads the address with the delay of the cycle before and takes the tag
+from the cycle after, so a commit that loads a new delay for channel 5 in a
+cycle with n mod 16 = 12 or 13 leaves a word in the buffer under the wrong
+tag. The bench's ``handshake`` run loads such a commit only for channel 6,
+and so the new run ``read_setup_load`` of ``make check-map-clock`` loads two
+for channel 5 (see Map SRAM clock gate).
+
+Mutant 15 changes a value that is never read. While ``last_word`` holds it,
+``words_written`` is 0, since both are cleared together, and a word counts as
+written only if its age is below ``words_written``. The first write loads
+``last_word`` as it counts to 1. ``EQUIV_MUTANTS=aligner-166-bit5``
+proves this at the ports of ``ind_aligner`` from any power-up state, with the
+change made in the unit itself: the unit is synthesized with its default
+``CHANNEL`` of 0, and the RTL of every channel differs only in its slot
+constants, which the argument does not use. The top instantiates one
+aligner per channel, and the rest of the design sees an aligner only at its
+ports, so the top behaves the same with the mutant in channel 7. This step
+rests on that argument. At ``jawfish_ind`` the tool found no answer, from any
+power-up state (``EQUIV_MUTANTS=aligner-166-bit5-top``, 682 s) nor after a
+4-cycle core reset (``aligner-166-bit5-top-reset``, 1,356 s, its search
+budget used up), so the proof at the top stays open (see the tool layer
+notes, section Findings, for the answers). Clearing ``words_written`` to 1
+instead (``aligner-166-count1``) gives ``NOT EQUIVALENT at ind_aligner`` in
+10 s, with ``unwritten_event`` differing (see Bad inputs).
 
 The mutant draw
 ---------------
