@@ -302,3 +302,59 @@ t+8, so an enabled channel's SRAM sees an edge every 8 cycles.
        channels. The 2.5 mW per SRAM that the limits take for IR stays.
      - none
      - Sign-off power, run r16.
+
+Revision cells and spares
+-------------------------
+
+Release 1.2 makes the ID register's revision field metal-programmable and adds
+spare-cell clusters (see the specification, sections Register map, Spare cells
+and RTL freeze). The change was worked through for what could defeat a
+metal-only fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Case
+     - Fix
+     - Covered by
+   * - V1
+     - Synthesis knows a tie cell's value and could fold it into the read
+       logic, so that the bit's net reads nothing and a metal change of the
+       net has no effect.
+     - synthesis: both tie cells and the bit's net are ``dont_touch``
+     - ``make check-spares`` (each bit's net has a load). The trial ECO of
+       run r17, whose routed netlist the equivalence check proves equal to
+       the RTL with revision 0x02.
+   * - V2
+     - The flow's dead-logic removal could drop the open tie cell, and tie
+       repair could replace the driving one.
+     - layout flow: both cells are ``dont_touch`` before the floorplan's
+       first edit, and the stage stops if one is missing
+     - ``make check-spares`` on the final database (both cells of each bit,
+       at most 1 um apart)
+   * - V3
+     - The ID value must not change. The bench reads ``ID`` in the ``ring``
+       run and compares it with the model's 0x4A46_0108.
+     - none
+     - ``ring`` bench run, and ``make check-spares`` (revision 0x01 read off
+       the database)
+   * - V4
+     - A spare flop on the ungated clock adds sinks to the tree, and a spare
+       scan flop with ``SE`` tied low would stop the scan stitch, which
+       expects every scan flop on ``scan_en``.
+     - layout flow: spares are created before the tree, and the stitch skips
+       them by name
+     - ``make check-spares`` (every spare flop's clock reaches its port),
+       ``make check-floorplan`` (spare flops counted apart from the chains),
+       ``make check-scan``
+   * - V5
+     - Hold-repair buffers are counted by name, and the spare buffers would
+       count as buffers of no known origin.
+     - hold-buffer check: spare buffers are an origin of their own
+     - ``make check-hold-buffers``
+   * - V6
+     - A spare's tie cell and its net first shared one name, which a Verilog
+       reader takes as a clash.
+     - layout flow: tie nets are named ``spare_cNN_low_N``
+     - every sign-off step that reads the routed netlist

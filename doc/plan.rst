@@ -468,9 +468,12 @@ bits is driven by a revision cell, a tie-high and a tie-low cell placed side by
 side, of which one drives the bit and the other has an open output. Both cells
 are kept through synthesis and layout. A metal change moves the bit's net from
 one cell's output to the other's, so the field changes with no cell added,
-moved or removed. The cells' outputs are on M1 inside the cells, and the
-router reaches them from M2, so the change lies in V1 and M2, with M3 where the
-router needs a jog (the trial ECO of run r17 shows which layers moved).
+moved or removed. The cells' outputs are on M1 inside the cells, and signals
+are routed from M2 up, so the change lies in V1 and above and never in a base
+layer or a cell's own M1. The router also moves neighbouring wires: in the
+trial ECO of run r17 it changed every layer from V1 to M7, so a revision
+change takes new masks for V1 to M7, while M8 and M9 carry only supply and
+stay.
 
 Commit and shadow registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,8 +6,8 @@ synth = "build/synth/jawfish_ind.v"
 def = "build/views/jawfish_ind.def"
 gds = "build/views/jawfish_ind.gds"
 
-# RELEASE 1.1 TARGETS
-# Power and area recovery on the outline and port budgets of release 1.0.
+# RELEASE 1.2 TARGETS
+# The release 1.1 goals, held with the spare cells counted in the cell area.
 [[goal]]
 figure = "power_mw"
 max = 40.0
