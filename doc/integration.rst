@@ -436,6 +436,58 @@ until the first commit.
 In ``test_mode`` both synchronizers are bypassed from the pins, and the tester
 drives the resets on their own clocks with the 2 ns shift budget.
 
+Spare cells and revision
+------------------------
+
+The layout carries 23 clusters of spare cells for metal-only fixes, and the
+ID register's revision field (``ID[15:8]``, 0x01 in this release) is set by
+revision cells that a metal change can move. The specification (sections
+Spare cells and Register map) gives the mix and the rules. The figures here
+are from ``build/views/spare_cells.txt`` of the release build (``make
+check-spares``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clusters
+     - 23: 13 at the aligners' erasure registers, the ring node, the
+       register file, the shadow registers and both detectors' flags (three
+       sets each), and 10 that cover the rest of the core (one set each)
+   * - spare cells
+     - 735 (98 ``INVx2``, 49 ``BUFx2``, 49 ``BUFx4``, 98 ``NAND2x1``, 98
+       ``NOR2x1``, 49 ``AO21x1``, 49 ``OA21x2``, 49 ``XOR2x1``, 49
+       ``XNOR2x1``, 49 ``AO22x1``, 98 ``SDFHx1``) and 134 tie cells
+   * - spare area
+     - 100.0 um2, 1.95% of the standard-cell area
+   * - farthest standard cell from a cluster centre
+     - 25.2 um (``input30``, at the west edge)
+   * - spare flops
+     - on ``ring_clk`` in the ring node and register file clusters, on
+       ``core_clk`` elsewhere, all on the ungated tree and on no scan chain
+
+Spare names carry their cluster and kind (``spare_c07_nand2_1``), and tie
+nets are ``spare_cNN_low_N``. The revision bit b is driven by
+``u_ring.g_revision[b].u_cell.u_tie_high`` (1) or ``u_tie_low`` (0), which
+stand side by side, and its net is ``u_ring.g_revision[b].u_cell.value``.
+
+A late fix is made on metal alone, from the routed database of the release
+rebuilt from its commit, as ``eco/README.rst`` describes. The change comes as
+a patch to the RTL, applied to a copy in the build, and a patch to the
+database that connects spare and revision cells. ``make eco ECO=NAME``
+resynthesizes the changed RTL, sources the database patch, routes the touched
+nets and the tie nets of every cluster it takes from again, and writes the
+GDS and views. It then compares the GDS with the release's layer by layer,
+failing on any change below V1, and signs the result off with
+``signoff/jawfish_ind_eco.toml``. That configuration freezes the cells, fill,
+pins, pin order, outline, ports and clock tree at the release's DEF, keeps V7
+to M9 unchanged, and proves the routed netlist equal to the resynthesized
+RTL. A change that takes a spare flop adds a sink to the tree, so it must drop
+the clock tree from the frozen set. The top sees a metal revision as a new
+GDS and new views with the same LEF and pins. The router also moves wires
+next to the touched nets, so a fix takes new masks for V1 to M7 (run r17).
+
 Scan
 ----
 
