@@ -173,6 +173,11 @@ Run times on 4 cores: synthesis 16 s, ECO session 115 s, final database,
 parasitics and GDS with the views 57 s, layer comparison 5 min 26 s, sign-off
 21 min 18 s.
 
+The steps above ran one at a time. ``make eco ECO=trial
+ECO_RELEASE=build/release_1_2`` then ran them all from an empty ECO folder, in
+22 min. It gave the same netlist and DEF byte for byte, a GDS that differs
+only in its date records, and the same sign-off verdict and figures.
+
 Damaged runs
 ------------
 
