@@ -140,8 +140,8 @@ Each was seen to fail on a damaged input:
    * - ``make eco-damage ECO=trial``
      - the tie nets of the used clusters are not routed again
        (``ECO_DAMAGE=keep_ties``)
-     - FAIL, ``metal_eco: the routed nets are not all connected (RCX-0577)``
-       after 6 open nets, with no router marker
+     - FAIL, ``metal_eco: the routed nets are not all connected`` after six
+       open nets, with no router marker
    * - ``make eco-layers LAYERS_DAMAGE=m1``
      - a 0.1 um square added on M1 to the ECO's GDS
      - FAIL, ``base layers changed: 19/0 M1``

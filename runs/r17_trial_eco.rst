@@ -52,18 +52,11 @@ the reset:
 Cause and fix
 -------------
 
-The first session routed without a router marker, but the stock final report
-stopped on its extraction:
-
-.. code-block:: text
-
-   [WARNING RCX-0570] Net eco_ring_k3_d is open: its metal does not reach all its pins.
-   [WARNING RCX-0570] Net eco_shadow_k3_d is open: its metal does not reach all its pins.
-   [ERROR RCX-0577] 6 faults of the layout; no parasitics are kept.
-
-Every net on the two AO21 cells was open, and the router's last round read
-``Violations left: 6 Open``, ``more nets than tracks``. Trials from the same
-base showed two causes:
+The first session routed without a router marker, but the extraction of the
+stock final report found six open nets and stopped, with no parasitics kept.
+Every net on the two AO21 cells was open, and the router's last round had
+left them as opens for want of tracks (the router's messages are in the tool
+layer's findings). Trials from the same base showed two causes:
 
 - A spare's output joined alone to the flop's D routed clean, but an AO21
   with its three inputs on their own nets did not. The clusters are dense,
@@ -182,8 +175,8 @@ Damaged runs
 ------------
 
 - ``make eco-damage ECO=trial`` (tie nets of the used clusters left as they
-  were): ``router markers 0``, then ``[ERROR FLW-1010] metal_eco: the routed
-  nets are not all connected (RCX-0577)``.
+  were): ``router markers 0`` in the session's report, then ``metal_eco: the
+  routed nets are not all connected``, after extraction found six open nets.
 - ``make eco-layers ECO=trial LAYERS_DAMAGE=m1``: ``base layers changed:
   19/0 M1``, ``compare_layers: FAIL``.
 - The release's DEF and GDS without the database patch, against the trial's
