@@ -38,7 +38,6 @@ foreach {kind master_name count} $mix {
   dict set masters $kind $master
   set set_area [expr {$set_area + $count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set tie_loads 12
 
 proc box_of {inst} {
   set box [$inst getBBox]
@@ -263,7 +262,8 @@ set report [open $::env(REPORTS_DIR)/spare_cells.rpt w]
 puts $report [format "%-10s %-14s %8s %8s %-8s %4s %5s" cluster anchor x_um y_um clock sets cells]
 set total_area 0.0
 set total_cells 0
-set row_width 6.0
+set row_width 10.0
+set spare_gap 1.0
 set row_height 0.27
 for {set index 0} {$index < $count} {incr index} {
   lassign [lindex $clusters $index] anchor clock x y
@@ -281,46 +281,38 @@ for {set index 0} {$index < $count} {incr index} {
     }
   }
 
-  # Cells are laid out in rows around the centre, for the legalizer to settle.
+  # Each spare stands beside a tie cell of its own, which ties its inputs low, and the pairs stand apart on every
+  # other row. Shared tie nets crossed a packed cluster on M2, and a fix could then reach a spare's pins only by
+  # rerouting its neighbours (run r17). Flop clocks join the clock net.
   set cursor 0.0
   set row 0
-  foreach inst $cells {
-    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set tie_cells {}
+  set tie_width [expr {[$tie_master getWidth] / double($dbu)}]
+  for {set n 0} {$n < [llength $cells]} {incr n} {
+    set inst [lindex $cells $n]
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu) + $tie_width}]
     if {$cursor + $width > $row_width} {
       set cursor 0.0
       incr row
     }
-    set offset [expr {($row % 2 ? -1 : 1) * (($row + 1) / 2) * $row_height}]
-    place_at $inst [expr {$x - $row_width / 2 + $cursor}] [expr {$y + $offset}]
-    set cursor [expr {$cursor + $width}]
-  }
-
-  # Inputs are tied low, a tie cell for every few of them. Flop clocks join the clock net.
-  set ties 0
-  set tie_net NULL
-  set loads $tie_loads
-  set tie_cells {}
-  foreach inst $cells {
+    set offset [expr {($row % 2 ? -1 : 1) * (($row + 1) / 2) * 2 * $row_height}]
+    set left [expr {$x - $row_width / 2 + $cursor}]
+    set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$n]
+    set tie_net [odb::dbNet_create $block ${prefix}_low_$n]
+    [$tie findITerm L] connect $tie_net
+    lappend tie_cells $tie $tie_net
+    place_at $tie $left [expr {$y + $offset}]
+    place_at $inst [expr {$left + $tie_width}] [expr {$y + $offset}]
+    set cursor [expr {$cursor + $width + $spare_gap}]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       if {[[$iterm getMTerm] getName] eq "CLK"} {
         $iterm connect $clock_net
-        continue
+      } else {
+        $iterm connect $tie_net
       }
-      if {$loads == $tie_loads} {
-        set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$ties]
-        set tie_net [odb::dbNet_create $block ${prefix}_low_$ties]
-        [$tie findITerm L] connect $tie_net
-        lappend tie_cells $tie $tie_net
-        lassign [box_of $inst] tx ty
-        place_at $tie [expr {$tx / double($dbu)}] [expr {$ty / double($dbu) + $row_height}]
-        incr ties
-        set loads 0
-      }
-      $iterm connect $tie_net
-      incr loads
     }
   }
   foreach {tie net} $tie_cells {
