@@ -77,9 +77,9 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_DIR)/layout.sha256
 	grep -E '^(spare|nets rerouted|router markers|open nets|runtime_s)' $(ECO_DIR)/metal_eco.txt
 	$(ECO_ORFS) do-6_report do-gds > $(ECO_LOGS)/6_final.log 2>&1 || { tail -30 $(ECO_LOGS)/6_final.log; exit 1; }
 
-# The session with a damage, in a variant of its own, which must fail. keep_ties leaves the tie nets of the used
-# clusters as they are.
-ECO_DAMAGE ?= keep_ties
+# The session with a damage, in a variant of its own, which must fail. open takes the wires off one rerouted net
+# after routing.
+ECO_DAMAGE ?= open
 
 eco-damage:
 	$(call metal_eco_session,$(ECO_VARIANT)_damage,$(ECO_DIR)/metal_eco.$(ECO_DAMAGE).txt,$(ECO_DAMAGE))

@@ -5,7 +5,7 @@ foreach name {ECO_BASE_ODB ECO_PATCH ECO_OUTPUT ECO_REPORT} {
   }
 }
 set started [clock seconds]
-# ECO_DAMAGE=keep_ties leaves the tie nets of the used clusters as they are, which left open nets in run r17.
+# ECO_DAMAGE=open takes the wires off one rerouted net after routing, which the open-net check must find.
 set damage [expr {[env_var_exists_and_non_empty ECO_DAMAGE] ? $::env(ECO_DAMAGE) : "none"}]
 
 read_db $::env(ECO_BASE_ODB)
@@ -345,18 +345,6 @@ foreach net [$block getNets] {
   }
 }
 
-# The tie nets of a cluster cross it on M2. A spare that takes three or four nets of its own found no free track
-# to its pins among them (run r17), so every tie net of a cluster that gave a spare is routed again too.
-if {$damage ne "keep_ties"} {
-  foreach inst [$block getInsts] {
-    if {[regexp {^(spare_c[0-9]+)_tie_} [$inst getName] -> cluster] && [dict exists $spare_clusters $cluster]} {
-      set net [[eco_output $inst] getNet]
-      if {$net ne "NULL"} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -377,6 +365,11 @@ puts $report "router markers 0"
 
 # OPEN NETS
 # The router's markers do not show a pin that its net's metal misses, and extraction stops on one.
+if {$damage eq "open"} {
+  set net [$block findNet eco_ring_k3_d]
+  odb::dbWire_destroy [$net getWire]
+  puts $report "damage: wires of eco_ring_k3_d taken off"
+}
 if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
   close $report
   utl::error FLW 1010 "metal_eco: the routed nets are not all connected ($message)"

@@ -40,12 +40,17 @@ proc reset_to_one {label register source source_pin} {
   lassign [eco_location $flop] x y
   set new_d [eco_net eco_${label}_d]
   if {[shortest $copies 0 $x $y] ne "NULL"} {
-    set gate [eco_spare ao21 $x $y]
+    # D = NOT(NOR(old D, reset)): two spares of three and two pins, which the router reaches more easily than an
+    # AO21 with four pins on three nets.
+    set gate [eco_spare nor2 $x $y]
     lassign [eco_location $gate] gate_x gate_y
-    eco_connect $gate A1 $old_d
-    eco_connect $gate A2 $old_d
+    set inverter [eco_spare inv $gate_x $gate_y]
+    set either_n [eco_net eco_${label}_d_n]
+    eco_connect $gate A $old_d
     eco_connect $gate B [shortest $copies 0 $gate_x $gate_y]
-    eco_connect $gate Y $new_d
+    eco_connect $gate Y $either_n
+    eco_connect $inverter A $either_n
+    eco_connect $inverter Y $new_d
   } else {
     # Only the inverted reset exists: D = NAND(NOT old D, NOT reset).
     set inverter [eco_spare inv $x $y]
