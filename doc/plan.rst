@@ -471,9 +471,9 @@ one cell's output to the other's, so the field changes with no cell added,
 moved or removed. The cells' outputs are on M1 inside the cells, and signals
 are routed from M2 up, so the change lies in V1 and above and never in a base
 layer or a cell's own M1. The router also moves neighbouring wires: in the
-trial ECO of run r17 it changed every layer from V1 to M7, so a revision
-change takes new masks for V1 to M7, while M8 and M9 carry only supply and
-stay.
+trial ECO of run r17 it changed every layer from V1 to M6, so a revision
+change can take new masks for V1 to M7, while M8 and M9 carry only supply
+and stay.
 
 Commit and shadow registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -658,8 +658,10 @@ so that their places follow the logic.
   rule.
 - The area is shared out in whole sets of the mix below: one set for each
   cluster, and the rest to the first clusters in turn.
-- Every logic input is tied low through a tie cell of the cluster, and outputs
-  are open. Logic spares and tie cells are ``dont_touch``. Spare flops stay
+- Every spare stands beside a tie cell of its own, which ties its inputs low,
+  and its output is open. Spares stand 1 um apart, on every other row, so
+  that a fix can reach a spare's pins without moving the wires of its
+  neighbours. Logic spares and tie cells are ``dont_touch``. Spare flops stay
   free for the tree builder, which hangs their clock pins on the local leaf:
   ``ring_clk`` in the ring node and register file clusters, ``core_clk``
   elsewhere.

@@ -50,10 +50,15 @@ use its commands:
 
 Spare kinds are ``inv``, ``buf2``, ``buf4``, ``nand2``, ``nor2``, ``ao21``,
 ``oa21``, ``xor2``, ``xnor2``, ``ao22`` and ``dff``. A spare is free while its
-output drives nothing and every input hangs on its cluster's tie cell. A patch
+output drives nothing and every input hangs on its own tie cell. A patch
 names registers and cells, never the nets that synthesis made up, so that it
 still serves a rebuild of the release. It finds those nets by tracing from the
 named cells.
+
+Prefer spares with few pins. The router moves no wire of a net that the
+patch left alone, and in the trial an ``AO21x1`` with four pins on three nets
+found no track to its pins among the wires passing over it, while a
+``NOR2x1`` and an inverter in its place routed at once (run r17).
 
 A spare flop joins the clock tree, so a change that takes one must drop
 ``clock_tree`` from ``keep`` in the sign-off configuration, with a reason.
@@ -138,10 +143,10 @@ Each was seen to fail on a damaged input:
      - Damage
      - Result
    * - ``make eco-damage ECO=trial``
-     - the tie nets of the used clusters are not routed again
-       (``ECO_DAMAGE=keep_ties``)
-     - FAIL, ``metal_eco: the routed nets are not all connected`` after six
-       open nets, with no router marker
+     - the wires of the new D net taken off after routing
+       (``ECO_DAMAGE=open``)
+     - FAIL, ``metal_eco: the routed nets are not all connected
+       (RCX-0577)``, with no router marker
    * - ``make eco-layers LAYERS_DAMAGE=m1``
      - a 0.1 um square added on M1 to the ECO's GDS
      - FAIL, ``base layers changed: 19/0 M1``
