@@ -2,195 +2,130 @@ Run r17: trial metal-only ECO
 =============================
 
 Release 1.2 adds spare-cell clusters and revision cells so that a late fix can
-be made in the wires alone. Run r17 tried the metal-only ECO flow once (``make
-eco ECO=trial``, flow of commit 3a53ab9, which holds the fixes below), on a
-change that is not released: the revision goes from 0x01 to 0x02, and the
-KURTOSIS register's reset value K from 3.0 to 3.5 (0x030 to 0x038), in the
-ring register and in its core shadow.
-
-The base is the release 1.2 build as it stood at 05:29, not a rebuild of ours.
-Its RTL, constraints and ``design.json`` equal those of commit d70ef53 of
-``main``, and that build's own sign-off (05:51) read the same netlist, DEF and
-GDS as r17. It gave ``SIGNOFF FAIL`` on ``rebuilt`` and ``record`` alone,
-since the committed views were still those of 1.1. The final database, SDC,
-SPEF, DEF, GDS, synthesized netlist and floorplan files were copied into our
-build, and ``ECO_RELEASE`` pointed at a checkout of d70ef53, whose synthesis
-rule reads the revision cells' RVT library.
+be made in the wires alone. Run r17 tried the metal-only ECO flow (``make eco
+ECO=trial``) on a change that is not released: the revision goes from 0x01 to
+0x02, and the KURTOSIS register's reset value K from 3.0 to 3.5 (0x030 to
+0x038), in the ring register and in its core shadow, which must agree after
+reset. The final trial ran on a clean build of commit af34926, whose layout
+inputs equal those of the release commit b6dad0e (which adds only the renewed
+``runs/signoff.csv``).
 
 The change
 ----------
 
 The RTL patch sets ``REVISION`` to 8'h02 and K's reset value to 12'h038 in
 ``rtl/ind_ring.sv`` and ``rtl/ind_shadow.sv``. Synthesis of the patched copy
-took 16 s (26,214 cells).
+took 16 s (26,214 cells). The database patch swaps the nets of the tie-high
+and tie-low cells of revision bits 0 and 1. K's bit 3 resets to 1 now, in
+``ring_config[30]`` (``ring_clk``) and ``u_shadow.cfg_k[3]`` (``core_clk``).
+Both flops fold their synchronous reset into D, which is 0 while the reset is
+high, so the new D is the old D or the reset. The patch finds each reset by
+tracing the D cone back to its domain's reset (``u_ring.file_reset`` and the
+core synchronizer's bypass cell), and builds the OR from a spare NOR2 and a
+spare inverter:
 
-The database patch swapped the nets of the tie-high and tie-low cells of
-revision bits 0 and 1. K's bit 3 resets to 1 now, in ``ring_config[30]``
-(ring_clk) and ``u_shadow.cfg_k[3]`` (core_clk). Both flops fold their
-synchronous reset into D, and the patch found that reset by tracing each D
-cone back to its domain's reset: ``u_ring.file_reset`` for the ring register
-and the core synchronizer's bypass cell for the shadow. Each flop got a spare
-AO21 whose A1 and A2 take the old D and whose B takes a high-active copy of
-the reset:
+.. code-block:: text
 
-.. list-table::
-   :header-rows: 1
-
-   * - Flop
-     - Spare
-     - Distance
-     - Reset copy
-   * - ``u_ring.ring_config[30]``
-     - ``spare_c00_ao21_1``
-     - 9.4 um
-     - ``_09599_``
-   * - ``u_shadow.cfg_k[3]``
-     - ``spare_c11_ao21_1``
-     - 9.2 um
-     - ``net1248``
+   spare spare_c00_nor2_4 (NOR2x1_ASAP7_75t_L), 7.9 um from (59.4, 48.2)
+   spare spare_c00_inv_4 (INVx2_ASAP7_75t_L), 3.6 um from (59.8, 55.8)
+   spare spare_c11_nor2_3 (NOR2x1_ASAP7_75t_L), 10.1 um from (24.4, 51.2)
+   spare spare_c11_inv_2 (INVx2_ASAP7_75t_L), 1.8 um from (23.0, 42.5)
+   nets rerouted 16
+   router markers 0
+   open nets 0
 
 Cause and fix
 -------------
 
-The first session routed without a router marker, but the extraction of the
-stock final report found six open nets and stopped, with no parasitics kept.
-Every net on the two AO21 cells was open, and the router's last round had
-left them as opens for want of tracks (the router's messages are in the tool
-layer's findings). Trials from the same base showed two causes:
+The first trial ran on the development build of 05:29 (RTL of d70ef53), with
+an AO21 for each OR and shared tie nets in packed clusters. Its first session
+left six nets open at the AO21 pins with no router marker, which only the
+stock final report's extraction showed (``RCX-0570``, ``RCX-0577``). Routing
+every tie net of the used clusters again closed it, and that trial passed the
+same 22 sign-off checks, with 341 nets rerouted.
 
-- A spare's output joined alone to the flop's D routed clean, but an AO21
-  with its three inputs on their own nets did not. The clusters are dense,
-  and their tie nets cross them on M2, so no track was left to the spare's
-  pins. Routing the eight tie nets of cluster 0 again with the ring change
-  alone routed clean in 16 s.
-- The reset copy was the one whose driver stood nearest. For the shadow that
-  was ``net1265``, whose seven pins spread over 37 um, and routing it again
-  tore up the crowded region around the flop. With the tie nets routed again
-  but this reset copy, the router ended with 1,077 markers, and two more calls
-  of the router raised them to 2,816.
-
-Fixes, in ``flow/metal_eco.tcl`` and ``eco/trial/database.tcl``:
-
-- Every tie net of a cluster that gives a spare is routed again.
-- The reset copy is the one that adds the least wire (half perimeter of its
-  pins and the spare): ``net1248``, three pins over 3.4 um, in place of
-  ``net1265``.
-- The session extracts the routed database and fails on an open net, which
-  the router's markers do not show.
-
-The session then routed 26 nets again in 115 s with no marker and no open
-net, and the whole make, from the patched RTL to the checked views, took
-under 4 minutes.
+On the rehearsal build of the release (3460a47) the same patch ended with 493
+router markers, all around the two used clusters, and the AO21 pins again
+had ``more nets than tracks``. The shared tie nets crossed each packed
+cluster on M2, and the router moves no wire of a net it was not given. Two
+ways round it in the ECO session were tried and dropped: routing again every
+net with a wire within 0.5 or 1 um of a touched cell (184 and 307 nets) left
+7,612 and 9,690 markers, and routing the whole block again left 59,584. The
+fix went into the spares themselves (run r18): each spare has its own tie
+cell, spares stand 1 um apart on every other row, and the session routes only
+the nets whose pins changed. The AO21 still found no track to its four pins,
+so the patch takes a NOR2 and an inverter, which routed in 9 s.
 
 Results
 -------
 
 ``signoff run signoff/jawfish_ind_eco.toml -D eco=trial --only
 logic,timing,layout,decks --out build/signoff/eco_trial`` passed all 22 checks
-it ran in 21 min 18 s (``SIGNOFF PARTIAL``, as ``--only`` leaves checks out).
-The figures of the base are those of its build's sign-off.
+that it ran (``SIGNOFF PARTIAL``, as ``--only`` leaves checks out). The whole
+``make eco`` took 24 min 19 s on 4 cores, the sign-off most of it.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.2 base
+     - release build
      - r17
-   * - setup, ``func`` SS (ps)
-     - +58.4
-     - +58.4
-   * - hold, ``func`` SS (ps)
-     - +30.6
-     - +30.6
-   * - setup, ``func`` FF (ps)
-     - +277.3
-     - +277.3
-   * - hold, ``func`` FF (ps)
-     - +12.6
-     - +12.6
+   * - setup, ``func`` SS / FF (ps)
+     - +65.6 / +278.8
+     - +67.1 / +279.7
+   * - hold, ``func`` SS / FF (ps)
+     - +34.3 / +12.8
+     - +34.3 / +12.8
    * - setup, ``shift`` SS / FF (ps)
-     - +539.0 / +718.2
-     - +539.0 / +718.2
+     - +543.4 / +714.7
+     - +544.1 / +715.6
    * - hold, ``shift`` SS / FF (ps)
-     - +30.6 / +12.6
-     - +30.6 / +12.6
+     - +34.3 / +12.8
+     - +34.3 / +12.8
    * - placed cells, cell area (um2)
-     - 30,959, 5,160.8
-     - 30,959, 5,160.8
-   * - wire length (um), vias
-     - 188,449, 280,173
-     - 188,621, 280,452
+     - 31,165, 5,167.0
+     - 31,165, 5,167.0
+   * - wire length (um)
+     - 186,598
+     - 186,712
    * - DRC violations (stock markers not judged)
-     - 0 (41,572)
-     - 0 (41,560)
+     - 0 (42,992)
+     - 0 (43,004)
    * - power, TT workload (mW)
-     - 37.06
-     - 37.06
-   * - static IR drop
-     - 0.90%
-     - 0.90%
+     - 36.98
+     - 36.98
 
 .. code-block:: text
 
-   PASS  frozen       10 of 10 items passed, 237 s
-   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 341
-   base_layers, pins, pin_order, outline, ports, clock_tree: 0 changes
-   layer/V7, layer/M8, layer/V8, layer/M9: 0 changes
-   PASS  lvs          7 of 7 items passed, 441 s
-   lvs pass opens 0 of 32271 nets open, shorts 0 shorts
-   PASS  equiv        6 of 6 items passed, 586 s
-   equiv pass registers 7956 of 7956 registers' next states proved equal to the synthesised netlist
-   PASS  rtl          7 of 7 items passed, 1266 s
-   rtl pass registers 7485 of 7956 registers' next states proved equal to the RTL
-   rtl pass random 0 differences from the RTL in 64 random runs of 20000 cycles
-   PASS  drc          3 of 3 items passed, 1233 s
+   PASS  frozen       10 of 10 items passed
+   cells_added 0, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 199
+   base_layers, pins, pin_order, outline, ports, clock_tree, layers V7 M8 V8 M9: 0 changes
+   PASS  lvs          0 shorts, 0 of 212 ports lack their label on their pin
+   PASS  equiv        7956 of 7956 registers' next states proved equal to the synthesised netlist
+   PASS  rtl          7488 of 7956 registers' next states proved equal to the RTL, the rest on random runs
+   PASS  drc          ran 258 rules
 
-The session changed 26 nets (the eight tie nets of each used cluster among
-them), and the router rewired 315 more around them, so sign-off counts 341.
-``make eco-layers`` found every layer from V1 to M7 changed and none below
-V1. M1 holds 28 more shapes, as many as the new V1 cuts, all inside existing
-M1 (XOR area 0). V7, M8, V8 and M9 are unchanged.
+The session rerouted 16 nets, and the router moved 183 more around them, so
+sign-off counts 199. ``make eco-layers`` found V1 to M6 changed and nothing
+below V1 or above M6:
 
 .. code-block:: text
 
-   changed layers: 20/0 M2, 21/0 V1, 25/0 V2, 30/0 M3, 35/0 V3, 40/0 M4, 45/0 V4, 50/0 M5, 55/0 V5, 60/0 M6, 65/0 V6, 70/0 M7
+   changed layers: 20/0 M2, 21/0 V1, 25/0 V2, 30/0 M3, 35/0 V3, 40/0 M4, 45/0 V4, 50/0 M5, 55/0 V5, 60/0 M6
    base layers changed: none
    compare_layers: PASS
-
-Our own timing of the new paths, on the ECO's database at SS in ``func``:
-``ring_config[30]`` D setup +4,442.7 ps and hold +125.7 ps, ``cfg_k[3]`` D
-setup +470.0 ps and hold +195.8 ps, and the core reset through the shadow's
-AO21 +538.7 ps.
-
-Run times on 4 cores: synthesis 16 s, ECO session 115 s, final database,
-parasitics and GDS with the views 57 s, layer comparison 5 min 26 s, sign-off
-21 min 18 s.
-
-The steps above ran one at a time. ``make eco ECO=trial
-ECO_RELEASE=build/release_1_2`` then ran them all from an empty ECO folder, in
-22 min. It gave the same netlist and DEF byte for byte, a GDS that differs
-only in its date records, and the same sign-off verdict and figures.
 
 Damaged runs
 ------------
 
-- ``make eco-damage ECO=trial`` (tie nets of the used clusters left as they
-  were): ``router markers 0`` in the session's report, then ``metal_eco: the
-  routed nets are not all connected``, after extraction found six open nets.
-- ``make eco-layers ECO=trial LAYERS_DAMAGE=m1``: ``base layers changed:
-  19/0 M1``, ``compare_layers: FAIL``.
-- The release's DEF and GDS without the database patch, against the trial's
-  resynthesized netlist (``signoff run signoff/jawfish_ind_eco.toml -D
-  eco=nopatch --only equiv``): ``FAIL equiv``, ``4 of 7956 registers' next
-  states differ from the synthesised netlist: u_ring.held_word[8],
-  u_ring.held_word[9], u_ring.ring_config[30], u_shadow.cfg_k[3]``. These are
-  the two revision bits as the ID read captures them and the two flops whose
-  reset value changed, so ``equiv`` holds the database patch to the RTL patch.
-
-Before the base existed, the flow was developed on the release 1.1 database,
-with a patch that swapped the nets of two tie-low cells and a copy that had
-two small spare clusters added. The sign-off of the first passed the same 22
-checks, with 21 nets rerouted.
+- ``make eco-damage ECO=trial`` (the wires of ``eco_ring_k3_d`` taken off
+  after routing): ``router markers 0``, then ``[ERROR FLW-1010] metal_eco:
+  the routed nets are not all connected (RCX-0577)``.
+- ``make eco-layers ECO=trial LAYERS_DAMAGE=m1`` (first trial): ``base layers
+  changed: 19/0 M1``, ``compare_layers: FAIL``.
+- The unpatched release layout against the first trial's netlist failed
+  ``equiv`` on exactly the four changed registers (``held_word[8]``,
+  ``held_word[9]``, ``ring_config[30]`` and ``cfg_k[3]``).
 
 Not run or open
 ---------------
@@ -198,13 +133,12 @@ Not run or open
 - The bench, gate-level simulation, coverage and mutants were not run, since
   the bench expects ID 0x4A460108 and K = 0x030 after reset. No simulation
   has seen the new ID or reset value. The netlist rests on ``equiv`` against
-  the resynthesized RTL and on ``rtl``, where 471 of 24,512 compare points
+  the resynthesized RTL and on ``rtl``, where 468 of 24,512 compare points
   rest on random runs, as in the release.
 - Our own checks of the release (scan shift, reset from an unknown start and
   the rest) were not run on the ECO's netlist.
-- The base was not rebuilt from its commit by us.
-- The router rewired 341 nets for 26, on every layer from V1 to M7, so a
-  change of this kind needs new masks for all of them. Holding the upper
+- The router moved wires of 183 nets that the patch did not touch, on V1 to
+  M6, so this fix would take new masks for those layers. Holding the upper
   layers was not tried.
-- Hold of the new paths was timed at SS only. At FF they lie within sign-off's
-  worst hold of +12.6 ps, which did not move.
+- The new paths were timed by sign-off in both modes at SS, TT and FF, but
+  not by our own stage checks.
