@@ -8,11 +8,13 @@ resets, lands bumps on the M9 mesh and uses the notch for its own memories.
 These notes take the block in R0, with the notch at its north-east corner.
 Cycle-level behaviour is in the specification and the interface notes.
 
-These notes go with release 1.1. Unless a figure names another source, it
-comes from the routed layout of that release (RTL commit 781888e, flow commit
-7f12790), rebuilt from a clean checkout and signed off in runs r15 and r16.
-Release 1.1 has the outline, pins, port budgets and supply grid of release
-1.0. Its clock tree, scan chains, timing views and power differ.
+These notes go with release 1.2. Unless a figure names another source, it
+comes from the routed layout of that release (flow commit b6dad0e, RTL of
+commit 69da5dd), rebuilt from a clean checkout by ``make signoff`` in run r19
+and signed off again with ``--release`` in run r21. Release 1.2 has the
+outline, pins, port budgets and supply grid of releases 1.0 and 1.1. It adds
+spare cells and revision cells, and its clock tree, scan chains and timing
+views differ from those of 1.1.
 
 Outline and notch
 -----------------
@@ -56,7 +58,7 @@ the south leg end 1.0 um below its floor. The obstructions reach the die edge,
 so a router that keeps its spacing to them keeps it to our shapes.
 
 Over the L itself the top must not place or route anything. We route signals
-on M2 to M7 (189 mm of wire in run r16), and power uses M1, M2 and M5 to M9. The
+on M2 to M7 (187 mm of wire in run r19), and power uses M1, M2 and M5 to M9. The
 only ways in are the signal pins on the die edges, the bumps on the M9 straps
 and the M8 strap ends on the west and east edges.
 
@@ -191,7 +193,7 @@ sink's arrival is taken midway between its early and late arrival (5% OCV),
 for the rising edge, from the clock port. The port is driven as by
 ``BUFx4_ASAP7_75t_L`` (42.6 ps of slew at the ``core_clk`` port at SS and 21.8
 ps at FF), and the arrival at the port itself is 0. The figures below are from
-those two reports of the release build (``make handoff`` in run r15).
+those two reports of the release build (``make handoff`` in run r19).
 
 .. list-table::
    :header-rows: 1
@@ -207,66 +209,67 @@ those two reports of the release build (``make handoff`` in run r15).
    * - ``core_clk``
      - SS
      - registers
-     - 7,400
-     - 238.2
+     - 7,485
+     - 231.8
+     - 241.0
      - 249.0
-     - 267.9
-     - 29.7
+     - 17.2
    * - ``core_clk``
      - SS
      - SRAM clock pins (estimate)
      - 8
-     - 175.7
-     - 181.1
-     - 186.6
-     - 10.9
+     - 155.8
+     - 166.8
+     - 189.1
+     - 33.3
    * - ``core_clk``
      - FF
      - registers
-     - 7,400
-     - 135.2
-     - 142.9
-     - 152.4
-     - 17.1
+     - 7,485
+     - 131.6
+     - 139.5
+     - 148.3
+     - 16.8
    * - ``core_clk``
      - FF
      - SRAM clock pins (estimate)
      - 8
-     - 94.5
-     - 99.7
-     - 105.3
-     - 10.8
+     - 86.9
+     - 93.9
+     - 104.5
+     - 17.6
    * - ``ring_clk``
      - SS
      - registers
-     - 533
-     - 173.2
-     - 176.8
-     - 178.4
-     - 5.2
+     - 545
+     - 144.2
+     - 147.9
+     - 149.7
+     - 5.5
    * - ``ring_clk``
      - FF
      - registers
-     - 533
-     - 102.4
-     - 103.7
-     - 104.7
-     - 2.4
+     - 545
+     - 79.0
+     - 82.1
+     - 85.9
+     - 7.0
 
 The mean at the registers is the figure that the port budgets count from. With
-the derates applied the register arrivals of ``core_clk`` span 220.1 ps early to
-290.8 ps late at SS and 125.3 to 164.2 ps at FF, and those of ``ring_clk``
-161.2 to 193.0 ps and 94.9 to 112.7 ps. Release 1.0 had a ``core_clk`` mean of
-219.4 ps at SS and 126.3 ps at FF, so a top balanced to 1.0 must move its
-``core_clk`` sink by 29.6 ps at SS and 16.6 ps at FF. The register skew of
-``core_clk`` rose from 18.8 ps to 29.7 ps at SS, since the SRAM clock gates now
-hang on trunk nets of the tree.
+the derates applied the register arrivals of ``core_clk`` span 213.5 ps early to
+270.3 ps late at SS and 121.5 to 160.5 ps at FF, and those of ``ring_clk``
+131.5 to 163.6 ps and 72.3 to 92.1 ps. The register counts include the 98
+spare flops. Release 1.1 had a ``core_clk`` mean of 249.0 ps at SS and 142.9
+ps at FF, and release 1.0 219.4 ps and 126.3 ps, so a top balanced to 1.1
+must move its ``core_clk`` sink by 8.0 ps less at SS and 3.4 ps less at FF,
+and one balanced to 1.0 by 21.6 ps and 13.2 ps more. The register skew of
+``core_clk`` fell from 29.7 ps in 1.1 to 17.2 ps at SS.
 
 The SRAM clock pins are hung ahead of the registers on purpose, to pay for the
 SRAM's hold time. Each SRAM is clocked through its clock gate in the map
 memory wrapper and a clock buffer beside its pin, and the gate hangs on the
 tree net that comes nearest to the aim of 80 ps ahead. They lead the register
-mean by 62.4 to 73.3 ps at SS and by 37.5 to 48.4 ps at FF. Their load comes from the SRAM's typical-only model, so
+mean by 51.9 to 85.2 ps at SS and by 35.0 to 52.6 ps at FF. Their load comes from the SRAM's typical-only model, so
 the SRAM rows are estimates. ``ring_clk`` reaches no SRAM. Clock gates are not
 counted as sinks, and the registers behind them are.
 
@@ -357,15 +360,15 @@ reproduces from the routed DEF).
      - Value
      - Source
    * - static IR drop, ``VDD``
-     - 0.72% (5.05 mV), worst at a clock buffer at (93.96, 123.93) um
-     - sign-off ``ir``, run r16, typical corner
+     - 0.67% (4.67 mV), worst at a clock buffer at (200.66, 48.33) um
+     - sign-off ``ir``, run r19, typical corner
    * - static IR drop, ``VSS``
-     - 0.77% (5.37 mV), worst at a clock buffer at (5.29, 22.68) um
-     - sign-off ``ir``, run r16, typical corner
+     - 0.91% (6.38 mV), worst at a clock buffer at (20.14, 5.40) um
+     - sign-off ``ir``, run r19, typical corner
    * - power in the sustained workload
-     - 36.9 mW at TT (estimate), 23.8 mW of it in the SRAMs and the 2.5 mW
+     - 37.0 mW at TT (estimate), 23.8 mW of it in the SRAMs and the 2.5 mW
        each assumed for IR
-     - sign-off ``power``, run r16
+     - sign-off ``power``, run r19
    * - power of each SRAM
      - 2.5 mW, assumed
      - the specification's figure for IR analysis
@@ -458,11 +461,12 @@ check-spares``).
    * - spare cells
      - 735 (98 ``INVx2``, 49 ``BUFx2``, 49 ``BUFx4``, 98 ``NAND2x1``, 98
        ``NOR2x1``, 49 ``AO21x1``, 49 ``OA21x2``, 49 ``XOR2x1``, 49
-       ``XNOR2x1``, 49 ``AO22x1``, 98 ``SDFHx1``) and 134 tie cells
+       ``XNOR2x1``, 49 ``AO22x1``, 98 ``SDFHx1``), each with a tie cell of its
+       own (735 tie cells, 32.2 um2)
    * - spare area
-     - 100.0 um2, 1.95% of the standard-cell area
+     - 100.0 um2, 1.94% of the standard-cell area
    * - farthest standard cell from a cluster centre
-     - 25.2 um (``input30``, at the west edge)
+     - 25.1 um (``input30``, at the west edge)
    * - spare flops
      - on ``ring_clk`` in the ring node and register file clusters, on
        ``core_clk`` elsewhere, all on the ungated tree and on no scan chain
@@ -477,7 +481,7 @@ rebuilt from its commit, as ``eco/README.rst`` describes. The change comes as
 a patch to the RTL, applied to a copy in the build, and a patch to the
 database that connects spare and revision cells. ``make eco ECO=NAME``
 resynthesizes the changed RTL, sources the database patch, routes the touched
-nets and the tie nets of every cluster it takes from again, and writes the
+nets whose pins changed again, and writes the
 GDS and views. It then compares the GDS with the release's layer by layer,
 failing on any change below V1, and signs the result off with
 ``signoff/jawfish_ind_eco.toml``. That configuration freezes the cells, fill,
@@ -486,7 +490,8 @@ to M9 unchanged, and proves the routed netlist equal to the resynthesized
 RTL. A change that takes a spare flop adds a sink to the tree, so it must drop
 the clock tree from the frozen set. The top sees a metal revision as a new
 GDS and new views with the same LEF and pins. The router also moves wires
-next to the touched nets, so a fix takes new masks for V1 to M7 (run r17).
+next to the touched nets, so a fix can take new masks for every layer from
+V1 to M7 (V1 to M6 in run r17).
 
 Scan
 ----
@@ -503,11 +508,11 @@ respect to ``scan_in``, and a chain of even length does not.
      - Clock
      - Length (flops)
      - Polarity at ``scan_out``
-   * - 0, 1, 3, 4, 7, 9, 10
+   * - 0, 1, 3, 4, 6, 8
      - ``core_clk``
      - 390
      - true
-   * - 2, 5, 6, 8, 11 to 18
+   * - 2, 5, 7, 9 to 18
      - ``core_clk``
      - 389
      - inverted
@@ -520,8 +525,9 @@ The lengths are from the scan chain report of that layout
 (``build/backend/reports/asap7/jawfish_ind/base/scan_chains.rpt``, with the
 flop order in ``scan_chains.txt`` beside it). The chains are stitched again
 along the clock tree's leaves after the tree is built, so the report of the
-placement stage no longer gives the final order. Run r15 shifted all 20
-chains in the routed netlist at 10 ns. A new layout gives new chains, so test patterns must
+placement stage no longer gives the final order. Run r19 shifted all 20
+chains in the routed netlist at 10 ns. The 98 spare flops are on no chain
+(see Spare cells and revision). A new layout gives new chains, so test patterns must
 be made from its own report.
 
 - Shift: ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 10 ns (100 MHz).
