@@ -854,10 +854,11 @@ Seed runs r20
 
 Seed runs r20 (seeds 1, 2, 3) are ``signoff run signoff/jawfish_ind.toml
 --only lock,design,bench,mutants --seed N`` with N = 1, 2 and 3, each with its
-own ``--out`` folder, on commit 1b3df34, whose RTL is that of release 1.1.
+own ``--out`` folder, on commit 1b3df34, whose RTL is that of release 1.2.
 The figures below are from their first pass on that commit, without ``drc``
-and ``lvs``, which the release build repeats under the same name with both
-added. Every run met both bars:
+and ``lvs``. Run r20 repeated them with ``--only drc,lvs,mutants`` on the
+release build of run r19 and drew the same survivors, with the same figures
+(``runs/r19_release_1_2.rst``). Every run met both bars:
 
 .. list-table::
    :header-rows: 1

@@ -181,12 +181,52 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 4,987
      - ``r15_release_1_1.rst``
    * - r17
-     - 3a53ab9 (RTL d70ef53 and the trial patch)
-     - metal-only ECO trial on the release 1.2 database, not released
-     - +58.4
+     - af34926 (RTL 69da5dd and the trial patch)
+     - metal-only ECO trial on a clean build of af34926, not released
+     - +65.6
      - 0
-     - +30.6 / +12.6
+     - +34.3 / +12.8
      - n/a
      - 0
-     - 5,161
+     - 5,167
      - ``r17_trial_eco.rst``
+   * - r18
+     - 8c9aa4c to af34926
+     - spares and revision cells, SRAM clock search, spaced spares, record
+     - +65.6
+     - 0
+     - +34.3 / +12.8
+     - 0
+     - 0
+     - 5,167
+     - ``r18_spares_and_revision.rst``
+   * - r19
+     - b6dad0e (RTL 69da5dd)
+     - whole sign-off from a clean checkout, release 1.2 goals
+     - +65.6
+     - 0
+     - +34.3 / +12.8
+     - 0
+     - 0
+     - 5,167
+     - ``r19_release_1_2.rst``
+   * - r20
+     - b6dad0e (RTL 69da5dd)
+     - DRC, LVS and mutants with seeds 1, 2 and 3 on the r19 build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``r19_release_1_2.rst``
+   * - r21
+     - b6dad0e (RTL 69da5dd)
+     - release sign-off on the r19 build
+     - +65.6
+     - 0
+     - +34.3 / +12.8
+     - 0
+     - 0
+     - 5,167
+     - ``r19_release_1_2.rst``
