@@ -249,6 +249,10 @@ final blank bits and late enough for the burst flag of the window's first
 cycle (64w+73 < 64w+80). The ``code_pair`` register is one register per bit,
 cloned by the layout flow.
 
+The code of a cycle before the core reset, of the envelope's warm-up or within
+the hold-off of a warm-up sample is presented as 11 on both pairs (see Pairs
+without history).
+
 Channel aligners
 ----------------
 
@@ -264,7 +268,8 @@ For each pair in order (2u before 2u+1): if the pair's bit is set, the counter
 is loaded with 2H and the widened bit is 1; otherwise, if the counter is above
 zero, the widened bit is 1 and the counter decrements; otherwise the widened
 bit is 0. H is read in cycle u+80 and the widened code is registered for cycle
-u+81. The counters reset to zero.
+u+81. The counters reset to zero. In the first cycle with a new H both pairs
+are taken as 11 (see Pairs without history).
 
 Widening runs forward from the event, so an event at pair p marks p to p+2H.
 The read side adds H to its position (Dn below), so that a channel
@@ -282,8 +287,10 @@ Map write
   happens only if the channel is enabled in cycle 16k+96+c.
 - The channel counts the words written since its last reset or enable in wc,
   which saturates at 256, and keeps the address lw of the last word written.
-  Both clear while the channel is disabled. From revision 0x03, wc also stays
-  0 up to cycle 96 after a core reset (see Pairs without history).
+  Both clear while the channel is disabled and in the first cycle with a new
+  H. A write is not counted while ``history_fresh`` is low (up to cycle 88
+  after a core reset) or in the 16 + c cycles from a change of H (see Pairs
+  without history).
 
 Map read and word buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,7 +307,7 @@ written since the last reset or enable: wc = 256 is not enough for that, so
 valid = ((lw - a) mod 256) < min(wc, 240), with wc and lw as they stand in
 cycle t+1. The present bit is set only if the channel is still enabled in
 cycle t+1, and every entry's present bit clears while the channel is
-disabled.
+disabled and at the end of the first cycle with a new H.
 
 Write slot c and read slot c+8 give at most one SRAM access in any cycle for up
 to 8 channels, and each channel one write and one read per frame.
@@ -335,8 +342,12 @@ In cycle n+3 entry r[6:5] of the word buffer is looked up.
    * - Entry state
      - Erasure code, revision 0x01
      - Erasure code, from revision 0x02
-     - Event
-   * - not present, or tag differs from r[12:5]
+     - Event (revision 0x10)
+   * - not present
+     - 00
+     - 11
+     - unwritten read
+   * - present, tag differs from r[12:5]
      - 00
      - 11
      - alignment miss
@@ -372,183 +383,229 @@ bits (see Pairs without history).
 Pairs without history
 ~~~~~~~~~~~~~~~~~~~~~
 
-An alignment miss or an unwritten read means that the map holds no history
-for the strobe's pair. The revisions differ in the code that such a strobe
-returns and in the words that count as written after a core reset.
+A strobe can meet a pair that the block knows nothing about: a pair without
+history, which the map does not hold as written since the channel's last
+enable, core reset or change of H, or a pair without a decision, whose code
+the detectors could not form. The FEC takes 00 as a trusted symbol, so such a
+pair is returned as 11, impulse and burst both marked. The revisions differ
+as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
-     - Code for a pair without history
-     - First word counted after an enable in cycle E
+     - Code without history
+     - Words never counted as written
+     - Pairs coded 11 without a decision
    * - 0x01
      - 00
-     - the first whose write set-up cycle lies at or after E
+     - those set up before the enable
+     - none
    * - 0x02
-     - 11 (impulse and burst both marked)
-     - the first whose write set-up cycle lies at or after E
+     - 11
+     - as 0x01
+     - none
    * - 0x03
      - 11
-     - the first whose write set-up cycle lies at or after E and after cycle
-       96 of the last core reset
+     - as 0x01, and those set up up to cycle 96 after a core reset
+     - none
+   * - 0x10
+     - 11
+     - as 0x01, those set up up to cycle 88 after a core reset, and those
+       holding a pair widened with an earlier H
+     - pairs before a core reset, of the envelope's warm-up and within its
+       hold-off, and the first 2H + 2 pairs widened with a new H
 
-The FEC takes 00 as a trusted symbol, so a pair that the block knows nothing
-about would get full confidence, and an erasure mark is the safe answer. In
-every revision the miss and unwritten events are defined alike,
-``ch_erasure_valid`` keeps its timing, and ``ch_erasure`` is zero while it is
-low.
+In every revision ``ch_erasure_valid`` keeps its timing and ``ch_erasure`` is
+zero while it is low. The rules below are those of revision 0x10, the
+release 1.3 base.
 
-Inside the group delay range a channel finds no history only after an enable,
-after a commit that changes Dn (a new ``DELAY`` or ``SPAN``) and after a core
-reset, which disables every channel. Its strobes without history then form one
-unbroken run, which ends within the number of strobe cycles W derived below.
-A strobe comes at most once per cycle, so a channel whose sample period is P
-cycles has at most ceil(W / P) channel samples marked 11 in that run.
+Pairs without a decision
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-After an enable, with E the first cycle in which the channel is enabled:
+Let n_a be the first cycle whose samples the envelope can flag, that is the
+first cycle n for which the raw flags are formed with A loaded at or before
+cycle n-2 (n_a = 17 when ``adc_valid`` is high from cycle 0). Samples of
+earlier cycles carry no impulse decision, and a sample s is also blanked by
+flags up to h samples before it. The code of cycle u is therefore known only
+when u >= n_a + ceil(h / 4), with h = ``HOLDOFF`` as read in cycle u+79.
 
-#. The first word counted is k0 = ceil((E - 96 - c) / 16), the first whose
-   write set-up cycle 16k0 + 96 + c lies at or after E. Every older word has an
-   age (lw - a) of at least wc and is never valid.
+The code unit presents 11 for both pairs of every other cycle, and of every
+cycle before the core reset (the codes presented in cycles 0 to 79). It counts
+the cycles in which the envelope is armed, in 8 bits that saturate at 255, and
+the code of cycle u is known when the count, as it stands in cycle u+79, is at
+least 75 + ceil(h / 4). The envelope arms once after each core reset, so the
+count is exact. The burst bit is known from cycle 0, but is marked with the
+impulse bit, since 11 is the only code that the FEC takes as unknown.
+
+The widening then holds both bits for 2H more pairs. With
+U = n_a + ceil(h / 4) the first cycle with a known code, every pair up to
+
+  P = 2U - 1 + 2H
+
+is widened to 11, which covers each pair whose filter window reaches back
+before U.
+
+Change of H
+^^^^^^^^^^^
+
+When H as read in cycle t differs from H in cycle t-1, which happens in the
+cycle after a commit that changes ``SPAN`` bits [11:1] is loaded, the aligner
+restarts its history, whether the channel is enabled or not:
+
+- The widening takes both pairs presented in cycle t (pairs 2(t-80) and
+  2(t-80)+1) as 11, so both counters load the new 2H, and every pair up to
+  2(t-80) + 1 + 2H is widened to 11. Each later pair is widened with the new H
+  from events that came after the change.
+- At the end of cycle t, wc, lw and every present bit clear, as a disable
+  clears them.
+- No write whose set-up cycle lies in t to t + 15 + c is counted. Word k holds
+  the pairs presented in cycles 16k+80 to 16k+95 and is set up in cycle
+  16k+96+c, so these are exactly the words that hold a pair widened with the
+  old H.
+
+A ``SPAN`` commit that leaves bits [11:1] alone, and a ``DELAY`` commit, do not
+restart the history. A change of H therefore never returns a code widened with
+the old H: the old history reads as unwritten, and the new history begins with
+a span of 11s.
+
+Words counted after a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The words that a channel sets up in its first six frames after a core reset
+(words -6 to -1, modulo 256) hold pairs of cycles before the reset, whose
+samples the reset flushed. Each aligner has a register ``history_fresh``,
+which is cleared while the core reset is asserted and set at the end of cycle
+88, the first cycle after the reset in which the aligner's cycle count has
+bits 6, 4 and 3 all set. It stays set until the next core reset, whatever the
+enable, ``DELAY``, ``SPAN`` or commits, and the wrap of the cycle count does
+not clear it. A ring reset alone does not reach it. A write set up while
+``history_fresh`` is low is not counted, so words -6 to -1 are never valid on
+any channel, and word 0, set up in cycle 96 + c, is the first word counted.
+(Revision 0x03 set the register at the end of cycle 96, so channel 0 lost word
+0 as well.)
+
+Status events
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer entry r[6:5] at the look-up
+     - Event in revision 0x10
+     - Event in revisions 0x01 to 0x03
+   * - not present
+     - unwritten read
+     - alignment miss
+   * - present, tag differs from r[12:5]
+     - alignment miss
+     - alignment miss
+   * - present, tag matches, not valid
+     - unwritten read
+     - unwritten read
+
+The alignment miss thus means that the word buffer held another word for the
+strobe's pair, because the strobes and the reads are out of step (after a
+``DELAY`` commit, or outside the group delay range). The unwritten read means
+that the pair has no history in the map: it was not written since the last
+enable, core reset or change of H, or it is older than the map. Inside the
+group delay range an enable and a core reset set only the unwritten bit.
+
+Runs of 11
+^^^^^^^^^^
+
+Inside the group delay range a channel returns 11 without a genuine mark only
+after an enable, a commit that changes Dn, or a core reset, and its strobes
+then return one unbroken run of 11s, whose length in strobe cycles W is
+derived below. A strobe comes at most once per cycle, so a channel whose
+sample period is P cycles has at most ceil(W / P) channel samples marked in
+that run. The strobe of edge n reads pair r = 2 floor((2n - Dn) / 2) plus the
+phase bit, so the last strobe whose pair is at most an odd pair Q is that of
+edge ceil((Q + 1 + Dn) / 2) - 1.
+
+After an enable, with E the first cycle in which the channel is enabled and H
+unchanged:
+
+#. The first word counted is k0 = ceil((max(E, 89) - 96 - c) / 16), the first
+   whose write set-up cycle lies at or after E and after cycle 88 of the last
+   core reset. Every older word has an age (lw - a) of at least wc and is never
+   valid.
 #. Word k0 and every later word are valid when read, since their age is below
    wc and the range keeps it below 240, and each is read into the buffer
-   before the first strobe that needs it. A strobe therefore finds history exactly when its
-   pair r lies in word k0 or later.
-#. The strobe of edge n reads r = 2n - Dn, rounded down to an even pair, plus
-   the phase bit. Its pair lies before word k0 at most up to
-   n = 16k0 + ceil(Dn / 2) - 1.
-#. The first strobe that the enable serves is that of edge E - 2, whose
-   accumulator is updated in cycle E.
-#. W = 16k0 + ceil(Dn / 2) - E + 2, and with 16k0 <= E - 81 - c that is at most
-   ceil(Dn / 2) - 79 - c. The bound is reached when the commit loads in the
-   channel's write set-up cycle (cycle n with n mod 16 = c), which the new
-   enable no longer serves.
-#. The largest value is at Dn = 7,904 on channel 0: 3,873 strobe cycles
-   (3.645 us), so 3,873 channel samples with a strobe in every cycle, 747 at
-   204.8 MS/s and 20 at 5.360537 MS/s.
+   before the first strobe that needs it. A strobe finds history exactly when
+   its pair lies in word k0 or later, and its pair lies before word k0 at most
+   up to edge n = 16k0 + ceil(Dn / 2) - 1.
+#. The first strobe that the enable serves is that of edge E - 2, so
+   W = 16k0 + ceil(Dn / 2) - E + 2. For E > 96 + c that is at most
+   ceil(Dn / 2) - 79 - c, reached when the commit loads in the channel's write
+   set-up cycle.
+#. Every strobe of the run sets the unwritten bit, since the buffer's entries
+   are not present until the first reads land and the words read are not
+   valid.
 
-After a commit that changes Dn on a channel that stays enabled, loaded in
-cycle L:
+After a core reset every channel is disabled, and a commit still pending is
+loaded in cycle 0, so that its channels are enabled with E = 1. Strobes under
+way at the reset edge give no erasure, and the first strobe served is that of
+cycle 0. With a commit pending:
 
-#. The new Dn serves the strobes from edge L - 1 on, and the reads whose set-up
-   cycle lies after L. The first of those is in frame f1, with
+#. k0 = 0 on every channel, so the strobes of edges 0 to ceil(Dn / 2) - 1 read
+   pairs before word 0 and set the unwritten bit.
+#. The strobes whose pair is at most P read 11 from the map, with no event.
+#. W = ceil((P + 1 + Dn) / 2) = ceil(Dn / 2) + U + H, which is
+   ceil(Dn / 2) + 17 + ceil(h / 4) + H with ``adc_valid`` high from cycle 0.
+#. Without a pending commit, a commit loaded in cycle L enables the channel
+   with E = L + 1, the first strobe served is that of edge L - 1, and the run
+   ends at the later of the enable's last strobe and the last strobe whose
+   pair is at most P, so W = max(16k0 + ceil(Dn / 2), ceil((P + 1 + Dn) / 2))
+   - L + 1.
+
+After a change of H on an enabled channel, with the commit loaded in cycle L
+(t = L + 1), which may also change ``DELAY``:
+
+#. The new Dn serves the strobes from edge L - 1 on. Their look-ups find no
+   present entry until the first read set up after t lands, and every read
+   after t fetches a word that is not valid until word
+   k1 = ceil((L - 79) / 16), the first word counted after the change.
+#. The strobes whose pair lies before word k1 set the unwritten bit, and those
+   whose pair lies in word k1 and up to 2L - 157 + 2H read 11 from the map.
+#. With Q = max(32k1 - 1, 2L - 157 + 2H), W = ceil((Q + 1 + Dn) / 2) - L + 1,
+   which is at most ceil(Dn / 2) + H - 77 for H >= 14 and at most
+   ceil(Dn / 2) - 63 below.
+
+After a commit that changes ``DELAY`` alone on a channel that stays enabled,
+loaded in cycle L, the history is kept:
+
+#. The new Dn serves the strobes from edge L - 1 on, and the reads whose
+   set-up cycle lies after L. The first of those is in frame f1, with
    16f1 + 8 + c >= L + 1, and fetches word a1 = f1 + 2 - ceil(Dn / 32).
 #. Every later frame fetches the next word, each before the strobes that need
    it, so every strobe whose pair lies in word a1 or later finds history. An
-   older word is found only if it is still in the buffer from the old Dn.
-#. A strobe's pair lies before word a1 at most up to n = 16f1 + 31, reached when
-   Dn is a multiple of 32.
-#. f1 is latest when the commit loads in the channel's read set-up cycle
-   (L = 16f + 8 + c), whose read still uses the old Dn: f1 = f + 1.
+   older word is found only if it is still in the buffer from the old Dn, and
+   a strobe whose entry holds another word sets the miss bit.
+#. A strobe's pair lies before word a1 at most up to n = 16f1 + 31, reached
+   when Dn is a multiple of 32. f1 is latest when the commit loads in the
+   channel's read set-up cycle (L = 16f + 8 + c), whose read still uses the
+   old Dn: f1 = f + 1.
 #. W = 16f1 + 31 - (L - 1) + 1, at most 41 - c strobe cycles (2.6 frames).
-   That is 41 channel samples on channel 0 with a strobe in every cycle, 8 at
-   204.8 MS/s and one at the SC-QAM rates.
+   A commit that moves Dn to older pairs than the channel has written since
+   its enable also gives unwritten reads, and its run then ends where the run
+   of an enable with the new Dn would end.
 
-A commit that moves Dn to older pairs than the channel has written since its
-enable also gives unwritten reads, and its run then ends where the run of an
-enable with the new Dn would end.
+The longest runs inside the group delay range follow from these bounds. The
+enable's W is largest at Dn = 7,904 on channel 0, 3,873 strobe cycles. After a
+core reset W = ceil((``DELAY`` + H) / 2) + 17 + ceil(h / 4) with ``adc_valid``
+high from cycle 0, largest at ``DELAY`` = 8,191, H = 2,047 and h = 255: 5,200
+strobe cycles (4.89 us). After a change of H it is ceil((``DELAY`` + H) / 2) -
+77 at most, 5,042 strobe cycles. The last event of a run comes in cycle W + 3
+after its first strobe, so a status clear that should outlast the run must
+load after it.
 
-The run after an enable begins with alignment misses and goes on with
-unwritten reads. While a channel is disabled every present bit of its word
-buffer is clear, and the first read after the enable fetches a word that the
-strobes reach only later, since reads run ahead of them. Until a strobe's pair
-reaches the first word fetched, the strobe finds no matching tag and sets the
-miss bit. With s = (-Dn) mod 32 and f0 the first frame whose read set-up cycle
-16f0 + 8 + c lies at or after E, the misses last up to the strobe of edge
-16f0 + 31 - floor(s / 2), at most 41 - c - floor(s / 2) strobe cycles, for a
-load in the read set-up cycle. Every later strobe of the run finds its word
-with a matching tag and valid low, because the word's age is at least wc, and
-sets the unwritten bit.
+Every aligner keeps its one map write and one map read in each 16-cycle frame,
+in the same slots, whatever the restarts.
 
-After a core reset every channel is disabled, and a commit still pending is
-loaded in cycle 0, so that its channels are enabled with E = 1. Strobes that
-are under way at the reset edge give no erasure, and the first strobe served
-is that of cycle 0, since the earlier edges fall in the reset. Without a
-pending commit a channel stays disabled until software commits again.
-
-The words that a channel writes in its first six frames after a core reset
-(words -6 to -1, modulo 256) hold pairs of cycles before the reset, whose
-samples the reset flushed. Revisions 0x01 and 0x02 count them as written.
-With a commit pending, the run of misses and unwritten reads is
-ceil(Dn / 2) - 80 strobe cycles on channel 0 and ceil(Dn / 2) - 96 on the
-others (k0 = -5 and -6), and the strobes that follow read the flushed pairs as
-hits, so they return the clean code with no status bit for 80 and 96 strobe
-cycles (design review notes, section Unknown history marked as erased, E3).
-
-Revision 0x03 never counts those words. Each aligner has a flop
-``history_fresh``, which is cleared while the core reset is asserted and set at
-the end of cycle 96, the first cycle after the reset in which the aligner's
-cycle count has bits 6 and 5 both set. It then stays set until the next core
-reset, whatever the enable, ``DELAY``, ``SPAN`` or commits, and the wrap of the
-cycle count does not clear it. A ring reset alone does not reach it. While
-``history_fresh`` is low, bit 0 of wc is held at 0, so wc stays 0 up to and
-including cycle 96 whatever the enable, and the count starts with the first
-write set-up after cycle 96.
-
-Every word written at a set-up cycle of 96 or earlier therefore has an age of
-at least wc and is never valid. Word k is set up in cycle 16k + 96 + c, so
-channel 0 loses words -5 to -1 and also word 0, which is set up in cycle 96
-although its pairs are taken after the reset. Channels 1 to 7 lose words -6 to
--1 and keep word 0, which is set up in cycle 96 + c. The first word counted is
-
-  k0 = ceil((max(E, 97) - 96 - c) / 16),
-
-that is word 1 on channel 0 and word 0 on the others for any E up to 97, and
-the enable's k0 for a later E. In revision 0x03 the run after a core reset is
-derived with this k0:
-
-#. A strobe finds history exactly when its pair lies in word k0 or later, as
-   after an enable, and the strobe of edge n has its pair before word k0 at
-   most up to n = 16k0 + ceil(Dn / 2) - 1.
-#. With a commit pending through the reset (E = 1), the first strobe served is
-   that of cycle 0, so W = 16k0 + ceil(Dn / 2). That is ceil(Dn / 2) + 16
-   strobe cycles on channel 0 and ceil(Dn / 2) on channels 1 to 7.
-#. Without one, a later commit loaded in cycle L >= 1 enables the channel with
-   E = L + 1, and the first strobe served is that of edge L - 1. For L <= 96,
-   k0 is the same as with the pending commit and
-   W = 16k0 + ceil(Dn / 2) - L + 1, which is largest at L = 1, where it equals
-   the pending case.
-#. For L > 96 the rule for an enable holds unchanged: W is at most
-   ceil(Dn / 2) - 79 - c, reached for a load in the write set-up cycle
-   (L = 112 on channel 0, L = 96 + c on the others).
-#. The largest value inside the group delay range is at Dn = 7,904 with a
-   commit pending or loaded in cycle 1: 3,968 strobe cycles (3.735 us) on
-   channel 0 and 3,952 (3.720 us) on channels 1 to 7. With a strobe in every
-   cycle that is as many channel samples, 765 and 762 at 204.8 MS/s, and 21
-   and 20 at 5.360537 MS/s.
-
-With a commit pending, every channel's run is thus 96 strobe cycles longer
-than in revision 0x02, and no hit on a flushed pair follows it. The run after
-a core reset is also the longest that revision 0x03 gives, above the enable's
-3,873.
-
-The first read after the reset (frame 0, cycle 9 + c) fetches word
-2 - ceil(Dn / 32), so the strobes of cycles 0 to 31 - floor(s / 2) set the
-miss bit (17 to 32 strobe cycles), and the rest of the run sets the unwritten
-bit. Both bits are sticky, so after a core reset with a commit pending every
-enabled channel shows both, whatever its Dn inside the range. Software that
-takes the unwritten bit as a sign of a group delay beyond the map must clear
-the status with a commit that loads after the run's last event, which is in
-cycle W + 3 (cycle 3,971 on channel 0 at Dn = 7,904).
-
-The bench run ``erase_commit`` meets both bounds of revision 0x02. Channel 0,
-enabled at Dn = 7,904 by a commit that loads in its write set-up cycle,
-returned 11 for 3,873 consecutive channel samples with a strobe in every
-cycle, and channel 1 at 204.8 MS/s and Dn = 1,488 for 128 (the bound is
-ceil(664 / 5.19) = 128). Channel 2, whose Dn moved from 600 to 2,400 and then
-to 2,272 by a ``SPAN`` commit, each loaded in its read set-up cycle, returned
-11 for 39 = 41 - 2 consecutive channel samples after each.
-
-The bench runs of revision 0x03 meet these figures. In ``erase_reset``,
-with a commit pending through a core reset, channel 0 returned 11 for 226
-strobe cycles at Dn = 420 (ceil(Dn / 2) + 16), 18 with the miss bit and 208
-with the unwritten bit, channel 1 for 348 at Dn = 696 and channel 7 for 113 at
-Dn = 226, each exactly the bound, and a commit loaded in cycle 2 gave 165 on
-channel 0, 319 on channel 1 and 112 on channel 7. No look-up in any run reads
-a pair from before its core reset as a hit. The generator checks every such
-window against W = 16k0 + ceil(Dn / 2) - L + 1 (verification notes, section
-Revision 0x03).
+The bench runs ``erase_reset`` and ``erase_commit`` and the vector generator's
+bound checks hold these runs in every case that they draw (verification
+notes).
 
 Register ring
 -------------
@@ -612,10 +669,8 @@ Read-only registers ignore writes.
      - Reset
    * - 0x00
      - ``ID`` (read-only)
-     - [31:16] 0x4A46, [15:8] revision (0x01, 0x02 or 0x03), [7:0]
-       ``NUM_CHANNELS``
-     - 0x4A46_0108 (revision 0x01), 0x4A46_0208 (revision 0x02),
-       0x4A46_0308 (revision 0x03)
+     - [31:16] 0x4A46, [15:8] revision, [7:0] ``NUM_CHANNELS``
+     - 0x4A46_1008 (revision 0x10, release 1.3)
    * - 0x01
      - ``COMMIT``
      - write: [0] start a commit, [1] clear status with it. Read: [0] busy
@@ -652,7 +707,8 @@ Read-only registers ignore writes.
      - [23:0] ``PHASE_INC`` (pairs per channel sample x 2^11)
      - 0
 
-The revision field counts metal-only revisions.
+The revision field counts revisions: the upper digit counts full-layer
+bases and the lower digit the metal-only revisions on each.
 
 .. list-table::
    :header-rows: 1
@@ -667,9 +723,14 @@ The revision field counts metal-only revisions.
      - release 1.2.1, metal only on 0x01
      - pairs without history are marked as erased (11)
    * - 0x03
-     - metal only on 0x02
+     - release 1.2.2, metal only on 0x02
      - the words written up to cycle 96 after a core reset never count as
        history
+   * - 0x10
+     - release 1.3, all layers
+     - 0x03 in the RTL, pairs without a decision coded 11, history restarted
+       by a change of H, a look-up without a present entry counted as
+       unwritten (see Pairs without history)
 
 Each bit of the field is driven by a revision cell, a tie-high and a tie-low
 cell placed side by side, of which one drives the bit and the other has an open

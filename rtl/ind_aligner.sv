@@ -44,10 +44,38 @@ module ind_aligner #(
     end
   end
 
+  // SPAN CHANGE
+  // A new H restarts the history: the first pairs widened with it are
+  // marked 11 for a whole new span, and every word that holds a pair widened
+  // with the old H is never counted. That is each word whose write set-up
+  // comes up to 15 + c cycles after the cycle in which the change is seen.
+  localparam logic [4:0] RESTART_WRITES = 5'(15 + CHANNEL);
+
+  logic [10:0] half_span;
+  logic [10:0] last_half_span;
+  logic        span_changed;
+  logic [4:0]  restart_count;
+
+  always_ff @(posedge clk) begin
+    last_half_span <= half_span;
+  end
+
+  assign span_changed = (half_span != last_half_span);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      restart_count <= '0;
+    end else if (span_changed) begin
+      restart_count <= RESTART_WRITES;
+    end else if (restart_count != 5'd0) begin
+      restart_count <= restart_count - 5'd1;
+    end
+  end
+
   // WIDENING
   // Both pairs of a cycle are handled at once: the odd pair sees the count
   // that the even pair leaves, one lower or reloaded.
-  logic [10:0] half_span;
+  logic [3:0]  code_in;
   logic [11:0] hold_length;         // 2H
   logic [11:0] hold_after_load;     // 2H - 1, or 0
   logic [11:0] hold_count [2];      // impulse, burst
@@ -56,16 +84,17 @@ module ind_aligner #(
   logic [3:0] widened;              // same layout as code_pair
 
   assign half_span = cfg_span[11:1];
+  assign code_in = code_pair | {4{span_changed}};
   assign hold_length = {half_span, 1'b0};
   assign hold_after_load = (half_span == 11'd0) ? 12'd0 : {half_span - 11'd1, 1'b1};
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      next_widened[b] = code_pair[b] | (hold_count[b] != 12'd0);
-      next_widened[2+b] = code_pair[2+b] | (code_pair[b] & (half_span != 11'd0)) | (~code_pair[b] & (hold_count[b] > 12'd1));
-      if (code_pair[2+b]) begin
+      next_widened[b] = code_in[b] | (hold_count[b] != 12'd0);
+      next_widened[2+b] = code_in[2+b] | (code_in[b] & (half_span != 11'd0)) | (~code_in[b] & (hold_count[b] > 12'd1));
+      if (code_in[2+b]) begin
         next_hold_count[b] = hold_length;
-      end else if (code_pair[b]) begin
+      end else if (code_in[b]) begin
         next_hold_count[b] = hold_after_load;
       end else if (hold_count[b] > 12'd1) begin
         next_hold_count[b] = hold_count[b] - 12'd2;
@@ -161,13 +190,27 @@ module ind_aligner #(
   // WRITTEN WORDS
   logic [8:0] words_written;  // wc, saturating at 256
   logic [7:0] last_word;      // lw
+  logic       history_fresh;  // words set up from now on hold pairs after the last core reset
+  logic       history_counted;
+
+  // Words set up up to cycle 88 after a core reset hold pairs of cycles
+  // before it. Cycle 88 is the first with cycle bits 6, 4 and 3 all set.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      history_fresh <= 1'b0;
+    end else if (cycle[6] & cycle[4] & cycle[3]) begin
+      history_fresh <= 1'b1;
+    end
+  end
+
+  assign history_counted = history_fresh & (restart_count == 5'd0);
 
   always_ff @(posedge clk) begin
-    if (reset | ~cfg_enable) begin
+    if (reset | ~cfg_enable | span_changed) begin
       words_written <= '0;
       last_word <= '0;
     end else if (write_setup) begin
-      if (~words_written[8]) begin
+      if (~words_written[8] & history_counted) begin
         words_written <= words_written + 9'd1;
       end
       last_word <= write_word;
@@ -221,7 +264,7 @@ module ind_aligner #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset | ~cfg_enable) begin
+    if (reset | ~cfg_enable | span_changed) begin
       entry_present <= '0;
     end else if (read_capture) begin
       entry_present[ram_addr[1:0]] <= 1'b1;
@@ -308,8 +351,8 @@ module ind_aligner #(
     end else begin
       lookup_valid <= lookup_pending;
       lookup_code <= entry_code & {2{lookup_pending}};
-      miss_event <= lookup_pending & ~tag_match;
-      unwritten_event <= lookup_pending & tag_match & ~entry_valid[entry];
+      miss_event <= lookup_pending & entry_present[entry] & ~tag_match;
+      unwritten_event <= lookup_pending & (~entry_present[entry] | (tag_match & ~entry_valid[entry]));
     end
   end
 
@@ -319,7 +362,7 @@ module ind_aligner #(
       ch_erasure <= '0;
     end else begin
       ch_erasure_valid <= lookup_valid;
-      ch_erasure <= lookup_code;
+      ch_erasure <= lookup_code | {2{miss_event | unwritten_event}};
     end
   end
 

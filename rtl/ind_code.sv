@@ -8,6 +8,8 @@ module ind_code (
   input  logic [3:0] final_blank,
   input  logic       burst_flag,
   input  logic       burst_flag_valid,
+  input  logic       impulse_armed,
+  input  logic [7:0] cfg_holdoff,
   output logic [3:0] code_pair
 );
 
@@ -55,9 +57,32 @@ module ind_code (
     end
   end
 
+  // PAIRS WITHOUT A DECISION
+  // Pairs of cycles before the reset, of the envelope's warm-up and within the hold-off of a warm-up sample
+  // carry code 11, since no impulse there could have been flagged. The envelope arms once after a reset, so
+  // the code of cycle u has its decisions when the envelope was armed in cycle u + 4 - ceil(h / 4), that is
+  // when armed_cycles has reached 75 + ceil(h / 4) in cycle u + 79.
+  localparam logic [7:0] ARMED_LAG = 8'd75;
+
+  logic [7:0] armed_cycles;  // cycles with the envelope armed since reset, saturating
+  logic [7:0] holdoff_cycles;
+  logic       decision_known;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed_cycles <= '0;
+    end else if (impulse_armed & (armed_cycles != 8'hff)) begin
+      armed_cycles <= armed_cycles + 8'd1;
+    end
+  end
+
+  assign holdoff_cycles = 8'((9'(cfg_holdoff) + 9'd3) >> 2);
+  assign decision_known = armed_cycles >= (ARMED_LAG + holdoff_cycles);
+
   // CODE REGISTER
   always_ff @(posedge clk) begin
-    code_pair <= {burst_current, impulse_line[LAST_STAGE][1], burst_current, impulse_line[LAST_STAGE][0]};
+    code_pair <= {burst_current, impulse_line[LAST_STAGE][1], burst_current, impulse_line[LAST_STAGE][0]}
+               | {4{~decision_known}};
   end
 
 endmodule

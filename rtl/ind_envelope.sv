@@ -8,7 +8,8 @@ module ind_envelope (
   input  logic [7:0]  cfg_ratio,
   input  logic [4:0]  cfg_iir_shift,
   output logic [3:0]  impulse_flag,
-  output logic        impulse_event
+  output logic        impulse_event,
+  output logic        impulse_armed
 );
 
   // Q HISTORY
@@ -153,6 +154,7 @@ module ind_envelope (
   end
 
   assign impulse_event = |raw_flag;
+  assign impulse_armed = threshold_armed;
 
   // STAGE 6: FLAG ROOT
   // Layout clones this register by name, so it stays a bare copy of the raw flags. Reset reaches

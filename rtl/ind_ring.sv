@@ -2,7 +2,7 @@
 module ind_ring #(
   parameter int         NUM_CHANNELS = 8,
   parameter logic [3:0] RING_NODE = 4'h1,
-  parameter logic [7:0] REVISION = 8'h01
+  parameter logic [7:0] REVISION = 8'h10
 ) (
   input  logic                         clk,
   input  logic                         reset,

@@ -66,6 +66,7 @@ module jawfish_ind #(
   logic [NUM_CHANNELS*24-1:0]   cfg_ch_phase_inc;
 
   logic                         impulse_event;
+  logic                         impulse_armed;
   logic                         burst_event;
   logic [NUM_CHANNELS-1:0]      ch_miss_event;
   logic [NUM_CHANNELS-1:0]      ch_unwritten_event;
@@ -153,7 +154,8 @@ module jawfish_ind #(
     .cfg_ratio     (cfg_ratio),
     .cfg_iir_shift (cfg_iir_shift),
     .impulse_flag  (impulse_flag),
-    .impulse_event (impulse_event)
+    .impulse_event (impulse_event),
+    .impulse_armed (impulse_armed)
   );
 
   ind_kurtosis u_kurtosis (
@@ -191,6 +193,8 @@ module jawfish_ind #(
     .final_blank      (final_blank),
     .burst_flag       (burst_flag),
     .burst_flag_valid (burst_flag_valid),
+    .impulse_armed    (impulse_armed),
+    .cfg_holdoff      (cfg_holdoff),
     .code_pair        (code_pair)
   );
 
