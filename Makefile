@@ -31,7 +31,7 @@ SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT) $(call slow_libs,RVT) 
 
 FORCE:
 .PHONY: FORCE sim-models own-checks check-stages all synth floorplan gpl place check-gpl check-place equiv equiv-gpl equiv-synth early early-gpl bench ci \
-  check-floorplan picture signoff clean equiv-mutants eco-ci
+  check-floorplan picture signoff clean equiv-mutants
 
 all: synth check-gpl check-place equiv early check-floorplan picture
 
@@ -169,27 +169,14 @@ bench:
 ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-# The patched bench of each released ECO on its patched RTL.
-eco-ci:
-	for eco in $(RELEASED_ECOS); do \
-	  $(MAKE) --no-print-directory eco-source ECO=$$eco; \
-	  signoff run signoff/$(DESIGN_NAME)_$$eco.toml --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/signoff/ci_$$eco; \
-	done
-
 # The whole sign-off: every stage from a clean checkout to GDS and the hand-off views, the sign-off
-# command, and the project's own checks of what the command does not measure. Each released ECO then goes
-# from the routed database to its own GDS, views, own checks and sign-off.
-RELEASED_ECOS := erase_unknown unwritten_after_reset
-
+# command, and the project's own checks of what the command does not measure. The metal-only revisions of
+# release 1.2 are rebuilt from the commits of their releases.
 signoff: backend
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(BUILD)/signoff/$(DESIGN_NAME) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	for eco in $(RELEASED_ECOS); do \
-	  $(MAKE) --no-print-directory eco ECO=$$eco || status=1; \
-	done; \
 	exit $$status
 
 # Every own check runs, and any failure fails the target.

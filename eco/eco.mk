@@ -1,7 +1,7 @@
 # make eco ECO=NAME takes the change in eco/NAME from the release's routed database to a new GDS, its views, our own
 # checks and its sign-off. ECO_RELEASE is the release's source tree, whose RTL, bench, model and synthesis rule the
 # change starts from.
-ECO ?= erase_unknown
+ECO ?= rehearsal
 ECO_CORES ?= 4
 ECO_RELEASE ?= $(CURDIR)
 
