@@ -23,6 +23,9 @@ UTILIZATION = 0.54
 # corner on the site and row grid.
 DIE_STEP_X = 0.864
 DIE_STEP_Y = 0.54
+# The outline was frozen with the RTL at 243 steps (209.952 x 131.220 um), so a netlist that has
+# grown since fills it above the target instead of moving the pins.
+FROZEN_STEP = 243
 
 # MACROS
 SRAM_MASTER = "fakeram_256x64"
@@ -646,31 +649,19 @@ def main():
     # AREA
     sram_area = channels * sram_width * sram_height
     cell_area = cells["cell_area_um2"] + cells["scan_swap_area_um2"] + cells["scan_enable_area_um2"]
-    needed = (cell_area + sram_area) / UTILIZATION
-    step = max(1, math.floor(math.sqrt(needed / (0.75 * DIE_STEP_X / DIE_STEP_Y)) / DIE_STEP_Y) - 2)
-    while outline(step, MARGIN)["core_area"] < needed:
-        step += 1
+    step = FROZEN_STEP
 
     # MACROS, ROWS AND PINS
-    # A netlist far below its final size can leave too little room for the SRAMs or the pins. The
-    # outline then grows until they fit, and the utilization misses its target, which the checks report.
-    first_step = step
-    while True:
-        shape = outline(step, MARGIN)
-        try:
-            macros = place_srams(shape, channels, sram_width, sram_height)
-            channel_boxes = pair_channels(macros)
-            problems = check_macros(shape, macros, channel_boxes)
-            if problems:
-                raise Unfit("; ".join(problems))
-            pins = place_pins(shape, macros, modules[args.top]["ports"])
-            break
-        except Unfit as reason:
-            if step >= first_step * 1.5:
-                fail(f"no outline up to {shape['width']:.1f} um wide holds the floorplan: {reason}")
-            if step == first_step:
-                print(f"floorplan: at {UTILIZATION:.0%} {reason}; the outline grows until it fits")
-            step += 1
+    shape = outline(step, MARGIN)
+    try:
+        macros = place_srams(shape, channels, sram_width, sram_height)
+        channel_boxes = pair_channels(macros)
+        problems = check_macros(shape, macros, channel_boxes)
+        if problems:
+            raise Unfit("; ".join(problems))
+        pins = place_pins(shape, macros, modules[args.top]["ports"])
+    except Unfit as reason:
+        fail(f"the frozen outline, {shape['width']:.3f} um wide, does not hold the floorplan: {reason}")
     pieces, removed = row_pieces(shape, macros, channel_boxes)
     row_area = sum(end - start for _, start, end in pieces) * ROW_HEIGHT
     narrowest = min(end - start for _, start, end in pieces)
