@@ -82,7 +82,8 @@ is bits [12j+11:12j], two's complement, and the later sample for a larger j.
      - core
      - south
      - erasure code of channel c at [2c+1:2c]: bit 0 impulse, bit 1 burst,
-       and from revision 0x02 both bits for a pair without history; zero when
+       both bits for a pair without history or without a decision (from
+       revision 0x02; pairs without a decision from revision 0x10); zero when
        not valid
    * - ``ch_erasure_valid``
      - out
@@ -143,28 +144,29 @@ Where requests meet
    * - Commit while samples, strobes and map traffic run
      - Every shadow changes in one ``core_clk`` cycle, the load cycle. Each
        unit uses the new value from the cycle in which the specification says
-       it reads it. A channel c whose ``DELAY`` or ``SPAN`` changes may report
+       it reads it. A channel c whose ``DELAY`` alone changes may report
        alignment misses for the strobes of up to 41 - c cycles from the one
-       before the load. They return 11 from revision 0x02 and 00 in revision
-       0x01.
-   * - Commit that widens ``SPAN`` on an enabled channel
-     - Words widened with the old span are read as hits with the new Dn until
-       the map has been written with the new span, about ceil(Dn / 2) - 80
-       cycles, and events in that window carry the old span's marks, in every
-       revision. Software that needs the new span from the first sample
-       commits the new ``SPAN`` with the channel disabled and enables it in a
-       second commit. Its pairs then read as unwritten until the map fills,
-       for as long as after any enable (next row).
+       before the load, and returns 11 for them (00 in revision 0x01).
+   * - Commit that changes H (``SPAN`` bits [11:1]), channel enabled or not
+     - From revision 0x10 the channel restarts its history: the old words
+       read as unwritten, and the first 2H + 2 pairs widened with the new H
+       read as 11, so no strobe from the one before the load on returns a
+       code widened with the old span. The run of 11s is
+       ceil((Q + 1 + Dn) / 2) - L + 1 strobe cycles for a load in cycle L
+       (specification, section Pairs without history), at most
+       ceil(Dn / 2) + H - 77. A load in the channel's read set-up cycle can
+       set the miss bit for up to 16 of those strobes. In revisions 0x01 to
+       0x03 words widened with the old span were read as hits for about
+       ceil(Dn / 2) - 80 cycles, and the new ``SPAN`` was best committed with
+       the channel disabled, which revision 0x10 no longer needs.
    * - Channel enabled by a commit
      - The map is written from the next write slot. Strobes whose pair was not
-       written since the enable set the unwritten bit, or the miss bit while
-       the word buffer fills. They return 11 from revision 0x02 and 00 in
-       revision 0x01, for the strobes of up to ceil(Dn / 2) - 79 - c cycles
+       written since the enable set the unwritten bit and return 11 (00 in
+       revision 0x01), for the strobes of up to ceil(Dn / 2) - 79 - c cycles
        from the one before the load, at most 3,873 inside the group delay
-       range. From revision 0x03 a commit that loads in cycle L, with
-       1 <= L <= 96, after a core reset gives up to ceil(Dn / 2) + 17 - L
-       strobe cycles on channel 0 and ceil(Dn / 2) + 1 - L on the others (a
-       commit pending through the reset: see the first-cycle row).
+       range. After a core reset, a commit loaded in cycle L gives the run of
+       the first-cycle row less L - 1 strobe cycles, or the enable's run if
+       that is longer.
    * - Strobe in a map write or read slot
      - No effect on the strobe. Strobes read only the word buffer, never the
        SRAM, and may arrive in any cycle.
@@ -177,18 +179,19 @@ Where requests meet
    * - Strobe in the first cycle after a reset
      - After a core reset every channel is disabled and the strobe gives
        nothing, unless a commit pending through the reset enables the channel
-       in cycle 0. The strobe then finds an empty word buffer, sets the miss
-       bit and returns 11 from revision 0x02 (00 in revision 0x01). It starts
-       a run of misses and unwritten reads of ceil(Dn / 2) - 80 strobe cycles
-       on channel 0 and ceil(Dn / 2) - 96 on the others in revisions 0x01 and
-       0x02, after which 80 and 96 strobes read flushed pairs as a clean 00
-       with no status bit. From revision 0x03 the run is ceil(Dn / 2) + 16
-       strobe cycles on channel 0 and ceil(Dn / 2) on the others, at most
-       3,968 and 3,952, and every later strobe reads pairs taken after the
-       reset. The run sets both the miss and the unwritten bit on every
-       enabled channel, so a commit that clears the status must load in cycle
-       W + 4 or later (about 3.7 us at the largest Dn). A ring reset does not
-       reach the aligners, and the strobe reads the map as before it.
+       in cycle 0. The strobe then finds an empty word buffer, sets the
+       unwritten bit and returns 11. In revision 0x10 it starts a run of
+       ceil(Dn / 2) unwritten reads, followed by 81 + H strobe cycles that
+       read 11 from the map for the pairs of the envelope's warm-up, the
+       longest hold-off after it and one span after them (``adc_valid`` high
+       from cycle 0). No later strobe returns
+       a code whose filter window reaches back before the reset. The run sets
+       only the unwritten bit, so a commit that clears the status must load
+       after the run's last event, in cycle ceil(Dn / 2) + 3 or later. (In
+       revisions 0x01 and 0x02 strobes after the run read flushed pairs as a
+       clean 00, and revision 0x03 set the miss bit as well.) A ring reset
+       does not reach the aligners, and the strobe reads the map as before
+       it.
    * - Core reset during a commit, before the load
      - The acknowledge stays low and the shadows take their defaults. The
        request is still high when the reset ends, so the commit is loaded then,
@@ -201,8 +204,7 @@ Where requests meet
    * - Core reset after the ring has dropped the request
      - The shadows return to defaults and no load follows. "Core reset seen"
        tells software to commit again. That commit enables its channels as in
-       the row for a channel enabled by a commit, including the longer runs
-       of revision 0x03 for a load by cycle 96.
+       the row for a channel enabled by a commit.
    * - Ring reset during a commit
      - The request drops first and the ring-side registers clear one
        ``ring_clk`` later. A load already under way sees stable values. After

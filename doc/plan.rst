@@ -413,8 +413,9 @@ as follows.
      - 11
      - as 0x01, those set up up to cycle 88 after a core reset, and those
        holding a pair widened with an earlier H
-     - pairs before a core reset, of the envelope's warm-up and within its
-       hold-off, and the first 2H + 2 pairs widened with a new H
+     - pairs before a core reset, of the envelope's warm-up and within the
+       longest hold-off after it, and the first 2H + 2 pairs widened with a
+       new H
 
 In every revision ``ch_erasure_valid`` keeps its timing and ``ch_erasure`` is
 zero while it is low. The rules below are those of revision 0x10, the
@@ -427,19 +428,24 @@ Let n_a be the first cycle whose samples the envelope can flag, that is the
 first cycle n for which the raw flags are formed with A loaded at or before
 cycle n-2 (n_a = 17 when ``adc_valid`` is high from cycle 0). Samples of
 earlier cycles carry no impulse decision, and a sample s is also blanked by
-flags up to h samples before it. The code of cycle u is therefore known only
-when u >= n_a + ceil(h / 4), with h = ``HOLDOFF`` as read in cycle u+79.
+flags up to h samples before it (h = ``HOLDOFF``, at most 255). The code of
+cycle u is taken as known only when u >= n_a + 64, so that the longest
+hold-off never reaches back into the warm-up. The longest hold-off is used
+whatever ``HOLDOFF`` holds, because a ``HOLDOFF`` commit can load while these
+codes are formed, and the blanker reads h 61 cycles before the code unit sees
+the code.
 
-The code unit presents 11 for both pairs of every other cycle, and of every
-cycle before the core reset (the codes presented in cycles 0 to 79). It counts
-the cycles in which the envelope is armed, in 8 bits that saturate at 255, and
-the code of cycle u is known when the count, as it stands in cycle u+79, is at
-least 75 + ceil(h / 4). The envelope arms once after each core reset, so the
-count is exact. The burst bit is known from cycle 0, but is marked with the
-impulse bit, since 11 is the only code that the FEC takes as unknown.
+The code unit presents 11 for both pairs of every cycle whose code is not
+known, and of every cycle before the core reset (the codes presented in cycles
+0 to 79). It counts the cycles in which the envelope is armed, in 8 bits that
+saturate at 255, and the code of cycle u is known when the count, as it stands
+in cycle u+79, is at least 139. The envelope arms once after each core reset,
+so the count is exact. The burst bit is known from cycle 0, but is marked with
+the impulse bit, since 11 is the only code that the FEC takes as unknown.
 
 The widening then holds both bits for 2H more pairs. With
-U = n_a + ceil(h / 4) the first cycle with a known code, every pair up to
+U = n_a + 64 the first cycle with a known code (81 with ``adc_valid`` high
+from cycle 0), every pair up to
 
   P = 2U - 1 + 2H
 
@@ -542,6 +548,11 @@ unchanged:
 #. Every strobe of the run sets the unwritten bit, since the buffer's entries
    are not present until the first reads land and the words read are not
    valid.
+#. If H changed at most about H + ceil(Dn / 2) cycles before, the run ends at
+   the later of this end and the last strobe whose pair is at most
+   2(t - 80) + 1 + 2H, with t the first cycle with the new H, which reads 11
+   from the map with no event. The same holds after a core reset for the
+   pairs up to P.
 
 After a core reset every channel is disabled, and a commit still pending is
 loaded in cycle 0, so that its channels are enabled with E = 1. Strobes under
@@ -552,7 +563,7 @@ cycle 0. With a commit pending:
    pairs before word 0 and set the unwritten bit.
 #. The strobes whose pair is at most P read 11 from the map, with no event.
 #. W = ceil((P + 1 + Dn) / 2) = ceil(Dn / 2) + U + H, which is
-   ceil(Dn / 2) + 17 + ceil(h / 4) + H with ``adc_valid`` high from cycle 0.
+   ceil(Dn / 2) + 81 + H with ``adc_valid`` high from cycle 0.
 #. Without a pending commit, a commit loaded in cycle L enables the channel
    with E = L + 1, the first strobe served is that of edge L - 1, and the run
    ends at the later of the enable's last strobe and the last strobe whose
@@ -568,9 +579,16 @@ After a change of H on an enabled channel, with the commit loaded in cycle L
    k1 = ceil((L - 79) / 16), the first word counted after the change.
 #. The strobes whose pair lies before word k1 set the unwritten bit, and those
    whose pair lies in word k1 and up to 2L - 157 + 2H read 11 from the map.
-#. With Q = max(32k1 - 1, 2L - 157 + 2H), W = ceil((Q + 1 + Dn) / 2) - L + 1,
-   which is at most ceil(Dn / 2) + H - 77 for H >= 14 and at most
-   ceil(Dn / 2) - 63 below.
+#. With Q = max(32k1 - 1, 2L - 157 + 2H, 2U - 1 + 2H), where the last term
+   counts only while the pairs after the last core reset are still being
+   widened from the warm-up, W = ceil((Q + 1 + Dn) / 2) - L + 1. For a change
+   loaded after cycle U + 78 that is at most ceil(Dn / 2) + H - 77 for H >= 14
+   and at most ceil(Dn / 2) - 63 below.
+#. A change of H also moves Dn. When it loads in the channel's read set-up
+   cycle (L = 16f + 8 + c), the read set up in that cycle still uses the old
+   Dn and lands after the clear, so its entry is present with a tag that the
+   new strobes do not match, and up to 16 strobes set the miss bit instead of
+   the unwritten bit. Their code is 11 either way.
 
 After a commit that changes ``DELAY`` alone on a channel that stays enabled,
 loaded in cycle L, the history is kept:
@@ -587,16 +605,20 @@ loaded in cycle L, the history is kept:
    channel's read set-up cycle (L = 16f + 8 + c), whose read still uses the
    old Dn: f1 = f + 1.
 #. W = 16f1 + 31 - (L - 1) + 1, at most 41 - c strobe cycles (2.6 frames).
-   A commit that moves Dn to older pairs than the channel has written since
-   its enable also gives unwritten reads, and its run then ends where the run
-   of an enable with the new Dn would end.
+   The 11s lie within these W strobe cycles, and a strobe whose word is still
+   in the buffer from the old Dn can return its code between them, so the
+   run may be broken. A commit that moves Dn to older pairs than the channel
+   has written since its enable also gives unwritten reads, and its run then
+   ends where the run of an enable with the new Dn would end. Within a change
+   of H's run of 11s from the map, the run ends no earlier than that run.
 
 The longest runs inside the group delay range follow from these bounds. The
 enable's W is largest at Dn = 7,904 on channel 0, 3,873 strobe cycles. After a
-core reset W = ceil((``DELAY`` + H) / 2) + 17 + ceil(h / 4) with ``adc_valid``
-high from cycle 0, largest at ``DELAY`` = 8,191, H = 2,047 and h = 255: 5,200
-strobe cycles (4.89 us). After a change of H it is ceil((``DELAY`` + H) / 2) -
-77 at most, 5,042 strobe cycles. The last event of a run comes in cycle W + 3
+core reset W = ceil((``DELAY`` + H) / 2) + 81 with ``adc_valid`` high from
+cycle 0, largest at ``DELAY`` = 8,191 and H = 2,047: 5,200 strobe cycles
+(4.89 us). After a change of H loaded after cycle U + 78 it is
+ceil((``DELAY`` + H) / 2) - 77 at most, 5,042 strobe cycles. An input that
+stays idle after a core reset moves n_a, and with it U and these runs, later. The last event of a run comes in cycle W + 3
 after its first strobe, so a status clear that should outlast the run must
 load after it.
 

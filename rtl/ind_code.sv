@@ -9,7 +9,6 @@ module ind_code (
   input  logic       burst_flag,
   input  logic       burst_flag_valid,
   input  logic       impulse_armed,
-  input  logic [7:0] cfg_holdoff,
   output logic [3:0] code_pair
 );
 
@@ -58,14 +57,14 @@ module ind_code (
   end
 
   // PAIRS WITHOUT A DECISION
-  // Pairs of cycles before the reset, of the envelope's warm-up and within the hold-off of a warm-up sample
-  // carry code 11, since no impulse there could have been flagged. The envelope arms once after a reset, so
-  // the code of cycle u has its decisions when the envelope was armed in cycle u + 4 - ceil(h / 4), that is
-  // when armed_cycles has reached 75 + ceil(h / 4) in cycle u + 79.
-  localparam logic [7:0] ARMED_LAG = 8'd75;
+  // Pairs of cycles before the reset, of the envelope's warm-up and within the longest hold-off (255 samples,
+  // 64 cycles) of a warm-up sample carry code 11, since no impulse there could have been flagged. The longest
+  // hold-off is taken whatever HOLDOFF holds, because a HOLDOFF commit can come while these codes are formed.
+  // The envelope arms once after a reset, so the code of cycle u has its decisions when the envelope was armed
+  // in cycle u - 60, that is when armed_cycles has reached 139 in cycle u + 79.
+  localparam logic [7:0] ARMED_LAG = 8'd139;
 
   logic [7:0] armed_cycles;  // cycles with the envelope armed since reset, saturating
-  logic [7:0] holdoff_cycles;
   logic       decision_known;
 
   always_ff @(posedge clk) begin
@@ -76,8 +75,7 @@ module ind_code (
     end
   end
 
-  assign holdoff_cycles = 8'((9'(cfg_holdoff) + 9'd3) >> 2);
-  assign decision_known = armed_cycles >= (ARMED_LAG + holdoff_cycles);
+  assign decision_known = armed_cycles >= ARMED_LAG;
 
   // CODE REGISTER
   always_ff @(posedge clk) begin

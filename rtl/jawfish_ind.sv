@@ -194,7 +194,6 @@ module jawfish_ind #(
     .burst_flag       (burst_flag),
     .burst_flag_valid (burst_flag_valid),
     .impulse_armed    (impulse_armed),
-    .cfg_holdoff      (cfg_holdoff),
     .code_pair        (code_pair)
   );
 
