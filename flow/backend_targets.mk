@@ -200,13 +200,15 @@ check-hold-buffers: $(BACKEND_RESULTS)/6_final.odb
 	@cat $(HOLD_BUFFERS_REPORT)
 
 # SPARE CELLS
-# Spare clusters, their ties, loads and clocks, and the revision cells, on the final routed database. A placed
-# database can stand in through SPARES_ODB, which puts the report under build/checks. Spares must take 1.5% to 3%
-# of the standard-cell area, and every standard cell must lie within 30 um of a cluster's centre. SPARES_USED names
-# the spares that an ECO has taken, which may then have loads and open inputs.
+# Spare clusters, their ties, loads, clocks and scan chains, and the revision cells, on the final routed database. A
+# placed database can stand in through SPARES_ODB, which puts the report under build/checks. Spares must take 1.5%
+# to 3% of the standard-cell area, every standard cell must lie within 30 um (Manhattan) of a free spare of each
+# reach kind, and every register of each aligner group within 30 um of a free spare of every kind. SPARES_USED
+# names the spares that an ECO has taken, which may then have loads and open inputs.
 SPARES_FINAL := $(BACKEND_RESULTS)/6_final.odb
 SPARES_ODB ?= $(SPARES_FINAL)
 SPARES_LIMIT_UM := 30
+SPARES_REACH_KINDS := inv nand2 nor2 buf2
 SPARES_AREA_MIN_PCT := 1.5
 SPARES_AREA_MAX_PCT := 3
 SPARES_REVISION := 0x01
@@ -222,6 +224,7 @@ check-spares: $(SPARES_ODB)
 	SPARES_ODB=$< SPARES_LIBS="$(CORNER_LIBS_slow)" SPARES_LIMIT_UM=$(SPARES_LIMIT_UM) \
 	  SPARES_AREA_MIN_PCT=$(SPARES_AREA_MIN_PCT) SPARES_AREA_MAX_PCT=$(SPARES_AREA_MAX_PCT) \
 	  SPARES_REVISION=$(SPARES_REVISION) SPARES_USED="$(SPARES_USED)" SPARES_REMOVED_CELLS="$(REMOVED_CELLS)" \
+	  SPARES_REACH_KINDS="$(SPARES_REACH_KINDS)" \
 	  SPARES_DAMAGE=$(SPARES_DAMAGE) SPARES_REPORT=$(SPARES_REPORT) \
 	  $(call run_pnr_script,scripts/spare_cells.tcl,$(basename $(SPARES_REPORT)).log) \
 	  || { cat $(SPARES_REPORT) 2>/dev/null; exit 1; }

@@ -36,7 +36,7 @@ export SCAN_OUT_BUFFER = $(MIN_BUF_CELL_AND_PORTS)
 export FLAG_CLUSTER_SINKS = 15
 
 # SPARE CELLS
-# About 2% of the standard-cell area (release 1.1 routed 4,987 um2), with no cell farther than 30 um from a
-# cluster. The plan's radius leaves 4 um for legalization.
+# About 2% of the standard-cell area (release 1.1 routed 4,987 um2), with every cell within 30 um (Manhattan) of a
+# free spare of each kind. The planned radius leaves 6 um for a spare's place in its cluster and for legalization.
 export SPARE_AREA_UM2 = 100
-export SPARE_RADIUS = 26
+export SPARE_RADIUS = 24

@@ -81,7 +81,7 @@ proc port_source {net} {
 
 # SCAN FLOPS BY CLOCK
 # Returns a dict from clock port to its scan flops. Every scan flop must shift on scan_en and reach a clock port.
-# Spare flops stay off the chains (flow/spare_cells.tcl).
+# Spare flops are chained like the others, with their D tied low.
 proc scan_flops {} {
   set block [ord::get_db_block]
   set flops [dict create core_clk {} ring_clk {}]
@@ -89,9 +89,6 @@ proc scan_flops {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SI] eq "NULL" || [$master findMTerm SE] eq "NULL"} {
-      continue
-    }
-    if {[string match spare_* [$inst getName]]} {
       continue
     }
     if {[port_source [[$inst findITerm SE] getNet]] ne "scan_en"} {

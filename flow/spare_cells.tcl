@@ -1,8 +1,9 @@
 # SPARE CELLS
 # Clusters of spare cells for metal-only changes, made once global placement has spread the logic. The first
-# clusters sit at the stages that late fixes most often touch, and further ones are added until every cell lies
-# within SPARE_RADIUS of a cluster. Logic spares and their tie cells are dont_touch. Spare flops stay free, since
-# the tree builder must connect their clock pins to a leaf.
+# clusters sit among the registers that late fixes most often touch, and further ones are added until every cell
+# lies within SPARE_RADIUS (Manhattan) of a cluster. Logic spares and their tie cells are dont_touch. Spare flops
+# stay free, since the tree builder must connect their clock pins to a leaf, and join the scan chains, which are
+# stitched after this step.
 foreach name {SPARE_AREA_UM2 SPARE_RADIUS REPORTS_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 980 "spare cells: $name is not set"
@@ -13,13 +14,14 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
 # MIX
-# One set of each cluster. ASAP7 has no 2:1 multiplexer, so the select is an AO22 with one of the inverters.
+# One set of each cluster. ASAP7 has no 2:1 multiplexer, so the select is an AO22 with one of the inverters. The
+# kinds that every cell must reach come first, so that they stand in the middle rows of the cluster.
 set mix {
   inv   INVx2_ASAP7_75t_L   2
-  buf2  BUFx2_ASAP7_75t_L   1
-  buf4  BUFx4_ASAP7_75t_L   1
   nand2 NAND2x1_ASAP7_75t_L 2
   nor2  NOR2x1_ASAP7_75t_L  2
+  buf2  BUFx2_ASAP7_75t_L   1
+  buf4  BUFx4_ASAP7_75t_L   1
   ao21  AO21x1_ASAP7_75t_L  1
   oa21  OA21x2_ASAP7_75t_L  1
   xor2  XOR2x1_ASAP7_75t_L  1
@@ -85,17 +87,14 @@ proc snap {x y} {
 }
 
 # ANCHORS
-# The aligners' output stages, the ring node, the register file, the shadow registers and the detectors' flags.
-# Each anchor is the centre of its registers.
+# The ring node, the register file, the shadow registers and the detectors' flags, each at the centre of its
+# registers.
 set anchors {
   ring_node     ring_clk {u_ring.ring_out_ u_ring.held_word u_ring.frame_address u_ring.beat_count}
   register_file ring_clk {u_ring.ring_config u_ring.channel_config}
   shadow        core_clk {u_shadow.cfg_}
   impulse_flag  core_clk {u_envelope.impulse_flag}
   burst_flag    core_clk {u_kurtosis.stage10_flag u_kurtosis.stage10_valid}
-}
-for {set channel 0} {$channel < 8} {incr channel} {
-  lappend anchors aligner_$channel core_clk [list "g_channel\[$channel\].u_aligner.ch_erasure"]
 }
 
 set anchor_sums {}
@@ -126,10 +125,83 @@ foreach {anchor clock prefixes} $anchors {
   lappend clusters [list $anchor $clock {*}[snap $x $y]]
 }
 
+# ALIGNERS
+# Each aligner's cluster goes to the point that is nearest, in Manhattan distance, to the farthest of its frame
+# counter, written-word count, map read and erasure registers. Where that point leaves a register beyond
+# SPARE_RADIUS, the registers are split in two by distance and each part gets a cluster of its own: the erasure
+# outputs of channels 4 to 7 lie across the SRAM row from the rest of their aligner.
+source [file join [file dirname [info script]] spare_groups.tcl]
+
+# Centre and radius of the smallest Manhattan disc around points {x y}.
+proc minimax_centre {points} {
+  set us [lmap point $points {expr {[lindex $point 0] + [lindex $point 1]}}]
+  set vs [lmap point $points {expr {[lindex $point 0] - [lindex $point 1]}}]
+  set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2.0}]
+  set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2.0}]
+  set radius [expr {max([tcl::mathfunc::max {*}$us] - [tcl::mathfunc::min {*}$us],
+    [tcl::mathfunc::max {*}$vs] - [tcl::mathfunc::min {*}$vs]) / 2.0}]
+  return [list [expr {($u + $v) / 2.0}] [expr {($u - $v) / 2.0}] $radius]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Two parts, seeded by the two registers farthest apart and refined a few times.
+proc split_points {points} {
+  lassign [minimax_centre $points] x y
+  set first [lindex [lsort -real -decreasing -index 0 [lmap point $points {list [manhattan $point [list $x $y]] $point}]] 0 1]
+  set second [lindex [lsort -real -decreasing -index 0 [lmap point $points {list [manhattan $point $first] $point}]] 0 1]
+  set centres [list $first $second]
+  for {set round 0} {$round < 8} {incr round} {
+    set parts [list {} {}]
+    foreach point $points {
+      set side [expr {[manhattan $point [lindex $centres 0]] > [manhattan $point [lindex $centres 1]]}]
+      lset parts $side [linsert [lindex $parts $side] end $point]
+    }
+    if {![llength [lindex $parts 0]] || ![llength [lindex $parts 1]]} {
+      break
+    }
+    set centres [lmap part $parts {lrange [minimax_centre $part] 0 1}]
+  }
+  return $parts
+}
+
+set aligner_registers [aligner_registers $block]
+if {![dict size $aligner_registers]} {
+  utl::error FLW 987 "spare cells: no aligner registers found"
+}
+set plan_radius $::env(SPARE_RADIUS)
+foreach channel [lsort -integer [dict keys $aligner_registers]] {
+  set points {}
+  foreach {group patterns} $::spare_aligner_groups {
+    if {![dict exists $aligner_registers $channel $group]} {
+      utl::error FLW 988 "spare cells: aligner $channel has no $group register ($patterns)"
+    }
+    foreach inst [dict get $aligner_registers $channel $group] {
+      lassign [box_of $inst] x0 y0 x1 y1
+      lappend points [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    }
+  }
+  lassign [minimax_centre $points] x y radius
+  if {$radius <= $plan_radius} {
+    lappend clusters [list aligner_$channel core_clk {*}[snap $x $y]]
+    utl::info FLW 989 [format "spare cells: aligner %s, one cluster, registers within %.1f um" $channel $radius]
+    continue
+  }
+  set radii {}
+  foreach part [split_points $points] side {a b} {
+    lassign [minimax_centre $part] x y radius
+    lappend clusters [list aligner_${channel}$side core_clk {*}[snap $x $y]]
+    lappend radii [format %.1f $radius]
+  }
+  utl::info FLW 989 "spare cells: aligner $channel, two clusters, registers within [join $radii { and }] um"
+}
+
 # COVER
 # Greedy cover of the occupied bins: each new cluster goes to the candidate point, on a 4 um grid, that brings
-# the most uncovered bins within the radius. The radius is planned below the 30 um rule, since legalization
-# moves the spares.
+# the most uncovered bins within the radius. The radius is Manhattan, as the wire of a fix runs, and is planned
+# below the 30 um rule, since a spare stands up to 4 um from its cluster's centre and legalization moves it.
 set radius $::env(SPARE_RADIUS)
 set ::spare_radius $radius
 set ::spare_reach [expr {int(ceil($radius / $bin))}]
@@ -141,7 +213,7 @@ proc cover {x y} {
     for {set j [expr {$j0 - $::spare_reach}]} {$j <= $j0 + $::spare_reach} {incr j} {
       if {[dict exists $::spare_uncovered "$i $j"]} {
         lassign [bin_centre "$i $j"] bx by
-        if {hypot($bx - $x, $by - $y) <= $::spare_radius} {
+        if {abs($bx - $x) + abs($by - $y) <= $::spare_radius} {
           dict unset ::spare_uncovered "$i $j"
         }
       }
@@ -156,7 +228,7 @@ proc gain {x y} {
     for {set j [expr {$j0 - $::spare_reach}]} {$j <= $j0 + $::spare_reach} {incr j} {
       if {[dict exists $::spare_uncovered "$i $j"]} {
         lassign [bin_centre "$i $j"] bx by
-        if {hypot($bx - $x, $by - $y) <= $::spare_radius} {
+        if {abs($bx - $x) + abs($by - $y) <= $::spare_radius} {
           incr count
         }
       }
@@ -205,7 +277,7 @@ proc reached {x y} {
     for {set j [expr {$j0 - $::spare_reach}]} {$j <= $j0 + $::spare_reach} {incr j} {
       if {[dict exists $::spare_occupied "$i $j"]} {
         lassign [bin_centre "$i $j"] bx by
-        if {hypot($bx - $x, $by - $y) <= $::spare_radius} {
+        if {abs($bx - $x) + abs($by - $y) <= $::spare_radius} {
           lappend bins "$i $j"
         }
       }
@@ -237,7 +309,7 @@ for {set index [expr {[llength $clusters] - 1}]} {$index >= 0} {incr index -1} {
 # The area budget is shared out in whole sets: one for each cluster, and the rest to the anchors in turn.
 set budget [expr {int(round($::env(SPARE_AREA_UM2) / $set_area))}]
 set count [llength $clusters]
-set anchor_count [expr {[llength $anchors] / 3}]
+set anchor_count [llength [lmap cluster $clusters {expr {[lindex $cluster 0] eq "cover" ? [continue] : 1}}]]
 set sets [lrepeat $count 1]
 for {set k 0} {$k < $budget - $count} {incr k} {
   set index [expr {$k % $anchor_count}]
@@ -262,8 +334,12 @@ set report [open $::env(REPORTS_DIR)/spare_cells.rpt w]
 puts $report [format "%-10s %-14s %8s %8s %-8s %4s %5s" cluster anchor x_um y_um clock sets cells]
 set total_area 0.0
 set total_cells 0
-set row_width 10.0
+set row_width 6.0
 set spare_gap 1.0
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 990 "spare cells: port scan_en has no net"
+}
 set row_height 0.27
 for {set index 0} {$index < $count} {incr index} {
   lassign [lindex $clusters $index] anchor clock x y
@@ -283,7 +359,8 @@ for {set index 0} {$index < $count} {incr index} {
 
   # Each spare stands beside a tie cell of its own, which ties its inputs low, and the pairs stand apart on every
   # other row. Shared tie nets crossed a packed cluster on M2, and a fix could then reach a spare's pins only by
-  # rerouting its neighbours (run r17). Flop clocks join the clock net.
+  # rerouting its neighbours (run r17). Flop clocks join the clock net, and a flop's scan enable joins scan_en,
+  # while its scan input stays open for the stitch, so that a fix that takes the flop finds it on a chain.
   set cursor 0.0
   set row 0
   set tie_cells {}
@@ -308,9 +385,12 @@ for {set index 0} {$index < $count} {incr index} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "CLK"} {
         $iterm connect $clock_net
-      } else {
+      } elseif {$pin eq "SE"} {
+        $iterm connect $scan_enable
+      } elseif {$pin ne "SI"} {
         $iterm connect $tie_net
       }
     }

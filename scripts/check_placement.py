@@ -660,21 +660,18 @@ def check_chains(report, design, macros):
                         frontier.append(pin_net[(instance, output)])
         return reached
 
-    # Spare flops stay off the chains until an ECO takes them.
+    # Spare flops are on the chains like every other scan flop.
     registers = {}
     spares = 0
     for name, component in design["components"].items():
         master = macros[component["master"]]
         pins = master["pins"]
         if "CLK" in pins and pins["CLK"]["use"] == "CLOCK" and ("QN" in pins or "Q" in pins):
-            if SPARE_NAME.match(name):
-                spares += 1
-                continue
             registers[name] = "SI" in pins
+            spares += bool(SPARE_NAME.match(name))
     plain = [name for name, scan in registers.items() if not scan and not FIRST_STAGE.search(name)]
-    report.check("scan flops", not plain, f"{sum(registers.values())} scan flops, "
-                 f"{sum(not scan for scan in registers.values())} plain (synchronizer first stages only), "
-                 f"{spares} spare flops off the chains"
+    report.check("scan flops", not plain, f"{sum(registers.values())} scan flops, {spares} of them spares, "
+                 f"{sum(not scan for scan in registers.values())} plain (synchronizer first stages only)"
                  + (f"; plain: {', '.join(plain[:3])}" if plain else ""))
 
     chains = []

@@ -167,8 +167,9 @@ def main():
     summary = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("SCAN ")] \
         if log.is_file() else []
     if process.returncode == 0 and len(summary) == 1 and summary[0].startswith("SCAN PASS"):
+        spares = sum(1 for names in chains for name in names if name.startswith("spare_c"))
         print(f"check-scan: PASS, {SCAN_CHAINS} chains of {min(lengths)} to {max(lengths)} flops at "
-              f"{args.period_ns:g} ns, {netlist} ({summary[0]})")
+              f"{args.period_ns:g} ns, {spares} spare flops among them, {netlist} ({summary[0]})")
         return
     if log.is_file():
         for line in log.read_text(errors="replace").splitlines()[-12:]:

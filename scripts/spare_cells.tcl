@@ -1,6 +1,6 @@
 # SETTINGS
 foreach name {SPARES_ODB SPARES_LIBS SPARES_REPORT SPARES_LIMIT_UM SPARES_AREA_MIN_PCT SPARES_AREA_MAX_PCT
-  SPARES_REVISION SPARES_REMOVED_CELLS SPARES_DAMAGE} {
+  SPARES_REVISION SPARES_REMOVED_CELLS SPARES_REACH_KINDS SPARES_DAMAGE} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts stderr "spare_cells: $name is not set"
     exit 1
@@ -23,12 +23,13 @@ if {![string is integer -strict $expected_revision] || $expected_revision < 0 ||
   exit 1
 }
 set damage $::env(SPARES_DAMAGE)
-if {$damage ni {none untied loaded unclocked untouched far revision missing-kind}} {
+if {$damage ni {none untied loaded unclocked untouched far revision missing-kind reach aligner unchained}} {
   puts stderr "spare_cells: unknown damage $damage"
   exit 1
 }
 set limit $::env(SPARES_LIMIT_UM)
 set used_spares [string trim $::env(SPARES_USED)]
+set ::used_spares $used_spares
 
 foreach path [list {*}$::env(SPARES_LIBS) $::env(SPARES_ODB)] {
   if {![file readable $path]} {
@@ -43,6 +44,7 @@ read_db $::env(SPARES_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] .. flow flag_loads.tcl]
+source [file join [file dirname [info script]] .. flow spare_groups.tcl]
 
 # SPARE KINDS
 # Every kind of the cluster mix with the cell family that it must be.
@@ -61,6 +63,13 @@ set kinds {
 }
 set tie_pattern {^TIE(HI|LO)x}
 set revision_gap_um 1.0
+set reach_kinds $::env(SPARES_REACH_KINDS)
+foreach kind $reach_kinds {
+  if {![dict exists $kinds $kind]} {
+    puts stderr "spare_cells: reach kind $kind is no spare kind"
+    exit 1
+  }
+}
 
 # COUNTED CELLS
 # Standard cells are every instance but the SRAMs and the fill, tap and decap cells, spares and ties included,
@@ -167,6 +176,134 @@ proc destroy_spare {inst} {
   }
 }
 
+# FREE SPARES
+# A spare is free while each of its inputs hangs on a tie cell of its own cluster and its output drives nothing. A
+# spare flop is free with its D tied in that way, its scan enable on scan_en and its QN feeding only the next scan
+# input of its chain, through buffers at most.
+proc chain_loads_only {net depth} {
+  if {$depth > 16} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [output_of $inst]
+    if {[buffer_kind [[$inst getMaster] getName]] ne "buffer" || $output eq "" || [$output getNet] eq "NULL"
+        || ![chain_loads_only [$output getNet] [expr {$depth + 1}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The input port that a net comes from through buffers and inverters, or "".
+proc source_port {net} {
+  for {set stages 0} {$net ne "NULL" && $stages < 64} {incr stages} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [buffer_kind [[[$driver getInst] getMaster] getName]] eq "none"} {
+      return ""
+    }
+    set input [input_of [$driver getInst]]
+    set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
+  }
+  return ""
+}
+
+proc tied_by_own_cluster {net cluster} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "" && [string match ${cluster}_tie_* [[$driver getInst] getName]]}]
+}
+
+proc spare_free {inst} {
+  if {![regexp {^(spare_c[0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind] || $kind eq "tie"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {$net eq "NULL" || ![load_count $net]} {
+        continue
+      }
+      if {$kind ne "dff" || ![chain_loads_only $net 0]} {
+        return 0
+      }
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      continue
+    } elseif {$kind eq "dff" && $pin eq "SI"} {
+      continue
+    } elseif {$kind eq "dff" && $pin eq "SE"} {
+      if {$net eq "NULL" || [source_port $net] ne "scan_en"} {
+        return 0
+      }
+    } elseif {![tied_by_own_cluster $net $cluster]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Free spares of each kind as {x y name}, the spares of SPARES_USED left out.
+proc free_spares {block} {
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_c[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind] && $kind ne "tie"
+        && [$inst getName] ni $::used_spares && [$inst isPlaced] && [spare_free $inst]} {
+      dict lappend free $kind [list {*}[centre $inst] [$inst getName]]
+    }
+  }
+  return $free
+}
+
+# Nearest of the spares {x y name} to a point, Manhattan: {distance name}.
+proc nearest_spare {x y spares} {
+  set best 1e12
+  set name ""
+  foreach spare $spares {
+    set distance [expr {abs([lindex $spare 0] - $x) + abs([lindex $spare 1] - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set name [lindex $spare 2]
+    }
+  }
+  return [list $best $name]
+}
+
+# A fix takes a spare by opening the tie of its first tied input, D on a flop.
+proc take_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && $net ne "NULL"
+        && [[$iterm getMTerm] getName] ni {SI SE}} {
+      edit_touched [list $inst $net] {
+        $iterm disconnect
+      }
+      return
+    }
+  }
+}
+
 # DAMAGE
 # Every damage changes the database in memory only, and nothing is written back.
 switch $damage {
@@ -254,6 +391,53 @@ switch $damage {
       $other connect $net
     }
     puts "spare_cells: damage revision, bit 0 moved to [[$other getInst] getName]"
+  }
+  reach {
+    # Every NOR2 spare within the limit of the cell farthest from its nearest free NOR2 is taken.
+    set nor2 [dict get [free_spares $block] nor2]
+    set worst ""
+    set worst_distance -1
+    foreach inst [$block getInsts] {
+      if {![counted [$inst getMaster]] || [string match spare_c* [$inst getName]]} {
+        continue
+      }
+      set distance [lindex [nearest_spare {*}[centre $inst] $nor2] 0]
+      if {$distance > $worst_distance} {
+        set worst_distance $distance
+        set worst $inst
+      }
+    }
+    lassign [centre $worst] x y
+    set taken 0
+    foreach spare $nor2 {
+      if {abs([lindex $spare 0] - $x) + abs([lindex $spare 1] - $y) <= $limit} {
+        take_spare [$block findInst [lindex $spare 2]]
+        incr taken
+      }
+    }
+    puts "spare_cells: damage reach, $taken NOR2 spares near [$worst getName] taken"
+  }
+  aligner {
+    # Every spare flop within the limit of aligner 0's frame counter is taken.
+    set counter [dict get [aligner_registers $block] 0 frame_counter]
+    set taken 0
+    foreach spare [dict get [free_spares $block] dff] {
+      foreach register $counter {
+        lassign [centre $register] x y
+        if {abs([lindex $spare 0] - $x) + abs([lindex $spare 1] - $y) <= $limit} {
+          take_spare [$block findInst [lindex $spare 2]]
+          incr taken
+          break
+        }
+      }
+    }
+    puts "spare_cells: damage aligner, $taken spare flops near aligner 0's frame counter taken"
+  }
+  unchained {
+    set inst [first_spare $block {^spare_c[0-9]+_dff_[0-9]+$}]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    puts "spare_cells: damage unchained, [$inst getName]/SI left open"
   }
   missing-kind {
     set deleted 0
@@ -356,12 +540,28 @@ foreach entry $spares {
     continue
   }
   foreach iterm [$inst getITerms] {
-    set pin $name/[[$iterm getMTerm] getName]
+    set pin_name [[$iterm getMTerm] getName]
+    set pin $name/$pin_name
     set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [load_count $net]} {
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [load_count $net]
+        && ($kind ne "dff" || ![chain_loads_only $net 0])} {
       problem "spare outputs with a load" "$pin drives [load_count $net] on [$net getName]"
     }
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      continue
+    }
+    # A spare flop's scan input comes from the chain and its scan enable from scan_en.
+    if {$kind eq "dff" && $pin_name eq "SI"} {
+      set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+      if {$driver eq "" || [regexp $tie_pattern [[[$driver getInst] getMaster] getName]]} {
+        problem "spare flops off the scan chains" "$pin is not driven by a chain"
+      }
+      continue
+    }
+    if {$kind eq "dff" && $pin_name eq "SE"} {
+      if {$net eq "NULL" || [source_port $net] ne "scan_en"} {
+        problem "spare flops off the scan chains" "$pin does not come from scan_en"
+      }
       continue
     }
     if {$net eq "NULL"} {
@@ -425,26 +625,74 @@ foreach entry $spares {
 }
 
 # REACH
-set farthest ""
-set farthest_distance 0.0
-set beyond 0
-if {[dict size $centres]} {
+# Every standard cell, the spares and their ties aside, must lie within the limit (Manhattan, centre to centre) of
+# a free spare of each reach kind.
+set free [free_spares $block]
+set reach_rows {}
+foreach kind $reach_kinds {
+  if {![dict exists $free $kind]} {
+    problem "reach kinds without a free spare" $kind
+    continue
+  }
+  set farthest -1.0
+  set beyond 0
   foreach inst $cells {
+    if {[string match spare_c* [$inst getName]]} {
+      continue
+    }
     lassign [centre $inst] x y
-    lassign [nearest $x $y $centres] cluster distance
+    lassign [nearest_spare $x $y [dict get $free $kind]] distance nearest
     if {$distance > $limit} {
       incr beyond
     }
-    if {$farthest eq "" || $distance > $farthest_distance} {
-      set farthest_distance $distance
-      set farthest [list [$inst getName] $x $y $cluster]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_cell [list [$inst getName] $x $y $nearest]
     }
   }
+  lassign $farthest_cell name x y nearest
+  lappend reach_rows [format "%-6s free %4d  max %6.2f um  cell %s at (%.2f, %.2f) um, spare %s" $kind \
+    [llength [dict get $free $kind]] $farthest [string map {\\ ""} $name] $x $y $nearest]
+  if {$beyond} {
+    problem "cells beyond the reach of a free spare" [format "%d cells over %s um from a free %s, farthest %s at\
+      %.2f um" $beyond $limit $kind [string map {\\ ""} $name] $farthest]
+  }
 }
-if {$beyond} {
-  lassign $farthest name x y cluster
-  problem "cells beyond the reach of a cluster" [format "%d cells over %.1f um, farthest %s at (%.2f, %.2f) um,\
-    %.2f um from %s" $beyond $limit $name $x $y $farthest_distance $cluster]
+
+# ALIGNER REACH
+# Every register of each aligner group must lie within the limit of a free spare of every kind.
+set aligner_registers [aligner_registers $block]
+if {![dict size $aligner_registers]} {
+  problem "aligners without registers" "no g_channel\[N\].u_aligner register found"
+}
+set all_kinds [dict keys $kinds]
+set aligner_rows {}
+foreach channel [lsort -integer [dict keys $aligner_registers]] {
+  foreach {group patterns} $::spare_aligner_groups {
+    if {![dict exists $aligner_registers $channel $group]} {
+      problem "aligners without registers" "aligner $channel has no $group register ($patterns)"
+      continue
+    }
+    set registers [dict get $aligner_registers $channel $group]
+    set worst {}
+    foreach kind $all_kinds {
+      set farthest -1.0
+      if {[dict exists $free $kind]} {
+        foreach register $registers {
+          set distance [lindex [nearest_spare {*}[centre $register] [dict get $free $kind]] 0]
+          set farthest [expr {max($farthest, $distance)}]
+        }
+      } else {
+        set farthest 1e12
+      }
+      lappend worst $farthest
+      if {$farthest > $limit} {
+        problem "aligner registers beyond the reach of a free spare" [format "aligner %s %s: %s %s um" $channel \
+          $group $kind [expr {$farthest >= 1e12 ? "none free" : [format %.2f $farthest]}]]
+      }
+    }
+    lappend aligner_rows [list $channel $group [llength $registers] $worst]
+  }
 }
 
 # AREA SHARE
@@ -546,11 +794,9 @@ puts $report [format "%-10s %-17s %7s %7s %6s %5d %s" die "" "" "" "" [tcl::math
   [join [lmap count $totals {format %6d $count}] ""]]
 puts $report ""
 
-# FREE SPARES
-# What the next change can take from each cluster, the aligners' clusters first.
-set aligner_clusters [lmap channel {0 1 2 3 4 5 6 7} {format spare_c%02d [expr {5 + $channel}]}]
-set cluster_order [concat [lmap cluster $aligner_clusters {expr {[dict exists $centres $cluster] ? $cluster : [continue]}}] \
-  [lmap cluster [lsort [dict keys $centres]] {expr {$cluster in $aligner_clusters ? [continue] : $cluster}}]]
+# FREE SPARES BY CLUSTER
+# What the next change can take from each cluster.
+set cluster_order [lsort [dict keys $centres]]
 set taken {}
 foreach name $used_spares {
   if {[regexp {^(spare_c[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind]} {
@@ -558,7 +804,7 @@ foreach name $used_spares {
   }
 }
 set free_kinds [dict keys $kinds]
-puts $report "free spares by cluster, aligner clusters first"
+puts $report "free spares by cluster"
 puts $report [format "%-10s %5s %s" cluster free [join [lmap kind $free_kinds {format %6s $kind}] ""]]
 set free_totals [lrepeat [llength $free_kinds] 0]
 foreach cluster $cluster_order {
@@ -581,10 +827,18 @@ puts $report [format "spare area              %.2f um2 without the ties" $spare_
 puts $report [format "standard-cell area      %.2f um2 in %d cells" $cell_area [llength $cells]]
 puts $report [format "spare share             %.2f%% (window %s%% to %s%%)" $share $::env(SPARES_AREA_MIN_PCT) \
   $::env(SPARES_AREA_MAX_PCT)]
-if {$farthest ne ""} {
-  lassign $farthest name x y cluster
-  puts $report [format "farthest cell           %s at (%.2f, %.2f) um, %.2f um from %s (limit %s um)" \
-    $name $x $y $farthest_distance $cluster $limit]
+puts $report ""
+puts $report "reach from every standard cell to the nearest free spare, Manhattan (limit $limit um)"
+foreach row $reach_rows {
+  puts $report $row
+}
+puts $report ""
+puts $report "aligner registers to the nearest free spare of each kind, farthest register, um (limit $limit um)"
+puts $report [format "%-7s %-13s %4s %s" aligner group regs [join [lmap kind $all_kinds {format %7s $kind}] ""]]
+foreach row $aligner_rows {
+  lassign $row channel group count worst
+  puts $report [format "%-7s %-13s %4d %s" $channel $group $count [join [lmap value $worst {
+    expr {$value >= 1e12 ? [format %7s -] : [format %7.1f $value]}}] ""]]
 }
 puts $report ""
 puts $report [format "%-3s %-10s %5s %6s %10s %5s" bit driver loads gap_um open_loads value]
@@ -612,8 +866,10 @@ if {[dict size $problems]} {
   }
   puts $report "check-spares: FAIL: [join $reasons {; }]"
 } else {
-  puts $report [format "check-spares: PASS, %d clusters, %d spares, %.2f%% of the cell area, farthest cell %.2f um\
-    (limit %s), revision 0x%02X" [dict size $centres] [llength $spares] $share $farthest_distance $limit $revision]
+  set aligner_worst [tcl::mathfunc::max {*}[concat {*}[lmap row $aligner_rows {lindex $row 3}]]]
+  puts $report [format "check-spares: PASS, %d clusters, %d spares, %.2f%% of the cell area, every cell within %s um\
+    of a free %s, aligner registers within %.1f um of every kind, revision 0x%02X" [dict size $centres] \
+    [llength $spares] $share $limit [join $reach_kinds /] $aligner_worst $revision]
 }
 close $report
 exit [expr {[dict size $problems] > 0}]
