@@ -35,6 +35,15 @@ export POST_DETAIL_ROUTE_TCL = $(BACKEND_SCRIPTS)/route.tcl
 override FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export FILL_CELLS
 
+# HOLD BEFORE ROUTING
+# Margins by end class on the global routes, each the ECO's aim of 12 ps plus the drop of hold from global route to
+# extraction measured near the margin (run r28): the 99th percentile at data ends (2.3 ps) and the largest drop at
+# SRAM inputs (3.6 ps), rounded up. Scan hops drop least and make four ends in five near the margin, so they take
+# the 90th percentile (0.5 ps): their 99th would buffer about 1,000 more hops to keep some ten ends from the ECO.
+export HOLD_SCAN_MARGIN = 12.5
+export HOLD_DATA_MARGIN = 14.5
+export HOLD_SRAM_MARGIN = 16
+
 # ECO
 # The routed database is timed with extracted parasitics, one corner to a session, and hold is repaired to the
 # sign-off aim of 10 ps plus 2 ps, which covers the 0.8 ps by which sign-off read hold below our extraction (run

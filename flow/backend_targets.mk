@@ -10,6 +10,7 @@ BACKEND_RESULTS := $(BACKEND_DIR)/results/asap7/$(DESIGN_NAME)/base
 BACKEND_LOGS := $(BACKEND_DIR)/logs/asap7/$(DESIGN_NAME)/base
 BACKEND_REPORTS := $(BACKEND_DIR)/reports/asap7/$(DESIGN_NAME)/base
 BACKEND_FILES := flow/backend.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_restitch.tcl flow/route.tcl flow/eco.tcl \
+  flow/hold.tcl \
   constraints/func.sdc constraints/shift.sdc
 REMOVED_CELLS := TAPCELL* FILLER* DECAP*
 
@@ -47,8 +48,27 @@ $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb
 backend-grt: $(BACKEND_RESULTS)/5_1_grt.odb
 backend-route: $(BACKEND_RESULTS)/5_route.odb
 
+# HOLD BEFORE ROUTING
+# Hold is repaired on the global routes in each mode at the fast corner, one session each, with the margins of
+# flow/backend.mk. The stock step repairs the func mode alone, which left the shift mode's misses to the ECO.
+HOLD_SESSIONS := shift.fast func.fast
+
 $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb
 	$(BACKEND_ORFS) do-5_1_grt
+	mkdir -p $(BACKEND_DIR)/hold
+	rm -f $(BACKEND_DIR)/hold/*.txt
+	cp $@ $(BACKEND_RESULTS)/5_1_grt_stock.odb
+	input=$(CURDIR)/$(BACKEND_RESULTS)/5_1_grt_stock.odb; \
+	for session in $(HOLD_SESSIONS); do \
+	  output=$(CURDIR)/$(BACKEND_RESULTS)/5_1_hold_$$session.odb; \
+	  HOLD_INPUT=$$input HOLD_OUTPUT=$$output HOLD_SDC=$(CURDIR)/constraints/$${session%.*}.sdc \
+	  HOLD_MODE=$${session%.*} HOLD_CORNER=$${session#*.} HOLD_REPORT=$(CURDIR)/$(BACKEND_DIR)/hold/$$session.txt \
+	    $(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl RUN_LOG_NAME_STEM=5_1_hold_$$session > /dev/null \
+	    || { tail -30 $(BACKEND_LOGS)/5_1_hold_$$session.log; exit 1; }; \
+	  cat $(BACKEND_DIR)/hold/$$session.txt; \
+	  input=$$output; \
+	done; \
+	cp $$input $@
 
 $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb
 	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
@@ -59,7 +79,7 @@ ECO_SESSIONS := shift.fast shift.slow func.fast func.slow
 
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb
 	mkdir -p $(BACKEND_DIR)/eco
-	rm -f $(BACKEND_DIR)/eco/*.txt
+	rm -f $(BACKEND_DIR)/eco/*.txt $(BACKEND_DIR)/eco/*.added
 	input=$(CURDIR)/$<; \
 	for session in $(ECO_SESSIONS); do \
 	  output=$(CURDIR)/$(BACKEND_RESULTS)/5_4_eco_$$session.odb; \
@@ -187,14 +207,18 @@ check-fanout: $(BACKEND_RESULTS)/6_final.odb
 
 # HOLD REPAIR
 # Hold-repair buffers on the final routed database, every buffer counted under the step that made it. Release
-# 1.1 allows 3,500.
+# 1.1 allows 3,500. The ECO after routing may add at most a tenth of them, counted by the names that its sessions
+# list.
 HOLD_BUFFER_LIMIT := 3500
+HOLD_ECO_MAX_PCT := 10
+HOLD_ECO_ADDED := $(foreach session,$(ECO_SESSIONS),$(BACKEND_DIR)/eco/$(session).txt.added)
 HOLD_BUFFERS_DAMAGE ?= none
 HOLD_BUFFERS_REPORT = $(if $(filter none,$(HOLD_BUFFERS_DAMAGE)),$(VIEWS_DIR),$(CHECKS_DIR))/hold_buffers$(if $(filter none,$(HOLD_BUFFERS_DAMAGE)),,.$(HOLD_BUFFERS_DAMAGE)).txt
 
 check-hold-buffers: $(BACKEND_RESULTS)/6_final.odb
 	mkdir -p $(dir $(HOLD_BUFFERS_REPORT))
 	HOLD_ODB=$< HOLD_LIBS="$(CORNER_LIBS_slow)" HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) HOLD_DAMAGE=$(HOLD_BUFFERS_DAMAGE) \
+	  HOLD_ECO_ADDED="$(HOLD_ECO_ADDED)" HOLD_ECO_MAX_PCT=$(HOLD_ECO_MAX_PCT) \
 	  HOLD_REPORT=$(HOLD_BUFFERS_REPORT) $(call run_pnr_script,scripts/hold_buffers.tcl,$(basename $(HOLD_BUFFERS_REPORT)).log) \
 	  || { cat $(HOLD_BUFFERS_REPORT) 2>/dev/null; exit 1; }
 	@cat $(HOLD_BUFFERS_REPORT)

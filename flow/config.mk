@@ -38,9 +38,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # REPAIR
-# Hold is repaired before routing to the sign-off aim of 10 ps plus 2 ps, the median drop of hold from global
-# route to the extracted database (run r10). One end in ten drops 7 ps or more. The ECO repairs those on
-# extracted parasitics, since a margin that covered them would buffer nearly every scan hop.
+# The tree step and the stock global-route step repair hold to the ECO's aim of 12 ps, the sign-off aim of 10 ps
+# plus 2 ps. The margins by end class that hold the drop to extraction are taken on the global routes afterwards
+# (flow/backend.mk).
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

@@ -62,6 +62,7 @@ extract
 lassign [measure before] setup hold electrical
 if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && !$electrical} {
   puts $report "setup, hold and electrical limits are met, the database is kept"
+  close [open $::env(ECO_REPORT).added w]
   puts $report "runtime_s [expr {[clock seconds] - $started}]"
   close $report
   write_db $::env(ECO_OUTPUT)
@@ -82,8 +83,10 @@ global_route -start_incremental
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0 -verbose
 }
+# Only the ends that miss the margin are mended. Padding the ends that meet it, the repair's default, put 1,050
+# buffers on a routed database for 24 missed ends (run r28).
 if {$hold < $::env(ECO_HOLD_MARGIN)} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
 }
 if {$electrical} {
   free_constants
@@ -107,12 +110,15 @@ foreach inst $unlocked {
 
 # REROUTE
 # Nets on new, resized or moved cells lose their wires and are routed again.
+# The names of the new cells are listed, so that the hold-buffer check can tell this step's buffers apart.
 set changed {}
 set added 0
+set added_list [open $::env(ECO_REPORT).added w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr added
+    puts $added_list $name
   } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
@@ -128,6 +134,7 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
+close $added_list
 puts $report "$added cells added, [dict size $changed] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORT).drc -verbose 1

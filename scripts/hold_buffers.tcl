@@ -1,4 +1,4 @@
-foreach name {HOLD_ODB HOLD_LIBS HOLD_LIMIT HOLD_DAMAGE HOLD_REPORT} {
+foreach name {HOLD_ODB HOLD_LIBS HOLD_LIMIT HOLD_DAMAGE HOLD_REPORT HOLD_ECO_ADDED HOLD_ECO_MAX_PCT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts stderr "hold_buffers: $name is not set"
     exit 1
@@ -10,11 +10,36 @@ foreach lib $::env(HOLD_LIBS) {
 read_db $::env(HOLD_ODB)
 set block [ord::get_db_block]
 
+# CELLS ADDED AFTER ROUTING
+# Each ECO session lists the cells that it added, one name a line. A session that changed nothing lists none.
+set eco_added {}
+foreach path $::env(HOLD_ECO_ADDED) {
+  if {![file readable $path]} {
+    puts stderr "hold_buffers: cannot read $path"
+    exit 1
+  }
+  set list [open $path]
+  foreach name [split [read $list] \n] {
+    if {[string trim $name] ne ""} {
+      dict set eco_added [string trim $name] 1
+    }
+  }
+  close $list
+}
+
 # DAMAGE
 # unlisted: one hold buffer takes a name that no repair gives. excess: a buffer goes in front of the data pin
-# of limit + 1 registers, under the hold repair's own names.
+# of limit + 1 registers, under the hold repair's own names. late: every hold buffer counts as added after
+# routing.
 switch $::env(HOLD_DAMAGE) {
   none {}
+  late {
+    foreach inst [$block getInsts] {
+      if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        dict set eco_added [$inst getName] 1
+      }
+    }
+  }
   unlisted {
     foreach inst [$block getInsts] {
       if {[regexp {^hold[0-9]+$} [$inst getName]]} {
@@ -62,6 +87,7 @@ foreach {origin pattern} $origins {
 set buffer_master [dict create]
 set unlisted {}
 set hold_cells [dict create]
+set hold_after_routing 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $buffer_master $master]} {
@@ -85,6 +111,7 @@ foreach inst [$block getInsts] {
   dict incr counts $found
   if {$found eq "hold repair"} {
     dict incr hold_cells $master
+    incr hold_after_routing [dict exists $eco_added [$inst getName]]
   }
 }
 
@@ -99,6 +126,10 @@ puts $report [format "%-24s %6d" unlisted [llength $unlisted]]
 foreach master [lsort [dict keys $hold_cells]] {
   puts $report [format "  %-22s %6d" $master [dict get $hold_cells $master]]
 }
+set eco_share [expr {$hold ? 100.0 * $hold_after_routing / $hold : 0.0}]
+puts $report [format "%-24s %6d" "hold, before routing" [expr {$hold - $hold_after_routing}]]
+puts $report [format "%-24s %6d (%.1f%%, limit %s%%)" "hold, ECO after routing" $hold_after_routing $eco_share \
+  $::env(HOLD_ECO_MAX_PCT)]
 set failures {}
 if {[llength $unlisted]} {
   lappend failures "[llength $unlisted] buffers of no known origin ([lrange $unlisted 0 4])"
@@ -106,13 +137,18 @@ if {[llength $unlisted]} {
 if {$hold > $::env(HOLD_LIMIT)} {
   lappend failures "$hold hold-repair buffers, over the limit of $::env(HOLD_LIMIT)"
 }
+if {$eco_share > $::env(HOLD_ECO_MAX_PCT)} {
+  lappend failures [format "the ECO added %d of the %d hold-repair buffers (%.1f%%, over %s%%)" $hold_after_routing \
+    $hold $eco_share $::env(HOLD_ECO_MAX_PCT)]
+}
 if {[dict get $counts "clock tree"] == 0} {
   lappend failures "no clock tree buffers found, so the names were not read"
 }
 if {[llength $failures]} {
   puts $report "check-hold-buffers: FAIL: [join $failures {; }]"
 } else {
-  puts $report "check-hold-buffers: PASS, $hold hold-repair buffers (limit $::env(HOLD_LIMIT))"
+  puts $report [format "check-hold-buffers: PASS, %d hold-repair buffers (limit %s), %d of them from the ECO after\
+    routing (%.1f%%)" $hold $::env(HOLD_LIMIT) $hold_after_routing $eco_share]
 }
 close $report
 exit [expr {[llength $failures] > 0}]

@@ -1,4 +1,4 @@
-.PHONY: report-spare-reach report-drc-windows
+.PHONY: report-spare-reach report-drc-windows report-hold-correlation
 
 # SPARE REACH
 # Distance from every standard cell to the nearest free spare of each kind that fixes take most, on any routed
@@ -32,3 +32,22 @@ report-drc-windows:
 	$(PYTHON) scripts/drc_windows.py --gds $(DRC_WINDOW_GDS) $(addprefix --run ,$(DRC_WINDOW_RUNS)) \
 	  --out $(DRC_WINDOW_REPORT)
 	@cat $(DRC_WINDOW_REPORT)
+
+# HOLD CORRELATION
+# Hold slack of every end at FF in both modes, on the global routes of the database that detailed routing starts
+# from and on the extracted routed database before the ECO, and the drop between them by end class. The margins
+# before routing (flow/backend.mk) are read off this report.
+HOLD_CORRELATION_DIR ?= $(BUILD)/reports/hold_correlation
+HOLD_CORRELATION_BAND ?= 12 20
+hold_slacks = SLACKS_ODB=$(1) SLACKS_SDC=constraints/$(2).sdc SLACKS_LIBS="$(CORNER_LIBS_fast)" SLACKS_PARASITICS=$(3) \
+  SLACKS_OUT=$(HOLD_CORRELATION_DIR)/$(2).$(4).tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(call run_pnr_script,scripts/hold_slacks.tcl,$(HOLD_CORRELATION_DIR)/$(2).$(4).log);
+
+report-hold-correlation:
+	mkdir -p $(HOLD_CORRELATION_DIR)
+	rm -f $(HOLD_CORRELATION_DIR)/*.tsv $(HOLD_CORRELATION_DIR)/*.txt
+	$(foreach mode,func shift,$(call hold_slacks,$(BACKEND_RESULTS)/5_1_grt.odb,$(mode),global_routing,grt) \
+	  $(call hold_slacks,$(BACKEND_RESULTS)/5_3_fillcell.odb,$(mode),extracted,route))
+	$(PYTHON) scripts/hold_correlation.py --tables $(HOLD_CORRELATION_DIR) --band $(HOLD_CORRELATION_BAND) \
+	  --out $(HOLD_CORRELATION_DIR)/band.txt
+	$(PYTHON) scripts/hold_correlation.py --tables $(HOLD_CORRELATION_DIR) --band 0 30 --out $(HOLD_CORRELATION_DIR)/wide.txt

@@ -1,0 +1,98 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+foreach name {HOLD_INPUT HOLD_OUTPUT HOLD_SDC HOLD_MODE HOLD_CORNER HOLD_SCAN_MARGIN HOLD_DATA_MARGIN HOLD_SRAM_MARGIN
+  HOLD_REPORT} {
+  if {![env_var_exists_and_non_empty $name]} {
+    error "hold: $name is not set"
+  }
+}
+set started [clock seconds]
+
+# DESIGN, MODE AND CORNER
+# Hold is repaired on the global routes in each mode at the fast corner, one to a session, as the ECO repairs it
+# after routing. The flow's own repairs before this step see the func mode alone.
+foreach lib $::env([string toupper $::env(HOLD_CORNER)]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(HOLD_INPUT)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(HOLD_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+
+# MARGINS BY END CLASS
+# Scan inputs take HOLD_SCAN_MARGIN, other register and port ends HOLD_DATA_MARGIN, and SRAM inputs
+# HOLD_SRAM_MARGIN. The repair takes one margin, the scan one, so the other classes get the difference as a
+# minimum delay on their ends, which adds exactly that much to the hold requirement and leaves false paths false.
+set classes {scan {} data {} sram {}}
+foreach pin [all_registers -data_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+    dict lappend classes sram $pin
+  } elseif {[lindex [split [get_full_name $pin] /] end] eq "SI"} {
+    dict lappend classes scan $pin
+  } else {
+    dict lappend classes data $pin
+  }
+}
+dict lappend classes data {*}[all_outputs]
+foreach class {data sram} {
+  set extra [expr {$::env(HOLD_[string toupper $class]_MARGIN) - $::env(HOLD_SCAN_MARGIN)}]
+  if {$extra < 0} {
+    error "hold: the $class margin lies below the scan margin"
+  }
+  if {$extra > 0} {
+    set_min_delay $extra -to [dict get $classes $class]
+  }
+}
+
+# Worst slack of each class against its margin, and the ends below it.
+proc class_figures {classes} {
+  set figures {}
+  dict for {class pins} $classes {
+    set worst 1e12
+    set below 0
+    foreach pin $pins {
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack > 1e10} {
+        continue
+      }
+      set slack [expr {$slack - $::env(HOLD_SCAN_MARGIN)}]
+      set worst [expr {min($worst, $slack)}]
+      incr below [expr {$slack < 0}]
+    }
+    lappend figures [format "%s %.1f ps (%d ends below)" $class $worst $below]
+  }
+  return [join $figures ", "]
+}
+
+proc hold_buffer_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    incr count [regexp {^hold[0-9]+$} [$inst getName]]
+  }
+  return $count
+}
+
+# REPAIR
+# Only ends below their margin are mended. The margins hold the drop to extraction, and padding the ends that
+# meet them only adds buffers.
+set report [open $::env(HOLD_REPORT) w]
+puts $report [format "mode %s, corner %s, margins %s ps scan, %s ps data, %s ps SRAM inputs" $::env(HOLD_MODE) \
+  $::env(HOLD_CORNER) $::env(HOLD_SCAN_MARGIN) $::env(HOLD_DATA_MARGIN) $::env(HOLD_SRAM_MARGIN)]
+puts $report "before  [class_figures $classes]"
+set buffers [hold_buffer_count $block]
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SCAN_MARGIN) -hold_missed_only -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts $report "after   [class_figures $classes]"
+puts $report "hold buffers added [expr {[hold_buffer_count $block] - $buffers}]"
+puts $report "runtime_s [expr {[clock seconds] - $started}]"
+close $report
+write_db $::env(HOLD_OUTPUT)
