@@ -20,6 +20,10 @@ export SMALL_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE = 80
 
+# Sizes that the SRAM clock buffer may take, to place the pin between two levels of the tree (run r28).
+export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx10_ASAP7_75t_L
+
 # The SDC is read again once the tree stands, so that port budgets count from its mean arrival.
 export TREE_SDC_FILE = $(DESIGN_HOME)/constraints/func.sdc
 

@@ -46,6 +46,15 @@ proc tree_nets {root} {
   return $nets
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -154,36 +163,67 @@ dict for {name gate_info} $::sram_clock_gates {
 }
 
 # The wire from the tree net to the gate adds its own delay, so the nets nearest in arrival are each tried and
-# the one that puts the pin nearest the wanted arrival is kept.
+# the one that puts the pin nearest the wanted arrival is kept. The tree's levels lie about 50 ps apart, so the
+# SRAM clock buffer is then sized on the best nets to close the rest: a smaller buffer adds delay at the pin.
+set buffer_masters [lmap master $::env(SRAM_CLOCK_BUFFERS) {[ord::get_db] findMaster $master}]
+if {"NULL" in $buffer_masters} {
+  utl::error FLW 959 "SRAM clock buffers not all found: $::env(SRAM_CLOCK_BUFFERS)"
+}
+# Each SRAM's gate loads the net that it hangs on, and so moves the SRAMs already hung there, so the search runs a
+# second time with every gate in place.
 estimate_parasitics -placement
-dict for {name clock_info} $sram_clocks {
-  lassign $clock_info wanted gate
-  set gate_clock [$gate findITerm CLK]
-  set pin [[$block findInst $name] findITerm clk]
-  set delay [expr {[late_arrival $pin] - [late_arrival $gate_clock]}]
-  set nets [dict get $candidates [lindex [dict get $::sram_clock_gates $name] 1]]
-  set best [[$gate_clock getNet] getName]
-  set best_miss [expr {abs([late_arrival $pin] - $wanted)}]
-  foreach net [candidate_nets $nets $pin [expr {$wanted - $delay}] 120 12] {
+set trials [open $::env(REPORTS_DIR)/sram_clock_trials.rpt w]
+foreach pass {1 2} {
+  dict for {name clock_info} $sram_clocks {
+    lassign $clock_info wanted gate
+    set gate_clock [$gate findITerm CLK]
+    set pin [[$block findInst $name] findITerm clk]
+    set buffer [[driver_of [$pin getNet]] getInst]
+    set delay [expr {[late_arrival $pin] - [late_arrival $gate_clock]}]
+    set nets [dict get $candidates [lindex [dict get $::sram_clock_gates $name] 1]]
+    set first [[$gate_clock getNet] getName]
+    set tried [list [list [expr {abs([late_arrival $pin] - $wanted)}] $first]]
+    puts $trials [format "pass %d, %s: wanted %.1f ps, gate to pin %.1f ps, first net %s at %.1f ps" $pass $name $wanted \
+      $delay $first [late_arrival $pin]]
+    foreach net [candidate_nets $nets $pin [expr {$wanted - $delay}] 120 16] {
+      $gate_clock disconnect
+      $gate_clock connect [$block findNet $net]
+      estimate_parasitics -placement
+      lappend tried [list [expr {abs([late_arrival $pin] - $wanted)}] $net]
+      puts $trials [format "  %-28s driver %6.1f ps, pin %6.1f ps" $net [late_arrival [dict get $nets $net]] \
+        [late_arrival $pin]]
+    }
+    set best [lindex [lsort -real -index 0 $tried] 0]
+    lappend best [$buffer getMaster]
+    foreach entry [lrange [lsort -real -index 0 $tried] 0 3] {
+      set net [lindex $entry 1]
+      $gate_clock disconnect
+      $gate_clock connect [$block findNet $net]
+      foreach master $buffer_masters {
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        set miss [expr {abs([late_arrival $pin] - $wanted)}]
+        puts $trials [format "  %-28s %-20s pin %6.1f ps" $net [$master getName] [late_arrival $pin]]
+        if {$miss < [lindex $best 0]} {
+          set best [list $miss $net $master]
+        }
+      }
+    }
+    lassign $best miss net master
+    $buffer swapMaster $master
     $gate_clock disconnect
     $gate_clock connect [$block findNet $net]
-    estimate_parasitics -placement
-    set miss [expr {abs([late_arrival $pin] - $wanted)}]
-    if {$miss < $best_miss} {
-      set best $net
-      set best_miss $miss
-    }
   }
-  $gate_clock disconnect
-  $gate_clock connect [$block findNet $best]
 }
+close $trials
 
 estimate_parasitics -placement
 dict for {name clock_info} $sram_clocks {
   set wanted [lindex $clock_info 0]
   set arrival [late_arrival [[$block findInst $name] findITerm clk]]
-  utl::info FLW 955 [format "%s clocked at %.1f ps, %+.1f ps from the wanted %.1f ps" $name $arrival \
-    [expr {$arrival - $wanted}] $wanted]
+  set buffer [[driver_of [[[$block findInst $name] findITerm clk] getNet]] getInst]
+  utl::info FLW 955 [format "%s clocked at %.1f ps, %+.1f ps from the wanted %.1f ps, through %s" $name $arrival \
+    [expr {$arrival - $wanted}] $wanted [[$buffer getMaster] getName]]
 }
 
 # SCAN CHAINS ALONG THE TREE
