@@ -43,7 +43,7 @@ export FILL_CELLS
 # Margins by end class on the global routes, each the ECO's aim of 12 ps plus the drop of hold from global route to
 # extraction measured near the margin (run r28): the 99th percentile at data ends (2.3 ps) and the largest drop at
 # SRAM inputs (3.6 ps), rounded up. Scan hops drop least and make four ends in five near the margin, so they take
-# the 90th percentile (0.5 ps): their 99th would buffer about 1,000 more hops to keep some ten ends from the ECO.
+# the 90th percentile (0.5 ps): their 99th would buffer about 900 more hops to keep eight ends from the ECO.
 export HOLD_SCAN_MARGIN = 12.5
 export HOLD_DATA_MARGIN = 14.5
 export HOLD_SRAM_MARGIN = 16

@@ -294,3 +294,24 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 5,167
      - ``r26_release_1_2_2.rst``
+   * - r28, reference
+     - 111a163 (release 1.2 flow, rebuilt)
+     - routed database from the release RTL, the reference for r28
+     - +59.6
+     - 0
+     - +34.8 / +13.0
+     - 0
+     - 0
+     - 5,167
+     - ``r28_spares_and_hold.rst``
+   * - r28
+     - 92e28ee
+     - spares among the aligners, hold before routing by end class, SRAM
+       clock sizing; whole back end and sign-off (views to be committed)
+     - +44.4 (sign-off +50.4)
+     - 0
+     - +30.5 / +12.0 (sign-off +25.8 / +11.7)
+     - 0
+     - 0
+     - 5,129
+     - ``r28_spares_and_hold.rst``
