@@ -297,7 +297,9 @@ Sign-off on the r28 build:
    SIGNOFF FAIL jawfish_ind (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
 
 Only the four timing views differ from the committed ones, as a new layout
-must. The LEF and the pin order compare byte for byte.
+must. The LEF and the pin order compare byte for byte. A clean export of
+commit a0341f2, given the same synthesized netlist, ran the flow from the
+floorplan to the views in 4 min 25 s and wrote the same DEF, byte for byte.
 
 Run times on 8 threads: the back end from the placed database took 4 min 22 s
 (tree step 28 s with the SRAM search, global route 14 s, the two hold
@@ -308,9 +310,13 @@ took 28 s, and ``signoff run`` 12 min 52 s.
 Open
 ----
 
-- Setup at SS fell from +65.6 to +50.4 ps at sign-off. The tree's insertion
-  grew by 28 ps at SS, and the worst paths now start at the shadow
-  registers, whose gated branch is three levels deep. Not investigated.
+- Setup at SS fell from +65.6 to +50.4 ps at sign-off, and the kurtosis
+  stage spread grew from 45.2 to 62.8 ps (limit 150). The tree's insertion
+  grew by 28 ps at SS, while launch and capture of the worst path still
+  arrive within 3 ps of each other (late arrivals of 286 and 284 ps, against
+  258 and 261 ps in the rebuilt release 1.2), so the loss lies in the longer
+  branches under the 5% derates and in the data path. Not investigated
+  further.
 - The metal-only ECO flow (``eco/``, ``flow/metal_eco.tcl``) still names
   release 1.2's aligner clusters and takes a spare flop only with its scan
   pins tied, so it must be brought to the chained spare flops and the new
