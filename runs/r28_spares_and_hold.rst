@@ -311,7 +311,7 @@ Open
 ----
 
 - Setup at SS fell from +65.6 to +50.4 ps at sign-off, and the kurtosis
-  stage spread grew from 45.2 to 62.8 ps (limit 150). The tree's insertion
+  stage spread grew from 44.2 to 62.8 ps (limit 150). The tree's insertion
   grew by 28 ps at SS, while launch and capture of the worst path still
   arrive within 3 ps of each other (late arrivals of 286 and 284 ps, against
   258 and 261 ps in the rebuilt release 1.2), so the loss lies in the longer
