@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Drop of hold slack from global route to extraction, by end class, from the per-end tables of hold_slacks.tcl."""
 import argparse
 import csv
 import sys
