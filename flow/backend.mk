@@ -20,6 +20,10 @@ export SMALL_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE = 80
 
+# Sizes that the SRAM clock buffer may take, to place the pin between two levels of the tree (run r28).
+export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx10_ASAP7_75t_L
+
 # The SDC is read again once the tree stands, so that port budgets count from its mean arrival.
 export TREE_SDC_FILE = $(DESIGN_HOME)/constraints/func.sdc
 
@@ -34,6 +38,15 @@ export POST_DETAIL_ROUTE_TCL = $(BACKEND_SCRIPTS)/route.tcl
 # cells, whose M1 shapes can meet wires once they are placed after routing, so the list is an override.
 override FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export FILL_CELLS
+
+# HOLD BEFORE ROUTING
+# Margins by end class on the global routes, each the ECO's aim of 12 ps plus the drop of hold from global route to
+# extraction measured near the margin (run r28): the 99th percentile at data ends (2.3 ps) and the largest drop at
+# SRAM inputs (3.6 ps), rounded up. Scan hops drop least and make four ends in five near the margin, so they take
+# the 90th percentile (0.5 ps): their 99th would buffer about 900 more hops to keep eight ends from the ECO.
+export HOLD_SCAN_MARGIN = 12.5
+export HOLD_DATA_MARGIN = 14.5
+export HOLD_SRAM_MARGIN = 16
 
 # ECO
 # The routed database is timed with extracted parasitics, one corner to a session, and hold is repaired to the
