@@ -42,7 +42,7 @@ ECO_LOGS := $(BACKEND_DIR)/logs/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_VIEWS := $(ECO_DIR)/views
 ECO_ORFS = $(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 
-.PHONY: eco eco-base eco-synth eco-layout eco-damage eco-views eco-layers eco-checks eco-signoff
+.PHONY: eco eco-base eco-synth eco-layout eco-damage eco-views eco-layers eco-checks eco-signoff eco-rehearsal
 
 # The whole change: sources, resynthesis, layout, views, changed layers, our own checks and sign-off. Each step runs,
 # and any failure fails the target.
@@ -169,3 +169,9 @@ ECO_SIGNOFF_ARGS ?=
 eco-signoff:
 	signoff run signoff/$(DESIGN_NAME)_$(ECO).toml -D base_def=$(ECO_BASE_DEF) $(ECO_SIGNOFF_ARGS) \
 	  --out $(BUILD)/signoff/$(DESIGN_NAME)_$(ECO)
+
+# SPARE REHEARSAL
+# One spare of every kind taken in three clusters of the release's routed database and routed with every other net
+# held. Its logic is no function of the RTL, so only the layout checks judge it.
+eco-rehearsal:
+	$(MAKE) --no-print-directory eco-layers eco-signoff ECO=rehearsal ECO_SIGNOFF_ARGS=--only=frozen,drc,lvs

@@ -203,23 +203,57 @@ proc eco_copies {net parity} {
 
 # SPARE CELLS
 # A spare is free while its output drives nothing and each input but a flop's clock hangs on a tie cell of its own
-# cluster.
+# cluster. From release 1.3 the spare flops are on the scan chains, so a flop's scan input and enable may hang on
+# its chain, and its output may drive the next scan input or the chain's end.
+proc chain_load {iterm} {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  if {![string match {BUF*} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[eco_output $inst] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$output getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc spare_free {inst} {
   set name [$inst getName]
   if {![regexp {^(spare_c[0-9]+)_} $name -> cluster]} {
     return 0
   }
+  set master [$inst getMaster]
+  set chained [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"} {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getSigType] in {POWER GROUND} || $pin eq "CLK"} {
       continue
     }
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
-      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && !($chained && [chain_load $other])} {
+          return 0
+        }
+      }
+      if {[llength [$net getBTerms]] && !$chained} {
         return 0
       }
     } elseif {$net eq "NULL"} {
       return 0
+    } elseif {$chained && $pin in {SI SE}} {
+      continue
     } else {
       set tied 0
       foreach other [$net getITerms] {

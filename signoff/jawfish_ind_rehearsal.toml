@@ -17,4 +17,4 @@ gds = "build/eco/rehearsal/views/jawfish_ind.gds"
 start = "$base_def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "spares of every kind connected on the routed database of release 1.2, with M5 and above held"
+reason = "spares of every kind connected on the routed database of release 1.3, with M5 and above held"

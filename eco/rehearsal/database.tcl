@@ -56,12 +56,16 @@ proc nearby_net {x y} {
   return $best
 }
 
+# The spare flop's output stays on its scan chain, and the chain's net feeds the first spare.
 proc chain {label cluster} {
   set anchor [eco_inst ${cluster}_tie_0]
   lassign [eco_location $anchor] x y
-  set flop [eco_spare dff $x $y]
-  set previous [eco_net eco_${label}_dff_qn]
-  eco_connect $flop QN $previous
+  set flop [eco_spare dff $x $y $cluster]
+  set previous [[eco_pin $flop QN] getNet]
+  if {$previous eq "NULL"} {
+    set previous [eco_net eco_${label}_dff_qn]
+    eco_connect $flop QN $previous
+  }
   foreach kind $::kinds {
     set gate [eco_spare $kind $x $y]
     if {![string match "${cluster}_*" [$gate getName]]} {
@@ -84,8 +88,43 @@ proc chain {label cluster} {
   eco_connect $flop D $previous
 }
 
-# Aligner 1's cluster at the south edge, the shadow registers' cluster in the middle of the core, and a covering
-# cluster in the north-west leg.
-chain south spare_c06
-chain middle spare_c02
-chain north spare_c17
+# CLUSTERS
+# The cluster nearest to a point, by its first tie cell.
+proc cluster_near {x y} {
+  set best ""
+  foreach inst [$::block getInsts] {
+    if {![regexp {^(spare_c[0-9]+)_tie_0$} [$inst getName] -> cluster]} {
+      continue
+    }
+    set distance [eco_distance $inst $x $y]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cluster
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1032 "rehearsal: no spare cluster"
+  }
+  return $best
+}
+
+# Aligner 1's cluster at its frame counter, the cluster nearest the middle of the shadow registers, and the one
+# nearest the north-west corner of the die.
+lassign [eco_location [eco_register {g_channel[1].u_aligner.cycle[0]*}]] x y
+set south [cluster_near $x $y]
+set xs {}
+set ys {}
+foreach inst [$::block getInsts] {
+  if {[string match u_shadow.* [plain [$inst getName]]] && [[$inst getMaster] findMTerm SI] ne "NULL"} {
+    lassign [eco_location $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set middle [cluster_near [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+set die [$::block getDieArea]
+set north [cluster_near [$die xMin] [$die yMax]]
+puts $::report "rehearsal clusters: $south $middle $north"
+chain south $south
+chain middle $middle
+chain north $north
