@@ -63,7 +63,9 @@
       "+test=ring_reset",
       "+test=handshake",
       "+test=ring",
-      "+test=random"
+      "+test=random",
+      "+test=erase_commit",
+      "+test=erase_reset"
     ]
   },
   "spec": "doc/plan.rst",

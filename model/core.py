@@ -3,6 +3,8 @@ from registers import STATUS_BURST, STATUS_IMPULSE, status_miss, status_unwritte
 
 ZERO_LANES = (0, 0, 0, 0)
 HIT, MISS, UNWRITTEN = 0, 1, 2
+ERASED = 3  # code of a lookup with no history for its pair
+FRESH_CYCLE = 96  # last write set-up cycle after a core reset that the written-word count drops
 ACC_MASK = (1 << 24) - 1
 
 
@@ -205,11 +207,11 @@ class Aligner:
             pair = self.acc >> 11
             present, tag, valid, data = self.buffer[(pair >> 5) & 3]
             if not present or tag != pair >> 5:
-                erasure = 0
+                erasure = ERASED
                 outcome = MISS
                 self.events = status_miss(self.channel)
             elif not valid:
-                erasure = 0
+                erasure = ERASED
                 outcome = UNWRITTEN
                 self.events = status_unwritten(self.channel)
             else:
@@ -258,7 +260,10 @@ class Aligner:
             self.words_written = 0
             self.last_word = 0
         elif written is not None:
-            self.words_written = min(self.words_written + 1, 256)
+            # The words set up by cycle 96 after a core reset hold pairs of cycles before it, so the count
+            # stays at zero until then. Word 0 of channel 0, set up in cycle 96, is dropped as well.
+            if n - 1 > FRESH_CYCLE:
+                self.words_written = min(self.words_written + 1, 256)
             self.last_word = written
 
         return events

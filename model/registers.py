@@ -25,7 +25,8 @@ def ch_phase_inc(channel):
     return 0x12 + 4 * channel
 
 
-ID_VALUE = 0x4A460100 | NUM_CHANNELS
+REVISION = 0x03
+ID_VALUE = 0x4A460000 | (REVISION << 8) | NUM_CHANNELS
 
 # STATUS BITS
 STATUS_IMPULSE = 1 << 0

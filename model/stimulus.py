@@ -33,6 +33,8 @@ class Stimulus:
         self.cursor = 0
         self.sample_times = {}
         self.expectations = []
+        self.entry_builders = []  # more event entries, each built from the simulated run
+        self.sections = []  # (builder name, first core line, stimulus) of runs folded into this one
 
     # CLOCK CONVERSIONS
     def ring_line_after(self, core_line):

@@ -17,6 +17,7 @@ module jawfish_ind_tb;
   localparam int MAX_MISMATCHES     = 20;
   localparam int EVENT_SEARCH       = 16;   // channel samples either side of an ideal mark
   localparam int EVENT_TOLERANCE    = 1;    // channel samples
+  localparam logic [1:0] ERASED     = 2'b11;  // code of a pair without history, from revision 0x02
 
   // VECTOR LINES
   typedef struct packed {
@@ -610,6 +611,44 @@ module jawfish_ind_tb;
     return unmarked > 0 ? -1 : worst;
   endfunction
 
+  // ERASED CHANNEL SAMPLES
+  // Every erased sample is compared in its own line already. The count shows where a run has them, and
+  // the lengths of their unbroken runs are the figures that the specification bounds.
+  task automatic report_erased();
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      int    expected;
+      int    seen;
+      int    length;
+      string lengths;
+
+      expected = 0;
+      for (int k = 0; k < core_lines; k++) begin
+        core_line_t line;
+        line = core_line_t'(core_vector[k]);
+        if (line.check[0] && line.ch_erasure_valid[c] && line.ch_erasure[2*c +: 2] == ERASED)
+          expected++;
+      end
+
+      seen    = 0;
+      length  = 0;
+      lengths = "";
+      for (int index = 0; index <= strobe_total[c]; index++) begin
+        if (index < strobe_total[c] && mark_seen[c][index] && mark_code[c][index] == ERASED) begin
+          seen++;
+          length++;
+        end else if (length > 0) begin
+          lengths = {lengths, lengths == "" ? "" : " ", $sformatf("%0d", length)};
+          length = 0;
+        end
+      end
+
+      if (expected > 0 || seen > 0)
+        $display("ERASED channel %0d: %0d channel samples (model %0d), in runs of %s", c, seen, expected, lengths);
+      if (seen != expected)
+        fail($sformatf("channel %0d has %0d erased channel samples, the model %0d", c, seen, expected));
+    end
+  endtask
+
   // WORKLOAD FIGURES
   // The steady window runs from the first to the last valid output after the last core reset.
   task automatic report_figures();
@@ -710,6 +749,7 @@ module jawfish_ind_tb;
 
     wait (core_done && ring_done);
     $display("vectors done at %0t", $realtime);
+    report_erased();
     if (test_name == "workload")
       report_figures();
     else if (event_lines > 0)
