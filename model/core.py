@@ -4,7 +4,9 @@ from registers import STATUS_BURST, STATUS_IMPULSE, status_miss, status_unwritte
 ZERO_LANES = (0, 0, 0, 0)
 HIT, MISS, UNWRITTEN = 0, 1, 2
 ERASED = 3  # code of a lookup with no history for its pair
-FRESH_CYCLE = 96  # last write set-up cycle after a core reset that the written-word count drops
+FRESH_CYCLE = 88  # history_fresh is set at the end of this cycle after a core reset
+ARMED_LAG = 75  # armed cycles before the code of cycle u is known, without the hold-off
+UNKNOWN_CODE = 0xF  # both pairs of a cycle coded 11
 ACC_MASK = (1 << 24) - 1
 
 
@@ -182,6 +184,16 @@ class Aligner:
         self.words_written = 0
         self.last_word = 0
         self.buffer = [(0, 0, 0, None)] * 4
+        self.last_half_span = None
+        self.restart = None  # cycle t of the last change of H
+
+        # Pairs widened from forced 11s alone, kept beside the map, so that a look-up can tell a
+        # forced 11 from a genuine mark. No port sees them.
+        self.forced_hold = [0, 0]
+        self.forced_widened = []
+        self.forced_words = {}
+        self.forced_buffer = [0] * 4
+        self.lookup_codes = {}  # strobe cycle -> (erasure, forced)
         self.read_data = None
         self.setup = DEFAULT_SETTINGS.channels[channel]
         self.events = 0
@@ -192,10 +204,18 @@ class Aligner:
         self.output = (0, 0)
         self.lookups = []
 
-    def clock(self, n, code, strobe, settings):
+    def clock(self, n, code, forced, strobe, settings):
         enabled = settings.enable
         setup = self.setup
         self.setup = settings
+
+        # a new H restarts the history in this cycle
+        span_changed = self.last_half_span is not None and settings.half_span != self.last_half_span
+        self.last_half_span = settings.half_span
+        if span_changed:
+            self.restart = n
+            code = UNKNOWN_CODE
+            forced = True
 
         # output port register, and the events of the last lookup one cycle after it
         self.output = self.lookup
@@ -205,8 +225,14 @@ class Aligner:
         # lookup of the strobe whose accumulator was updated at the last edge
         if self.updated:
             pair = self.acc >> 11
-            present, tag, valid, data = self.buffer[(pair >> 5) & 3]
-            if not present or tag != pair >> 5:
+            entry = (pair >> 5) & 3
+            present, tag, valid, data = self.buffer[entry]
+            forced_code = 0
+            if not present:
+                erasure = ERASED
+                outcome = UNWRITTEN
+                self.events = status_unwritten(self.channel)
+            elif tag != pair >> 5:
                 erasure = ERASED
                 outcome = MISS
                 self.events = status_miss(self.channel)
@@ -216,14 +242,16 @@ class Aligner:
                 self.events = status_unwritten(self.channel)
             else:
                 erasure = (data >> (2 * (pair & 31))) & 3
+                forced_code = (self.forced_buffer[entry] >> (2 * (pair & 31))) & 3
                 outcome = HIT
             self.lookup = (1, erasure)
             self.lookups.append((n - 3, pair, outcome))
+            self.lookup_codes[n - 3] = (erasure, forced_code == 3)
         else:
             self.lookup = (0, 0)
 
         # word buffer, loaded the cycle after the read with wc and lw of that cycle
-        if not enabled:
+        if not enabled or span_changed:
             self.buffer = [(0, tag, valid, data) for _, tag, valid, data in self.buffer]
         elif self.read_data is not None:
             address, data = self.read_data
@@ -231,6 +259,7 @@ class Aligner:
             if valid and data is None:
                 raise AssertionError(f"channel {self.channel} uses map word {address} that was never written")
             self.buffer[address & 3] = (1, address, valid, data)
+            self.forced_buffer[address & 3] = self.forced_words.get(address, 0)
         self.read_data = None
 
         # phase accumulator for the strobe sampled two edges ago
@@ -243,50 +272,59 @@ class Aligner:
         self.strobe_pipe = [strobe, self.strobe_pipe[0]]
 
         # widening of the code of cycle n-80
-        if n >= 80:
-            self.widened.append(self.widen(code, settings.half_span))
+        self.widened.append(self.widen(self.hold, code, settings.half_span))
+        self.forced_widened.append(self.widen(self.forced_hold, UNKNOWN_CODE if forced else 0, settings.half_span))
 
         # map write in slot c and read in slot c+8, both set up in the cycle before
         written = None
         if n % 16 == (self.channel + 1) % 16 and setup.enable:
             word = (n - 97 - self.channel) // 16
             written = word % 256
-            self.ram.write(written, self.word_data(word))
+            self.ram.write(written, self.word_data(self.widened, word))
+            self.forced_words[written] = self.word_data(self.forced_widened, word)
         elif n % 16 == (self.channel + 9) % 16 and setup.enable:
             frame = (n - 9 - self.channel) // 16
             address = ((((32 * (frame + 1) - setup.read_delay) % PAIR_WRAP) >> 5) + 1) % 256
             self.read_data = (address, self.ram.read(address))
-        if not enabled:
+        if not enabled or span_changed:
             self.words_written = 0
             self.last_word = 0
         elif written is not None:
-            # The words set up by cycle 96 after a core reset hold pairs of cycles before it, so the count
-            # stays at zero until then. Word 0 of channel 0, set up in cycle 96, is dropped as well.
-            if n - 1 > FRESH_CYCLE:
+            if self.counted(n - 1):
                 self.words_written = min(self.words_written + 1, 256)
             self.last_word = written
 
         return events
 
-    def widen(self, code, half_span):
+    def counted(self, setup_cycle):
+        """A write counts once history_fresh is set, and not within 16 + c cycles of a change of H,
+        whose words hold pairs widened with the old H."""
+        if setup_cycle <= FRESH_CYCLE:
+            return False
+        return self.restart is None or setup_cycle > self.restart + 15 + self.channel
+
+    @staticmethod
+    def widen(hold, code, half_span):
         widened = 0
         for pair in range(2):
             for bit in range(2):
                 position = 2 * pair + bit
                 if code >> position & 1:
-                    self.hold[bit] = 2 * half_span
+                    hold[bit] = 2 * half_span
                     widened |= 1 << position
-                elif self.hold[bit] > 0:
-                    self.hold[bit] -= 1
+                elif hold[bit] > 0:
+                    hold[bit] -= 1
                     widened |= 1 << position
         return widened
 
-    def word_data(self, word):
+    @staticmethod
+    def word_data(widened, word):
+        """Map word k: the widened codes presented in cycles 16k + 80 to 16k + 95."""
         data = 0
         for i in range(16):
-            cycle = 16 * word + i
-            if cycle >= 0:
-                data |= self.widened[cycle] << (4 * i)
+            presented = 16 * word + i + 80
+            if presented >= 0:
+                data |= widened[presented] << (4 * i)
         return data
 
 
@@ -302,6 +340,21 @@ class Epoch:
         self.blanker = Blanker()
         self.aligners = [Aligner(c, rams[c]) for c in range(len(rams))]
         self.settings = []
+
+    def armed_cycles(self, n):
+        """Cycles before cycle n in which the envelope was armed, saturating at 255. It is armed from
+        cycle n_a + 4, in which it forms the raw flags of n_a, the first cycle that it can flag."""
+        load = self.envelope.load_cycle
+        if load is None:
+            return 0
+        first_armed = load + 2 + 4
+        return max(0, min(255, n - first_armed))
+
+    def code_known(self, cycle):
+        """The decisions of cycle u are complete when the armed count in cycle u + 79 covers the
+        hold-off of that cycle."""
+        holdoff = self.settings[cycle + 79].holdoff
+        return self.armed_cycles(cycle + 79) >= ARMED_LAG + (holdoff + 3) // 4
 
     def code(self, cycle):
         blank = self.blanker.final[cycle]
@@ -379,12 +432,13 @@ class Core:
             self.blk = (epoch.valid[cycle], join_lanes(lanes))
 
         # code stream and aligners
-        code = epoch.code(n - 80) if n >= 80 else 0
+        known = n >= 80 and epoch.code_known(n - 80)
+        code = epoch.code(n - 80) if known else UNKNOWN_CODE
         events = 0
         valid_bits = 0
         erasure = 0
         for c, aligner in enumerate(epoch.aligners):
-            events |= aligner.clock(n, code, strobes >> c & 1, settings.channels[c])
+            events |= aligner.clock(n, code, not known, strobes >> c & 1, settings.channels[c])
             valid_bits |= aligner.output[0] << c
             erasure |= aligner.output[1] << (2 * c)
         self.erasure_valid = valid_bits

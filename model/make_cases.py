@@ -12,7 +12,7 @@ import core
 import registers as reg
 from block import CORE_PERIOD_PS, RING_PERIOD_PS, Block, core_edge_time, ring_edge_time
 from core import ERASED, HIT, MISS, UNWRITTEN
-from events import IMPULSE, ISOLATION, ChannelStrobes, blank_spans, event_entries
+from events import IMPULSE, event_entries
 from stimulus import Stimulus, cycles_per_sample, phase_increment
 from vectors import FIRST_DEFINED_LINE, write_case
 
@@ -994,6 +994,7 @@ def case_random():
 
 # UNKNOWN PAIRS
 LOOKUP_STATUS = 0xFFFF00  # alignment-miss and unwritten-read bits of every channel
+MISS_STATUS = 0x00FF00
 
 
 def erased_lookups(result):
@@ -1004,6 +1005,18 @@ def erased_lookups(result):
         for aligner in epoch.aligners:
             for n, pair, outcome in aligner.lookups:
                 if outcome != HIT and n + 5 <= len(epoch.settings):
+                    found.add((epoch.start_line + n + 5, aligner.channel))
+    return found
+
+
+def forced_lookups(result):
+    """Core line and channel of every look-up that read a forced 11 from the map: a pair without a
+    decision, or one of the first pairs widened with a new H."""
+    found = set()
+    for epoch in result.core.epochs:
+        for aligner in epoch.aligners:
+            for n, (code, forced) in aligner.lookup_codes.items():
+                if forced and n + 5 <= len(epoch.settings):
                     found.add((epoch.start_line + n + 5, aligner.channel))
     return found
 
@@ -1020,7 +1033,9 @@ def erasures_seen(result, code):
 
 
 def erased_exactly_there(result):
-    expected = erased_lookups(result)
+    """Code 11 on the port exactly at the look-ups without history or with a forced 11, in a run that
+    flags no burst."""
+    expected = erased_lookups(result) | forced_lookups(result)
     return expected and expected == erasures_seen(result, ERASED)
 
 
@@ -1166,19 +1181,23 @@ def commit_section():
     stim.expect("channel 1 erased once, within the derived window at 204.8 MS/s", lambda r: (
         len(unknown_runs(epoch(r), 1, 0)) == 1
         and unknown_runs(epoch(r), 1, 0)[0] <= math.ceil(enable_window(1500 - 12, 1) / cycles_per_sample(OFDM))))
-    stim.expect("channel 2 erased for the derived window after the DELAY and SPAN loads", lambda r: (
-        window_after(r, 2, delay_load, commit_window(2)) and window_after(r, 2, span_load, commit_window(2))))
-    stim.expect("channel 2 misses only after its first window, and marks its map codes again", lambda r: (
-        r.outcomes(epoch(r), 2, cycle(r, delay_load) - 10)[UNWRITTEN] == 0
+    def span_row(r):
+        rows, _ = restart_windows(r)
+        return next((row for row in rows if row["channel"] == 2 and row["kind"] == "span" and row["load"] == cycle(r, span_load)), None)
+
+    stim.expect("channel 2 erased for the derived window after the DELAY load, and the restart window after the SPAN load",
+                lambda r: window_after(r, 2, delay_load, commit_window(2)) and span_row(r) is not None and span_row(r)["exact"])
+    stim.expect("channel 2 misses only after its DELAY load, and marks its map codes again", lambda r: (
+        Counter(o for n, p, o in epoch(r).aligners[2].lookups if cycle(r, delay_load) - 10 <= n < cycle(r, span_load) - 1)[UNWRITTEN] == 0
         and len(r.entries_near(2, IMPULSE, delay_load + 2200, 1000)) >= 2
         and len(r.entries_near(2, IMPULSE, span_load + 2100, 1000)) >= 2))
     stim.expect("channel 0 marks its map codes after the window", lambda r: len(r.entries_near(0, IMPULSE, 9000, 3500)) >= 4)
     stim.expect("status bits as after the enables", lambda r: (
-        status_bits(r, enabled_read, reg.status_miss(0) | reg.status_unwritten(0) | reg.status_miss(1) | reg.status_unwritten(1))
-        and status_clear(r, cleared_read, LOOKUP_STATUS)))
+        status_bits(r, enabled_read, reg.status_unwritten(0) | reg.status_unwritten(1))
+        and status_clear(r, enabled_read, MISS_STATUS) and status_clear(r, cleared_read, LOOKUP_STATUS)))
     stim.expect("status bits as after the DELAY and SPAN loads", lambda r: (
         status_bits(r, delay_read, reg.status_miss(2)) and status_clear(r, delay_read, reg.status_unwritten(2))
-        and status_bits(r, span_read, reg.status_miss(2))))
+        and status_bits(r, span_read, reg.status_unwritten(2))))
     return stim
 
 
@@ -1279,7 +1298,7 @@ def reset_section():
     stim.expect("look-ups under way at the reset edge give no erasure", lookups_cut)
     stim.expect("first-cycle strobes after the reset with a pending commit are erased", lambda r: (
         idle_after_reset(r, pending_first) and erased_first(r, pending_first, range(2, 5))
-        and set(lookups_at(r, pending_first).values()) == {MISS}))
+        and set(lookups_at(r, pending_first).values()) == {UNWRITTEN}))
     stim.expect("first-cycle strobes after the reset without one give nothing", lambda r: (
         all(r.core_out[line][2] == 0 for line in range(idle_first - 2, idle_first + 100))))
     stim.expect("first-cycle strobes after the ring reset read the map", lambda r: (
@@ -1288,7 +1307,8 @@ def reset_section():
     stim.expect("the ring reset loads nothing", lambda r: (
         max(r.core.loads) < ring_first and r.epoch_at(ring_first).settings[-1].channels[1].delay == 700))
     stim.expect("status bits as after each reset", lambda r: (
-        status_bits(r, pending_read, reg.status_miss(0) | reg.status_miss(4) | reg.STATUS_CORE_RESET)
+        status_bits(r, pending_read, reg.status_unwritten(0) | reg.status_unwritten(4) | reg.STATUS_CORE_RESET)
+        and status_clear(r, pending_read, MISS_STATUS)
         and status_bits(r, idle_read, reg.STATUS_CORE_RESET) and status_clear(r, idle_read, LOOKUP_STATUS)
         and status_clear(r, ring_read, reg.STATUS_CORE_RESET) and unknown_bits_kept(r)))
     return stim
@@ -1311,24 +1331,195 @@ def stale_lookups(epoch, channel):
     return found
 
 
-def first_counted_word(channel, enable):
-    """First word that the written-word count takes after a core reset, for a channel enabled from
-    cycle `enable`: its write set-up cycle 16k + 96 + c lies at or after the enable, and after the
-    cycles whose words hold pairs from before the reset."""
-    return -((96 + channel - max(enable, core.FRESH_CYCLE + 1)) // 16)
+def ceil_div(a, b):
+    return -(-a // b)
 
 
-def reset_window(channel, read_delay, enable):
-    """First and last strobe cycle without history after an enable in cycle `enable` of the epoch,
-    at a constant DELAY - H."""
-    first = max(enable - 2, 0)
-    last = 16 * first_counted_word(channel, enable) + (read_delay + 1) // 2 - 1
-    return first, last
+def first_known_cycle(epoch):
+    """U of the specification: n_a + ceil(h / 4), with n_a two cycles after the cycle in which the
+    count of valid input cycles reaches 16, and h the hold-off as read in cycle U + 79. None when the
+    envelope never arms in the epoch."""
+    valid = 0
+    load = None
+    for n, bit in enumerate(epoch.valid):
+        valid += bit
+        if valid == 16:
+            load = n
+            break
+    if load is None:
+        return None
+    armed = load + 2
+    first = armed
+    while first + 79 < len(epoch.settings) and first < armed + ceil_div(epoch.settings[first + 79].holdoff, 4):
+        first += 1
+    return first
 
 
-def reset_bound(channel, read_delay):
-    """Most strobe cycles in a run without history, reached from the reset on with a pending commit."""
-    return reset_window(channel, read_delay, 1)[1] + 1
+def first_counted_word(channel, enable, restart=None):
+    """First word that the written-word count takes after an enable in cycle `enable`: its write
+    set-up cycle 16k + 96 + c lies at or after the enable, after cycle 88 of the last core reset and
+    after the 16 + c cycles that follow the last change of H in cycle `restart`."""
+    earliest = max(enable, core.FRESH_CYCLE + 1)
+    if restart is not None:
+        earliest = max(earliest, restart + 16 + channel)
+    return ceil_div(earliest - 96 - channel, 16)
+
+
+def last_strobe_up_to(pair, read_delay):
+    """Last strobe edge whose pair is at most the odd pair `pair`."""
+    return ceil_div(pair + 1 + read_delay, 2) - 1
+
+
+def settings_changes(epoch, channel):
+    """Cycles in which the channel is enabled, H changes or Dn changes, as (cycle, kind)."""
+    found = []
+    previous = epoch.settings[0].channels[channel]
+    for n in range(1, len(epoch.settings)):
+        now = epoch.settings[n].channels[channel]
+        if now.enable and not previous.enable:
+            found.append((n, "enable"))
+        elif now.half_span != previous.half_span:
+            found.append((n, "span"))
+        elif now.enable and now.read_delay != previous.read_delay:
+            found.append((n, "delay"))
+        previous = now
+    return found
+
+
+def lookup_class(aligner, n, outcome):
+    """'none' without history, 'forced' for a forced 11 read from the map, 'map' for a genuine read."""
+    if outcome != HIT:
+        return "none"
+    return "forced" if aligner.lookup_codes[n][1] else "map"
+
+
+def restart_windows(result):
+    """Every run of 11s that follows an enable, a core reset, a change of H or a DELAY change, held
+    to the run that the specification derives. The run starts with the first strobe that the new
+    settings serve, edge t - 2 for settings acting from cycle t (edge 0 after a reset). It covers the
+    strobes whose pair lies before the first counted word, or at or before the last pair coded 11
+    without a decision or after the change of H. Every strobe inside it must return 11 without a
+    genuine mark, and every strobe of the next 64 cycles a map code. A DELAY change keeps the
+    history, so only the bound applies to it. Each window is also held to the closed form of the
+    specification for its case. A window whose settings change before it has been checked, or whose
+    Dn lies outside the group delay range, is skipped. Returns a row for each window and the count
+    skipped."""
+    rows = []
+    skipped = 0
+    for number, epoch in enumerate(result.core.epochs):
+        end = len(epoch.settings)
+        known = first_known_cycle(epoch)
+        for c, aligner in enumerate(epoch.aligners):
+            classes = {n: lookup_class(aligner, n, outcome) for n, pair, outcome in aligner.lookups}
+            enable_start = None
+            restart = None
+            changes = settings_changes(epoch, c)
+            first_enable = next((n for n, kind in changes if kind == "enable"), None)
+            for t, kind in changes:
+                now = epoch.settings[t].channels[c]
+                if kind == "enable":
+                    enable_start = t
+                if kind == "span" or (kind == "enable" and now.half_span != epoch.settings[t - 1].channels[c].half_span):
+                    restart = t
+                if not now.enable:
+                    continue
+                read_delay = now.read_delay
+                half = now.half_span
+                load = t - 1
+                first = max(t - 2, 0)
+
+                # pairs without history or coded 11, under the new settings
+                k_first = first_counted_word(c, enable_start, restart)
+                last_forced = -1
+                reset_pair = None
+                if known is not None:
+                    reset_pair = 2 * known - 1 + 2 * epoch.settings[known + 79].channels[c].half_span \
+                        if known + 79 < end else None
+                    if reset_pair is not None:
+                        last_forced = reset_pair
+                span_pair = None
+                if restart is not None:
+                    span_pair = 2 * (restart - 80) + 1 + 2 * epoch.settings[restart].channels[c].half_span
+                    last_forced = max(last_forced, span_pair)
+                last = last_strobe_up_to(max(32 * k_first - 1, last_forced), read_delay)
+                unwritten_last = last_strobe_up_to(32 * k_first - 1, read_delay)
+
+                if kind == "delay":
+                    frame = ceil_div(load + 1 - 8 - c, 16)
+                    last = max(last, 16 * frame + 31)
+                horizon = last + 64
+                if known is None or reset_pair is None or not 225 <= read_delay <= 7904 \
+                        or horizon + 3 >= end or not constant_until(epoch, c, t, horizon + 2):
+                    skipped += 1
+                    continue
+
+                seen = {n: classes[n] for n in classes if first <= n <= horizon}
+                inside = [n for n in seen if n <= last]
+                outside = [n for n in seen if n > last]
+                if any(seen[n] != "map" for n in outside):
+                    raise AssertionError(f"epoch {number} channel {c}: {kind} in cycle {t}, strobe edges after {last} "
+                                         f"without history or coded 11")
+                if kind == "delay":
+                    run = [n for n in inside if seen[n] != "map"]
+                    length = max(run) - first + 1 if run else 0
+                    formula = 16 * frame + 31 - (load - 1) + 1
+                    if length > max(formula, last - first + 1):
+                        raise AssertionError(f"epoch {number} channel {c}: DELAY change in cycle {t}, run {length} above {formula}")
+                else:
+                    if any(seen[n] == "map" for n in inside):
+                        raise AssertionError(f"epoch {number} channel {c}: {kind} in cycle {t}, a map code inside strobe "
+                                             f"edges {first} to {last}")
+                    if any((seen[n] == "none") != (n <= unwritten_last) for n in inside):
+                        raise AssertionError(f"epoch {number} channel {c}: {kind} in cycle {t}, look-ups without history "
+                                             f"other than up to strobe edge {unwritten_last}")
+                    length = last - first + 1
+                    formula = window_formula(kind, c, t, enable_start, restart, read_delay, half, known, k_first,
+                                             epoch.settings[known + 79].channels[c].half_span)
+                    if formula is not None and formula != length:
+                        raise AssertionError(f"epoch {number} channel {c}: {kind} in cycle {t}, run of {length} strobe "
+                                             f"cycles against the specification's {formula}")
+                miss = sum(1 for n in inside if seen[n] == "none" and aligner_outcome(aligner, n) == MISS)
+                if kind == "enable" and miss:
+                    raise AssertionError(f"epoch {number} channel {c}: enable in cycle {t} sets the miss bit")
+                rows.append({
+                    "epoch": number, "channel": c, "kind": kind,
+                    "after_reset": number > 0 and kind == "enable" and t == first_enable,
+                    "pending": t == 1, "load": load, "read_delay": read_delay, "half": half, "first": first,
+                    "last": last, "bound": length if formula is None else formula, "length": length,
+                    "samples": len([n for n in inside if seen[n] != "map"]),
+                    "forced": sum(1 for n in inside if seen[n] == "forced"), "miss": miss,
+                    "unwritten": sum(1 for n in inside if seen[n] == "none") - miss,
+                    "exact": (last in seen or kind == "delay") and (last + 1) in seen,
+                })
+    return rows, skipped
+
+
+def aligner_outcome(aligner, n):
+    return next(outcome for m, pair, outcome in aligner.lookups if m == n)
+
+
+def window_formula(kind, c, t, enable_start, restart, read_delay, half, known, k_first, reset_half):
+    """Length W of a run in strobe cycles as the specification writes it for its case, or None for a
+    case that it does not write out."""
+    load = t - 1
+    half_dn = ceil_div(read_delay, 2)
+    reset_pair = 2 * known - 1 + 2 * reset_half
+    if kind == "enable" and t == 1:
+        return half_dn + known + half if reset_half == half else None
+    if kind == "enable" and restart != t:
+        enable_word = ceil_div(max(t, core.FRESH_CYCLE + 1) - 96 - c, 16)
+        if restart is not None and restart + 16 + c > max(t, core.FRESH_CYCLE + 1):
+            return None
+        if 32 * enable_word - 1 >= reset_pair:
+            return 16 * enable_word + half_dn - t + 2
+        return max(16 * enable_word + half_dn, ceil_div(reset_pair + 1 + read_delay, 2)) - load + 1
+    if kind == "span" and enable_start is not None and enable_start + 16 + c <= t:
+        first_word = ceil_div(load - 79, 16)
+        last_pair = max(32 * first_word - 1, 2 * load - 157 + 2 * half)
+        if reset_pair > last_pair:
+            return None
+        return ceil_div(last_pair + 1 + read_delay, 2) - load + 1
+    return None
 
 
 def stale_pairs(result):
@@ -1340,6 +1531,32 @@ def stale_pairs(result):
                 if outcome == HIT:
                     raise AssertionError(f"epoch {number} channel {c}: strobe cycle {n} hits a pair from before the reset")
                 count += 1
+    return count
+
+
+def undecided_lookups(result):
+    """Look-ups whose window, pairs r - 2H to r, reaches back before the core reset, the envelope's
+    first known code or the last change of H served. Each must return 11. Returns their count and
+    raises on the first that does not."""
+    count = 0
+    for number, epoch in enumerate(result.core.epochs):
+        known = first_known_cycle(epoch)
+        for c, aligner in enumerate(epoch.aligners):
+            restarts = [t for t, kind in settings_changes(epoch, c) if kind == "span"]
+            for n, pair, outcome in aligner.lookups:
+                settings = epoch.settings[n + 2].channels[c]
+                position = unwrapped_pair(pair, n, settings.read_delay)
+                oldest = position - 2 * settings.half_span
+                served = [t for t in restarts if t - 2 <= n]
+                limit = 2 * known - 1 if known is not None else position
+                if served:
+                    limit = max(limit, 2 * (served[-1] - 80) + 1)
+                if oldest > limit:
+                    continue
+                count += 1
+                if aligner.lookup_codes[n][0] != ERASED:
+                    raise AssertionError(f"epoch {number} channel {c}: strobe edge {n} reads pair {position}, whose "
+                                         f"window reaches back to pair {oldest}, as {aligner.lookup_codes[n][0]:02b}")
     return count
 
 
@@ -1359,87 +1576,6 @@ def enable_cycles(epoch, channel):
             found.append(n)
         previous = enable
     return found
-
-
-def history_windows(result):
-    """For every enable of every channel, the look-ups without history that follow it, held to their
-    derived window. Every strobe inside it finds no history and those of the next 64 cycles find it.
-    An enable whose DELAY - H lies outside the group delay range, or changes before the window has
-    been checked, is skipped. Returns a row for each window checked, and the count skipped."""
-    rows = []
-    skipped = 0
-    for number, epoch in enumerate(result.core.epochs):
-        end = len(epoch.settings)
-        for c, aligner in enumerate(epoch.aligners):
-            for index, enable in enumerate(enable_cycles(epoch, c)):
-                read_delay = epoch.settings[enable].channels[c].read_delay
-                first, last = reset_window(c, read_delay, enable)
-                horizon = last + 64
-                if not 225 <= read_delay <= 7904 or horizon + 3 >= end or not constant_until(epoch, c, enable, horizon + 2):
-                    skipped += 1
-                    continue
-                inside = [outcome for n, pair, outcome in aligner.lookups if first <= n <= last]
-                after = [outcome for n, pair, outcome in aligner.lookups if last < n <= horizon]
-                early = index == 0 and any(n < first for n, pair, outcome in aligner.lookups)
-                if early or HIT in inside or any(outcome != HIT for outcome in after):
-                    raise AssertionError(
-                        f"epoch {number} channel {c}: look-ups without history differ from strobe cycles {first} to "
-                        f"{last} (enabled from cycle {enable}, DELAY - H {read_delay})")
-                bound = reset_bound(c, read_delay)
-                if last - first + 1 > bound:
-                    raise AssertionError(f"epoch {number} channel {c}: strobe cycles {first} to {last} without history, bound {bound}")
-                rows.append({
-                    "epoch": number, "channel": c, "after_reset": index == 0 and number > 0, "pending": enable <= 2,
-                    "load": enable - 1, "read_delay": read_delay, "first": first, "last": last, "bound": bound,
-                    "samples": len(inside), "miss": inside.count(MISS), "unwritten": inside.count(UNWRITTEN),
-                })
-    return rows, skipped
-
-
-def revision_02_run(stim):
-    """The same run with every word counted from the enable on, as in revision 0x02."""
-    fresh = core.FRESH_CYCLE
-    core.FRESH_CYCLE = -1
-    try:
-        return simulate(stim)
-    finally:
-        core.FRESH_CYCLE = fresh
-
-
-def only_stale_pairs_differ(result):
-    """Against revision 0x02, only look-ups of pairs from before the reset, and on channel 0 of the
-    first word after it, change from a hit to an unwritten read, with code 11 on the port. The ring
-    differs only in the unwritten bits of STATUS."""
-    old_block, old_core_out, old_ring_out = revision_02_run(result.stim)
-    changed = set()
-    for epoch, old_epoch in zip(result.core.epochs, old_block.core.epochs):
-        for c, (aligner, old_aligner) in enumerate(zip(epoch.aligners, old_epoch.aligners)):
-            for (n, pair, outcome), (old_n, old_pair, old_outcome) in zip(aligner.lookups, old_aligner.lookups):
-                if (n, pair) != (old_n, old_pair):
-                    return False
-                if outcome == old_outcome:
-                    continue
-                read_delay = epoch.settings[n + 2].channels[c].read_delay
-                position = unwrapped_pair(pair, n, read_delay)
-                stale = position < 0 or (c == 0 and position < 32)
-                if not (stale and old_outcome == HIT and outcome == UNWRITTEN):
-                    return False
-                changed.add((epoch.start_line + n + 5, c))
-    if not changed:
-        return False
-
-    for line, (new, old) in enumerate(zip(result.core_out, old_core_out)):
-        if new == old:
-            continue
-        if new is None or old is None or new[:3] != old[:3]:
-            return False
-        for c in range(reg.NUM_CHANNELS):
-            if new[3] >> (2 * c) & 3 != old[3] >> (2 * c) & 3 and ((line, c) not in changed or new[3] >> (2 * c) & 3 != ERASED):
-                return False
-    for new, old in zip(result.ring_out, old_ring_out):
-        if new != old and (new is None or old is None or new[0] != old[0] or (new[1] ^ old[1]) & ~0x00FF):
-            return False
-    return True
 
 
 def commit_crossing(stim, line):
@@ -1495,7 +1631,7 @@ STALE_CHANNELS = {
 }
 STALE_STATUS = reg.STATUS_CORE_RESET
 for _c in STALE_CHANNELS:
-    STALE_STATUS |= reg.status_miss(_c) | reg.status_unwritten(_c)
+    STALE_STATUS |= reg.status_unwritten(_c)
 
 
 def stale_traffic(stim, rng, first):
@@ -1585,7 +1721,7 @@ def stale_commit_section():
         return found
 
     def worst_reached(r):
-        rows, _ = history_windows(r)
+        rows, _ = restart_windows(r)
         pending = [epoch_of(r, start) for edge, start, reload, status in segments if reload]
         pending += [epoch_of(r, start) for cycle, start, status in ends if cycle < 2]
         for number in pending:
@@ -1602,13 +1738,13 @@ def stale_commit_section():
             epoch = r.core.epochs[epoch_of(r, start)]
             for c in STALE_CHANNELS:
                 outcome = next((o for n, pair, o in epoch.aligners[c].lookups if n == 0), None)
-                if outcome != (MISS if reload else None):
+                if outcome != (UNWRITTEN if reload else None):
                     return False
         return True
 
     def status_after_each(r):
         frames = [s[3] for s in segments] + [e[2] for e in ends]
-        return all(status_bits(r, frame, STALE_STATUS) for frame in frames)
+        return all(status_bits(r, frame, STALE_STATUS) and status_clear(r, frame, MISS_STATUS) for frame in frames)
 
     def marks_after_each(r):
         starts = [s[1] for s in segments] + [e[1] for e in ends]
@@ -1621,7 +1757,8 @@ def stale_commit_section():
     stim.expect("clearing edges on eight or more phases of the map frame", lambda r: len(phases(r)) >= 8)
     stim.expect("erasures exactly at the look-ups without history", erased_exactly_there)
     stim.expect("pairs from before each reset never hit", lambda r: stale_pairs(r) > 0)
-    stim.expect("only pairs from before the reset differ from revision 0x02", only_stale_pairs_differ)
+    stim.expect("every look-up whose window reaches back before the reset or the warm-up returns 11",
+                lambda r: undecided_lookups(r) > 0)
     stim.expect("strobes of every cycle reach the bound after every reset with a pending commit", worst_reached)
     stim.expect("first-cycle strobes miss where the commit loads by cycle 1, and give nothing otherwise", first_cycle_strobes)
     stim.expect("status after each reset shows the reset, misses and unwritten reads", status_after_each)
@@ -1716,7 +1853,7 @@ def stale_enable_section():
         return before is not None and after is not None and before & LOOKUP_STATUS and after == before & ~reg.STATUS_CORE_RESET
 
     def windows_after_enables(r):
-        rows, _ = history_windows(r)
+        rows, _ = restart_windows(r)
         for cycle, start, load, status in enables:
             found = rows_of(rows, epoch_of(r, start))
             if sorted(found) != sorted(STALE_CHANNELS) or any(row["pending"] or not row["after_reset"] for row in found.values()):
@@ -1737,10 +1874,11 @@ def stale_enable_section():
         not [load for load in r.core.loads if both_start - 40 <= load < last_load] and last_load in r.core.loads))
     stim.expect("erasures exactly at the look-ups without history", erased_exactly_there)
     stim.expect("pairs from before each reset never hit", lambda r: stale_pairs(r) > 0)
-    stim.expect("only pairs from before the reset differ from revision 0x02", only_stale_pairs_differ)
+    stim.expect("every look-up whose window reaches back before the reset or the warm-up returns 11",
+                lambda r: undecided_lookups(r) > 0)
     stim.expect("every enabled channel's window checked after each reset", windows_after_enables)
     def status_as_windows(r):
-        rows, _ = history_windows(r)
+        rows, _ = restart_windows(r)
         for cycle, start, load, status in enables:
             bits = reg.STATUS_CORE_RESET
             for c, row in rows_of(rows, epoch_of(r, start)).items():
@@ -1807,7 +1945,7 @@ def span_two_commits_section():
         return not any(r.core_out[line][2] & 0xF for line in range(disable_load + 4, enable_load + 4))
 
     def windows_after_enable(r):
-        rows, _ = history_windows(r)
+        rows, _ = restart_windows(r)
         return all(any(row["channel"] == c and row["load"] == enable_load - EPOCH_START for row in rows) for c in channels)
 
     stim.expect("both commits load where predicted", lambda r: {disable_load, enable_load} <= set(r.core.loads))
@@ -1819,53 +1957,17 @@ def span_two_commits_section():
     return stim
 
 
-def widened_marks(stim, epoch, channel, read_delay, half, span):
-    """First and last strobe index that a run of blanked samples marks when its pairs are widened
-    with H = half and read at DELAY - H = read_delay, or None."""
-    start = epoch.start_line
-    low = start + (span[0] / 2 + read_delay) / 2
-    high = start + (span[1] / 2 + 2 * half + read_delay) / 2
-    indices = ChannelStrobes(stim, channel).index_range(low, high, start, stim.core_lines - 5)
-    return (indices[0], indices[-1]) if indices else None
-
-
-def old_span_events(stim, block, core_out, channel, load, old_half, cycles):
-    """The events whose pairs were widened with the old span and are read with the new DELAY - H,
-    as (entry, samples). Their marks start where the new span puts them and end 2H_old pairs after
-    the event. Only events whose marks and neighbours all read the map after the commit are taken."""
-    epoch = block.core.epochs[0]
-    start = epoch.start_line
-    strobes = ChannelStrobes(stim, channel)
-    read_delay = epoch.settings[load - start + 1].channels[channel].read_delay
-    lookups = {n: outcome for n, pair, outcome in epoch.aligners[channel].lookups}
-    found = []
-    for span in blank_spans(epoch):
-        marked = widened_marks(stim, epoch, channel, read_delay, old_half, span)
-        if span[0] // 4 not in cycles or marked is None:
-            continue
-        first, last = marked
-        indices = range(first - ISOLATION, last + ISOLATION + 1)
-        if any(lookups.get(strobes.lines[i] - start) != HIT for i in indices):
-            continue
-        marks = [i for i in indices if core_out[strobes.lines[i] + 5][2] >> channel & 1
-                 and core_out[strobes.lines[i] + 5][3] >> (2 * channel) & 1]
-        if not marks or marks[-1] - marks[0] + 1 != len(marks) or max(abs(marks[0] - first), abs(marks[-1] - last)) > 1:
-            raise AssertionError(f"channel {channel}: old-span marks {marks[:1]}..{marks[-1:]}, ideal {first}..{last}")
-        found.append(((channel, IMPULSE, first, last), span))
-    return found
-
-
 def span_widen_section():
     rng = random.Random(1019)
-    stim = Stimulus(9000)
+    stim = Stimulus(12000)
     power_up(stim)
     narrow = {0: 8, 1: 16, 2: 0, 3: 4}
-    wide = {0: 200, 1: 600, 2: 64, 3: 1000}
+    wide = {0: 200, 1: 600, 2: 1, 3: 4095}
     channels = {
         0: (1, narrow[0], 1600, 4096),
         1: (1, narrow[1], 2400, rate_inc(OFDM)),
         2: (1, narrow[2], 1200, 6144),
-        3: (1, narrow[3], 2000, 4096),
+        3: (1, narrow[3], 4400, 4096),
     }
     configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels)
     noise(stim, rng, 900, stim.core_lines, 200)
@@ -1876,78 +1978,62 @@ def span_widen_section():
     for line in range(1700, 3000, 450):
         impulse(stim, rng, line, 4, amplitude=1900)
 
-    # SPAN widened on the enabled channels
+    # SPAN widened on the enabled channels: 0 to 1 on channel 2 keeps H, 4,095 on channel 3 is the largest.
+    # Channel 3 loads it in its read set-up cycle, so the read that still uses the old Dn lands after the
+    # restart and its strobes miss for one word.
+    ring_at_core(stim, 3500)
+    stim.commit(clear=1)
     ring_at_core(stim, 4000)
     for c in channels:
         stim.write(reg.ch_control(c), control_word(1, wide[c]))
     load = predicted_load(stim, stim.commit())
 
-    # events widened with the old span just before the load, read with the new DELAY - H after it,
-    # and events after it marked with the new span
-    window = [load - 100, load - 280, load - 460, load - 640]
-    for line in window:
+    # events widened with the old span just before the load, and events after it
+    for line in (load - 100, load - 280, load - 460, load - 640):
         impulse(stim, rng, line, 4, amplitude=1900)
-    after = list(range(load + 400, stim.core_lines - 1400, 900))
+    after = list(range(load + 3400, stim.core_lines - 1400, 900))
     for line in after:
         impulse(stim, rng, line, 4, amplitude=1900)
+    ring_at_core(stim, load + 3400)
+    status = stim.read(reg.STATUS)
+    stim.commit(clear=1)
     ring_at_core(stim, stim.core_lines - 200)
     stim.read(reg.STATUS)
 
-    def old_cycles(c):
-        """Event cycles whose pairs are read with the new DELAY - H after the misses, widened with the old span."""
-        read_delay = channels[c][2] - (wide[c] >> 1)
-        earliest = load + 41 - c - (read_delay + 1) // 2 + 8
-        return range(earliest - EPOCH_START, load - 80 - EPOCH_START)
+    restarted = [c for c in channels if narrow[c] >> 1 != wide[c] >> 1]
 
-    old_found = []
+    def span_rows(r):
+        rows, _ = restart_windows(r)
+        found = {row["channel"]: row for row in rows if row["kind"] == "span" and row["load"] == load - EPOCH_START}
+        return found
 
-    def old_entries(block, core_out):
-        for c in channels:
-            old_found.extend(old_span_events(stim, block, core_out, c, load, narrow[c] >> 1, old_cycles(c)))
-        return [entry for entry, span in old_found]
-
-    stim.entry_builders.append(old_entries)
-
-    def old_span_window(r, c):
-        """Strobes from the one before the load up to cycle L - 80 + ceil(Dn / 2) read pairs widened with
-        the old span, and every later strobe pairs widened with the new one."""
+    def old_pairs_unread(r):
+        """No strobe served by the new settings reads a pair widened with the old H from the map."""
         epoch = r.core.epochs[0]
-        cycle = load - epoch.start_line
-        read_delay = channels[c][2] - (wide[c] >> 1)
-        last_old = cycle - 80 + (read_delay + 1) // 2
-        for n, pair, outcome in epoch.aligners[c].lookups:
-            if n < cycle - 1:
-                continue
-            pair_cycle = unwrapped_pair(pair, n, read_delay) >> 1
-            half = epoch.settings[pair_cycle + 80].channels[c].half_span
-            if half != (narrow[c] >> 1 if n <= last_old else wide[c] >> 1):
-                return False
-            if n >= cycle + 40 - c and outcome != HIT:
-                return False
-        return True
-
-    def old_marks_found(r):
-        counts = Counter(entry[0] for entry, span in old_found)
-        return all(counts[c] >= 3 for c in channels) and all(entry in r.entries for entry, span in old_found)
-
-    def new_span_differs(r):
-        epoch = r.core.epochs[0]
-        for (c, kind, first, last), span in old_found:
+        change = load - epoch.start_line + 1
+        for c in restarted:
             read_delay = channels[c][2] - (wide[c] >> 1)
-            if widened_marks(stim, epoch, c, read_delay, wide[c] >> 1, span)[1] - last < 4:
-                return False
+            for n, pair, outcome in epoch.aligners[c].lookups:
+                if n >= change - 2 and unwrapped_pair(pair, n, read_delay) <= 2 * (change - 80) + 1 and outcome == HIT:
+                    return False
         return True
+
+    def kept_on_channel_two(r):
+        epoch = r.core.epochs[0]
+        return all(outcome == HIT for n, pair, outcome in epoch.aligners[2].lookups if n >= load - epoch.start_line - 200)
 
     stim.expect("the commit loads where predicted", lambda r: load in r.core.loads)
-    stim.expect("misses only in the derived window after the load", lambda r: all(
-        r.outcomes(r.core.epochs[0], c, load - EPOCH_START + 40 - c)[MISS] == 0 for c in channels))
-    stim.expect("old-span pairs read up to L - 80 + ceil(Dn / 2), new-span pairs after", lambda r: all(
-        old_span_window(r, c) for c in channels))
-    stim.expect("three or more old-span events on every channel", old_marks_found)
-    stim.expect("the new span would mark those events four or more channel samples longer", new_span_differs)
+    stim.expect("a restart window of the derived length on every channel whose H changes, none on channel 2",
+                lambda r: sorted(span_rows(r)) == restarted and all(row["samples"] == row["length"] for c, row in span_rows(r).items() if c in (0, 3)))
+    stim.expect("no pair widened with the old H is read after the change", old_pairs_unread)
+    stim.expect("every look-up whose window reaches back before the change returns 11", lambda r: undecided_lookups(r) > 0)
+    stim.expect("SPAN 0 to 1 keeps the history of channel 2", kept_on_channel_two)
     stim.expect("events after the window are marked with the new span", lambda r: all(
-        r.entries_near(c, IMPULSE, line + (channels[c][2] - (wide[c] >> 1)) // 2, 40) for line in after for c in channels))
-    stim.expect("erasures exactly at the look-ups without history", erased_exactly_there)
+        r.entries_near(c, IMPULSE, line + (channels[c][2] - (wide[c] >> 1)) // 2, 40) for line in after for c in (0, 1)))
+    stim.expect("status after the change shows unwritten reads on the restarted channels and nothing on channel 2", lambda r: (
+        status_bits(r, status, sum(reg.status_unwritten(c) for c in restarted) | reg.status_miss(3))
+        and status_clear(r, status, reg.status_unwritten(2) | reg.status_miss(2) | reg.status_miss(0) | reg.status_miss(1))))
+    stim.expect("erasures exactly at the look-ups without history or with a forced 11", erased_exactly_there)
     return stim
 
 
@@ -2050,7 +2136,8 @@ def build(name):
     if sections:
         result.entries = as_in_sections(result, sections)
     stale = stale_pairs(result)
-    windows, skipped = history_windows(result)
+    undecided = undecided_lookups(result)
+    windows, skipped = restart_windows(result)
     write_case(os.path.join(CASES, name), stim, result.core_out, result.ring_out, result.entries)
     return {
         "name": name,
@@ -2062,6 +2149,7 @@ def build(name):
         "ring_writes": len(result.ring.writes),
         "refused": sum(1 for write in result.ring.writes if write[3]),
         "stale": stale,
+        "undecided": undecided,
         "windows": windows,
         "skipped": skipped,
         "seconds": time.time() - started,
@@ -2086,6 +2174,7 @@ def main():
             f"{result['name']:18s} core {result['core_lines']:6d}  ring {result['ring_lines']:5d}  "
             f"events {result['events']:3d}  alignment {result['alignment_error']}  loads {result['loads']:3d}  "
             f"ring writes {result['ring_writes']:3d} refused {result['refused']:2d}  stale pairs {result['stale']:5d}  "
+            f"undecided {result['undecided']:5d}  "
             f"windows {len(result['windows']):3d} ({result['skipped']} skipped)  {result['seconds']:.1f} s"
         )
     print(f"total core lines {total}")

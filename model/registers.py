@@ -25,7 +25,7 @@ def ch_phase_inc(channel):
     return 0x12 + 4 * channel
 
 
-REVISION = 0x03
+REVISION = 0x10
 ID_VALUE = 0x4A460000 | (REVISION << 8) | NUM_CHANNELS
 
 # STATUS BITS
