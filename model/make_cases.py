@@ -2063,6 +2063,7 @@ def folded(*builders):
             getattr(stim, name)[ring_offset:ring_offset + len(values)] = values
         for c, times in section.sample_times.items():
             stim.sample_times.setdefault(c, {}).update({k + offset: t + offset for k, t in times.items()})
+        stim.status_reads += [frame + ring_offset for frame in section.status_reads if frame + ring_offset < stim.ring_lines]
     stim.sections = sections
     return stim
 
@@ -2122,6 +2123,47 @@ CASE_BUILDERS = {
 }
 
 
+def run_parts(name, result):
+    """The parts of a run, each section of a folded run or else the whole run, with the counts that the
+    bench checks at each part's end, and every STATUS read with the part that holds it."""
+    stim = result.stim
+    if stim.sections:
+        bounds = [(section_name.removesuffix("_section"), offset, offset // SECTION_LINES * SECTION_RING_LINES)
+                  for section_name, offset, section in stim.sections]
+    else:
+        bounds = [(name, 0, 0)]
+    parts = []
+    for index, (part_name, first_core, first_ring) in enumerate(bounds):
+        last_core = bounds[index + 1][1] - 1 if index + 1 < len(bounds) else stim.core_lines - 1
+        last_ring = bounds[index + 1][2] - 1 if index + 1 < len(bounds) else stim.ring_lines - 1
+        counts = {key: [0] * reg.NUM_CHANNELS for key in ("erasures", "erased", "impulse_marks")}
+        for k in range(max(first_core, FIRST_DEFINED_LINE), last_core + 1):
+            valid, codes = result.core_out[k][2], result.core_out[k][3]
+            for c in range(reg.NUM_CHANNELS):
+                if valid >> c & 1:
+                    code = codes >> (2 * c) & 3
+                    counts["erasures"][c] += 1
+                    counts["erased"][c] += code == ERASED
+                    counts["impulse_marks"][c] += code & 1
+        parts.append({"name": part_name, "first_core": first_core, "last_core": last_core, "first_ring": first_ring,
+                      "last_ring": last_ring, "events": 0, "status_reads": 0, **counts})
+
+    def part_of(line, key):
+        return next(i for i, part in enumerate(parts) if part["first_" + key] <= line <= part["last_" + key])
+
+    for c, kind, first, last in result.entries:
+        parts[part_of(result.strobe_lines[c][first], "core")]["events"] += 1
+    status = []
+    for frame in sorted(stim.status_reads):
+        value = result.read_value(frame) if frame + 3 < stim.ring_lines else None
+        if value is None:
+            continue
+        part = part_of(frame, "ring")
+        parts[part]["status_reads"] += 1
+        status.append((part, frame, value))
+    return parts, status
+
+
 def build(name):
     started = time.time()
     stim = CASE_BUILDERS[name]()
@@ -2138,7 +2180,8 @@ def build(name):
     stale = stale_pairs(result)
     undecided = undecided_lookups(result)
     windows, skipped = restart_windows(result)
-    write_case(os.path.join(CASES, name), stim, result.core_out, result.ring_out, result.entries)
+    parts, status = run_parts(name, result)
+    write_case(os.path.join(CASES, name), stim, result.core_out, result.ring_out, result.entries, parts, status)
     return {
         "name": name,
         "core_lines": stim.core_lines,

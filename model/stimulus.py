@@ -2,7 +2,7 @@ import math
 
 from block import CORE_PERIOD_PS, RING_PERIOD_PS, core_edge_time, ring_edge_time, ring_lines_for
 from core import join_lanes
-from registers import COMMIT, RING_NODE
+from registers import COMMIT, RING_NODE, STATUS
 
 CORE_HZ = 1.0625e9
 PAIRS_PER_SECOND = 2.125e9
@@ -35,6 +35,7 @@ class Stimulus:
         self.expectations = []
         self.entry_builders = []  # more event entries, each built from the simulated run
         self.sections = []  # (builder name, first core line, stimulus) of runs folded into this one
+        self.status_reads = []  # ring line of beat 0 of every STATUS read of this node
 
     # CLOCK CONVERSIONS
     def ring_line_after(self, core_line):
@@ -79,6 +80,8 @@ class Stimulus:
 
     def read(self, address, node=RING_NODE, idle=1, filler=0):
         start = self.cursor
+        if address == STATUS and node == RING_NODE:
+            self.status_reads.append(start)
         self.ring_beats([self.header(address, 0, node), filler >> 16, filler & 0xFFFF], idle)
         return start
 

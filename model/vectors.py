@@ -32,7 +32,23 @@ def event_line(channel, kind, first, last):
     return f"{channel:02x}{kind:02x}{first:06x}{last:06x}"
 
 
-def write_case(folder, stim, core_out, ring_out, events):
+def part_line(part):
+    name = part["name"].encode("ascii")
+    if len(name) > 16:
+        raise ValueError(f"part name {part['name']} is longer than 16 characters")
+    fields = f"{int.from_bytes(name, 'big'):032x}"
+    fields += "".join(f"{part[key]:08x}" for key in ("first_core", "last_core", "first_ring", "last_ring"))
+    fields += f"{part['events']:04x}{part['status_reads']:04x}"
+    for key in ("erasures", "erased", "impulse_marks"):
+        fields += "".join(f"{part[key][c]:04x}" for c in reversed(range(len(part[key]))))
+    return fields
+
+
+def status_line(part, line, value):
+    return f"{part:02x}{line:08x}{value:08x}"
+
+
+def write_case(folder, stim, core_out, ring_out, events, parts, status):
     os.makedirs(folder, exist_ok=True)
     core_first = first_checked_line(stim.core_rst)
     ring_first = first_checked_line(stim.ring_rst)
@@ -49,7 +65,14 @@ def write_case(folder, stim, core_out, ring_out, events):
     with open(os.path.join(folder, "events.hex"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
-    meta = [stim.core_lines, stim.ring_lines, len(events), stim.core_period, RING_PERIOD_PS]
+    with open(os.path.join(folder, "parts.hex"), "w") as handle:
+        handle.write("\n".join(part_line(part) for part in parts) + "\n")
+
+    lines = [status_line(*read) for read in status] or ["0" * 18]
+    with open(os.path.join(folder, "status.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    meta = [stim.core_lines, stim.ring_lines, len(events), stim.core_period, RING_PERIOD_PS, len(parts), len(status)]
     with open(os.path.join(folder, "meta.hex"), "w") as handle:
         handle.write("\n".join(f"{value:08x}" for value in meta) + "\n")
 

@@ -74,7 +74,8 @@ def main():
         if not check(result):
             print(f"make_history_gate_case: FAIL, {NAME}: {text}")
             return 1
-    write_case(os.path.join(args.out, NAME), stim, core_out, ring_out, entries)
+    parts, status = cases.run_parts(NAME, result)
+    write_case(os.path.join(args.out, NAME), stim, core_out, ring_out, entries, parts, status)
     print(f"make_history_gate_case: {NAME}, {stim.core_lines} core lines, idle gaps {', '.join(map(str, GAPS))} "
           f"after the resets, in {os.path.join(args.out, NAME)}")
     return 0

@@ -85,7 +85,8 @@ def main():
         if not check(result):
             print(f"make_map_clock_case: FAIL, {NAME}: {text}")
             return 1
-    write_case(os.path.join(args.out, NAME), stim, core_out, ring_out, entries)
+    parts, status = cases.run_parts(NAME, result)
+    write_case(os.path.join(args.out, NAME), stim, core_out, ring_out, entries, parts, status)
     print(f"make_map_clock_case: {NAME}, {stim.core_lines} core lines, channel {CHANNEL} delay loads on lines "
           f"{', '.join(map(str, loads))}, impulses in words {', '.join(str(word) for word, _ in marked)}, "
           f"in {os.path.join(args.out, NAME)}")

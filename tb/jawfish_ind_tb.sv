@@ -14,7 +14,10 @@ module jawfish_ind_tb;
   localparam int ERASURE_LATENCY    = 5;    // core cycles, ch_strobe to ch_erasure_valid
   localparam int CORE_RESET_MIN     = 32;   // core_clk edges with the pin low
   localparam int RING_RESET_MIN     = 4;    // ring_clk edges with the pin low
-  localparam int MAX_MISMATCHES     = 20;
+  localparam int MAX_PARTS          = 64;
+  localparam int MAX_STATUS_READS   = 1024;
+  localparam int MAX_PRINTED        = 200;  // mismatch lines in a run
+  localparam int PART_PRINTED       = 10;   // mismatch lines in a part
   localparam int EVENT_SEARCH       = 16;   // channel samples either side of an ideal mark
   localparam int EVENT_TOLERANCE    = 1;    // channel samples
   localparam logic [1:0] ERASED     = 2'b11;  // code of a pair without history, from revision 0x02
@@ -47,6 +50,26 @@ module jawfish_ind_tb;
     logic [23:0] first;
     logic [23:0] last;
   } event_line_t;
+
+  // A part is a stretch of the run with checks of its own, judged when its last core line has passed.
+  typedef struct packed {
+    logic [127:0]                 name;           // ASCII, right-aligned
+    logic [31:0]                  first_core;
+    logic [31:0]                  last_core;
+    logic [31:0]                  first_ring;
+    logic [31:0]                  last_ring;
+    logic [15:0]                  events;
+    logic [15:0]                  status_reads;
+    logic [16*NUM_CHANNELS-1:0]   erasures;       // channel c at [16c+15:16c]
+    logic [16*NUM_CHANNELS-1:0]   erased;         // code 11
+    logic [16*NUM_CHANNELS-1:0]   impulse_marks;  // code bit 0 set
+  } part_line_t;
+
+  typedef struct packed {
+    logic [7:0]  part;
+    logic [31:0] line;     // ring line of the read's beat 0
+    logic [31:0] value;
+  } status_line_t;
 
   // DUT PORTS
   logic                      core_clk = 1'b0;
@@ -99,17 +122,22 @@ module jawfish_ind_tb;
   int    core_lines = 0;
   int    ring_lines = 0;
   int    event_lines = 0;
+  int    part_lines = 0;
+  int    status_lines = 0;
 
   // VECTORS
-  logic [31:0]  meta [5];
+  logic [31:0]  meta [7];
   logic [143:0] core_vector [MAX_CORE_LINES];
   logic [47:0]  ring_vector [MAX_RING_LINES];
   logic [63:0]  event_vector [MAX_EVENTS];
+  logic [671:0] part_vector [MAX_PARTS];
+  logic [71:0]  status_vector [MAX_STATUS_READS];
 
   // RESULTS
   // Every variable has a start value, because gate-level runs fill the others with ones or noise.
   int  failures = 0;
   int  mismatches = 0;
+  int  printed = 0;
   int  core_checked = 0;
   int  ring_checked = 0;
   bit  core_done = 1'b0;
@@ -128,6 +156,19 @@ module jawfish_ind_tb;
   bit  dut_blk_valid [MAX_CORE_LINES];
   bit  mark_seen [NUM_CHANNELS][MAX_CORE_LINES];
   logic [1:0] mark_code [NUM_CHANNELS][MAX_CORE_LINES];
+  int  strobe_line [NUM_CHANNELS][MAX_CORE_LINES];
+
+  // PART STATE
+  int  core_part = 0;
+  int  status_next = 0;
+  logic [15:0] status_high = '0;
+  int  part_failures [MAX_PARTS] = '{default: 0};
+  int  part_printed [MAX_PARTS] = '{default: 0};
+  int  part_status_checked [MAX_PARTS] = '{default: 0};
+  int  part_events_checked [MAX_PARTS] = '{default: 0};
+  int  part_erasures [NUM_CHANNELS] = '{default: 0};
+  int  part_erased [NUM_CHANNELS] = '{default: 0};
+  int  part_impulse [NUM_CHANNELS] = '{default: 0};
 
   always @(posedge core_clk) core_edges++;
   always @(posedge ring_clk) ring_edges++;
@@ -153,26 +194,57 @@ module jawfish_ind_tb;
     $display("FAIL %s", message);
   endfunction
 
-  // A mismatch is one signal in one cycle; the run stops at the limit.
-  function automatic void mismatch(string domain, int cycle, string signal, logic [63:0] expected, logic [63:0] got);
+  // PARTS
+  function automatic part_line_t part_at(int index);
+    return part_line_t'(part_vector[index]);
+  endfunction
+
+  function automatic string part_name(int index);
+    part_line_t part;
+    string      name;
+
+    part = part_at(index);
+    name = "";
+    for (int i = 15; i >= 0; i--)
+      if (part.name[8*i +: 8] != 8'h00)
+        name = {name, string'(part.name[8*i +: 8])};
+    return name;
+  endfunction
+
+  function automatic int part_of_line(string domain, int line);
+    for (int p = 0; p < part_lines; p++) begin
+      part_line_t part;
+      part = part_at(p);
+      if (domain == "core" && line >= int'(part.first_core) && line <= int'(part.last_core))
+        return p;
+      if (domain == "ring" && line >= int'(part.first_ring) && line <= int'(part.last_ring))
+        return p;
+    end
+    return 0;
+  endfunction
+
+  // A failure inside a part counts against that part. Printing stops at the limits, the run goes on.
+  function automatic void part_failure(int part, string message);
     failures++;
-    mismatches++;
-    $display("MISMATCH %s cycle %0d%s %s expected 0x%0h got 0x%0h",
-             domain, cycle, cycle_since_reset(domain, cycle), signal, expected, got);
-    if (mismatches >= MAX_MISMATCHES) begin
-      $display("stopping after %0d mismatches", mismatches);
-      end_run();
+    part_failures[part]++;
+    if (part_printed[part] < PART_PRINTED && printed < MAX_PRINTED) begin
+      $display("%s [part %s]", message, part_name(part));
+      part_printed[part]++;
+      printed++;
     end
   endfunction
 
-  function automatic void violation(string domain, int cycle, string rule);
-    failures++;
+  // A mismatch is one signal in one cycle.
+  function automatic void mismatch(string domain, int cycle, string signal, logic [63:0] expected, logic [63:0] got);
     mismatches++;
-    $display("CHECK %s cycle %0d%s %s", domain, cycle, cycle_since_reset(domain, cycle), rule);
-    if (mismatches >= MAX_MISMATCHES) begin
-      $display("stopping after %0d mismatches", mismatches);
-      end_run();
-    end
+    part_failure(part_of_line(domain, cycle), $sformatf("MISMATCH %s cycle %0d%s %s expected 0x%0h got 0x%0h",
+                 domain, cycle, cycle_since_reset(domain, cycle), signal, expected, got));
+  endfunction
+
+  function automatic void violation(string domain, int cycle, string rule);
+    mismatches++;
+    part_failure(part_of_line(domain, cycle),
+                 $sformatf("CHECK %s cycle %0d%s %s", domain, cycle, cycle_since_reset(domain, cycle), rule));
   endfunction
 
   // Cycle n of the specification: n = 0 takes the first input after the last reset.
@@ -215,19 +287,21 @@ module jawfish_ind_tb;
   task automatic load_case();
     string path;
 
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < 7; i++)
       meta[i] = '1;
     path = {case_dir, "/", test_name, "/meta.hex"};
     $readmemh(path, meta);
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 7; i++) begin
       if ($isunknown(meta[i]) || meta[i] == '1) begin
-        fail($sformatf("%s is missing or has fewer than 5 lines", path));
+        fail($sformatf("%s is missing or has fewer than 7 lines", path));
         return;
       end
     end
-    core_lines  = meta[0];
-    ring_lines  = meta[1];
-    event_lines = meta[2];
+    core_lines   = meta[0];
+    ring_lines   = meta[1];
+    event_lines  = meta[2];
+    part_lines   = meta[5];
+    status_lines = meta[6];
     if (meta[3] != core_period_ps) begin
       fail($sformatf("vectors were made for a %0d ps core period, the bench runs %0d ps", meta[3], core_period_ps));
       return;
@@ -237,8 +311,9 @@ module jawfish_ind_tb;
       return;
     end
     if (core_lines < 1 || core_lines > MAX_CORE_LINES || ring_lines < 1 || ring_lines > MAX_RING_LINES ||
-        event_lines > MAX_EVENTS) begin
-      fail($sformatf("line counts out of range: core %0d ring %0d events %0d", core_lines, ring_lines, event_lines));
+        event_lines > MAX_EVENTS || part_lines < 1 || part_lines > MAX_PARTS || status_lines > MAX_STATUS_READS) begin
+      fail($sformatf("line counts out of range: core %0d ring %0d events %0d parts %0d status reads %0d",
+                     core_lines, ring_lines, event_lines, part_lines, status_lines));
       return;
     end
 
@@ -284,6 +359,48 @@ module jawfish_ind_tb;
       entry = event_line_t'(event_vector[i]);
       if ($isunknown(event_vector[i]) || int'(entry.channel) >= NUM_CHANNELS || entry.kind < 1 || entry.kind > 2 ||
           entry.first > entry.last) begin
+        fail($sformatf("%s line %0d is missing or malformed", path, i));
+        return;
+      end
+    end
+
+    // Parts tile both clocks' lines in order, from line 0 to the last.
+    for (int p = 0; p < part_lines; p++)
+      part_vector[p] = '1;
+    path = {case_dir, "/", test_name, "/parts.hex"};
+    $readmemh(path, part_vector, 0, part_lines - 1);
+    for (int p = 0; p < part_lines; p++) begin
+      part_line_t part;
+      part_line_t previous;
+      int         core_start;
+      int         ring_start;
+
+      part = part_at(p);
+      previous = part_at(p > 0 ? p - 1 : 0);
+      core_start = p == 0 ? 0 : int'(previous.last_core) + 1;
+      ring_start = p == 0 ? 0 : int'(previous.last_ring) + 1;
+      if ($isunknown(part_vector[p]) || int'(part.first_core) != core_start || int'(part.first_ring) != ring_start ||
+          part.last_core < part.first_core || part.last_ring < part.first_ring ||
+          (p == part_lines - 1 && (int'(part.last_core) != core_lines - 1 || int'(part.last_ring) != ring_lines - 1))) begin
+        fail($sformatf("%s line %0d is missing or malformed", path, p));
+        return;
+      end
+    end
+
+    status_vector[0] = '1;
+    for (int i = 0; i < status_lines; i++)
+      status_vector[i] = '1;
+    path = {case_dir, "/", test_name, "/status.hex"};
+    $readmemh(path, status_vector, 0, (status_lines > 0 ? status_lines : 1) - 1);
+    if (status_lines == 0 && status_vector[0] !== '0)
+      fail($sformatf("%s must hold one line of zeros when there are no status reads", path));
+    for (int i = 0; i < status_lines; i++) begin
+      status_line_t read;
+      status_line_t previous;
+      read = status_line_t'(status_vector[i]);
+      previous = status_line_t'(status_vector[i > 0 ? i - 1 : 0]);
+      if ($isunknown(status_vector[i]) || int'(read.part) >= part_lines || int'(read.line) + 3 >= ring_lines ||
+          (i > 0 && read.line <= previous.line)) begin
         fail($sformatf("%s line %0d is missing or malformed", path, i));
         return;
       end
@@ -362,6 +479,7 @@ module jawfish_ind_tb;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (line.ch_strobe[c]) begin
         strobe_slot[c][k % 8] = strobe_total[c];
+        strobe_line[c][strobe_total[c]] = k;
         strobe_total[c]++;
       end else begin
         strobe_slot[c][k % 8] = -1;
@@ -385,6 +503,38 @@ module jawfish_ind_tb;
       mismatch("core", k, "ch_erasure_valid", 64'(line.ch_erasure_valid), 64'(ch_erasure_valid));
     if (ch_erasure !== line.ch_erasure)
       mismatch("core", k, "ch_erasure", 64'(line.ch_erasure), 64'(ch_erasure));
+
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (ch_erasure_valid[c] === 1'b1) begin
+        part_erasures[c]++;
+        if (ch_erasure[2*c +: 2] === 2'b11)
+          part_erased[c]++;
+        if (ch_erasure[2*c] === 1'b1)
+          part_impulse[c]++;
+      end
+    end
+  endtask
+
+  // The part's own counts of erasures, of 11s and of impulse marks, channel by channel.
+  task automatic judge_part_counts(int p);
+    part_line_t part;
+
+    part = part_at(p);
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      int erasures;
+      int erased;
+      int impulse;
+
+      erasures = int'(part.erasures[16*c +: 16]);
+      erased   = int'(part.erased[16*c +: 16]);
+      impulse  = int'(part.impulse_marks[16*c +: 16]);
+      if (part_erasures[c] != erasures || part_erased[c] != erased || part_impulse[c] != impulse)
+        part_failure(p, $sformatf("PART channel %0d: %0d erasures, %0d with code 11, %0d impulse marks; the model %0d, %0d, %0d",
+                                  c, part_erasures[c], part_erased[c], part_impulse[c], erasures, erased, impulse));
+      part_erasures[c] = 0;
+      part_erased[c]   = 0;
+      part_impulse[c]  = 0;
+    end
   endtask
 
   // Rules of the specification that hold for any traffic and settings.
@@ -463,6 +613,10 @@ module jawfish_ind_tb;
         @(negedge core_clk);
       check_core_cycle(k);
       apply_core_line(k);
+      if (core_part < part_lines && k == int'(part_at(core_part).last_core)) begin
+        judge_part_counts(core_part);
+        core_part++;
+      end
     end
     @(posedge core_clk);
     core_done = 1'b1;
@@ -500,6 +654,8 @@ module jawfish_ind_tb;
         mismatch("ring", m, "ring_out_data", 64'(line.out_data), 64'(ring_out_data));
     end
 
+    check_status_read(m);
+
     if (ring_known) begin
       if ($isunknown({ring_out_valid, ring_out_data}))
         violation("ring", m, "unknown output after reset");
@@ -507,6 +663,32 @@ module jawfish_ind_tb;
         violation("ring", m, "outputs not idle during ring reset");
       else if (!ring_out_valid && ring_out_data != '0)
         violation("ring", m, $sformatf("ring_out_data 0x%0h while ring_out_valid is low", ring_out_data));
+    end
+  endtask
+
+  // A STATUS read leaves its value in beats 1 and 2, ring lines L + 2 and L + 3 for a read whose beat 0 is
+  // on line L. The part that holds the read checks the whole value and names the bits that differ.
+  task automatic check_status_read(int m);
+    status_line_t read;
+
+    if (status_next >= status_lines)
+      return;
+    read = status_line_t'(status_vector[status_next]);
+    if (m == int'(read.line) + 2) begin
+      status_high = ring_out_valid === 1'b1 ? ring_out_data : 16'hxxxx;
+    end else if (m == int'(read.line) + 3) begin
+      logic [31:0] value;
+      logic [31:0] differ;
+
+      value = {status_high, ring_out_valid === 1'b1 ? ring_out_data : 16'hxxxx};
+      part_status_checked[read.part]++;
+      if (value !== read.value) begin
+        differ = value ^ read.value;
+        part_failure(int'(read.part), $sformatf(
+          "STATUS read at ring line %0d: 0x%08h, the model 0x%08h (alignment miss bits differ 0x%02h, unwritten bits 0x%02h, others 0x%08h)",
+          read.line, value, read.value, differ[15:8], differ[23:16], differ & 32'hFF0000FF));
+      end
+      status_next++;
     end
   endtask
 
@@ -548,11 +730,15 @@ module jawfish_ind_tb;
       int best_last;
       int best_error;
 
+      int part;
+
       entry       = event_line_t'(event_vector[i]);
       channel     = int'(entry.channel);
       code_bit    = int'(entry.kind) - 1;
       ideal_first = int'(entry.first);
       ideal_last  = int'(entry.last);
+      part        = ideal_first < strobe_total[channel] ? part_of_line("core", strobe_line[channel][ideal_first]) : 0;
+      part_events_checked[part]++;
       low  = ideal_first - EVENT_SEARCH < 0 ? 0 : ideal_first - EVENT_SEARCH;
       high = ideal_last + EVENT_SEARCH > strobe_total[channel] - 1 ? strobe_total[channel] - 1
                                                                   : ideal_last + EVENT_SEARCH;
@@ -591,8 +777,8 @@ module jawfish_ind_tb;
       end
 
       if (best_error < 0) begin
-        fail($sformatf("event %0d on channel %0d (%s, samples %0d to %0d) has no marked channel sample",
-                       i, channel, code_bit == 1 ? "burst" : "impulse", ideal_first, ideal_last));
+        part_failure(part, $sformatf("event %0d on channel %0d (%s, samples %0d to %0d) has no marked channel sample",
+                                     i, channel, code_bit == 1 ? "burst" : "impulse", ideal_first, ideal_last));
         unmarked++;
         continue;
       end
@@ -601,8 +787,8 @@ module jawfish_ind_tb;
                  i, channel, code_bit == 1 ? "burst" : "impulse", best_first, best_last, ideal_first, ideal_last,
                  best_error);
       if (best_error > EVENT_TOLERANCE)
-        fail($sformatf("event %0d on channel %0d is marked %0d channel samples away from its ideal position",
-                       i, channel, best_error));
+        part_failure(part, $sformatf("event %0d on channel %0d is marked %0d channel samples away from its ideal position",
+                                     i, channel, best_error));
       if (best_error > worst)
         worst = best_error;
     end
@@ -646,6 +832,27 @@ module jawfish_ind_tb;
         $display("ERASED channel %0d: %0d channel samples (model %0d), in runs of %s", c, seen, expected, lengths);
       if (seen != expected)
         fail($sformatf("channel %0d has %0d erased channel samples, the model %0d", c, seen, expected));
+    end
+  endtask
+
+  // PART VERDICTS
+  // Each part passes only with no failure of its own and with every status read and event that the
+  // vectors give it checked.
+  task automatic report_parts();
+    for (int p = 0; p < part_lines; p++) begin
+      part_line_t part;
+
+      part = part_at(p);
+      if (p >= core_part)
+        part_failure(p, "PART its last core line was never reached");
+      if (part_status_checked[p] != int'(part.status_reads))
+        part_failure(p, $sformatf("PART %0d status reads checked, the vectors give %0d", part_status_checked[p],
+                                  part.status_reads));
+      if (part_events_checked[p] != int'(part.events))
+        part_failure(p, $sformatf("PART %0d events checked, the vectors give %0d", part_events_checked[p], part.events));
+      $display("PART %s core lines %0d to %0d, ring lines %0d to %0d: %0d status reads, %0d events, %s",
+               part_name(p), part.first_core, part.last_core, part.first_ring, part.last_ring, part_status_checked[p],
+               part_events_checked[p], part_failures[p] == 0 ? "PASS" : $sformatf("FAIL (%0d failures)", part_failures[p]));
     end
   endtask
 
@@ -750,10 +957,11 @@ module jawfish_ind_tb;
     wait (core_done && ring_done);
     $display("vectors done at %0t", $realtime);
     report_erased();
-    if (test_name == "workload")
-      report_figures();
-    else if (event_lines > 0)
+    if (test_name != "workload" && event_lines > 0)
       void'(check_events());
+    else if (test_name == "workload")
+      report_figures();
+    report_parts();
     end_run();
   end
 
