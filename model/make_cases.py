@@ -458,7 +458,7 @@ def case_map_history():
 
 def case_core_reset():
     rng = random.Random(1006)
-    stim = Stimulus(14500)
+    stim = Stimulus(15000)
     power_up(stim)
     channels = {
         0: (1, 0, 300, 4096), 1: (1, 24, 1000, rate_inc(OFDM)), 2: (1, 100, 2000, rate_inc(SCQAM_A)),
@@ -1473,8 +1473,8 @@ def restart_windows(result):
                         raise AssertionError(f"epoch {number} channel {c}: {kind} in cycle {t}, look-ups without history "
                                              f"other than up to strobe edge {unwritten_last}")
                     length = last - first + 1
-                    formula = window_formula(kind, c, t, enable_start, restart, read_delay, half, known, k_first,
-                                             epoch.settings[known + 79].channels[c].half_span)
+                    formula = window_formula(kind, c, t, enable_start, restart, read_delay, half, known,
+                                             epoch.settings[known + 79].channels[c].half_span, span_pair)
                     if formula is not None and formula != length:
                         raise AssertionError(f"epoch {number} channel {c}: {kind} in cycle {t}, run of {length} strobe "
                                              f"cycles against the specification's {formula}")
@@ -1498,9 +1498,10 @@ def aligner_outcome(aligner, n):
     return next(outcome for m, pair, outcome in aligner.lookups if m == n)
 
 
-def window_formula(kind, c, t, enable_start, restart, read_delay, half, known, k_first, reset_half):
+def window_formula(kind, c, t, enable_start, restart, read_delay, half, known, reset_half, span_pair):
     """Length W of a run in strobe cycles as the specification writes it for its case, or None for a
-    case that it does not write out."""
+    case that it does not write out (an enable within the 16 + c cycles or the 2H + 2 forced pairs of
+    a change of H made while the channel was disabled, or a change of H soon after an enable)."""
     load = t - 1
     half_dn = ceil_div(read_delay, 2)
     reset_pair = 2 * known - 1 + 2 * reset_half
@@ -1508,7 +1509,8 @@ def window_formula(kind, c, t, enable_start, restart, read_delay, half, known, k
         return half_dn + known + half if reset_half == half else None
     if kind == "enable" and restart != t:
         enable_word = ceil_div(max(t, core.FRESH_CYCLE + 1) - 96 - c, 16)
-        if restart is not None and restart + 16 + c > max(t, core.FRESH_CYCLE + 1):
+        if restart is not None and (restart + 16 + c > max(t, core.FRESH_CYCLE + 1)
+                                    or span_pair > max(32 * enable_word - 1, reset_pair)):
             return None
         if 32 * enable_word - 1 >= reset_pair:
             return 16 * enable_word + half_dn - t + 2
@@ -1578,12 +1580,10 @@ def enable_cycles(epoch, channel):
     return found
 
 
-def commit_crossing(stim, line):
-    """A commit of the ring-side settings from core line `line` on, and the core edges of its
-    crossing: the first synchronizer flop takes the request, the load, the last edge before the
-    ring's first flop takes the acknowledge, and the first flop takes the dropped request."""
-    ring_at_core(stim, line)
-    frame = stim.commit()
+def crossing_of(stim, frame):
+    """Core edges of the crossing of a commit written by the frame that starts on ring line `frame`:
+    the first synchronizer flop takes the request, the load, the last edge before the ring's first
+    flop takes the acknowledge, and the first flop takes the dropped request."""
     request_time = ring_edge_time(commit_edge_line(frame))
     capture = (request_time - core_edge_time(0)) // stim.core_period + 1
     ack_ring = stim.ring_line_after(capture + 2)
@@ -1593,6 +1593,16 @@ def commit_crossing(stim, line):
         "ack": (ring_edge_time(ack_ring) - core_edge_time(0) - 1) // stim.core_period,
         "drop": stim.core_line_after(ack_ring + 2),
     }
+
+
+def commit_crossing(stim, line, frame=None):
+    """A commit of the ring-side settings from core line `line` on, or from ring line `frame`, and the
+    core edges of its crossing."""
+    if frame is None:
+        ring_at_core(stim, line)
+    else:
+        stim.ring_goto(frame)
+    return crossing_of(stim, stim.commit())
 
 
 def first_accepted(pin_low, length):
@@ -1645,6 +1655,104 @@ def stale_traffic(stim, rng, first):
     stim.strobe_schedule(5, first + 20.25, 1.5, stim.core_lines)
 
 
+def reset_frame_section():
+    rng = random.Random(1020)
+    stim = Stimulus(15000)
+    power_up(stim)
+    stale_traffic(stim, rng, EPOCH_START)
+
+    # Sixteen core resets in mid-traffic, whose first clearing edge takes each cycle of the map frame in
+    # turn. Every fourth pair of them is longer than the minimum. Even phases have a commit pending
+    # through the reset, with a new DELAY for channel 0. Odd phases have none: a commit with a new
+    # DELAY loads in frame 0 to 5 after the reset, and no sample comes until the first window that is
+    # judged with the committed K.
+    delays = (300, 332, 364)
+    resets = []
+    start = EPOCH_START
+    line = 1500
+    for phase in range(16):
+        length = CORE_RESET_MIN if phase % 4 < 2 else CORE_RESET_MIN + 5 * phase + rng.randrange(8)
+        pending = phase % 2 == 0
+        edge = line + (phase - (line - start)) % 16
+        pin_low = edge - 2
+        ring_at_core(stim, pin_low - 150)
+        stim.write(reg.ch_delay(0), delays[phase % 3])
+        if pending:
+            stim.ring_goto(stim.ring_line_after(pin_low + 4) - 3)
+            stim.commit()
+        stim.core_reset(pin_low, length)
+        before = start
+        start = first_accepted(pin_low, length)
+        strobe_first_cycle(stim, start, STALE_CHANNELS)
+        frame = None
+        load = start
+        if not pending:
+            frame = (phase // 2) % 6
+            load = load_at_or_after(stim, start + 16 * frame + 2)
+            for k in range(start, load + 72):
+                stim.adc_valid[k] = 0
+        impulse(stim, rng, load + 250, 4, amplitude=1900)
+        ring_at_core(stim, start + 470)
+        status = stim.read(reg.STATUS)
+        stim.commit(clear=1)
+        resets.append((phase, edge, before, start, length, frame, load, status))
+        line = start + 760
+    ring_at_core(stim, line)
+    stim.read(reg.STATUS)
+
+    def epoch_of(r, start):
+        return next(number for number, epoch in enumerate(r.core.epochs) if epoch.start_line == start)
+
+    def phases_taken(r):
+        return sorted((edge - r.epoch_at(edge - 1).start_line) % 16 for phase, edge, *rest in resets) == list(range(16))
+
+    def loads_as_planned(r):
+        for phase, edge, before, start, length, frame, load, status in resets:
+            if load not in r.core.loads:
+                return False
+            if frame is not None and not 16 * frame + 1 <= load - start <= 16 * frame + 16:
+                return False
+        return True
+
+    def windows_after_each(r):
+        rows, _ = restart_windows(r)
+        for phase, edge, before, start, length, frame, load, status in resets:
+            found = rows_of(rows, epoch_of(r, start))
+            if sorted(found) != sorted(STALE_CHANNELS) or any(row["pending"] != (frame is None) for row in found.values()):
+                return False
+            if found[0]["read_delay"] != delays[phase % 3]:
+                return False
+        return True
+
+    def first_cycle_strobes(r):
+        for phase, edge, before, start, length, frame, load, status in resets:
+            epoch = r.core.epochs[epoch_of(r, start)]
+            for c in STALE_CHANNELS:
+                outcome = next((o for n, pair, o in epoch.aligners[c].lookups if n == 0), None)
+                if outcome != (UNWRITTEN if frame is None else None):
+                    return False
+        return True
+
+    stim.expect("an epoch for every reset", lambda r: len(r.core.epochs) == 1 + len(resets))
+    stim.expect("no burst flag", lambda r: not any(any(epoch.kurtosis.flags) for epoch in r.core.epochs))
+    stim.expect("clearing edges on all sixteen cycles of the map frame", phases_taken)
+    stim.expect("resets at the minimum length and longer", lambda r: (
+        sum(length == CORE_RESET_MIN for *rest, length, frame, load, status in resets) >= 4
+        and sum(length > CORE_RESET_MIN for *rest, length, frame, load, status in resets) >= 4))
+    stim.expect("pending commits load in cycle 0, the others in frames 0 to 5", loads_as_planned)
+    stim.expect("every enabled channel's window checked after each reset, at the new DELAY", windows_after_each)
+    stim.expect("first-cycle strobes are unwritten reads with a pending commit and give nothing otherwise", first_cycle_strobes)
+    stim.expect("status after each reset shows the reset and unwritten reads and no miss", lambda r: all(
+        status_bits(r, status, STALE_STATUS) and status_clear(r, status, MISS_STATUS) for *rest, status in resets))
+    stim.expect("erasures exactly at the look-ups without history or with a forced 11", erased_exactly_there)
+    stim.expect("pairs from before each reset never hit", lambda r: stale_pairs(r) > 0)
+    stim.expect("every look-up whose window reaches back before the reset or the warm-up returns 11",
+                lambda r: undecided_lookups(r) > 0)
+    stim.expect("map codes again after each window", lambda r: all(
+        r.entries_near(c, IMPULSE, load + 250 + STALE_CHANNELS[c][2] // 2, 60) for *rest, load, status in resets for c in (1, 7)))
+    return stim
+
+
 def rows_of(rows, epoch):
     """Windows of the first enable after the epoch's reset, by channel."""
     return {row["channel"]: row for row in rows if row["epoch"] == epoch and row["after_reset"]}
@@ -1652,30 +1760,26 @@ def rows_of(rows, epoch):
 
 def stale_commit_section():
     rng = random.Random(1016)
-    stim = Stimulus(13000)
+    stim = Stimulus(34000)
     power_up(stim)
     stale_traffic(stim, rng, EPOCH_START)
 
-    # A commit of the loaded settings and a minimum core reset, whose first clearing edge takes one
-    # step of the commit's crossing each time, with the reload that follows it or not. The ring edges
-    # are 10.6 core cycles apart, so the clearing edges fall on different phases of the map frame.
-    steps = [
-        ("capture", -1, True),   # request not yet taken
-        ("capture", 0, True),    # request in the first flop
-        ("capture", 1, True),    # request in the second flop
-        ("load", 0, True),
-        ("load", 1, True),
-        ("load", 4, True),
-        ("ack", 0, True),        # last edge before the ring takes the acknowledge
-        ("ack", 1, False),
-        ("drop", 0, False),      # dropped request in the first flop
-        ("drop", 2, False),      # acknowledge drop
-        ("drop", 12, False),
-    ]
+    # A commit of the loaded settings and a minimum core reset, whose first clearing edge takes each
+    # core edge of the commit's crossing in turn: from the edge before the first synchronizer flop takes
+    # the request to the edge after the core drops its acknowledge. The commit reloads after the reset
+    # exactly when the ring has not taken the acknowledge. The ring edges are 10.6 core cycles apart, so
+    # the clearing edges fall on different phases of the map frame.
     segments = []
     line = 1700
-    for point, offset, reload in steps:
-        edge = commit_crossing(stim, line)[point] + offset
+    step = 0
+    start = EPOCH_START
+    while True:
+        crossing = commit_crossing(stim, line)
+        edge = crossing["capture"] - 1 + step
+        before = start
+        if edge > crossing["drop"] + 3:
+            break
+        reload = edge <= crossing["ack"]
         start = core_reset_at_edge(stim, edge)
         strobe_first_cycle(stim, start, STALE_CHANNELS)
         impulse(stim, rng, start + 200, 4, amplitude=1900)
@@ -1686,8 +1790,9 @@ def stale_commit_section():
         ring_at_core(stim, start + 480)
         status = stim.read(reg.STATUS)
         stim.commit(clear=1)
-        segments.append((edge, start, reload, status))
-        line = start + 700 + 5 * len(segments)
+        segments.append((edge, start, reload, status, before))
+        line = start + 640 + 3 * step
+        step += 1
 
     # requests that reach the core as the reset ends: loads in cycles 0, 1 and 2
     ends = []
@@ -1708,21 +1813,21 @@ def stale_commit_section():
         return next(number for number, epoch in enumerate(r.core.epochs) if epoch.start_line == start)
 
     def reloads_as_planned(r):
-        return all((start in r.core.loads) == reload for edge, start, reload, status in segments)
+        return all((start in r.core.loads) == reload for edge, start, reload, status, before in segments)
 
     def loads_at_end(r):
         return all(start + cycle in r.core.loads for cycle, start, status in ends)
 
     def phases(r):
         found = set()
-        for edge, start, reload, status in segments:
+        for edge, start, reload, status, _ in segments:
             before = r.epoch_at(edge - 1)
             found.add((edge - before.start_line) % 16)
         return found
 
     def worst_reached(r):
         rows, _ = restart_windows(r)
-        pending = [epoch_of(r, start) for edge, start, reload, status in segments if reload]
+        pending = [epoch_of(r, start) for edge, start, reload, status, _ in segments if reload]
         pending += [epoch_of(r, start) for cycle, start, status in ends if cycle < 2]
         for number in pending:
             found = rows_of(rows, number)
@@ -1732,7 +1837,7 @@ def stale_commit_section():
         return True
 
     def first_cycle_strobes(r):
-        served = [(start, reload) for edge, start, reload, status in segments]
+        served = [(start, reload) for edge, start, reload, status, _ in segments]
         served += [(start, cycle < 2) for cycle, start, status in ends]
         for start, reload in served:
             epoch = r.core.epochs[epoch_of(r, start)]
@@ -1755,6 +1860,7 @@ def stale_commit_section():
     stim.expect("the commit reloads after the reset exactly when the ring has not taken the acknowledge", reloads_as_planned)
     stim.expect("requests that reach the core as the reset ends load in cycles 0 to 2", loads_at_end)
     stim.expect("clearing edges on eight or more phases of the map frame", lambda r: len(phases(r)) >= 8)
+    stim.expect("a clearing edge on every core edge of the crossing", lambda r: len(segments) == step)
     stim.expect("erasures exactly at the look-ups without history", erased_exactly_there)
     stim.expect("pairs from before each reset never hit", lambda r: stale_pairs(r) > 0)
     stim.expect("every look-up whose window reaches back before the reset or the warm-up returns 11",
@@ -2037,6 +2143,103 @@ def span_widen_section():
     return stim
 
 
+def frame_slots_section():
+    rng = random.Random(1021)
+    stim = Stimulus(21000)
+    power_up(stim)
+    channels = {
+        0: (0, 0, 300, 4096),
+        3: (1, 0, 600, 4096),
+        5: (1, 24, 1400, rate_inc(OFDM)),
+        6: (0, 0, 2300, 4096),
+    }
+    configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels)
+    noise(stim, rng, 900, stim.core_lines, 200)
+    for c in (0, 3, 6):
+        stim.strobe_schedule(c, 60, 1.0, stim.core_lines)
+    strobes_at_rate(stim, rng, 5, OFDM, 60, stim.core_lines)
+    for line in range(1500, stim.core_lines - 1000, 530):
+        impulse(stim, rng, line + rng.randrange(60), 4, amplitude=1900)
+
+    # Channel 0 enabled by a commit that loads in each cycle of its frame in turn, and disabled again;
+    # its run of 11s moves with the write slot. Channel 3 gets a DELAY commit loaded in each cycle of its
+    # frame, two words either way; its run of misses moves with the read slot.
+    enables = []
+    delays = []
+    line = 1400
+    delay = 600
+    while len(enables) < 16 or len(delays) < 16:
+        if len(enables) < 16:
+            taken = {cycle % 16 for _, cycle in enables}
+            enable_load, _ = timed_commit(stim, line, [r for r in range(16) if r not in taken],
+                                          lambda residue: [(reg.ch_control(0), control_word(1, 0))])
+            enables.append((enable_load, enable_load - EPOCH_START))
+            stim.ring_wait(8)
+        if len(delays) < 16:
+            taken = {cycle % 16 for _, cycle in delays}
+            delay = 664 if delay == 600 else 600
+            load, _ = timed_commit(stim, line + 150, [r for r in range(16) if r not in taken],
+                                   lambda residue, delay=delay: [(reg.ch_delay(3), delay)])
+            delays.append((load, load - EPOCH_START))
+            stim.ring_wait(8)
+        ring_at_core(stim, max(line + 330, enable_load + 220))
+        stim.write(reg.ch_control(0), control_word(0, 0))
+        stim.commit(clear=int(len(enables) == 1))  # the first also clears the status of the power-up enables
+        stim.ring_wait(8)
+        line = max(line + 560, enable_load + 420)
+
+    # Channel 6 disabled: SPAN 0 to 1 keeps H, then 4,095 restarts the history while the channel is
+    # off, and the enable follows within its 2H + 2 forced pairs; then 2 and an enable long after it.
+    spans = []
+    for span, enable, wait in ((1, 0, 300), (4095, 0, 400), (4095, 1, 2600), (2, 0, 300), (2, 1, 700)):
+        ring_at_core(stim, line)
+        stim.write(reg.ch_control(6), control_word(enable, span))
+        spans.append((span, enable, predicted_load(stim, stim.commit())))
+        line += wait
+    ring_at_core(stim, line)
+    status = stim.read(reg.STATUS)
+
+    def rows_by(r, kind, channel):
+        rows, _ = restart_windows(r)
+        return [row for row in rows if row["kind"] == kind and row["channel"] == channel]
+
+    def enable_rows(r):
+        """Every enable of channel 0 has its window, of the closed form, and the loads take all sixteen
+        cycles of the frame."""
+        found = {row["load"]: row for row in rows_by(r, "enable", 0)}
+        return all(cycle in found and found[cycle]["exact"] for load, cycle in enables) and \
+            sorted(cycle % 16 for load, cycle in enables) == list(range(16)) and \
+            len({found[cycle]["length"] for load, cycle in enables}) == 16
+
+    def delay_rows(r):
+        found = {row["load"]: row for row in rows_by(r, "delay", 3)}
+        return all(cycle in found and found[cycle]["length"] <= 41 - 3 for load, cycle in delays) and \
+            sorted(cycle % 16 for load, cycle in delays) == list(range(16)) and \
+            sum(1 for load, cycle in delays if found[cycle]["miss"]) >= 8
+
+    def span_restarts(r):
+        """SPAN 1 restarts nothing, 4,095 and 2 restart while the channel is disabled."""
+        epoch = r.core.epochs[0]
+        changes = [t - 1 for t, kind in settings_changes(epoch, 6) if kind == "span"]
+        return changes == [spans[1][2] - EPOCH_START, spans[3][2] - EPOCH_START]
+
+    def enables_after_restart(r):
+        found = rows_by(r, "enable", 6)
+        return len(found) == 2 and found[0]["forced"] > 0 and found[0]["bound"] == found[0]["length"]
+
+    stim.expect("no write refused", lambda r: not any(write[3] for write in r.ring.writes))
+    stim.expect("enables of channel 0 loaded in all sixteen cycles of its frame, each run as derived", enable_rows)
+    stim.expect("DELAY commits of channel 3 loaded in all sixteen cycles of its frame, each run within 41 - c", delay_rows)
+    stim.expect("SPAN 1 keeps H, 4,095 and 2 restart the history of the disabled channel", span_restarts)
+    stim.expect("enables after a restart of the disabled channel", enables_after_restart)
+    stim.expect("every look-up whose window reaches back before a change of H returns 11", lambda r: undecided_lookups(r) > 0)
+    stim.expect("erasures exactly at the look-ups without history or with a forced 11", erased_exactly_there)
+    stim.expect("status shows the unwritten reads of the enables and the misses of the DELAY commits", lambda r: (
+        status_bits(r, status, reg.status_unwritten(0) | reg.status_miss(3) | reg.status_unwritten(6))
+        and status_clear(r, status, reg.status_miss(0) | reg.status_unwritten(3) | reg.status_miss(6))))
+    return stim
+
+
 # RUNS IN SECTIONS
 SECTION_LINES = 10000  # core lines in a whole number of ring cycles
 SECTION_RING_LINES = SECTION_LINES * CORE_PERIOD_PS // RING_PERIOD_PS
@@ -2118,8 +2321,8 @@ CASE_BUILDERS = {
     "handshake": case_handshake,
     "ring": case_ring,
     "random": case_random,
-    "erase_commit": lambda: folded(commit_section, span_widen_section, span_two_commits_section),
-    "erase_reset": lambda: folded(stale_enable_section, reset_section, stale_commit_section),
+    "erase_commit": lambda: folded(commit_section, span_widen_section, span_two_commits_section, frame_slots_section),
+    "erase_reset": lambda: folded(stale_enable_section, reset_section, stale_commit_section, reset_frame_section),
 }
 
 
