@@ -1463,7 +1463,7 @@ def restart_windows(result):
                     run = [n for n in inside if seen[n] != "map"]
                     length = max(run) - first + 1 if run else 0
                     formula = 16 * frame + 31 - (load - 1) + 1
-                    if length > max(formula, last - first + 1):
+                    if length > max(formula, last - first + 1) or (last == 16 * frame + 31 and length > 41 - c):
                         raise AssertionError(f"epoch {number} channel {c}: DELAY change in cycle {t}, run {length} above {formula}")
                 else:
                     if any(seen[n] == "map" for n in inside):
@@ -1486,6 +1486,7 @@ def restart_windows(result):
                     "after_reset": number > 0 and kind == "enable" and t == first_enable,
                     "pending": t == 1, "load": load, "read_delay": read_delay, "half": half, "first": first,
                     "last": last, "bound": length if formula is None else formula, "length": length,
+                    "closed_form": formula is not None and kind != "delay",
                     "samples": len([n for n in inside if seen[n] != "map"]),
                     "forced": sum(1 for n in inside if seen[n] == "forced"), "miss": miss,
                     "unwritten": sum(1 for n in inside if seen[n] == "none") - miss,
@@ -1750,6 +1751,52 @@ def reset_frame_section():
                 lambda r: undecided_lookups(r) > 0)
     stim.expect("map codes again after each window", lambda r: all(
         r.entries_near(c, IMPULSE, load + 250 + STALE_CHANNELS[c][2] // 2, 60) for *rest, load, status in resets for c in (1, 7)))
+    return stim
+
+
+def fresh_word_section():
+    rng = random.Random(1022)
+    stim = Stimulus(3000)
+    power_up(stim)
+
+    # Channels 1 to 7 at Dn = 240, with a commit pending through a core reset. Word -1, set up in cycle
+    # 80 + c, holds pairs from before the reset; the read of frame 5 fetches it, and the strobes of edges
+    # 104 to 119 alone read its pairs. Each must be an unwritten read, so the status shows whether the
+    # word was counted: a history_fresh set before cycle 80 + c would make those look-ups hits.
+    channels = {c: (1, 0, 240, 4096) for c in range(1, 8)}
+    configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels)
+    noise(stim, rng, 900, stim.core_lines, 200)
+    ring_at_core(stim, 1200)
+    stim.commit(clear=1)
+    reset = 1600
+    stim.core_reset(reset, CORE_RESET_MIN)
+    stim.ring_goto(stim.ring_line_after(reset + 4) - 3)
+    stim.commit()
+    start = first_accepted(reset, CORE_RESET_MIN)
+    edges = range(104, 120)
+    for c in channels:
+        for n in edges:
+            stim.strobe(c, start + n)
+    ring_at_core(stim, start + 300)
+    status = stim.read(reg.STATUS)
+    stim.commit(clear=1)
+    ring_at_core(stim, start + 600)
+    stim.read(reg.STATUS)
+
+    def word_minus_one(r):
+        epoch = r.core.epochs[1]
+        for c in channels:
+            found = [(unwrapped_pair(pair, n, 240) >> 5, outcome) for n, pair, outcome in epoch.aligners[c].lookups]
+            if sorted(found) != [(-1, UNWRITTEN)] * len(edges):
+                return False
+        return True
+
+    stim.expect("the commit pending through the reset loads in cycle 0", lambda r: start in r.core.loads)
+    stim.expect("every look-up reads word -1 and is an unwritten read", word_minus_one)
+    stim.expect("the status shows the unwritten reads of word -1 and nothing else of the look-ups", lambda r: (
+        status_bits(r, status, sum(reg.status_unwritten(c) for c in channels) | reg.STATUS_CORE_RESET)
+        and status_clear(r, status, MISS_STATUS | reg.status_unwritten(0))))
+    stim.expect("erasures exactly at the look-ups without history", erased_exactly_there)
     return stim
 
 
@@ -2322,7 +2369,8 @@ CASE_BUILDERS = {
     "ring": case_ring,
     "random": case_random,
     "erase_commit": lambda: folded(commit_section, span_widen_section, span_two_commits_section, frame_slots_section),
-    "erase_reset": lambda: folded(stale_enable_section, reset_section, stale_commit_section, reset_frame_section),
+    "erase_reset": lambda: folded(stale_enable_section, reset_section, stale_commit_section, reset_frame_section,
+                                  fresh_word_section),
 }
 
 
@@ -2428,34 +2476,37 @@ def main():
     return 0
 
 
-def report_reset_windows(results):
-    """Each window after a core reset in erase_reset, and per channel the largest over every run,
-    with a pending commit and with the commit after the reset."""
-    print("windows without history after a core reset (strobe cycles, channel samples marked 11, miss and unwritten)")
-    for result in results:
-        if result["name"] != "erase_reset":
-            continue
-        for row in result["windows"]:
-            if row["after_reset"]:
-                print(
-                    f"  {result['name']} epoch {row['epoch']} channel {row['channel']}: load in cycle {row['load']}, "
-                    f"DELAY - H {row['read_delay']}, strobe cycles {row['first']} to {row['last']} (bound {row['bound']} cycles), "
-                    f"{row['samples']} samples, miss {row['miss']} unwritten {row['unwritten']}")
+WINDOW_CASES = ("enable", "core reset, commit pending", "core reset, commit after it", "change of H", "DELAY change")
 
-    print("largest number of channel samples marked 11 after a core reset, per channel")
-    for c in range(reg.NUM_CHANNELS):
-        cells = []
-        for pending, text in ((True, "pending commit"), (False, "commit after the reset")):
-            found = [(row, result["name"]) for result in results for row in result["windows"]
-                     if row["channel"] == c and row["after_reset"] and row["pending"] == pending]
-            if not found:
-                cells.append(f"{text}: none")
-                continue
-            row, name = max(found, key=lambda item: (item[0]["samples"], item[0]["last"]))
-            cells.append(
-                f"{text}: {row['samples']} in {name} (DELAY - H {row['read_delay']}, strobe cycles {row['first']} to "
-                f"{row['last']}, bound {row['bound']} cycles, miss {row['miss']} unwritten {row['unwritten']})")
-        print(f"  channel {c}: " + "; ".join(cells))
+
+def window_case(row):
+    if row["kind"] == "span":
+        return "change of H"
+    if row["kind"] == "delay":
+        return "DELAY change"
+    if row["pending"]:
+        return "core reset, commit pending"
+    return "core reset, commit after it" if row["after_reset"] else "enable"
+
+
+def report_reset_windows(results):
+    """The runs of 11s checked against their derived windows, by case: how many, how many the
+    specification's closed form gives exactly, and the longest."""
+    print("runs of 11 held to their derived windows (strobe cycles)")
+    for case in WINDOW_CASES:
+        found = [(row, result["name"]) for result in results for row in result["windows"] if window_case(row) == case]
+        closed = sum(1 for row, name in found if row["closed_form"])
+        if not found:
+            print(f"  {case}: none")
+            continue
+        row, name = max(found, key=lambda item: item[0]["length"])
+        exact = f"{closed} equal to the closed form" if case != "DELAY change" else "all within 16 f1 + 33 - L strobe cycles"
+        print(f"  {case}: {len(found)} windows, {exact}, {sum(row['miss'] > 0 for row, _ in found)} "
+              f"with misses; longest {row['length']} in {name} (channel {row['channel']}, load in cycle {row['load']}, "
+              f"DELAY - H {row['read_delay']}, H {row['half']}, {row['samples']} strobes without a map code, "
+              f"{row['forced']} forced, {row['miss']} miss, {row['unwritten']} unwritten)")
+    print(f"  skipped: {sum(result['skipped'] for result in results)}; look-ups whose window reaches back before a "
+          f"reset, the warm-up or a change of H, all 11: {sum(result['undecided'] for result in results)}")
 
 
 if __name__ == "__main__":
