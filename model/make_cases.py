@@ -458,7 +458,7 @@ def case_map_history():
 
 def case_core_reset():
     rng = random.Random(1006)
-    stim = Stimulus(15000)
+    stim = Stimulus(14500)
     power_up(stim)
     channels = {
         0: (1, 0, 300, 4096), 1: (1, 24, 1000, rate_inc(OFDM)), 2: (1, 100, 2000, rate_inc(SCQAM_A)),
