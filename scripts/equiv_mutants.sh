@@ -36,6 +36,8 @@ for file in "${rtl[@]}"; do
 done
 
 # MUTANTS
+# A name keeps the line at which the sign-off check reported the mutant in release 1.2's RTL, and the form
+# gives its line in the current RTL (revision 0x10 moved the aligner's lines by 29 and the envelope's by one).
 # Each is written as the sign-off mutant report gives it. At the top the aligner's sit in the report's channel
 # alone (6 for line 141, 7 for line 166). A unit proof of the aligner takes its default CHANNEL of 0, so there
 # the change is made in every channel. unit is where the proof is made: the top, or one unit with its own
@@ -45,35 +47,35 @@ mutant_form() {
   unit=$top
   unit_files=()
   case $1 in
-    aligner-141-bit3) file=ind_aligner.sv line=141 start=any
-      expression="141s/$sum/(($sum) \\& ~(CHANNEL == 6 ? 13'd8 : 13'd0))/" ;;
-    aligner-141-bit4) file=ind_aligner.sv line=141 start=any
-      expression="141s/$sum/(($sum) \\& ~(CHANNEL == 6 ? 13'd16 : 13'd0))/" ;;
-    aligner-141-bit6) file=ind_aligner.sv line=141 start=any
-      expression="141s/$sum/(($sum) \\& ~(CHANNEL == 6 ? 13'd64 : 13'd0))/" ;;
-    aligner-166-bit5-top) file=ind_aligner.sv line=168 start=any
-      expression="168s/last_word <= '0;/last_word <= (CHANNEL == 7 ? 8'h20 : 8'h00);/" ;;
-    aligner-166-bit5-top-reset) file=ind_aligner.sv line=168 start=reset
-      expression="168s/last_word <= '0;/last_word <= (CHANNEL == 7 ? 8'h20 : 8'h00);/" ;;
-    aligner-166-bit5) file=ind_aligner.sv line=168 start=any unit=ind_aligner
+    aligner-141-bit3) file=ind_aligner.sv line=170 start=any
+      expression="170s/$sum/(($sum) \\& ~(CHANNEL == 6 ? 13'd8 : 13'd0))/" ;;
+    aligner-141-bit4) file=ind_aligner.sv line=170 start=any
+      expression="170s/$sum/(($sum) \\& ~(CHANNEL == 6 ? 13'd16 : 13'd0))/" ;;
+    aligner-141-bit6) file=ind_aligner.sv line=170 start=any
+      expression="170s/$sum/(($sum) \\& ~(CHANNEL == 6 ? 13'd64 : 13'd0))/" ;;
+    aligner-166-bit5-top) file=ind_aligner.sv line=211 start=any
+      expression="211s/last_word <= '0;/last_word <= (CHANNEL == 7 ? 8'h20 : 8'h00);/" ;;
+    aligner-166-bit5-top-reset) file=ind_aligner.sv line=211 start=reset
+      expression="211s/last_word <= '0;/last_word <= (CHANNEL == 7 ? 8'h20 : 8'h00);/" ;;
+    aligner-166-bit5) file=ind_aligner.sv line=211 start=any unit=ind_aligner
       unit_files=(ind_pkg.sv ind_clock_gate.sv ind_aligner.sv)
-      expression="168s/last_word <= '0;/last_word <= 8'h20;/" ;;
-    aligner-166-count1) file=ind_aligner.sv line=167 start=any unit=ind_aligner
+      expression="211s/last_word <= '0;/last_word <= 8'h20;/" ;;
+    aligner-166-count1) file=ind_aligner.sv line=210 start=any unit=ind_aligner
       unit_files=(ind_pkg.sv ind_clock_gate.sv ind_aligner.sv)
-      expression="167s/words_written <= '0;/words_written <= 9'd1;/" ;;
-    envelope-33-bit0-top) file=ind_envelope.sv line=33 start=reset
-      expression="33s/quiet_cycles <= 5'd0;/quiet_cycles <= 5'd0 ^ 5'd1;/" ;;
-    envelope-33-bit0) file=ind_envelope.sv line=33 start=reset unit=ind_envelope
+      expression="210s/words_written <= '0;/words_written <= 9'd1;/" ;;
+    envelope-33-bit0-top) file=ind_envelope.sv line=34 start=reset
+      expression="34s/quiet_cycles <= 5'd0;/quiet_cycles <= 5'd0 ^ 5'd1;/" ;;
+    envelope-33-bit0) file=ind_envelope.sv line=34 start=reset unit=ind_envelope
       unit_files=(ind_pkg.sv ind_clock_gate.sv ind_envelope.sv)
-      expression="33s/quiet_cycles <= 5'd0;/quiet_cycles <= 5'd0 ^ 5'd1;/" ;;
-    envelope-37-bit1-top) file=ind_envelope.sv line=37 start=reset
-      expression="37s/quiet_cycles + 5'd1;/(quiet_cycles ^ 5'd2) + 5'd1;/" ;;
-    envelope-37-bit1) file=ind_envelope.sv line=37 start=reset unit=ind_envelope
+      expression="34s/quiet_cycles <= 5'd0;/quiet_cycles <= 5'd0 ^ 5'd1;/" ;;
+    envelope-37-bit1-top) file=ind_envelope.sv line=38 start=reset
+      expression="38s/quiet_cycles + 5'd1;/(quiet_cycles ^ 5'd2) + 5'd1;/" ;;
+    envelope-37-bit1) file=ind_envelope.sv line=38 start=reset unit=ind_envelope
       unit_files=(ind_pkg.sv ind_clock_gate.sv ind_envelope.sv)
-      expression="37s/quiet_cycles + 5'd1;/(quiet_cycles ^ 5'd2) + 5'd1;/" ;;
-    envelope-22-early) file=ind_envelope.sv line=22 start=reset unit=ind_envelope
+      expression="38s/quiet_cycles + 5'd1;/(quiet_cycles ^ 5'd2) + 5'd1;/" ;;
+    envelope-22-early) file=ind_envelope.sv line=23 start=reset unit=ind_envelope
       unit_files=(ind_pkg.sv ind_clock_gate.sv ind_envelope.sv)
-      expression="22s/~quiet_cycles\[4\]/(quiet_cycles < 5'd15)/" ;;
+      expression="23s/~quiet_cycles\[4\]/(quiet_cycles < 5'd15)/" ;;
     *) fail "unknown mutant $1" ;;
   esac
 }
