@@ -588,6 +588,306 @@ fanout, the hold-buffer count, the spares (revision 0x03, the 80 spares taken
 listed as used), the clone fold and the routed netlist's equivalence with the
 patched RTL. Their results on the build of run r25 are in that record.
 
+Revision 0x10
+-------------
+
+Release 1.3 is revision 0x10, a full-layer re-spin whose RTL takes in
+revisions 0x02 and 0x03 and adds the rules of the specification's section
+Pairs without history: 11 for pairs without a decision, a restart of the
+history on a change of H, ``history_fresh`` set at cycle 88, and a look-up
+without a present entry counted as an unwritten read. The bench, the model
+and the vectors of the two ECOs are now the project's own. ``model/`` and
+``tb/`` hold the changes that the ECO patches made to copies, and
+``erase_commit`` and ``erase_reset`` are runs of the bench, which has twelve,
+as many as sign-off allows. The model was written from the specification, and
+the RTL was only run against it.
+
+Parts and their own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.2 folded three parts into each of ``erase_commit`` and
+``erase_reset`` and judged them by the run's outputs alone, so a fault in one
+part showed as a mismatch of the run. Every run now comes with a list of its
+parts (``parts.hex``) and of its ``STATUS`` reads (``status.hex``), and the
+bench judges each part on its own:
+
+- every mismatch, rule violation and event counts against the part that holds
+  it, and the run goes on to its end, so that every part gets a verdict
+- when a part's last core line has passed, the bench compares its counts of
+  erasures, of 11s and of impulse marks, channel by channel, with the model's
+- each ``STATUS`` read is checked as a whole value in its part, and a failure
+  names the alignment-miss and unwritten-read bits that differ
+- each part prints ``PART name ... PASS`` or ``FAIL``, and fails as well when
+  it checked other numbers of status reads or events than the vectors give it
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Parts (core lines)
+     - Added for revision 0x10
+   * - ``erase_commit``
+     - ``commit`` (20,000), ``span_widen`` (20,000), ``span_two_commits``
+       (20,000), ``frame_slots`` (21,000)
+     - ``span_widen`` rewritten for the restart: ``SPAN`` 0 to 1 keeps H,
+       others up to 4,095 restart it. ``frame_slots``: enables loaded in each
+       of the 16 cycles of the frame (runs of 56 to 71 strobe cycles on
+       channel 0, one length for each cycle), ``DELAY`` commits in each of
+       the 16 (runs of 0 to 33 on channel 3, within 41 - c), ``SPAN`` 1,
+       4,095 and 2 on a disabled channel
+   * - ``erase_reset``
+     - ``stale_enable`` (10,000), ``reset`` (20,000), ``stale_commit``
+       (40,000), ``reset_frame`` (20,000), ``fresh_word`` (3,000)
+     - ``stale_commit``: a reset at each of the 37 core edges of a commit's
+       crossing instead of 11 steps. ``reset_frame``: 16 resets whose first
+       clearing edge takes each cycle of the map frame, 8 at the minimum
+       length and 8 longer, with a pending commit or a commit with a new
+       ``DELAY`` in frames 0 to 5 after the reset. ``fresh_word``: look-ups of
+       word -1 alone
+
+Every other run is one part. With these parts the bench holds each case of
+the requirements' reset list in a run: a core reset in each cycle of a
+commit's crossing (``stale_commit``, ``handshake``), in each of the 16 cycles
+of the map frame (``reset_frame``), at the minimum length and longer
+(``reset_frame``, ``map_history``, ``handshake``), both resets together
+(``stale_enable``, ``handshake``, ``random``), a ring reset alone
+(``ring_reset``, ``stale_enable``, ``reset``), and a strobe or a frame in the
+first cycle after each reset. Every part starts from the power-up reset of
+both domains, which meets whatever state the simulator gives. Sign-off's
+gate-level runs start the same runs from three random states and from all
+ones, but they need the netlists of revision 0x10, which were not built for
+this work, so no random start was run.
+
+Vector generator checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/make_cases.py`` holds every run of 11s after an enable, a
+core reset, a change of H or a ``DELAY`` change to the strobes that the
+specification's rules give: the run begins with the first strobe that the
+new settings serve, covers each strobe whose pair lies before the first word
+counted or at or before the last pair coded 11, and the next 64 cycles read
+map codes. Where the specification writes out W for the case, the run must
+have exactly that length. Every look-up whose window, pairs r - 2H to r,
+reaches back before the core reset, the first cycle with a known code or the
+last change of H must return 11 (the targets of E3a and E4: no such look-up
+may return another code). Figures of commit 5b47bcd:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Runs checked
+     - Equal to the closed form
+     - Longest (strobe cycles)
+   * - enable
+     - 84
+     - 51, the others enable with a new H in the same commit, which the
+       specification does not write out
+     - 4,962 (``aligner``, channel 1, Dn 5,984, H 2,047)
+   * - core reset, commit pending
+     - 140
+     - 140
+     - 1,052 (``core_reset``, channel 2)
+   * - core reset, commit after it
+     - 278
+     - 118, see below
+     - 4,002 (``random``, channel 5, H 2,047)
+   * - change of H
+     - 10
+     - 10
+     - 3,147 (``span_widen``, channel 3, H 0 to 2,047)
+   * - ``DELAY`` change
+     - 29
+     - all within 16 f1 + 33 - L
+     - 39 (``commit``, channel 2, 41 - c)
+
+Twenty windows were skipped because their settings changed before the window
+and 64 more cycles had passed, or Dn lay outside the group delay range (all
+in ``handshake``, ``random``, ``ring`` and ``map_history``). 92,142 look-ups
+reached back before a reset, the warm-up or a change of H, and every one
+returned 11. No look-up of a pair from before its reset hit.
+
+Two derived statements of the specification differ from its own rules, and the
+model follows the rules, as the RTL does:
+
+- The closed form for a core reset without a pending commit, W =
+  max(16k0 + ceil(Dn / 2), ceil((P + 1 + Dn) / 2)) - L + 1, leaves out that
+  the commit also changes H whenever ``SPAN`` is 2 or more, because the reset
+  returned ``SPAN`` to 0. For a load after cycle 72 - c the restart's
+  uncounted words and forced pairs lengthen the run. In ``core_reset`` (epoch
+  2, load in cycle 453) channel 3 at Dn 496 and H 4 runs 180 strobe cycles
+  against 164, and in ``random`` (epoch 1, load in cycle 1,223) channel 7 at
+  Dn 225 and H 2,047 runs 2,083 against 27. The generator holds these runs to
+  the general rule. Of the 278 windows of this case, 118 are loaded where the
+  closed form holds, and of the other 160 the closed form gives the length
+  of 145 and a shorter one for 15.
+- After a change of H the specification says that every strobe before word
+  k1 sets the unwritten bit. A read set up in cycle t - 1 still uses the old
+  Dn and lands after the present bits clear, so new-Dn strobes whose entry it
+  holds with another tag set the miss bit. ``span_widen`` (channel 3) and
+  ``commit`` (channel 2) load their ``SPAN`` commits in that cycle, and each
+  has 16 misses in its run. The run's length is as derived.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/jawfish_ind.toml --only lock,design,bench --out
+       build/signoff/bench``
+     - PASS: 12 runs (at most 12), bench 16 of 16 items
+   * - ``signoff run signoff/jawfish_ind.toml -j 6 --only
+       lock,design,bench,coverage,mutants --out build/signoff/ci3``
+     - PASS: coverage 486 of 486 lines and 167 of 167 branches; mutants
+       28 of 30 caught and 1 proved (all), 19 of 20 caught and 1 proved
+       (control); three survivors, below
+   * - ``make bench-sim BENCH_TEST=NAME``, each run
+     - ``BENCH PASS`` and every part ``PASS`` in all twelve runs, 5 to 7 s
+       for the twelve (6.3 s in the bench check of ``ci3``)
+   * - ``make check-latency``, ``make check-reset-x RESET_X_NETLIST=``
+     - PASS (decisions after 6 and 10 cycles; no unknown output after reset in
+       3 runs, 102 bypass checks)
+   * - ``make check-history-gate``
+     - PASS, 13 runs, 335,874 cycles, the gate closed 38 times and reopened
+       31 times (``random``, ``erase_commit``, ``erase_reset`` and
+       ``reset_idle`` close it)
+   * - ``make check-map-clock``
+     - PASS, 13 runs, 188,132 gated edges, 31,528 reset cycles, 94,013
+       word-buffer loads
+   * - ``make check-gate-reset``
+     - PASS, 12 runs, 84 clock gates, 292,785 gate cycles in reset, 4,004
+       reset edges at each register monitor
+
+The own checks needed no change for the new function. They take the bench's
+runs from ``design.json``, so they now cover twelve runs, and the cases that
+``scripts/make_history_gate_case.py`` and ``scripts/make_map_clock_case.py``
+write carry parts like every run.
+
+Mutant survivors of revision 0x10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first passing bench with coverage and mutants (run ``ci`` of commit
+f3d0913) left four survivors. One got a better test, and the other
+three are those of release 1.2 on their new lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Killed or proved by
+   * - ``rtl/ind_aligner.sv:201`` (control)
+     - ``cycle[3]`` stuck at 1 in the set condition of ``history_fresh`` of
+       channel 3, so the register is set at cycle 80. Word -1, set up in
+       cycle 83, then counts, but it holds forced 11s only, and the unwritten
+       reads of words -6 to -2 set the same status bit.
+     - the part ``fresh_word`` of ``erase_reset``: a copy of the RTL with the
+       change fails its status read (``STATUS read at ring line 8651:
+       0x00f60020, the model 0x00fe0020 (alignment miss bits differ 0x00,
+       unwritten bits 0x08 ...)``). Caught in runs ``ci2`` and ``ci3``.
+   * - ``rtl/ind_aligner.sv:170``
+     - bit 3 of ``{read_frame, 5'd0} + 13'd64`` stuck at 0 in channel 6 (line
+       141 of release 1.2)
+     - ``make equiv-mutants EQUIV_MUTANTS="aligner-141-bit3 envelope-37-bit1"``:
+       EQUIVALENT at ``jawfish_ind`` in 14 s
+   * - ``rtl/ind_envelope.sv:38``
+     - bit 1 of the idle counter inverted at the increment's input (line 37
+       of release 1.2)
+     - the same command: EQUIVALENT at ``ind_envelope`` in 103 s, from the
+       states after 2 reset cycles, as argued under Mutant survivors
+   * - ``rtl/ind_envelope.sv:36`` (control)
+     - bit 0 of the idle counter's next value inverted outside valid cycles,
+       so the history gate never closes (line 35 of release 1.2)
+     - ``make check-history-gate HISTORY_GATE_DAMAGE=never-close``: FAIL in
+       ``random`` (49 errors), ``erase_commit`` (22,328), ``erase_reset``
+       (26,031) and ``reset_idle`` (32), while the bench passes every run
+
+``make equiv-mutants`` first proved the netlist synthesized from the new RTL
+equal to it. The mutant names keep the lines of release 1.2, and
+``scripts/equiv_mutants.sh`` now changes the lines of the new RTL.
+``HISTORY_GATE_DAMAGE=reset-one`` still fails as well (``reset_idle`` 5
+errors, ``erase_commit`` 4, ``erase_reset`` 20).
+
+The bench on the designs before it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of revision 0x10 fails on release 1.2's RTL (``git show
+111a163:rtl/...`` into ``build/rel12/rtl``, then ``make bench-sim
+BENCH_ROOT=build/rel12``) and on revision 0x03's routed netlist
+(``jawfish_ind.v`` of the release 1.2.2 build, run in the four-state simulator
+with the kit's cell models, the LVT and SLVT copies of ``make sim-models`` and
+the overwriting SRAM model, as our own checks run netlists). All twelve runs
+fail on both, and every part of ``erase_commit`` and ``erase_reset`` fails on
+its own, but ``fresh_word`` on revision 0x03, which counts no word before
+cycle 97 either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First mismatch, release 1.2 RTL
+     - First mismatch, revision 0x03 routed netlist
+   * - ``workload``
+     - core 1285, ``ch_erasure`` 0xf expected, 0x0
+     - core 1649, 0x3c expected, 0xc: channel 2 enabled with H 8 from 0
+   * - ``blanking``
+     - core 731, 0xf3 expected, 0x0
+     - core 1381, 0xc expected, 0x0: channel 1 enabled with H 16 from 0
+   * - ``kurtosis``
+     - core 604, 0xf expected, 0x0
+     - core 861, 0x30 expected, 0x0: channel 2 enabled with H 4 from 0
+   * - ``aligner``
+     - core 1243, 0xfcc expected, 0x0
+     - core 1266, 0x30 expected, 0x20: channel 2 enabled with H 127 from 0
+   * - ``map_history``
+     - core 731, 0xcf expected, 0x0
+     - core 1140, 0xc3 expected, 0xc2: channel 0 enabled with H 8 from 0
+   * - ``core_reset``
+     - core 859, 0xc3 expected, 0x0
+     - core 1020, 0xc0 expected, 0x80: channel 3 enabled with H 4 from 0
+   * - ``ring_reset``
+     - core 434, 0xc expected, 0x0
+     - core 653, 0x3 expected, 0x0: channel 0 enabled with H 4 from 0
+   * - ``handshake``
+     - core 604, 0xc expected, 0x0
+     - core 761, 0x3 expected, 0x2: channel 0 enabled with H 4 from 0
+   * - ``ring``
+     - ring 12, ``ring_out_data`` 0x1008 expected, 0x108 (``ID``)
+     - ring 12, 0x1008 expected, 0x308 (``ID``), then ``STATUS`` 0x00030303
+       against 0x00030003: misses where 0x10 counts unwritten reads
+   * - ``random``
+     - core 1284, 0x333c expected, 0x0
+     - core 1315, 0x3320 expected, 0x3220: channel 4 enabled with H 2,047
+       from 0
+   * - ``erase_commit``
+     - core 731 (part ``commit``), 0x30 expected, 0x0
+     - core 939 (``commit``), 0x30 expected, 0x0: a pair of the warm-up,
+       coded 11
+   * - ``erase_reset``
+     - core 838 (``stale_enable``), 0xc00f expected, 0x0
+     - core 856 (``stale_enable``), 0xc00f expected, 0xf: a pair of the
+       warm-up on channel 7
+
+On release 1.2 every run fails at the first look-up without history after the
+first enable, which returns 00 instead of 11 (revision 0x02's change), and
+``ring`` at the ``ID`` read. On revision 0x03 most runs fail where a commit
+enables a channel with ``SPAN`` 2 or more from the default 0. Revision 0x10
+restarts the history there, counts no word set up in the next 16 + c cycles,
+and returns 11 for one word more at the end of the enable's run, where 0x03
+returns the map code. ``erase_commit`` and ``erase_reset`` first fail on the
+pairs of the envelope's warm-up, coded 11 in 0x10 only. The logs are in
+``build/evidence`` of the build folder, ``rel12_RUN.log`` and
+``gl03p_RUN.log``.
+
+A Verilator run of the same netlist, built with the kit's RVT models and
+random initial values, also failed every run, but with mismatches that no
+revision explains (burst bits in ``blanking``, ``blk_data`` in ``random``),
+which we take as the latch race of its clock-gate cells that the sign-off
+notes describe. We did not use it.
+
 Bad inputs
 ----------
 
