@@ -658,6 +658,14 @@ gate-level runs start the same runs from three random states and from all
 ones, but they need the netlists of revision 0x10, which were not built for
 this work, so no random start was run.
 
+We damaged three copies of the ``erase_reset`` vectors once each, and the
+bench failed each in the part concerned: one more code 11 of channel 0 in
+``stale_commit``'s counts (``PART channel 0: 30681 erasures, 6032 with code
+11, 6921 impulse marks; the model 30681, 6033, 6921``), a miss bit of channel
+1 set in one of its ``STATUS`` values (``alignment miss bits differ 0x02``),
+and a part whose first core line leaves a gap after the part before it
+(``parts.hex line 3 is missing or malformed``).
+
 Vector generator checks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -815,7 +823,8 @@ The bench on the designs before it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench of revision 0x10 fails on release 1.2's RTL (``git show
-111a163:rtl/...`` into ``build/rel12/rtl``, then ``make bench-sim
+111a163:rtl/...`` into ``build/rel12/rtl``, with ``build/rel12/tb`` and
+``build/rel12/tests`` linked to the working tree's, then ``make bench-sim
 BENCH_ROOT=build/rel12``) and on revision 0x03's routed netlist
 (``jawfish_ind.v`` of the release 1.2.2 build, run in the four-state simulator
 with the kit's cell models, the LVT and SLVT copies of ``make sim-models`` and
