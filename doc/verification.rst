@@ -711,7 +711,7 @@ may return another code). Figures of commit 5b47bcd:
 
 Twenty windows were skipped because their settings changed before the window
 and 64 more cycles had passed, or Dn lay outside the group delay range (all
-in ``handshake``, ``random``, ``ring`` and ``map_history``). 92,142 look-ups
+in ``handshake``, ``random``, ``ring`` and ``map_history``). 92,141 look-ups
 reached back before a reset, the warm-up or a change of H, and every one
 returned 11. No look-up of a pair from before its reset hit.
 

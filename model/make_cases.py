@@ -1336,7 +1336,7 @@ def ceil_div(a, b):
 
 
 def first_known_cycle(epoch):
-    """U of the specification: n_a + ceil(h / 4), with n_a two cycles after the cycle in which the
+    """U, the first cycle with a known code: n_a + ceil(h / 4), with n_a two cycles after the cycle in which the
     count of valid input cycles reaches 16, and h the hold-off as read in cycle U + 79. None when the
     envelope never arms in the epoch."""
     valid = 0
@@ -1395,15 +1395,14 @@ def lookup_class(aligner, n, outcome):
 
 def restart_windows(result):
     """Every run of 11s that follows an enable, a core reset, a change of H or a DELAY change, held
-    to the run that the specification derives. The run starts with the first strobe that the new
-    settings serve, edge t - 2 for settings acting from cycle t (edge 0 after a reset). It covers the
-    strobes whose pair lies before the first counted word, or at or before the last pair coded 11
-    without a decision or after the change of H. Every strobe inside it must return 11 without a
-    genuine mark, and every strobe of the next 64 cycles a map code. A DELAY change keeps the
-    history, so only the bound applies to it. Each window is also held to the closed form of the
-    specification for its case. A window whose settings change before it has been checked, or whose
-    Dn lies outside the group delay range, is skipped. Returns a row for each window and the count
-    skipped."""
+    to its derived run. The run starts with the first strobe that the new settings serve, edge t - 2
+    for settings acting from cycle t (edge 0 after a reset). It covers the strobes whose pair lies
+    before the first counted word, or at or before the last pair coded 11 without a decision or
+    after the change of H. Every strobe inside it must return 11 without a genuine mark, and every
+    strobe of the next 64 cycles a map code. A DELAY change keeps the history, so only the bound
+    applies to it. Each window is also held to the closed form of its case. A window whose settings
+    change before it has been checked, or whose Dn lies outside the group delay range, is skipped.
+    Returns a row for each window and the count skipped."""
     rows = []
     skipped = 0
     for number, epoch in enumerate(result.core.epochs):
@@ -1477,7 +1476,7 @@ def restart_windows(result):
                                              epoch.settings[known + 79].channels[c].half_span, span_pair)
                     if formula is not None and formula != length:
                         raise AssertionError(f"epoch {number} channel {c}: {kind} in cycle {t}, run of {length} strobe "
-                                             f"cycles against the specification's {formula}")
+                                             f"cycles against the closed form's {formula}")
                 miss = sum(1 for n in inside if seen[n] == "none" and aligner_outcome(aligner, n) == MISS)
                 if kind == "enable" and miss:
                     raise AssertionError(f"epoch {number} channel {c}: enable in cycle {t} sets the miss bit")
@@ -1500,7 +1499,7 @@ def aligner_outcome(aligner, n):
 
 
 def window_formula(kind, c, t, enable_start, restart, read_delay, half, known, reset_half, span_pair):
-    """Length W of a run in strobe cycles as the specification writes it for its case, or None for a
+    """Length W of a run in strobe cycles in the closed form of its case, or None for a
     case that it does not write out (an enable within the 16 + c cycles or the 2H + 2 forced pairs of
     a change of H made while the channel was disabled, or a change of H soon after an enable)."""
     load = t - 1
@@ -2491,7 +2490,7 @@ def window_case(row):
 
 def report_reset_windows(results):
     """The runs of 11s checked against their derived windows, by case: how many, how many the
-    specification's closed form gives exactly, and the longest."""
+    closed form gives exactly, and the longest."""
     print("runs of 11 held to their derived windows (strobe cycles)")
     for case in WINDOW_CASES:
         found = [(row, result["name"]) for result in results for row in result["windows"] if window_case(row) == case]
