@@ -678,7 +678,7 @@ map codes. Where the specification writes out W for the case, the run must
 have exactly that length. Every look-up whose window, pairs r - 2H to r,
 reaches back before the core reset, the first cycle with a known code or the
 last change of H must return 11 (the targets of E3a and E4: no such look-up
-may return another code). Figures of commit 5b47bcd:
+may return another code). Figures of commit b5c9c04:
 
 .. list-table::
    :header-rows: 1
