@@ -252,8 +252,8 @@ $(CHECKS_DIR)/fakeram_256x64.v:
 	grep -q 'mem\[addr_in\] <= wd_in;' $@
 
 # BENCH IN VERILATOR
-# The locked bench notes give a Verilator command that lacks the kit's SIMPLE RVT model, which the revision cells
-# need from release 1.2 on. This is that command with it. BENCH_ROOT can name a patched copy (build/eco/NAME).
+# The bench notes' Verilator command, with the kit's SIMPLE RVT model that the revision cells need. BENCH_ROOT can
+# name a patched copy (build/eco/NAME).
 BENCH_ROOT ?= .
 BENCH_TEST ?= workload
 BENCH_OBJ = $(BUILD)/tb/obj$(if $(filter-out .,$(BENCH_ROOT)),_$(notdir $(BENCH_ROOT)))

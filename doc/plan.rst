@@ -437,11 +437,13 @@ the code.
 
 The code unit presents 11 for both pairs of every cycle whose code is not
 known, and of every cycle before the core reset (the codes presented in cycles
-0 to 79). It counts the cycles in which the envelope is armed, in 8 bits that
-saturate at 255, and the code of cycle u is known when the count, as it stands
-in cycle u+79, is at least 139. The envelope arms once after each core reset,
-so the count is exact. The burst bit is known from cycle 0, but is marked with
-the impulse bit, since 11 is the only code that the FEC takes as unknown.
+0 to 79). The envelope is armed from cycle n_a + 4, in which it forms the raw
+flags of cycle n_a, and it arms once after each core reset. The code unit
+counts the cycles in which the envelope is armed, in 8 bits that saturate at
+255, and the code of cycle u is known when the count, as it stands in cycle
+u+79 (the armed cycles before it), is at least 139. The burst bit is known
+from cycle 0, but is marked with the impulse bit, since 11 is the only code
+that the FEC takes as unknown.
 
 The widening then holds both bits for 2H more pairs. With
 U = n_a + 64 the first cycle with a known code (81 with ``adc_valid`` high
@@ -569,6 +571,11 @@ cycle 0. With a commit pending:
    ends at the later of the enable's last strobe and the last strobe whose
    pair is at most P, so W = max(16k0 + ceil(Dn / 2), ceil((P + 1 + Dn) / 2))
    - L + 1.
+#. The reset returns ``SPAN`` to 0, so that commit also changes H when its
+   ``SPAN`` is 2 or more, and the enable and the change of H come together.
+   With t = L + 1, k0 = ceil((max(t + 16 + c, 89) - 96 - c) / 16),
+   Q = max(32k0 - 1, P, 2L - 157 + 2H) and W = ceil((Q + 1 + Dn) / 2) - L + 1.
+   The same holds for any enable whose commit changes H.
 
 After a change of H on an enabled channel, with the commit loaded in cycle L
 (t = L + 1), which may also change ``DELAY``:

@@ -5,7 +5,7 @@ ZERO_LANES = (0, 0, 0, 0)
 HIT, MISS, UNWRITTEN = 0, 1, 2
 ERASED = 3  # code of a lookup with no history for its pair
 FRESH_CYCLE = 88  # history_fresh is set at the end of this cycle after a core reset
-ARMED_LAG = 75  # armed cycles before the code of cycle u is known, without the hold-off
+ARMED_LAG = 139  # armed cycles before the code of cycle u is known: 75, and the longest hold-off of 64 cycles
 UNKNOWN_CODE = 0xF  # both pairs of a cycle coded 11
 ACC_MASK = (1 << 24) - 1
 
@@ -352,9 +352,8 @@ class Epoch:
 
     def code_known(self, cycle):
         """The decisions of cycle u are complete when the armed count in cycle u + 79 covers the
-        hold-off of that cycle."""
-        holdoff = self.settings[cycle + 79].holdoff
-        return self.armed_cycles(cycle + 79) >= ARMED_LAG + (holdoff + 3) // 4
+        longest hold-off, whatever HOLDOFF holds."""
+        return self.armed_cycles(cycle + 79) >= ARMED_LAG
 
     def code(self, cycle):
         blank = self.blanker.final[cycle]

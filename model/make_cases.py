@@ -1336,9 +1336,9 @@ def ceil_div(a, b):
 
 
 def first_known_cycle(epoch):
-    """U, the first cycle with a known code: n_a + ceil(h / 4), with n_a two cycles after the cycle in which the
-    count of valid input cycles reaches 16, and h the hold-off as read in cycle U + 79. None when the
-    envelope never arms in the epoch."""
+    """U, the first cycle with a known code: n_a + 64, with n_a two cycles after the cycle in which the
+    count of valid input cycles reaches 16, and 64 cycles the longest hold-off. None when the envelope never
+    arms in the epoch."""
     valid = 0
     load = None
     for n, bit in enumerate(epoch.valid):
@@ -1348,11 +1348,7 @@ def first_known_cycle(epoch):
             break
     if load is None:
         return None
-    armed = load + 2
-    first = armed
-    while first + 79 < len(epoch.settings) and first < armed + ceil_div(epoch.settings[first + 79].holdoff, 4):
-        first += 1
-    return first
+    return load + 2 + 64
 
 
 def first_counted_word(channel, enable, restart=None):
@@ -1942,7 +1938,7 @@ def stale_enable_section():
         # no samples until the first window judged with the committed K
         for k in range(start, load + 72):
             stim.adc_valid[k] = 0
-        impulse(stim, rng, load + 150, 4, amplitude=1900)
+        impulse(stim, rng, load + 250, 4, amplitude=1900)
         ring_at_core(stim, load + 420)
         status = stim.read(reg.STATUS)
 
@@ -2013,7 +2009,7 @@ def stale_enable_section():
         return True
 
     def marks_after_each(r):
-        return all(r.entries_near(c, IMPULSE, load + 150 + STALE_CHANNELS[c][2] // 2, 60)
+        return all(r.entries_near(c, IMPULSE, load + 250 + STALE_CHANNELS[c][2] // 2, 60)
                    for cycle, start, load, status in enables for c in (0, 1, 7))
 
     stim.expect("an epoch for the power-up and each core reset", lambda r: len(r.core.epochs) == 1 + len(enables) + 1)
