@@ -616,3 +616,140 @@ E3 as written is closed by revision 0x03 for ``SPAN`` = 0: no strobe read a
 pair from before the reset as a hit in any case that the review ran, where
 revision 0x02 gives 80 and 96. It stays open as E3a for the widened pairs
 next to the reset (S2) and the warm-up pairs (S3).
+
+Revision 0x10
+-------------
+
+Release 1.3 takes revisions 0x02 and 0x03 into the RTL and adds three changes
+(see the specification, section Pairs without history): pairs without an
+impulse decision are coded 11, a change of H restarts the channel's history,
+and a look-up without a present entry counts as an unwritten read. The change
+was reviewed from the requirements, the specification and the RTL diff alone,
+by working concrete cases through a directed bench of the whole block in
+Verilator from a random start state: 561 cases with 1,105 core-reset epochs
+and about 56 million strobe look-ups, each compared with the ideal code of its
+filter window and with the specification's run lengths. The cases were a core
+reset in each step of a commit's crossing (96 cases, lengths 32 to 100), a
+release in each of the 16 cycles of the map frame (80 cases), both resets
+together, a ring reset alone, a strobe in the first cycle after each reset,
+``SPAN`` at 0, 1, 2, 3, 10, 64, 255, 1,023, 2,047 and 4,095 committed with the
+channel disabled, enabled, with an enable and with a ``DELAY`` change,
+``HOLDOFF`` from 0 to 255 and changed near the warm-up, the input idle for up
+to 1,000 cycles after a reset, ``DELAY`` commits in the first frames, the
+status bits, and the map slots. 48 more runs in the four-state simulator
+started from unknown state. Mutants without the restart and with
+``history_fresh`` at cycle 96 were each caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``HOLDOFF`` 255 pending at a core reset, the input idle until cycle
+       117 (n_a = 135), and ``HOLDOFF`` 0 committed in cycle 212. The blanker
+       used h = 255 for cycles up to 194, but the code unit read h = 0 61
+       cycles later and took cycles 135 to 194 as decided: channel 0 returned
+       00 for 60 strobes whose hold-off reached into the warm-up (11 of 40
+       cases that lowered ``HOLDOFF``).
+     - weakness (reopened E3a)
+     - The code unit takes the longest hold-off (64 cycles) whatever
+       ``HOLDOFF`` holds, so a code is known from U = n_a + 64 (commit
+       c87a3c4). The 40 cases ran again on the fixed RTL with no such strobe.
+     - the model's rule and the generator's check of every look-up whose
+       window reaches back before the warm-up (``erase_reset``, part
+       ``stale_enable``); the review's cases ``hidle``
+   * - T2
+     - ``HOLDOFF`` raised from 0 to 255 near the warm-up coded some decided
+       cycles 11 again, so a ``HOLDOFF`` commit broke the run of 11s.
+     - documentation
+     - gone with T1's fix, since the code unit no longer reads ``HOLDOFF``
+     - as T1
+   * - T3
+     - ``SPAN`` 0 to 4,095 committed with channel 3 disabled, then enabled
+       1,380 cycles later: the run was 778 strobe cycles against the enable's
+       105, the last 673 reading 11 from the map with no event. A ``DELAY``
+       commit inside a change of H's run gave 1,647 against 41 - c.
+     - documentation
+     - The specification ends such runs at the later of their own end and
+       the change of H's forced pairs, and gives the run of an enable that
+       changes H (every commit of ``SPAN`` 2 or more after a core reset).
+     - ``erase_commit``, parts ``span_two_commits`` and ``commit``, and the
+       generator's window checks
+   * - T4
+     - A change of H during the warm-up after an idle input (U = 599) gave
+       1,088 strobe cycles against ceil(Dn / 2) + H - 77 = 623.
+     - documentation
+     - Q takes 2U - 1 + 2H as well, and the maximum is stated for a change
+       after cycle U + 78.
+     - the generator's window checks
+   * - T5
+     - ``SPAN`` changed in channel 2's read set-up cycle: the read set up
+       there with the old Dn lands after the clear, and 16 strobes set the
+       miss bit beside 2,983 unwritten reads (48 of 105 such loads).
+     - documentation
+     - The specification and the interface notes say so. The code is 11
+       either way.
+     - ``erase_commit``, parts ``commit`` (channel 2) and ``span_widen``
+       (channel 3), with their status reads
+   * - T6
+     - A ``DELAY`` change of one word returned 11, seven hits and 16 more 11s
+       within its 24 strobe cycles.
+     - documentation
+     - The specification says that the 11s after a ``DELAY`` commit lie
+       within W and may be broken by hits.
+     - ``erase_commit``, part ``frame_slots``
+   * - T7
+     - "11 for both pairs of every other cycle" reads as alternate cycles.
+     - documentation
+     - reworded
+     - reading
+   * - T8
+     - From a random start state with the reset synchronizer at 0, the RTL's
+       own assertions fire before the first reset (25 of 41 first runs).
+       Present since release 1.0.
+     - weakness of the checks
+     - none: the bench and our own checks always start with a reset. Open.
+     - none
+   * - T9
+     - With a constant ``HOLDOFF``, no strobe returned anything but 11 for a
+       window that reaches back before the reset or the warm-up, at every
+       ``SPAN``, hold-off, idle length and strobe rate tried; the run after
+       a reset equalled ceil(Dn / 2) + U + H in 846 cases.
+     - confirmed
+     - none
+     - ``erase_reset``, parts ``reset``, ``stale_commit`` and
+       ``reset_frame``, and the generator's checks (109,127 such look-ups
+       in the bench's runs, all 11)
+   * - T10
+     - No code widened with the old span came back after any change of H;
+       ``span_changed`` is high exactly in the cycle after the load.
+     - confirmed
+     - none
+     - ``erase_commit``, part ``span_widen``
+   * - T11
+     - After a reset, unwritten reads are exactly ceil(Dn / 2) on every
+       channel (channel 0 keeps word 0), and no miss follows a reset or an
+       enable inside the range.
+     - confirmed
+     - none
+     - ``erase_reset``, parts ``reset_frame`` and ``fresh_word``, with their
+       status reads
+   * - T12
+     - The largest runs were met exactly: 3,873 (enable), 5,200 (reset,
+       ``DELAY`` 8,191, ``SPAN`` 4,095) and 5,042 (change of H).
+     - confirmed
+     - none
+     - the review's bound cases
+
+E3a is closed: no strobe after a core reset returns a code other than 11 for
+a pair whose window reaches back before the reset, the warm-up or the longest
+hold-off after it. E4 is closed: a change of H never returns a code widened
+with the old span. S4 and S7 are closed in the same way. The review found no
+fault in the map slots, the erasure timing, the reset of the new registers
+from an unknown state, the saturation of the armed count or the wrap of the
+cycle count.

@@ -678,7 +678,9 @@ map codes. Where the specification writes out W for the case, the run must
 have exactly that length. Every look-up whose window, pairs r - 2H to r,
 reaches back before the core reset, the first cycle with a known code or the
 last change of H must return 11 (the targets of E3a and E4: no such look-up
-may return another code). Figures of commit b5c9c04:
+may return another code). Figures of the generator as committed with release
+1.3's vectors, after the code unit took the longest hold-off and the
+specification gave the run of an enable that changes H:
 
 .. list-table::
    :header-rows: 1
@@ -689,16 +691,15 @@ may return another code). Figures of commit b5c9c04:
      - Longest (strobe cycles)
    * - enable
      - 84
-     - 51, the others enable with a new H in the same commit, which the
-       specification does not write out
+     - 84
      - 4,962 (``aligner``, channel 1, Dn 5,984, H 2,047)
    * - core reset, commit pending
      - 140
      - 140
-     - 1,052 (``core_reset``, channel 2)
+     - 1,106 (``core_reset``, channel 2)
    * - core reset, commit after it
      - 278
-     - 118, see below
+     - 277, and one whose earlier change of H the closed form leaves out
      - 4,002 (``random``, channel 5, H 2,047)
    * - change of H
      - 10
@@ -711,30 +712,19 @@ may return another code). Figures of commit b5c9c04:
 
 Twenty windows were skipped because their settings changed before the window
 and 64 more cycles had passed, or Dn lay outside the group delay range (all
-in ``handshake``, ``random``, ``ring`` and ``map_history``). 92,141 look-ups
-reached back before a reset, the warm-up or a change of H, and every one
-returned 11. No look-up of a pair from before its reset hit.
+in ``handshake``, ``random``, ``ring`` and ``map_history``). 109,127
+look-ups reached back before a reset, the warm-up or a change of H, and every
+one returned 11. No look-up of a pair from before its reset hit.
 
-Two derived statements of the specification differ from its own rules, and the
-model follows the rules, as the RTL does:
-
-- The closed form for a core reset without a pending commit, W =
-  max(16k0 + ceil(Dn / 2), ceil((P + 1 + Dn) / 2)) - L + 1, leaves out that
-  the commit also changes H whenever ``SPAN`` is 2 or more, because the reset
-  returned ``SPAN`` to 0. For a load after cycle 72 - c the restart's
-  uncounted words and forced pairs lengthen the run. In ``core_reset`` (epoch
-  2, load in cycle 453) channel 3 at Dn 496 and H 4 runs 180 strobe cycles
-  against 164, and in ``random`` (epoch 1, load in cycle 1,223) channel 7 at
-  Dn 225 and H 2,047 runs 2,083 against 27. The generator holds these runs to
-  the general rule. Of the 278 windows of this case, 118 are loaded where the
-  closed form holds, and of the other 160 the closed form gives the length
-  of 145 and a shorter one for 15.
-- After a change of H the specification says that every strobe before word
-  k1 sets the unwritten bit. A read set up in cycle t - 1 still uses the old
-  Dn and lands after the present bits clear, so new-Dn strobes whose entry it
-  holds with another tag set the miss bit. ``span_widen`` (channel 3) and
-  ``commit`` (channel 2) load their ``SPAN`` commits in that cycle, and each
-  has 16 misses in its run. The run's length is as derived.
+The first generator of this release found two derived statements of the
+specification that differed from its rules, and the specification now gives
+both. A commit after a core reset also changes H whenever its ``SPAN`` is 2 or
+more, because the reset returned ``SPAN`` to 0, so its run is that of an
+enable that changes H (in ``core_reset``, channel 3 at Dn 496 and H 4 runs
+180 strobe cycles, where the enable's form gave 164). A change of H loaded in
+the channel's read set-up cycle lets that cycle's read, set up with the old
+Dn, land after the present bits clear, so up to 16 strobes set the miss bit
+(``span_widen`` channel 3 and ``commit`` channel 2, 16 misses each).
 
 Results
 ~~~~~~~

@@ -1503,6 +1503,10 @@ def window_formula(kind, c, t, enable_start, restart, read_delay, half, known, r
     reset_pair = 2 * known - 1 + 2 * reset_half
     if kind == "enable" and t == 1:
         return half_dn + known + half if reset_half == half else None
+    if kind == "enable" and restart == t:
+        enable_word = ceil_div(max(t + 16 + c, core.FRESH_CYCLE + 1) - 96 - c, 16)
+        last_pair = max(32 * enable_word - 1, reset_pair, 2 * load - 157 + 2 * half)
+        return ceil_div(last_pair + 1 + read_delay, 2) - load + 1
     if kind == "enable" and restart != t:
         enable_word = ceil_div(max(t, core.FRESH_CYCLE + 1) - 96 - c, 16)
         if restart is not None and (restart + 16 + c > max(t, core.FRESH_CYCLE + 1)
