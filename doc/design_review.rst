@@ -659,7 +659,9 @@ started from unknown state. Mutants without the restart and with
      - weakness (reopened E3a)
      - The code unit takes the longest hold-off (64 cycles) whatever
        ``HOLDOFF`` holds, so a code is known from U = n_a + 64 (commit
-       c87a3c4). The 40 cases ran again on the fixed RTL with no such strobe.
+       c87a3c4). All 565 cases of the review ran again on the fixed RTL, and
+       no strobe returned a code other than 11 for a window without a
+       decision (55 such faults on the reviewed RTL).
      - the model's rule and the generator's check of every look-up whose
        window reaches back before the warm-up (``erase_reset``, part
        ``stale_enable``); the review's cases ``hidle``
