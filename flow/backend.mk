@@ -19,6 +19,7 @@ export SMALL_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # comes nearest, and drives the pin through this buffer.
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE = 80
+export SRAM_CLOCK_MARGIN = 2
 
 # Sizes that the SRAM clock buffer may take, to place the pin between two levels of the tree (run r28).
 export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \

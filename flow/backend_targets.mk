@@ -235,7 +235,7 @@ SPARES_LIMIT_UM := 30
 SPARES_REACH_KINDS := inv nand2 nor2 buf2
 SPARES_AREA_MIN_PCT := 1.5
 SPARES_AREA_MAX_PCT := 3
-SPARES_REVISION := 0x01
+SPARES_REVISION := 0x$(shell sed -n "s/.*REVISION = 8'h\([0-9a-fA-F]*\).*/\1/p" rtl/ind_ring.sv)
 SPARES_USED ?=
 SPARES_DAMAGE ?= none
 SPARES_TAG = $(if $(filter-out $(SPARES_FINAL),$(SPARES_ODB)),.$(basename $(notdir $(SPARES_ODB))))$(if \

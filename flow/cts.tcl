@@ -163,7 +163,17 @@ dict for {name gate_info} $::sram_clock_gates {
 }
 
 # The wire from the tree net to the gate adds its own delay, so the nets nearest in arrival are each tried and
-# the one that puts the pin nearest the wanted arrival is kept. The tree's levels lie about 50 ps apart, so the
+# the one that puts the pin nearest the wanted arrival is kept. A pin that comes late misses the plan's lead, so
+# an early pin is taken before any late one, and SRAM_CLOCK_MARGIN more lead is asked for, since the pins of run
+# r29 came 0.3 to 6.8 ps earlier after routing than at the tree.
+proc lead_miss {arrival wanted} {
+  set aim [expr {$wanted - $::env(SRAM_CLOCK_MARGIN)}]
+  if {$arrival <= $aim} {
+    return [expr {$aim - $arrival}]
+  }
+  return [expr {1000.0 + $arrival - $aim}]
+}
+ The tree's levels lie about 50 ps apart, so the
 # SRAM clock buffer is then sized on the best nets to close the rest: a smaller buffer adds delay at the pin.
 set buffer_masters [lmap master $::env(SRAM_CLOCK_BUFFERS) {[ord::get_db] findMaster $master}]
 if {"NULL" in $buffer_masters} {
@@ -182,14 +192,14 @@ foreach pass {1 2} {
     set delay [expr {[late_arrival $pin] - [late_arrival $gate_clock]}]
     set nets [dict get $candidates [lindex [dict get $::sram_clock_gates $name] 1]]
     set first [[$gate_clock getNet] getName]
-    set tried [list [list [expr {abs([late_arrival $pin] - $wanted)}] $first]]
+    set tried [list [list [lead_miss [late_arrival $pin] $wanted] $first]]
     puts $trials [format "pass %d, %s: wanted %.1f ps, gate to pin %.1f ps, first net %s at %.1f ps" $pass $name $wanted \
       $delay $first [late_arrival $pin]]
     foreach net [candidate_nets $nets $pin [expr {$wanted - $delay}] 120 16] {
       $gate_clock disconnect
       $gate_clock connect [$block findNet $net]
       estimate_parasitics -placement
-      lappend tried [list [expr {abs([late_arrival $pin] - $wanted)}] $net]
+      lappend tried [list [lead_miss [late_arrival $pin] $wanted] $net]
       puts $trials [format "  %-28s driver %6.1f ps, pin %6.1f ps" $net [late_arrival [dict get $nets $net]] \
         [late_arrival $pin]]
     }
@@ -202,7 +212,7 @@ foreach pass {1 2} {
       foreach master $buffer_masters {
         $buffer swapMaster $master
         estimate_parasitics -placement
-        set miss [expr {abs([late_arrival $pin] - $wanted)}]
+        set miss [lead_miss [late_arrival $pin] $wanted]
         puts $trials [format "  %-28s %-20s pin %6.1f ps" $net [$master getName] [late_arrival $pin]]
         if {$miss < [lindex $best 0]} {
           set best [list $miss $net $master]

@@ -838,7 +838,7 @@ puts $report [format "%-7s %-13s %4s %s" aligner group regs [join [lmap kind $al
 foreach row $aligner_rows {
   lassign $row channel group count worst
   puts $report [format "%-7s %-13s %4d %s" $channel $group $count [join [lmap value $worst {
-    expr {$value >= 1e12 ? [format %7s -] : [format %7.1f $value]}}] ""]]
+    if {$value >= 1e12} {format %7s -} else {format %7.1f $value}}] ""]]
 }
 puts $report ""
 puts $report [format "%-3s %-10s %5s %6s %10s %5s" bit driver loads gap_um open_loads value]
