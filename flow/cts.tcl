@@ -173,8 +173,9 @@ proc lead_miss {arrival wanted} {
   }
   return [expr {1000.0 + $arrival - $aim}]
 }
- The tree's levels lie about 50 ps apart, so the
-# SRAM clock buffer is then sized on the best nets to close the rest: a smaller buffer adds delay at the pin.
+
+# The tree's levels lie about 50 ps apart, so the SRAM clock buffer is then sized on the best nets to close the
+# rest: a smaller buffer adds delay at the pin.
 set buffer_masters [lmap master $::env(SRAM_CLOCK_BUFFERS) {[ord::get_db] findMaster $master}]
 if {"NULL" in $buffer_masters} {
   utl::error FLW 959 "SRAM clock buffers not all found: $::env(SRAM_CLOCK_BUFFERS)"
