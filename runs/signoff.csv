@@ -15,35 +15,3 @@ jawfish_ind,setup_slack_ns,0.065593
 jawfish_ind,synth_cells,26180
 jawfish_ind,timed_endpoints,33228
 jawfish_ind,wire_length_um,186598
-jawfish_ind-erase_unknown,bench_alignment_error_samples,1
-jawfish_ind-erase_unknown,bench_latency_cycles,20
-jawfish_ind-erase_unknown,bench_samples_per_cycle,4
-jawfish_ind-erase_unknown,cell_area_um2,5166.99
-jawfish_ind-erase_unknown,core_area_um2,26094.7
-jawfish_ind-erase_unknown,die_area_um2,27549.9
-jawfish_ind-erase_unknown,excepted_endpoints,1505
-jawfish_ind-erase_unknown,exceptions,17
-jawfish_ind-erase_unknown,hold_slack_ns,0.012765
-jawfish_ind-erase_unknown,max_delays_ns,3.882
-jawfish_ind-erase_unknown,period_ns,0.941
-jawfish_ind-erase_unknown,power_mw,36.9839
-jawfish_ind-erase_unknown,setup_slack_ns,0.064672
-jawfish_ind-erase_unknown,synth_cells,26330
-jawfish_ind-erase_unknown,timed_endpoints,33228
-jawfish_ind-erase_unknown,wire_length_um,188252
-jawfish_ind-unwritten_after_reset,bench_alignment_error_samples,1
-jawfish_ind-unwritten_after_reset,bench_latency_cycles,20
-jawfish_ind-unwritten_after_reset,bench_samples_per_cycle,4
-jawfish_ind-unwritten_after_reset,cell_area_um2,5166.99
-jawfish_ind-unwritten_after_reset,core_area_um2,26094.7
-jawfish_ind-unwritten_after_reset,die_area_um2,27549.9
-jawfish_ind-unwritten_after_reset,excepted_endpoints,1505
-jawfish_ind-unwritten_after_reset,exceptions,17
-jawfish_ind-unwritten_after_reset,hold_slack_ns,0.012775
-jawfish_ind-unwritten_after_reset,max_delays_ns,3.882
-jawfish_ind-unwritten_after_reset,period_ns,0.941
-jawfish_ind-unwritten_after_reset,power_mw,36.9897
-jawfish_ind-unwritten_after_reset,setup_slack_ns,0.064639
-jawfish_ind-unwritten_after_reset,synth_cells,26231
-jawfish_ind-unwritten_after_reset,timed_endpoints,33260
-jawfish_ind-unwritten_after_reset,wire_length_um,191130

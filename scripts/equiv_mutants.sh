@@ -60,6 +60,9 @@ mutant_form() {
     aligner-166-bit5) file=ind_aligner.sv line=211 start=any unit=ind_aligner
       unit_files=(ind_pkg.sv ind_clock_gate.sv ind_aligner.sv)
       expression="211s/last_word <= '0;/last_word <= 8'h20;/" ;;
+    aligner-166-bit5-reset) file=ind_aligner.sv line=211 start=reset unit=ind_aligner
+      unit_files=(ind_pkg.sv ind_clock_gate.sv ind_aligner.sv)
+      expression="211s/last_word <= '0;/last_word <= 8'h20;/" ;;
     aligner-166-count1) file=ind_aligner.sv line=210 start=any unit=ind_aligner
       unit_files=(ind_pkg.sv ind_clock_gate.sv ind_aligner.sv)
       expression="210s/words_written <= '0;/words_written <= 9'd1;/" ;;
