@@ -113,14 +113,13 @@ eco-damage:
 # VIEWS
 # The views rule of the release runs on the ECO's final database, into a views folder of the ECO. Its GDS is taken
 # as made, so that the rule never reaches back into the release's stages. The chain report and listing go with
-# them, since test patterns follow the chain order.
+# them (VIEW_SCAN_DIR), since test patterns follow the chain order.
 eco-views: $(ECO_DIR)/views.checked
 
 $(ECO_DIR)/views.checked: $(ECO_RESULTS)/6_final.gds scripts/write_views.tcl scripts/check_views.py
 	rm -rf $(ECO_VIEWS)
 	$(MAKE) --no-print-directory views BACKEND_RESULTS=$(ECO_RESULTS) BACKEND_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS) \
-	  NUM_CORES=$(ECO_CORES) -o $(ECO_RESULTS)/6_final.gds
-	cp $(ECO_DIR)/scan/scan_chains.rpt $(ECO_DIR)/scan/scan_chains.txt $(ECO_VIEWS)/
+	  VIEW_SCAN_DIR=$(ECO_DIR)/scan NUM_CORES=$(ECO_CORES) -o $(ECO_RESULTS)/6_final.gds
 	touch $@
 
 # CHANGED LAYERS

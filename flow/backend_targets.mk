@@ -158,6 +158,8 @@ VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS_
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .def .lef .v _slow.spef _fast.spef .func.sdc .shift.sdc) \
   $(VIEW_LIBERTY) $(VIEWS_DIR)/pin_order.txt
 PIN_ORDER := $(BUILD)/phys/floorplan/pin_order.txt
+# Test patterns follow the chain report and flop order, which go with the views.
+VIEW_SCAN_DIR ?= $(BACKEND_REPORTS)
 view_session = VIEW_ODB=$(BACKEND_RESULTS)/6_final.odb VIEW_SPEF=$(BACKEND_RESULTS)/6_final.spef \
   VIEW_LIBS="$(CORNER_LIBS_$(1))" VIEW_REMOVED_CELLS="$(REMOVED_CELLS)"
 # $(call view_model,MODE,CORNER)
@@ -182,6 +184,7 @@ $(VIEW_FILES) &: $(BACKEND_RESULTS)/6_final.gds scripts/write_views.tcl $(PIN_OR
 	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
 	cp $(BACKEND_RESULTS)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
 	cp $(PIN_ORDER) $(VIEWS_DIR)/pin_order.txt
+	cp $(VIEW_SCAN_DIR)/scan_chains.rpt $(VIEW_SCAN_DIR)/scan_chains.txt $(VIEWS_DIR)/
 	# The committed abstract and timing views carry no tool stamp, so that they compare with a rebuild.
 	sed -i '1{/generated-by/d}' $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_LIBERTY)
 
