@@ -8,13 +8,13 @@ resets, lands bumps on the M9 mesh and uses the notch for its own memories.
 These notes take the block in R0, with the notch at its north-east corner.
 Cycle-level behaviour is in the specification and the interface notes.
 
-These notes go with release 1.2. Unless a figure names another source, it
-comes from the routed layout of that release (flow commit b6dad0e, RTL of
-commit 69da5dd), rebuilt from a clean checkout by ``make signoff`` in run r19
-and signed off again with ``--release`` in run r21. Release 1.2 has the
-outline, pins, port budgets and supply grid of releases 1.0 and 1.1. It adds
-spare cells and revision cells, and its clock tree, scan chains and timing
-views differ from those of 1.1.
+These notes go with release 1.3 (revision 0x10). Unless a figure names
+another source, it comes from the routed layout of that release, rebuilt from
+a clean checkout by ``make signoff`` in run r30 and signed off again with
+``--release`` in run r32. Release 1.3 has the outline, pins, pin order, port
+budgets, supply grid and abstract of releases 1.0 to 1.2.2. Its RTL, spare
+cells, clock tree, scan chains and timing views are new (section Changes
+from revision 0x03).
 
 Outline and notch
 -----------------
@@ -193,7 +193,7 @@ sink's arrival is taken midway between its early and late arrival (5% OCV),
 for the rising edge, from the clock port. The port is driven as by
 ``BUFx4_ASAP7_75t_L`` (42.6 ps of slew at the ``core_clk`` port at SS and 21.8
 ps at FF), and the arrival at the port itself is 0. The figures below are from
-those two reports of the release build (``make handoff`` in run r19).
+those two reports of the release 1.3 build (run r30).
 
 .. list-table::
    :header-rows: 1
@@ -209,69 +209,69 @@ those two reports of the release build (``make handoff`` in run r19).
    * - ``core_clk``
      - SS
      - registers
-     - 7,485
-     - 231.8
-     - 241.0
-     - 249.0
-     - 17.2
+     - 7,630
+     - 242.9
+     - 249.8
+     - 260.3
+     - 17.4
    * - ``core_clk``
      - SS
      - SRAM clock pins (estimate)
      - 8
-     - 155.8
-     - 166.8
-     - 189.1
-     - 33.3
+     - 153.2
+     - 159.2
+     - 169.4
+     - 16.2
    * - ``core_clk``
      - FF
      - registers
-     - 7,485
-     - 131.6
-     - 139.5
-     - 148.3
-     - 16.8
+     - 7,630
+     - 137.4
+     - 144.4
+     - 154.1
+     - 16.7
    * - ``core_clk``
      - FF
      - SRAM clock pins (estimate)
      - 8
-     - 86.9
-     - 93.9
-     - 104.5
-     - 17.6
+     - 84.0
+     - 88.7
+     - 94.1
+     - 10.1
    * - ``ring_clk``
      - SS
      - registers
-     - 545
-     - 144.2
-     - 147.9
-     - 149.7
-     - 5.5
+     - 541
+     - 146.4
+     - 150.7
+     - 152.3
+     - 5.9
    * - ``ring_clk``
      - FF
      - registers
-     - 545
-     - 79.0
-     - 82.1
-     - 85.9
-     - 7.0
+     - 541
+     - 79.2
+     - 83.7
+     - 89.9
+     - 10.7
 
 The mean at the registers is the figure that the port budgets count from. With
-the derates applied the register arrivals of ``core_clk`` span 213.5 ps early to
-270.3 ps late at SS and 121.5 to 160.5 ps at FF, and those of ``ring_clk``
-131.5 to 163.6 ps and 72.3 to 92.1 ps. The register counts include the 98
-spare flops. Release 1.1 had a ``core_clk`` mean of 249.0 ps at SS and 142.9
-ps at FF, and release 1.0 219.4 ps and 126.3 ps, so a top balanced to 1.1
-must move its ``core_clk`` sink by 8.0 ps less at SS and 3.4 ps less at FF,
-and one balanced to 1.0 by 21.6 ps and 13.2 ps more. The register skew of
-``core_clk`` fell from 29.7 ps in 1.1 to 17.2 ps at SS.
+the derates applied the register arrivals of ``core_clk`` span 222.3 ps early
+to 284.0 ps late at SS and 126.7 to 166.7 ps at FF, and those of ``ring_clk``
+133.7 to 166.2 ps and 72.9 to 96.1 ps. The register counts include the 98
+spare flops. Releases 1.2 to 1.2.2 had a ``core_clk`` mean of 241.0 ps at SS
+and 139.5 ps at FF, so a top balanced to them must move its ``core_clk`` sink
+by 8.8 ps more at SS and 4.9 ps more at FF. The ``ring_clk`` mean moved from
+147.9 to 150.7 ps at SS and from 82.1 to 83.7 ps at FF.
 
 The SRAM clock pins are hung ahead of the registers on purpose, to pay for the
 SRAM's hold time. Each SRAM is clocked through its clock gate in the map
 memory wrapper and a clock buffer beside its pin, and the gate hangs on the
-tree net that comes nearest to the aim of 80 ps ahead. They lead the register
-mean by 51.9 to 85.2 ps at SS and by 35.0 to 52.6 ps at FF. Their load comes from the SRAM's typical-only model, so
-the SRAM rows are estimates. ``ring_clk`` reaches no SRAM. Clock gates are not
-counted as sinks, and the registers behind them are.
+tree net, with the buffer size, that puts the pin at least 80 ps ahead. They
+lead the register mean by 80.4 to 96.6 ps at SS and by 50.3 to 60.4 ps at
+FF. Their load comes from the SRAM's typical-only model, so the SRAM rows are
+estimates. ``ring_clk`` reaches no SRAM. Clock gates are not counted as sinks,
+and the registers behind them are.
 
 Power
 -----
@@ -443,8 +443,8 @@ drives the resets on their own clocks with the 2 ns shift budget.
 Spare cells and revision
 ------------------------
 
-The layout carries 23 clusters of spare cells for metal-only fixes, and the
-ID register's revision field (``ID[15:8]``, 0x01 in release 1.2 and 0x02 in release 1.2.1) is set by
+The layout carries 38 clusters of spare cells for metal-only fixes, and the
+ID register's revision field (``ID[15:8]``, 0x10 in release 1.3) is set by
 revision cells that a metal change can move. The specification (sections
 Spare cells and Register map) gives the mix and the rules. The figures here
 are from ``build/views/spare_cells.txt`` of the release build (``make
@@ -456,22 +456,27 @@ check-spares``).
    * - Item
      - Value
    * - clusters
-     - 23: 13 at the aligners' erasure registers, the ring node, the
-       register file, the shadow registers and both detectors' flags (three
-       sets each), and 10 that cover the rest of the core (one set each)
+     - 38: 15 among the aligners' registers (one for channel 0, two for each
+       other channel), 5 at the ring node, the register file, the shadow
+       registers and both detectors' flags, and 18 that cover the rest of the
+       core
    * - spare cells
      - 735 (98 ``INVx2``, 49 ``BUFx2``, 49 ``BUFx4``, 98 ``NAND2x1``, 98
        ``NOR2x1``, 49 ``AO21x1``, 49 ``OA21x2``, 49 ``XOR2x1``, 49
        ``XNOR2x1``, 49 ``AO22x1``, 98 ``SDFHx1``), each with a tie cell of its
-       own (735 tie cells, 32.2 um2)
+       own
    * - spare area
-     - 100.0 um2, 1.94% of the standard-cell area
-   * - farthest standard cell from a cluster centre
-     - 25.1 um (``input30``, at the west edge)
+     - 100.0 um2, 1.92% of the standard-cell area
+   * - farthest standard cell from a free spare (Manhattan)
+     - 25.8 um from an inverter, 24.8 um from a NAND2, 24.3 um from a NOR2,
+       25.6 um from a ``BUFx2``
+   * - farthest aligner register from a free spare of each kind
+     - 26.7 um (frame counter, written-word count, map read path and erasure
+       registers of every channel)
    * - spare flops
      - on ``ring_clk`` in the ring node and register file clusters, on
-       ``core_clk`` elsewhere, all on the ungated tree and on no scan chain (revision
-       0x03 threads the eight that it takes into chains)
+       ``core_clk`` elsewhere, all on the ungated tree and all on the scan
+       chains with ``D`` tied low
 
 Spare names carry their cluster and kind (``spare_c07_nand2_1``), and tie
 nets are ``spare_cNN_low_N``. The revision bit b is driven by
@@ -482,94 +487,61 @@ A late fix is made on metal alone, from the routed database of the release
 rebuilt from its commit, as ``eco/README.rst`` describes. ``make eco
 ECO=NAME`` patches copies of the RTL, bench and model, resynthesizes,
 connects spare and revision cells in the routed database, routes the changed
-nets on M2 to M4 with every other net held, writes the GDS and views, and runs
-our own checks and the ECO's own sign-off configuration. A change that takes a
-spare flop adds a sink to the tree, so it must drop the clock tree from the
-frozen set.
+nets with every other net held, writes the GDS and views, and runs our own
+checks and the ECO's own sign-off configuration. A spare flop keeps its scan
+connections when a fix takes it, so the chains keep their order and length,
+but it adds a functional load to the chain's next scan input.
 
-Revision 0x02
-~~~~~~~~~~~~~
+Changes from revision 0x03
+--------------------------
 
-Release 1.2.1 is release 1.2 with the metal-only change
-``eco/erase_unknown``: a look-up that finds no history for its pair returns
-11 instead of 00 (the specification, section Pairs without history), and
-``ID`` reads 0x4A46_0208. The FEC then takes such a symbol as erased. A
-genuine 11 (an impulse inside a burst window) and a pair without history
-look the same on ``ch_erasure``. The miss and unwritten bits of ``STATUS`` are
-set as before and tell software which occurred.
+Release 1.3 is a new full-layer base, so the top takes a new GDS, netlist,
+parasitics, timing views and scan chain files, while the outline, pins, pin
+order, port budgets, supply grid and abstract stay those of release 1.2
+(sign-off compares the rebuilt ``views/jawfish_ind.lef`` and
+``views/pin_order.txt`` with the committed files).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Revision 0x02
-   * - outline, pins, pin order, abstract
-     - those of release 1.2 (``views/jawfish_ind.lef`` and
-       ``views/pin_order.txt``; sign-off compares the rebuilt files with them)
-   * - timing views
-     - ``views/revision_02/jawfish_ind_{func,shift}_{slow,fast}.lib``
-   * - GDS, DEF, netlist, parasitics, SDC by mode
-     - built by ``make eco`` into ``build/eco/erase_unknown/views``
-   * - cells
-     - those of release 1.2 in their places; 40 spares now in use (8 NAND2,
-       16 inverters and 16 NOR2 of the aligners' clusters c05 to c12), and
-       revision bits 0 and 1 driven from their other cell
-   * - masks that change
-     - V1 to M7 (run r23); M1 and V7 to M9 are the release's
+     - Revision 0x03 (release 1.2.2)
+     - Revision 0x10 (release 1.3)
+   * - ``ID`` after reset
+     - 0x4A46_0308
+     - 0x4A46_1008
+   * - ``core_clk`` insertion, register mean, SS and FF
+     - 241.0 ps and 139.5 ps
+     - 249.8 ps and 144.4 ps
+   * - ``ring_clk`` insertion, register mean, SS and FF
+     - 147.9 ps and 82.1 ps
+     - 150.7 ps and 83.7 ps
+   * - scan chains
+     - 20 chains, 7,917 flops, 90 spare flops on no chain
+     - 20 chains, 8,148 flops with every spare flop, restitched (table
+       below); every chain's patterns are made again
+   * - pairs without a decision after a core reset
+     - trusted codes for the warm-up pairs and the first widened pairs
+     - 11 up to 81 + H strobe cycles after the unwritten run, with
+       ``adc_valid`` high from cycle 0
+   * - ``SPAN`` change on an enabled channel
+     - old-span codes read as hits; commit ``SPAN`` with the channel disabled
+     - the history restarts: unwritten reads, then 11 for the first 2H + 2
+       new pairs
+   * - status after a core reset with a commit pending
+     - miss and unwritten bits both set
+     - unwritten bit only
 
-The top takes revision 0x02 by swapping the GDS and the block's netlist and
-parasitics for those of ``build/eco/erase_unknown/views``, with no change of
-floorplan or routing. Its timing at the block's ports moves by a few
-picoseconds (the new views), which the top's timing should be run again with.
-
-Revision 0x03
-~~~~~~~~~~~~~
-
-Release 1.2.2 is revision 0x02 with the metal-only change
-``eco/unwritten_after_reset``: each aligner's words written up to cycle 96
-after a core reset never count as history, so no strobe after a core reset
-returns 00 for a pair from before it (the specification, section Pairs
-without history), and ``ID`` reads 0x4A46_0308. After a core reset with a
-commit pending, every enabled channel returns 11 for ceil(Dn/2) strobe cycles
-(channel 0 for 16 more) and sets both the miss and the unwritten bit of
-``STATUS``. Software that clears the status after such a reset must commit the
-clear after that run, about 3.7 us at the largest ``DELAY``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Revision 0x03
-   * - outline, pins, pin order, abstract
-     - those of release 1.2 (sign-off compares the rebuilt files with
-       ``views/jawfish_ind.lef`` and ``views/pin_order.txt``)
-   * - timing views
-     - ``views/revision_03/jawfish_ind_{func,shift}_{slow,fast}.lib``
-   * - GDS, DEF, netlist, parasitics, SDC by mode, scan chain report and
-       flop order
-     - built by ``make eco ECO=unwritten_after_reset`` into
-       ``build/eco/unwritten_after_reset/views``
-   * - cells
-     - those of release 1.2 in their places; 80 spares now in use, 40 of
-       revision 0x02 and 40 more (one flop, one inverter, one NOR2, one OA21
-       and one AO21 of each aligner's cluster), and revision bits 0 and 1
-       driven from their tie-high cells
-   * - scan
-     - each taken flop threaded into a chain: chains 0, 4 and 12 grow by one
-       flop, 15 by two and 8 by three (table below)
-   * - masks that change from revision 0x02
-     - V1 to M7 (run r25); M1 and V7 to M9 are the release's
-
-The top takes revision 0x03 by swapping the GDS, the block's netlist and
-parasitics and its timing views for those of
-``build/eco/unwritten_after_reset/views``, with no change of floorplan or
-routing, and test patterns are made again from that set's chain report.
+Software keeps its sequences: a status clear after a reset or a ``SPAN``
+change should load after the run of 11s (interface notes, section Where
+requests meet), and a ``SPAN`` commit no longer needs the channel disabled.
 
 Scan
 ----
 
 Every flop except the first stage of each synchronizer is a scan flop
-(``SDFHx1``), stitched into 20 chains by location. ``SDFHx1`` has only QN, so
+(``SDFHx1``), the 98 spare flops included, stitched into 20 chains by
+location and again along the clock tree's leaves. ``SDFHx1`` has only QN, so
 every flop inverts: a chain of odd length gives its ``scan_out`` inverted with
 respect to ``scan_in``, and a chain of even length does not.
 
@@ -580,55 +552,26 @@ respect to ``scan_in``, and a chain of even length does not.
      - Clock
      - Length (flops)
      - Polarity at ``scan_out``
-   * - 0, 1, 3, 4, 6, 8
+   * - 0, 2, 3, 5, 6, 8, 9, 11, 12
      - ``core_clk``
-     - 390
+     - 402
      - true
-   * - 2, 5, 7, 9 to 18
+   * - 1, 4, 7, 10, 13 to 18
      - ``core_clk``
-     - 389
+     - 401
      - inverted
    * - 19
      - ``ring_clk``
-     - 512
+     - 520
      - true
 
-From revision 0x03 the aligners' eight taken spare flops are on chains too,
-which changes five chains:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Length in revision 0x03 (flops)
-     - Polarity at ``scan_out``
-     - Flops added
-   * - 0, 4
-     - 391
-     - inverted
-     - ``spare_c11_dff_2`` and ``spare_c12_dff_5``
-   * - 8
-     - 393
-     - inverted
-     - ``spare_c05_dff_5``, ``spare_c06_dff_3``, ``spare_c10_dff_5``
-   * - 12
-     - 390
-     - true
-     - ``spare_c09_dff_2``
-   * - 15
-     - 391
-     - inverted
-     - ``spare_c07_dff_5``, ``spare_c08_dff_5``
-
-The lengths are from the scan chain report of that layout
+The lengths are from the scan chain report of the release 1.3 layout
 (``build/backend/reports/asap7/jawfish_ind/base/scan_chains.rpt``, with the
-flop order in ``scan_chains.txt`` beside it). The chains are stitched again
-along the clock tree's leaves after the tree is built, so the report of the
-placement stage no longer gives the final order. Run r19 shifted all 20
-chains in the routed netlist at 10 ns. The 98 spare flops are on no chain
-(see Spare cells and revision) up to revision 0x02; revision 0x03 threads the
-eight that it takes, and run r25 shifted its 20 chains (7,917 flops). A new layout gives new chains, so test patterns must
-be made from its own report.
+flop order in ``scan_chains.txt`` beside it, both copied into the hand-off
+set). ``make check-scan`` shifted all 20 chains (8,148 flops) in the routed
+netlist at 10 ns in run r30. A new layout gives new chains, so test patterns
+must be made from its own report, and every chain differs from revision
+0x03's.
 
 - Shift: ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 10 ns (100 MHz).
   Clock gates take ``scan_en`` as their test enable, the map SRAM clock

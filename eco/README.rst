@@ -1,11 +1,13 @@
 Metal-only ECOs
 ===============
 
-From release 1.2 on, ``jawfish_ind`` carries 23 clusters of spare cells and
-eight revision cells, so that a late fix can be made in the wires alone, on
-the release's routed database, without moving or adding a cell. Each change
-lives in a folder of its own below ``eco/``, and ``make eco ECO=NAME`` takes it
-from the release to a GDS, views, our own checks and its sign-off.
+``jawfish_ind`` carries 38 clusters of spare cells and eight revision cells,
+so that a late fix can be made in the wires alone, on the release's routed
+database, without moving or adding a cell. Each change lives in a folder of
+its own below ``eco/``, and ``make eco ECO=NAME`` takes it from the release to
+a GDS, views, our own checks and its sign-off. Release 1.3 is the base that
+later changes start from, with revision 0x10 in its revision cells, so its
+first metal-only change makes revision 0x11.
 
 .. list-table::
    :header-rows: 1
@@ -13,23 +15,23 @@ from the release to a GDS, views, our own checks and its sign-off.
    * - Folder
      - Change
      - Status
-   * - ``erase_unknown``
-     - revision 0x02: a look-up without history returns 11 (specification,
-       section Pairs without history)
-     - released as 1.2.1 on the base of release 1.2 (runs r23 and r24)
-   * - ``unwritten_after_reset``
-     - revision 0x03: the words written up to cycle 96 after a core reset
-       never count as history (specification, section Pairs without
-       history), from one spare flop an aligner threaded into a scan chain
-     - released as 1.2.2 on the base of revision 0x02 (runs r25 to r27)
    * - ``rehearsal``
      - one spare of every kind taken in three clusters, chained on new nets
-     - not for release; shows that every kind can be reached (run r22)
+     - not for release; shows that every kind can be reached and routed on
+       the release's database (``make eco-rehearsal``, run r31 on release
+       1.3, run r22 on release 1.2)
 
-The trial change of run r17 (revision 0x02 with a new K reset value) is
-retired. It was never simulated, and ``erase_unknown`` now serves as the
-example of a released change. Release 1.2's own ECO session stays in
-``flow/`` as released, so that release 1.2 rebuilds from its commit.
+The two changes released on release 1.2, ``erase_unknown`` (revision 0x02,
+release 1.2.1) and ``unwritten_after_reset`` (revision 0x03, release 1.2.2),
+are part of release 1.3's RTL. Their patches apply to release 1.2's RTL, so
+they stay in the commits of those releases (dec968f and 1be4a6b), whose
+``make signoff`` rebuilds release 1.2 and applies them in turn.
+
+From release 1.3 the spare flops are on the scan chains. A spare counts as
+free while its output drives nothing but its chain's next scan input and
+each input but its clock and scan pins hangs on its own tie cell. A change
+that takes a spare flop connects its ``D`` and its output and leaves its scan
+pins, so the chains keep their order and length.
 
 A change
 --------
@@ -62,8 +64,8 @@ that ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` stay the release's:
 A change made on an earlier change names it as ``ECO_BASE``. Its patches then
 apply after those of the base and of the base's own base, down to the
 release, and its session starts from the base's final database, DEF, GDS and
-scan chain files, which ``make eco`` builds first. Revision 0x03 is made on
-revision 0x02 in this way, so that it carries 0x02's change.
+scan chain files, which ``make eco`` builds first. Revision 0x03 was made on
+revision 0x02 in this way, so that it carried 0x02's change.
 
 ``eco/bench.mk`` copies the release's RTL, testbench and model into
 ``build/eco/NAME``, applies the patches, lets the patched model write every
@@ -101,21 +103,25 @@ its commands:
 
 Spare kinds are ``inv``, ``buf2``, ``buf4``, ``nand2``, ``nor2``, ``ao21``,
 ``oa21``, ``xor2``, ``xnor2``, ``ao22`` and ``dff``. A spare is free while its
-output drives nothing and every input but a flop's clock hangs on its own tie
-cell. A patch names registers and cells, never the nets that synthesis made
-up, so that it still serves a rebuild of the release. It finds those nets by
-tracing from the named cells. The spare placement numbers its clusters in the
-order of its anchors: ``spare_c00`` ring node, ``c01`` register file, ``c02``
-shadow registers, ``c03`` impulse flag, ``c04`` burst flag, ``c05`` to ``c12``
-aligners 0 to 7, and ``c13`` to ``c22`` the covering clusters.
+output drives nothing but its scan chain and every input but a flop's clock
+and scan pins hangs on its own tie cell. A patch names registers and cells,
+never the nets that synthesis made up, so that it still serves a rebuild of
+the release. It finds those nets by tracing from the named cells. The spare
+placement numbers its clusters in the order of its anchors (the report
+``spare_cells.rpt`` of the flow lists them): in release 1.3 ``spare_c00`` ring
+node, ``c01`` register file, ``c02`` shadow registers, ``c03`` impulse flag,
+``c04`` burst flag, ``c05`` to ``c19`` the aligners' clusters (one for
+channel 0, then two for each other channel), and ``c20`` to ``c37`` the
+covering clusters. A patch should find its cluster by place, as the
+rehearsal does, since a new layout numbers them anew.
 
-Every spare flop stands on a leaf of its clock's tree from release 1.2 on, so
-a change that takes one keeps the tree's cells and sinks. A taken flop is on no
-scan chain. Revision 0x03 threads each that it takes in front of the nearest
-chain flop of its own clock leaf, taking that flop's scan input and scan
-enable and giving it its QN, and rewrites the chain report and listing, which
-the session copies from the base into ``build/eco/NAME/scan`` and the views
-carry.
+Every spare flop stands on a leaf of its clock's tree, so a change that takes
+one keeps the tree's cells and sinks, and from release 1.3 it is on a scan
+chain with ``D`` tied low. A change connects its ``D`` and its ``QN`` net, which
+also feeds the chain's next scan input, so the chains keep their order and the
+patterns stay valid. The session still copies the base's chain report and
+listing into ``build/eco/NAME/scan``, where a patch can rewrite them, and the
+views carry them.
 
 Routing
 -------
@@ -222,7 +228,7 @@ The base must be the release rebuilt from its commit by ``make signoff``, or
 a copy of such a build with its ``build/synth`` and ``build/phys``, because
 the stock flow's final steps read the floorplan files of that build.
 
-The rehearsal runs as
+The rehearsal runs as ``make eco-rehearsal``, which is
 
 .. code-block:: sh
 
@@ -268,23 +274,26 @@ build):
 Sign-off
 --------
 
-``signoff/jawfish_ind_erase_unknown.toml`` shares the limits, the power
-sources and ``signoff/jawfish_ind.common.toml`` (modes, the SRAM, ports,
-crossings and scan) with the release, and keeps the release's goals. Its
-design is the patched copy with the patched bench and vectors, its netlist
-for ``equiv`` is the resynthesized patched RTL, and its ``[frozen]`` section
-holds the cells, fill, pins, pin order, outline, ports and clock tree to the
-release's DEF, and M1, V7, M8, V8 and M9 to their shapes. Its
-``[[rebuilt]]`` entries hold the rebuilt abstract and pin order to the
-release's committed files and the timing views to those of revision 0x02.
+Each change has its own configuration, ``signoff/jawfish_ind_NAME.toml``,
+which shares the limits, the power sources and
+``signoff/jawfish_ind.common.toml`` (modes, the SRAM, ports, crossings and
+scan) with the release, and keeps the release's goals. Its design is the
+patched copy with the patched bench and vectors, its netlist for ``equiv`` is
+the resynthesized patched RTL, and its ``[frozen]`` section holds the cells,
+fill, pins, pin order, outline, ports and clock tree to the release's DEF, and
+the layers that the change leaves alone to their shapes. Its ``[[rebuilt]]``
+entries hold the rebuilt abstract and pin order to the release's committed
+files. The released configurations of revisions 0x02 and 0x03 stand in the
+commits of releases 1.2.1 and 1.2.2 as examples.
+``signoff/jawfish_ind_rehearsal.toml`` runs only ``frozen``, ``drc`` and
+``lvs``, since the rehearsal's logic is no function of the RTL.
 
-How the chip takes revision 0x02
---------------------------------
+How the chip takes a metal-only revision
+----------------------------------------
 
-Revision 0x02 has the outline, pins, pin order and abstract of release 1.2,
-so the chip's floorplan and routing do not change. The chip takes the GDS,
-DEF, netlist and parasitics that ``make eco`` builds in
-``build/eco/erase_unknown/views`` in place of the release's, and the timing
-views in ``views/revision_02``. Software reads ``ID`` = 0x4A46_0208 and can
-expect 11 for a pair without history (integration notes, section Spare cells
-and revision).
+A metal-only revision has the outline, pins, pin order and abstract of its
+release, so the chip's floorplan and routing do not change. The chip takes
+the GDS, DEF, netlist, parasitics, timing views and scan chain files that
+``make eco`` builds in ``build/eco/NAME/views`` in place of the release's,
+runs its timing again with the new views, and reads the new revision in
+``ID``.
