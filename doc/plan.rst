@@ -840,18 +840,13 @@ through the SRAM. A stuck-at-0 on the gate's enable would stop every map
 access. It is left to a functional map test, a write followed by a read into
 the word buffer, as every aligner run of the bench does.
 
-Spare flops (see Spare cells) are scan flops with ``D``, ``SI`` and ``SE``
-tied low, on no chain. Their faults are untestable while they are unused and
-stand outside the chain table. A metal ECO that takes a spare flop leaves it
-off the chains, and the new logic is then covered by functional vectors only,
-or threads it into the chain of its clock leaf (``SI`` from a neighbour, ``SE``
-on ``scan_en``). That chain grows by one flop, and its patterns must be
-regenerated.
-
-From revision 0x03 the spare flop that each aligner takes for
-``history_fresh`` is threaded in this way, so all eight are on scan chains. A
-chain grows by one flop for each that joins it, and the patterns of those
-chains are regenerated.
+Spare flops (see Spare cells) are on the scan chains like every other flop:
+``SI`` from the chain, ``SE`` on ``scan_en``, and ``D`` tied low. Their faults
+on ``D`` are untestable while they are unused. A metal ECO that takes a spare
+flop connects its ``D`` and its output and leaves the scan pins, so the chains
+keep their order and length. (In revisions 0x02 and 0x03 the spare flops were
+on no chain, and revision 0x03 threaded the eight that it took into chains on
+metal.)
 
 Port budgets of the test ports are our own, since the requirements give none.
 
@@ -954,22 +949,32 @@ Clusters of spare cells carry metal-only fixes after tape-out. They take about
 2% of the standard-cell area and are created after the first global placement,
 so that their places follow the logic.
 
-- The first clusters sit at the stages that late fixes most often touch: the
-  output stage of each aligner (the erasure registers), the ring node, the
-  register file, the shadow registers, and the flag registers of both
-  detectors.
-- Further clusters are added where cells would otherwise lie farther than
-  26 um from a cluster, which leaves 4 um for legalization within the 30 um
-  rule.
+- Each aligner gets a cluster among the registers that its fixes touch: the
+  frame counter, the written-word count, the map read path (address and word
+  buffer) and the erasure registers. The cluster stands at the point nearest,
+  in Manhattan distance, to the farthest of them. Where that point leaves a
+  register farther than 24 um, the aligner gets two clusters, one for each
+  part of its registers. Channels 4 to 7 have one on each side of the SRAM
+  row, since their erasure outputs sit by the south pins.
+- The ring node, the register file, the shadow registers and the flag
+  registers of both detectors each get a cluster at the centre of their
+  registers.
+- Further clusters are added until every cell lies within 24 um (Manhattan)
+  of a cluster. That leaves 6 um for a spare's place in its cluster and for
+  legalization within the 30 um rule below.
 - The area is shared out in whole sets of the mix below: one set for each
   cluster, and the rest to the first clusters in turn.
 - Every spare stands beside a tie cell of its own, which ties its inputs low,
-  and its output is open. Spares stand 1 um apart, on every other row, so
-  that a fix can reach a spare's pins without moving the wires of its
-  neighbours. Logic spares and tie cells are ``dont_touch``. Spare flops stay
-  free for the tree builder, which hangs their clock pins on the local leaf:
+  and its output is open. Spares stand 1 um apart, on every other row, in
+  clusters 6 um wide, with the inverters, NAND2, NOR2 and BUFx2 in the middle
+  rows. Logic spares and tie cells are ``dont_touch``. Spare flops stay free
+  for the tree builder, which hangs their clock pins on the local leaf:
   ``ring_clk`` in the ring node and register file clusters, ``core_clk``
-  elsewhere.
+  elsewhere. Spare flops are on the scan chains (see Test).
+
+Every standard cell must lie within 30 um (Manhattan, centre to centre) of a
+free inverter, NAND2, NOR2 and BUFx2, and every register of the four aligner
+groups within 30 um of a free spare of every kind of the mix.
 
 .. list-table::
    :header-rows: 1
@@ -998,6 +1003,11 @@ so that their places follow the logic.
    * - ``SDFHx1``
      - 2
      - a new register or a register stage
+
+The mix is that of release 1.2. Revisions 0x02 and 0x03 took one NAND2, three
+inverters, three NOR2, one OA21, one AO21 and one flop per channel between
+them, and the two to four sets in each aligner's own clusters hold more than
+that.
 
 Power
 -----
@@ -1062,6 +1072,18 @@ spare cluster, and its gates (an inverter, a NOR2, an OA21 and an AO21) come
 from the same cluster. The flop is threaded into a scan chain on metal, so that
 full scan holds (see Test). The revision field reads 0x03, so ``ID`` reads
 0x4A46_0308.
+
+Release 1.3 (revision 0x10) is a full-layer base, so its RTL changes again.
+It takes revisions 0x02 and 0x03 into the RTL, with ``history_fresh`` an
+ordinary register of each aligner, and closes the weaknesses that the design
+review notes list as E3a and E4: pairs without an impulse decision are coded
+11 by the code unit, a change of H restarts the channel's history, a look-up
+without a present entry counts as an unwritten read, and ``history_fresh`` is
+set at cycle 88 so that channel 0 keeps word 0 (see Pairs without history).
+The change was reviewed against this specification, and the design review
+notes list the findings with their tests. The revision field reads 0x10, so
+``ID`` reads 0x4A46_1008. The outline stays frozen; the floorplan script holds
+it at its frozen size whatever the netlist's.
 
 .. list-table::
    :header-rows: 1
