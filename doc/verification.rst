@@ -428,19 +428,23 @@ Six checks of our own read the layout rather than simulate it. They run in
        from the database, or a clone stands outside the map
    * - ``make check-hold-buffers``
      - final database
-     - more than 3,500 buffers come from hold repair, or a buffer carries a
-       name that none of the flow's steps gives (it could be an uncounted
-       hold repair), or no clock tree buffer is found
+     - more than 3,500 buffers come from hold repair, more than a tenth of
+       them from the ECO after routing, or a buffer carries a name that none
+       of the flow's steps gives (it could be an uncounted hold repair), or
+       no clock tree buffer is found
    * - ``make check-spares``
      - final database, or a placed one through ``SPARES_ODB``
      - a cluster lacks a kind of the mix, spares fall outside 1.5% to 3% of
-       the standard-cell area, a standard cell lies more than 30 um from every
-       cluster's centre, an unused spare drives a load or has an input that no
-       tie cell alone drives, a spare flop's clock reaches neither clock port
-       through buffers and inverters, a logic spare or tie is not dont_touch,
-       or the revision cells do not read the expected revision (0x01, or the
-       ECO's) from exactly one cell of each pair, with a load, within 1 um of
-       each other
+       the standard-cell area, a standard cell lies more than 30 um
+       (Manhattan) from a free inverter, NAND2, NOR2 or ``BUFx2``, a register
+       of an aligner's frame counter, word count, map read path or erasure
+       registers lies more than 30 um from a free spare of any kind, a spare
+       flop is on no scan chain, an unused spare drives a load other than its
+       chain or has an input that no tie cell alone drives, a spare flop's
+       clock reaches neither clock port through buffers and inverters, a logic
+       spare or tie is not dont_touch, or the revision cells do not read the
+       expected revision (the ring's ``REVISION``, or the ECO's) from exactly
+       one cell of each pair, with a load, within 1 um of each other
    * - ``make views``
      - the hand-off views and the final DEF
      - a view is missing, differs from the DEF in pins or outline, a fast
@@ -655,8 +659,8 @@ of the map frame (``reset_frame``), at the minimum length and longer
 first cycle after each reset. Every part starts from the power-up reset of
 both domains, which meets whatever state the simulator gives. Sign-off's
 gate-level runs start the same runs from three random states and from all
-ones, but they need the netlists of revision 0x10, which were not built for
-this work, so no random start was run.
+ones on the synthesized and routed netlists of revision 0x10, and passed 24 of
+24 on the working build r29 and in run r30.
 
 We damaged three copies of the ``erase_reset`` vectors once each, and the
 bench failed each in the part concerned: one more code 11 of channel 0 in
@@ -879,7 +883,9 @@ and returns 11 for one word more at the end of the enable's run, where 0x03
 returns the map code. ``erase_commit`` and ``erase_reset`` first fail on the
 pairs of the envelope's warm-up, coded 11 in 0x10 only. The logs are in
 ``build/evidence`` of the build folder, ``rel12_RUN.log`` and
-``gl03p_RUN.log``.
+``gl03p_RUN.log``. The same runs with the final vectors of release 1.3
+(after the code unit took the longest hold-off) gave the same first mismatch
+in every run on both designs (``build/evidence/summary.txt`` of run r29).
 
 A Verilator run of the same netlist, built with the kit's RVT models and
 random initial values, also failed every run, but with mismatches that no
@@ -1015,6 +1021,22 @@ fails.
    * - ``make check-spares SPARES_DAMAGE=missing-kind``
      - the three XOR2 spares of ``spare_c00`` deleted
      - FAIL, ``clusters without the whole mix: spare_c00 has no xor2``
+   * - ``make check-spares SPARES_DAMAGE=reach`` (run r28)
+     - free NOR2 spares taken away where they serve a cell alone
+     - FAIL, ``cells beyond the reach of a free spare: 1246 cells over 30 um
+       from a free nor2``
+   * - ``make check-spares SPARES_DAMAGE=aligner`` (run r28)
+     - the spare flops near aligner 0's frame counter taken away
+     - FAIL, ``aligner registers beyond the reach of a free spare: aligner 0
+       frame_counter: dff 34.72 um, and 2 more``
+   * - ``make check-spares SPARES_DAMAGE=unchained`` (run r28)
+     - ``SI`` of ``spare_c00_dff_0`` taken off its chain
+     - FAIL, ``spare flops off the scan chains: spare_c00_dff_0/SI is not
+       driven by a chain``
+   * - ``make check-hold-buffers`` with every hold buffer counted as the
+       ECO's (run r28)
+     - the ECO's list of added cells replaced by all hold buffers
+     - FAIL, the ECO's share over a tenth of all hold buffers
    * - ``make check-stages STAGES_SPREAD_LIMIT_PS=100``
      - the limit lowered below the measured spread
      - FAIL, ``spread_ps 119.1 (limit 100.0)``, ``KURTOSIS STAGES FAIL``
