@@ -315,3 +315,14 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 5,129
      - ``r28_spares_and_hold.rst``
+   * - r29
+     - 9c5fa0e
+     - revision 0x10 on the r28 flow: working build to views, sign-off with
+       ``--record`` (record committed in 17e6839)
+     - +46.8 (sign-off +51.1)
+     - 0
+     - +25.4 / +12.2 (sign-off +28.2 / +11.8)
+     - 0
+     - 0
+     - 5,203
+     - ``r29_revision_0x10.rst``
