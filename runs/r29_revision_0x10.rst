@@ -4,8 +4,7 @@ Run r29: revision 0x10, the working build of release 1.3
 Run r29 is the working build of release 1.3 at commit 9c5fa0e: the RTL of
 revision 0x10 (commits 5efaf6f and c87a3c4), its model, vectors and bench,
 and the flow of run r28, built to the hand-off views and signed off on 8
-threads. It also records
-what went wrong when the pieces first met.
+threads. It also records what went wrong when the pieces first met.
 
 Function
 --------
