@@ -550,10 +550,13 @@ foreach entry $spares {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
       continue
     }
-    # A spare flop's scan input comes from the chain and its scan enable from scan_en.
+    # A spare flop's scan input comes from the chain, or from a scan input port where it starts one, and its
+    # scan enable from scan_en.
     if {$kind eq "dff" && $pin_name eq "SI"} {
       set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
-      if {$driver eq "" || [regexp $tie_pattern [[[$driver getInst] getMaster] getName]]} {
+      set chain_start [expr {$net ne "NULL" && [llength [lmap bterm [$net getBTerms] {
+        expr {[string match scan_in* [$bterm getName]] ? $bterm : [continue]}}]]}]
+      if {!$chain_start && ($driver eq "" || [regexp $tie_pattern [[[$driver getInst] getMaster] getName]])} {
         problem "spare flops off the scan chains" "$pin is not driven by a chain"
       }
       continue
