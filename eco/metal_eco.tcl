@@ -210,19 +210,31 @@ proc chain_load {iterm} {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     return 1
   }
-  if {![string match {BUF*} [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {![string match {BUF*} $master] && ![string match {HB*} $master]} {
     return 0
   }
+  # A buffer on the chain, such as a hold buffer on the scan hop or the buffer of a chain's end.
   set output [[eco_output $inst] getNet]
   if {$output eq "NULL"} {
     return 0
   }
   foreach bterm [$output getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return 1
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
     }
   }
-  return 0
+  set loads 0
+  foreach other [$output getITerms] {
+    if {[$other getInst] eq $inst} {
+      continue
+    }
+    if {![chain_load $other]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads || [llength [$output getBTerms]]}]
 }
 
 proc spare_free {inst} {

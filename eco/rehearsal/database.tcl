@@ -67,7 +67,7 @@ proc chain {label cluster} {
     eco_connect $flop QN $previous
   }
   foreach kind $::kinds {
-    set gate [eco_spare $kind $x $y]
+    set gate [eco_spare $kind $x $y $cluster]
     if {![string match "${cluster}_*" [$gate getName]]} {
       utl::error FLW 1031 "rehearsal: the nearest free $kind is [$gate getName], outside $cluster"
     }
@@ -108,8 +108,8 @@ proc cluster_near {x y} {
   return $best
 }
 
-# Aligner 1's cluster at its frame counter, the cluster nearest the middle of the shadow registers, and the one
-# nearest the north-west corner of the die.
+# The cluster nearest aligner 1's frame counter, the one nearest the middle of the shadow registers, and the one
+# nearest the north-west corner of the die. Each spare is taken from its own cluster.
 lassign [eco_location [eco_register {g_channel[1].u_aligner.cycle[0]*}]] x y
 set south [cluster_near $x $y]
 set xs {}
