@@ -716,7 +716,8 @@ started from unknown state. Mutants without the restart and with
        Present since release 1.0.
      - weakness of the checks
      - none: the bench and our own checks always start with a reset. Open.
-     - none
+     - the review's Verilator runs from a random start state (not a bench
+       run)
    * - T9
      - With a constant ``HOLDOFF``, no strobe returned anything but 11 for a
        window that reaches back before the reset or the warm-up, at every
