@@ -326,3 +326,33 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 5,203
      - ``r29_revision_0x10.rst``
+   * - r30
+     - ff7a89d
+     - whole sign-off from a clean checkout, release 1.3
+     - +46.8 (sign-off +51.1)
+     - 0
+     - +25.4 / +12.2 (sign-off +28.2 / +11.8)
+     - 0
+     - 0
+     - 5,203
+     - ``r30_release_1_3.rst``
+   * - r31
+     - ff7a89d
+     - spare rehearsal on the r30 database
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 5,203
+     - ``r30_release_1_3.rst``
+   * - r32
+     - ff7a89d
+     - release sign-off on the r30 build
+     - +51.1
+     - 0
+     - +28.2 / +11.8
+     - 0
+     - 0
+     - 5,203
+     - ``r30_release_1_3.rst``

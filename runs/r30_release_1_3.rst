@@ -11,11 +11,12 @@ flow pinned to 8 threads.
 Results
 -------
 
-``make signoff`` took @R30TIME@ and exited 0:
+``make signoff`` took 22 min 33 s on 15 cores and exited 0:
 
 .. code-block:: text
 
-   @R30LINES@
+   SIGNOFF PASS jawfish_ind: 30 passed; not applicable: frozen, antenna, levels, faults
+   own checks: PASS
 
 The DEF is byte for byte that of the working build r29, and the timing views
 equal the committed ones, so every figure of run r29's final build stands:
@@ -81,14 +82,25 @@ RTL.
 Rehearsal
 ---------
 
-``make eco-rehearsal`` (run r31, @R31TIME@) took one spare of each of the
+``make eco-rehearsal`` (run r31, 14 min 21 s) took one spare of each of the
 eleven kinds in the cluster nearest aligner 1's frame counter, in the one
 nearest the shadow registers and in the one nearest the north-west corner,
 chained on new nets through each cluster's flop:
 
 .. code-block:: text
 
-   @R31LINES@
+   rehearsal clusters: spare_c23 spare_c02 spare_c26
+   nets changed 99, extended 36
+   nets held 32064
+   nets released 0
+   untouched nets rerouted 0 of 0 released
+   router markers 0
+   open nets 0
+   changed layers: 20/0 M2, 21/0 V1, 25/0 V2, 30/0 M3, 35/0 V3, 40/0 M4
+   base layers changed: none
+   PASS  frozen       16 of 16 items passed, 176 s
+   PASS  lvs          7 of 7 items passed, 224 s
+   PASS  drc          3 of 3 items passed, 499 s
 
 So the ECO flow works on release 1.3, with the spare flops on their chains.
 The rehearsal takes spares by kind and place only. No functional metal fix was
@@ -99,11 +111,17 @@ spare of every kind within 25.8 um, on its own side of the SRAM row.
 Release sign-off
 ----------------
 
-``signoff run signoff/jawfish_ind.toml --release`` (run r32, @R32TIME@):
+``signoff run signoff/jawfish_ind.toml --release`` (run r32, 11 min 14 s):
 
 .. code-block:: text
 
-   @R32LINES@
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jawfish_ind: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The report gives release = true and an empty list of checks not run, and
+``signoff/pending`` holds nothing.
 
 First clean run
 ---------------
