@@ -131,6 +131,29 @@ report_checks -path_delay min -group_path_count 5 -format end >> $::env(TIMING_R
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $::env(TIMING_REPORT).paths
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $::env(TIMING_REPORT).paths
 
+# ENDPOINT CLASSES
+# The worst setup path to each register group: the endpoint's instance name without bit indices, channel numbers
+# and the flop's suffix, with the startpoint of its worst path. Written for the 1,000 worst endpoints.
+set classes [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set end_pin [get_full_name [get_property $path_end endpoint]]
+  set start_pin [get_full_name [get_property $path_end startpoint]]
+  set slack [get_property $path_end slack]
+  if {$slack eq "" || [string is double -strict $slack] == 0} {
+    continue
+  }
+  set key [regsub -all {\[[0-9]+\]} [regsub {\$_.*$} [regsub {/[A-Za-z0-9_]+$} $end_pin ""] ""] {[*]}]
+  if {![dict exists $classes $key] || $slack < [lindex [dict get $classes $key] 0]} {
+    dict set classes $key [list $slack $start_pin $end_pin]
+  }
+}
+set class_file [open $::env(TIMING_REPORT).classes w]
+foreach entry [lsort -real -index 1 [lmap {key value} $classes {list $key [lindex $value 0] [lindex $value 1]}]] {
+  lassign $entry key slack start_pin
+  puts $class_file [format "%8.1f  %-60s from %s" $slack $key $start_pin]
+}
+close $class_file
+
 # ELECTRICAL
 # The timer leaves nets that case analysis holds constant out of the slew and load checks, which sign-off
 # makes on every net, so the case is taken off the ports for the count. Slack is not read after this.
