@@ -8,17 +8,36 @@ PYTHON ?= python3
 DESIGN_NAME := jawfish_ind
 NUM_CORES := 8
 
-BUILD := build
+# LEVELS
+# Both speed grades of the block are built from one RTL and one flow, each level in a build folder of its own.
+LEVEL ?= jawfish_ind
+LEVELS := jawfish_ind jawfish_ind_1g2
+ifeq ($(LEVEL),jawfish_ind)
+  BUILD := build
+  CORE_PERIOD_PS := 941
+  DESIGN_FILE := design.json
+  CASES_DIR := tests/cases
+else ifeq ($(LEVEL),jawfish_ind_1g2)
+  BUILD := build/1g2
+  CORE_PERIOD_PS := 833
+  DESIGN_FILE := designs/jawfish_ind_1g2.json
+  CASES_DIR := tests/cases_1g2
+else
+  $(error LEVEL must be one of $(LEVELS))
+endif
+export CORE_PERIOD_PS
+export LEVEL_BUILD := $(CURDIR)/$(BUILD)
+
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 
 include tools/tools.mk
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
-  $(error design.json lists no RTL files)
+  $(error $(DESIGN_FILE) lists no RTL files)
 endif
-BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split()[0].split("=", 1)[1] for arg in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
 
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -30,7 +49,7 @@ MACRO_LIB := $(LIB_DIR)/fakeram_256x64.lib
 SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT) $(call slow_libs,RVT) $(MACRO_LIB)
 
 FORCE:
-.PHONY: FORCE sim-models own-checks check-stages all synth floorplan gpl place check-gpl check-place equiv equiv-gpl equiv-synth early early-gpl bench ci \
+.PHONY: FORCE sim-models own-checks check-stages all synth floorplan gpl place check-gpl check-place equiv equiv-gpl equiv-synth early early-gpl bench ci signoff-level \
   check-floorplan picture signoff clean equiv-mutants
 
 all: synth check-gpl check-place equiv early check-floorplan picture
@@ -39,8 +58,8 @@ all: synth check-gpl check-place equiv early check-floorplan picture
 # Flag broadcast nets, which the layout flow clones by name (FLAG_NETS of flow/physical.mk).
 FLAG_NETS := u_envelope.impulse_flag[*] u_kurtosis.burst_flag u_kurtosis.burst_flag_valid u_code.code_pair[*]
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
-SYNTH_INPUTS := design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
-SYNTH_SETTINGS = $(TOOL_VERSIONS) $(NUM_CORES) $(call slow_libs,LVT) $(MACRO_LIB) $(FLAG_NETS)
+SYNTH_INPUTS := $(DESIGN_FILE) $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+SYNTH_SETTINGS = $(TOOL_VERSIONS) $(NUM_CORES) $(CORE_PERIOD_PS) $(call slow_libs,LVT) $(MACRO_LIB) $(FLAG_NETS)
 
 synth: $(SYNTH_NETLIST)
 
@@ -65,7 +84,7 @@ $(SYNTH_NETLIST): export SYNTH_KEEP_NETS := $(FLAG_NETS)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/source
 	mkdir -p $(SYNTH_DIR)/source
-	cp --parents $(filter-out design.json,$(SYNTH_INPUTS)) $(SYNTH_DIR)/source/
+	cp --parents $(filter-out $(DESIGN_FILE),$(SYNTH_INPUTS)) $(SYNTH_DIR)/source/
 	$(call run_synthesis,$(SYNTH_DIR)/synth.log)
 	$(PYTHON) scripts/unit_report.py --netlist $@ --top-rtl $(SYNTH_DIR)/source/rtl/$(DESIGN_NAME).sv \
 	  $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_RVT_LIBS) $(MACRO_LIB)) -o $(SYNTH_DIR)/synth_units.tsv
@@ -81,7 +100,7 @@ BACKEND_ONLY_FILES := flow/backend.mk flow/backend_targets.mk flow/cts_prepare.t
   flow/route.tcl flow/eco.tcl flow/hold.tcl
 FLOW_FILES := $(filter-out $(BACKEND_ONLY_FILES),$(wildcard flow/*.mk flow/*.tcl scripts/floorplan.py)) \
   constraints/func.sdc tools/tools.mk
-FLOW_SETTINGS = $(TOOL_VERSIONS) $(FLOW_HOME)
+FLOW_SETTINGS = $(TOOL_VERSIONS) $(FLOW_HOME) $(CORE_PERIOD_PS)
 
 # Writes a stage's DEF and netlist: $(call write_stage,ODB,NAME)
 write_stage = STAGE_ODB=$(1) STAGE_DEF=$(FLOW_DIR)/$(2).def STAGE_NETLIST=$(FLOW_DIR)/$(2).v \
@@ -158,24 +177,30 @@ equiv-mutants: $(SYNTH_NETLIST)
 
 # SIGN-OFF
 early: $(FLOW_DIR)/place.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
+	signoff run signoff/$(LEVEL).toml --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
 
 early-gpl: $(FLOW_DIR)/gpl.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/gpl.def --out $(BUILD)/signoff/early-gpl
+	signoff run signoff/$(LEVEL).toml --early $(FLOW_DIR)/gpl.def --out $(BUILD)/signoff/early-gpl
 
 bench:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # Coverage and mutants reuse the bench's runs, so they join it in CI.
 ci:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # The whole sign-off: every stage from a clean checkout to GDS and the hand-off views, the sign-off
-# command, and the project's own checks of what the command does not measure. The metal-only revisions of
-# release 1.2 are rebuilt from the commits of their releases.
-signoff: backend
+# command, and the project's own checks of what the command does not measure, for each level in turn.
+signoff:
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml --out $(BUILD)/signoff/$(DESIGN_NAME) || status=$$?; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
+
+signoff-level: backend
+	status=0; \
+	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff/$(LEVEL) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
@@ -231,6 +256,9 @@ clean:
 # the four-state simulator through the command that tools/ provides.
 CHECKS_DIR := $(BUILD)/checks
 FOUR_STATE_SIM ?= tools/four_state_sim.sh
+# The checks that replay the bench's runs take the level's vectors and period.
+export BENCH_CASES := $(CASES_DIR)
+export BENCH_PERIOD_NS := 0.$(CORE_PERIOD_PS)
 CHECK_MODELS := $(CHECKS_DIR)/fakeram_256x64.v $(SIM_MODELS) $(call kit_model,SEQ) $(call kit_model,SIMPLE)
 SCAN_NETLIST ?= $(FLOW_DIR)/place.v
 SCAN_REPORT ?= $(FLOW_DIR)/reports/asap7/$(DESIGN_NAME)/base/scan_chains.rpt
@@ -266,7 +294,7 @@ bench-sim: $(CHECKS_DIR)/fakeram_256x64.v $(SIM_MODELS)
 	  $(CHECKS_DIR)/fakeram_256x64.v $(call kit_model,SEQ) $(call kit_model,SIMPLE) $(SIM_DIR)/asap7sc7p5t_AO_LVT.v \
 	  $(SIM_DIR)/asap7sc7p5t_INVBUF_LVT.v $(BENCH_ROOT)/tb/jawfish_ind_tb.sv > $(BENCH_OBJ).log 2>&1 \
 	  || { tail -20 $(BENCH_OBJ).log; exit 1; }
-	$(BENCH_OBJ)/jawfish_ind_tb +test=$(BENCH_TEST) +cases=$(BENCH_ROOT)/tests/cases +period_ns=0.941
+	$(BENCH_OBJ)/jawfish_ind_tb +test=$(BENCH_TEST) +cases=$(BENCH_ROOT)/$(CASES_DIR) +period_ns=0.$(CORE_PERIOD_PS)
 
 check-scan: $(CHECK_MODELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" $(PYTHON) scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) \

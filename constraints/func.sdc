@@ -1,5 +1,18 @@
+# SPEED GRADE
+# Both grades read this file, and the level gives the core period in ps through CORE_PERIOD_PS. Each port budget
+# is the same share of the period in both grades, and the scan ports of the core chains get half a period.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "func.sdc: CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+switch -- $core_period {
+  941 {lassign {425 375 515 470} adc_budget blk_budget ch_budget scan_budget}
+  833 {lassign {376 332 456 416} adc_budget blk_budget ch_budget scan_budget}
+  default {error "func.sdc: no port budgets for a core period of $core_period ps"}
+}
+
 # CLOCKS
-create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -32,17 +45,17 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # CORE_CLK: SAMPLES IN
-set_input_delay {*}$core_outside -max 425 [get_ports {adc_valid adc_data[*]}]
+set_input_delay {*}$core_outside -max $adc_budget [get_ports {adc_valid adc_data[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {adc_valid adc_data[*]}]
 
 # CORE_CLK: BLANKED SAMPLES OUT
-set_output_delay {*}$core_outside -max 375 [get_ports {blk_valid blk_data[*]}]
+set_output_delay {*}$core_outside -max $blk_budget [get_ports {blk_valid blk_data[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {blk_valid blk_data[*]}]
 
 # CORE_CLK: CHANNEL STROBES AND ERASURES
-set_input_delay {*}$core_outside -max 515 [get_ports ch_strobe*]
+set_input_delay {*}$core_outside -max $ch_budget [get_ports ch_strobe*]
 set_input_delay {*}$core_outside -min 0 [get_ports ch_strobe*]
-set_output_delay {*}$core_outside -max 515 [get_ports ch_erasure*]
+set_output_delay {*}$core_outside -max $ch_budget [get_ports ch_erasure*]
 set_output_delay {*}$core_outside -min 0 [get_ports ch_erasure*]
 
 # CORE_CLK: SCAN CHAINS 0 TO 18
@@ -55,16 +68,16 @@ for {set chain 0} {$chain < 19} {incr chain} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core_outside -max 470 $core_scan_in
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 470 $core_scan_out
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # CORE_CLK: RESET
 # core_rst_n is asynchronous. The zero delay on its own clock only gives its path a start, and the bound below replaces the period.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 # The pin enters a two-flop synchronizer, and its wire there is held to one core period.
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Hold is not checked on the asynchronous pin, since the synchronizer takes either arrival.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -85,16 +98,16 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[19]}]
 # ring_rst_n is asynchronous, and its zero delay on ring_clk only gives its path a start.
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # The pin enters a two-flop synchronizer on ring_clk, and its wire gets the same bound as core_rst_n.
-set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # Hold is not checked on the asynchronous pin, since the synchronizer takes either arrival.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # CROSSINGS BETWEEN CORE_CLK AND RING_CLK
 # Every crossing is a level through a two-flop synchronizer or a setting held by the commit handshake.
 # One core period stays below the two core cycles that the request spends in its synchronizer, so the settings are stable when the shadows load.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The acknowledge and the status bits get the same bound, which keeps their skew far below one ring period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold between the asynchronous clocks has no meaning, and the bounds above keep the setup side.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold from ring_clk into core_clk, for the same reason.

@@ -166,8 +166,8 @@ eco-checks: $(ECO_DIR)/views.checked
 ECO_SIGNOFF_ARGS ?=
 
 eco-signoff:
-	signoff run signoff/$(DESIGN_NAME)_$(ECO).toml -D base_def=$(ECO_BASE_DEF) $(ECO_SIGNOFF_ARGS) \
-	  --out $(BUILD)/signoff/$(DESIGN_NAME)_$(ECO)
+	signoff run signoff/$(LEVEL)_$(ECO).toml -D base_def=$(ECO_BASE_DEF) $(ECO_SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/$(LEVEL)_$(ECO)
 
 # SPARE REHEARSAL
 # One spare of every kind taken in three clusters of the release's routed database and routed with every other net

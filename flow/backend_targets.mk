@@ -154,7 +154,8 @@ backend-summary: backend-timing $(BACKEND_RESULTS)/6_final.gds
 # of the clock port into every arc. Each model is written in a session of its own, with one corner loaded.
 # ASAP7 has one set of extraction rules, so both corners take the same parasitics.
 VIEW_MODES := func shift
-VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
+# Timing views carry the level's name, since the two speed grades share the abstract and differ in timing.
+VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS_DIR)/$(LEVEL)_$(mode)_$(corner).lib))
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .def .lef .v _slow.spef _fast.spef .func.sdc .shift.sdc) \
   $(VIEW_LIBERTY) $(VIEWS_DIR)/pin_order.txt
 PIN_ORDER := $(BUILD)/phys/floorplan/pin_order.txt
@@ -164,7 +165,7 @@ view_session = VIEW_ODB=$(BACKEND_RESULTS)/6_final.odb VIEW_SPEF=$(BACKEND_RESUL
   VIEW_LIBS="$(CORNER_LIBS_$(1))" VIEW_REMOVED_CELLS="$(REMOVED_CELLS)"
 # $(call view_model,MODE,CORNER)
 view_model = $(call view_session,$(2)) VIEW_SDC=$(BACKEND_DIR)/model.$(1).sdc \
-  VIEW_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib VIEW_LIBRARY=$(DESIGN_NAME)_$(1)_$(2) \
+  VIEW_LIB=$(VIEWS_DIR)/$(LEVEL)_$(1)_$(2).lib VIEW_LIBRARY=$(LEVEL)_$(1)_$(2) \
   $(call run_pnr_script,scripts/write_views.tcl,$(BACKEND_DIR)/views_$(1)_$(2).log);
 
 views: $(VIEWS_DIR)/checked
@@ -189,7 +190,7 @@ $(VIEW_FILES) &: $(BACKEND_RESULTS)/6_final.gds scripts/write_views.tcl $(PIN_OR
 	sed -i '1{/generated-by/d}' $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_LIBERTY)
 
 $(VIEWS_DIR)/checked: $(VIEW_FILES) scripts/check_views.py
-	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) --pin-order $(PIN_ORDER) \
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) --level $(LEVEL) --pin-order $(PIN_ORDER) \
 	  --removed $(foreach pattern,$(REMOVED_CELLS),'$(pattern)')
 	touch $@
 

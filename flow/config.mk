@@ -30,7 +30,9 @@ override DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_AS
 export DONT_USE_CELLS
 
 # SYNTHESIS
-export SYNTH_NETLIST_FILES = $(DESIGN_HOME)/build/synth/$(DESIGN_NAME).v
+# Each level builds in a folder of its own, which the Makefile passes as LEVEL_BUILD.
+LEVEL_BUILD ?= $(DESIGN_HOME)/build
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/$(DESIGN_NAME).v
 export SDC_FILE = $(DESIGN_HOME)/constraints/func.sdc
 
 # PLACEMENT

@@ -1,7 +1,8 @@
 PHYSICAL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(PHYSICAL_DIR)/..)
-PHYS_BUILD ?= $(PROJECT_DIR)/build/phys
-FLOORPLAN_NETLIST ?= $(or $(firstword $(SYNTH_NETLIST_FILES)),$(PROJECT_DIR)/build/synth/$(DESIGN_NAME).v)
+LEVEL_BUILD ?= $(PROJECT_DIR)/build
+PHYS_BUILD ?= $(LEVEL_BUILD)/phys
+FLOORPLAN_NETLIST ?= $(or $(firstword $(SYNTH_NETLIST_FILES)),$(LEVEL_BUILD)/synth/$(DESIGN_NAME).v)
 FLOORPLAN_DIR ?= $(PHYS_BUILD)/floorplan
 
 # FLOORPLAN

@@ -150,6 +150,7 @@ def main():
     parser = argparse.ArgumentParser(description="Checks the hand-off views of a block against its final DEF.")
     parser.add_argument("--views", required=True, type=Path)
     parser.add_argument("--design", required=True)
+    parser.add_argument("--level", help="the level whose timing views these are, when it is not the design's name")
     parser.add_argument("--pin-order", required=True, type=Path, help="the floorplan's written pin order")
     parser.add_argument("--supplies", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--removed", nargs="+", default=["TAPCELL*", "FILLER*", "DECAP*"])
@@ -164,7 +165,7 @@ def main():
     }
     for mode in MODES:
         for corner in ("slow", "fast"):
-            files[f"{mode}_{corner}_lib"] = f"{name}_{mode}_{corner}.lib"
+            files[f"{mode}_{corner}_lib"] = f"{args.level or name}_{mode}_{corner}.lib"
     paths = {key: args.views / file for key, file in files.items()}
     missing = [str(path) for path in paths.values() if not path.is_file() or path.stat().st_size == 0]
     if missing:

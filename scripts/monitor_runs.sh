@@ -65,16 +65,15 @@ damage_copy() {
 }
 
 # ONE RUN
-# run_bench RUN: the bench's run RUN with the monitor, logged to $log, its exit status in $status. A run
-# given by --case reads its vectors from that folder instead of tests/cases.
+# run_bench RUN: the bench's run RUN with the monitor, logged to $log, its exit status in $status. The bench's runs
+# read the level's vectors (BENCH_CASES, at BENCH_PERIOD_NS), and a run given by --case reads its own folder.
 run_bench() {
   list=$out/files.f
   printf '%s\n' "${rtl[@]}" "${models[@]}" "$bench" "${monitors[@]}" > "$list"
   log=$out/${1}_$damage.log
   rm -f "$log"
   status=0
-  local plusargs=("+test=$1")
-  [[ -z ${case_dirs[$1]:-} ]] || plusargs+=("+cases=${case_dirs[$1]}")
+  local plusargs=("+test=$1" "+cases=${case_dirs[$1]:-${BENCH_CASES:-tests/cases}}" "+period_ns=${BENCH_PERIOD_NS:-0.941}")
   timeout 300 "${simulator[@]}" "$list" jawfish_ind_tb "$log" "${plusargs[@]}" || status=$?
   ((status != 124)) || fail "run $1 took over 300 s, see $log"
   bench_result=$(grep -E '^BENCH (PASS|FAIL)' "$log" 2> /dev/null || true)

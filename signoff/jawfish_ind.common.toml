@@ -1,15 +1,6 @@
 [[macro]]
 name = "fakeram_256x64"
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # TIMING
 [timing]
 # The crossings between the clocks are bounded at one core period. In shift the tester's core_rst_n reaches the
@@ -25,28 +16,6 @@ load_ff = 5
 [[timing.port]]
 name = ["ch_erasure*"]
 load_ff = 10
-
-# PORTS, FUNCTIONAL MODE
-# The scan ports carry no data in this mode and get half a period of their chain's clock.
-[[timing.port]]
-name = ["scan_in[19]"]
-modes = ["func"]
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = ["scan_out[19]"]
-modes = ["func"]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.47]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.47]
 
 # PORTS, SHIFT MODE
 [[timing.port]]

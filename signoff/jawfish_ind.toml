@@ -1,4 +1,5 @@
-include = ["signoff/jawfish_ind.limits.toml", "signoff/jawfish_ind.power.toml", "signoff/jawfish_ind.common.toml"]
+include = ["signoff/jawfish_ind.limits.toml", "signoff/jawfish_ind.power.toml", "signoff/jawfish_ind.common.toml",
+  "signoff/jawfish_ind.modes.toml"]
 design = "design.json"
 
 [files]
@@ -6,8 +7,8 @@ synth = "build/synth/jawfish_ind.v"
 def = "build/views/jawfish_ind.def"
 gds = "build/views/jawfish_ind.gds"
 
-# RELEASE 1.2 TARGETS
-# The release 1.1 goals, held with the spare cells counted in the cell area.
+# TARGETS OF THE 1.0625 GHZ GRADE
+# The goals of releases 1.1 to 1.3, with the spare cells counted in the cell area.
 [[goal]]
 figure = "power_mw"
 max = 40.0

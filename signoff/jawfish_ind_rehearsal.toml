@@ -1,4 +1,5 @@
-include = ["signoff/jawfish_ind.limits.toml", "signoff/jawfish_ind.power.toml", "signoff/jawfish_ind.common.toml"]
+include = ["signoff/jawfish_ind.limits.toml", "signoff/jawfish_ind.power.toml", "signoff/jawfish_ind.common.toml",
+  "signoff/jawfish_ind.modes.toml"]
 name = "jawfish_ind-rehearsal"
 design = "design.json"
 

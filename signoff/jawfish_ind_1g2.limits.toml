@@ -1,0 +1,81 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                 # ceiling: twice the estimate of about 50,000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeram_256x64 = 2.83          # the 1.0625 GHz grade's 2.5 mW, scaled with the clock and rounded up
+
+# CLOCKS
+# The 1.2 GHz speed grade: four samples per cycle at 4.8 GS/s.
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = ["core_clk", "ring_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.010, 0.028]
+
+# PORTS, FUNCTIONAL MODE
+# The 1.0625 GHz grade's budgets, each the same share of the shorter period.
+[[timing.port]]
+name = ["adc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["blk_*"]
+modes = ["func"]
+output_ns = [0.0, 0.332]
+
+[[timing.port]]
+name = ["ch_*"]
+modes = ["func"]
+input_ns = [0.0, 0.456]
+output_ns = [0.0, 0.456]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# BENCH FIGURES
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+min = 20
+max = 20
+
+[[goal]]
+figure = "bench_alignment_error_samples"
+max = 1.0
+
+# OUTLINE, THE SAME AS THE 1.0625 GHz GRADE'S
+# Bounding box of the L: 209.952 x 131.220 um at 1.6:1, the north-east quarter notched.
+[[goal]]
+figure = "die_area_um2"
+max = 27550
