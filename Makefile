@@ -191,16 +191,23 @@ ci:
 
 # The whole sign-off: every stage from a clean checkout to GDS and the hand-off views, the sign-off
 # command, and the project's own checks of what the command does not measure, for each level in turn.
+# The levels run side by side, each logged to build/signoff_LEVEL.log, whose end is printed when both are done.
+SIGNOFF_CORES ?= 7
+
 signoff:
-	status=0; \
+	mkdir -p build
+	pids=(); \
 	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level > build/signoff_$$level.log 2>&1 & pids+=($$!); \
 	done; \
+	status=0; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do echo "=== $$level"; tail -60 build/signoff_$$level.log; done; \
 	exit $$status
 
 signoff-level: backend
 	status=0; \
-	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff/$(LEVEL) || status=$$?; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(LEVEL) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -16,7 +16,8 @@ export SMALL_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # SRAM clock pins are aimed 80 ps ahead of the registers' mean at SS, to pay for their 50 ps hold time. In run
 # r12 the SRAM inputs had 550 ps of setup slack at SS and the read data 136 ps of hold at FF, with the pins 16 to
 # 49 ps ahead, while 549 hold buffers sat on the SRAM inputs. Each SRAM's clock gate hangs on the tree net that
-# comes nearest, and drives the pin through this buffer.
+# comes nearest, and drives the pin through this buffer. The aim holds at 833 ps too (run r33): the hold time
+# does not scale with the period, and the SRAM inputs keep 466 ps of setup at SS there.
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE = 80
 export SRAM_CLOCK_MARGIN = 2

@@ -125,6 +125,21 @@ figure cell_area_um2 [format %.1f [expr {$area / $dbu / $dbu}]]
 figure buffers $buffers
 figure slvt_pct [format %.2f [expr {100.0 * $slvt / $cells}]]
 
+# SRAM PATHS
+# Worst slack into the SRAM inputs and through their read data, which bound the SRAM clock lead: a lead costs the
+# inputs setup and pays their hold, and the read data the other way round.
+set sram_cells [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
+if {[llength $sram_cells]} {
+  set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input && name != clk"]
+  set sram_outputs [get_pins -of_objects $sram_cells -filter "direction == output"]
+  foreach side {max min} word {setup hold} {
+    set into [find_timing_paths -path_delay $side -to $sram_inputs -group_path_count 1]
+    set out_of [find_timing_paths -path_delay $side -through $sram_outputs -group_path_count 1]
+    figure sram_inputs_${word}_ps [expr {[llength $into] ? [format %.1f [get_property [lindex $into 0] slack]] : "none"}]
+    figure sram_read_${word}_ps [expr {[llength $out_of] ? [format %.1f [get_property [lindex $out_of 0] slack]] : "none"}]
+  }
+}
+
 # PATHS
 report_checks -path_delay max -group_path_count 5 -format end > $::env(TIMING_REPORT).paths
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(TIMING_REPORT).paths
