@@ -4,6 +4,7 @@ from core import Core
 from ring import RingSide
 
 CORE_PERIOD_PS = 941
+CORE_CLOCK_HZ = {941: 1.0625e9, 833: 1.2e9}  # nominal core clock of each speed grade, by period in ps
 RING_PERIOD_PS = 10000
 CORE_FIRST_EDGE_PS = 1000
 RING_FIRST_EDGE_PS = 3137
@@ -12,7 +13,7 @@ RingView = namedtuple("RingView", "request clear_status registers")
 CoreView = namedtuple("CoreView", "acknowledge status reset_level")
 
 
-def core_edge_time(line, period=CORE_PERIOD_PS):
+def core_edge_time(line, period):
     return CORE_FIRST_EDGE_PS + line * period
 
 
@@ -20,7 +21,7 @@ def ring_edge_time(line):
     return RING_FIRST_EDGE_PS + line * RING_PERIOD_PS
 
 
-def ring_lines_for(core_lines, period=CORE_PERIOD_PS):
+def ring_lines_for(core_lines, period):
     """Ring lines whose edges fall within the core lines' time."""
     last = core_edge_time(core_lines - 1, period)
     return max(0, (last - RING_FIRST_EDGE_PS) // RING_PERIOD_PS + 1)

@@ -8,11 +8,10 @@ from multiprocessing import Pool
 
 import numpy as np
 
+from block import CORE_CLOCK_HZ, CORE_PERIOD_PS
 from core import ACC_MASK, reanchor
 from registers import PAIR_WRAP
 
-CORE_HZ = 1062500000
-PAIRS_PER_SECOND = 2125000000
 CHUNK = 1 << 18
 COMMIT_LEAD = 10
 
@@ -25,8 +24,8 @@ RATES = [
 ]
 
 
-def increment(rate):
-    return round(Fraction(PAIRS_PER_SECOND) / rate * 2048)
+def increment(rate, core_hz):
+    return round(2 * core_hz / rate * 2048)
 
 
 def wrapped(difference):
@@ -34,9 +33,9 @@ def wrapped(difference):
 
 
 def check_rate(job):
-    label, nominal, true_rate, read_delay, strobes, accumulator = job
-    inc = increment(nominal)
-    period = Fraction(CORE_HZ) / true_rate
+    label, nominal, true_rate, read_delay, strobes, accumulator, core_hz = job
+    inc = increment(nominal, core_hz)
+    period = core_hz / true_rate
     sample_pairs = float(2 * period)
 
     # the first sample's phase matches what the accumulator holds after its first strobe
@@ -106,10 +105,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--accumulator", choices=("reanchored", "open-loop"), default="reanchored",
                         help="open-loop checks the accumulator that the specification replaced, and must fail")
+    parser.add_argument("--period-ps", type=int, default=CORE_PERIOD_PS, choices=sorted(CORE_CLOCK_HZ),
+                        help="core clock period of the speed grade (default %(default)s)")
     args = parser.parse_args()
 
     started = time.time()
-    jobs = [(label, nominal, true_rate, read_delay, args.strobes, args.accumulator)
+    core_hz = Fraction(int(CORE_CLOCK_HZ[args.period_ps]))
+    print(f"core period {args.period_ps} ps, {float(core_hz) / 1e9:g} GHz")
+    jobs = [(label, nominal, true_rate, read_delay, args.strobes, args.accumulator, core_hz)
             for label, nominal, true_rate, read_delay in RATES]
     with Pool(min(args.jobs, len(jobs))) as pool:
         results = pool.map(check_rate, jobs)

@@ -6,14 +6,16 @@ import random
 import sys
 import time
 from collections import Counter
+from functools import partial
 from multiprocessing import Pool
 
 import core
 import registers as reg
-from block import CORE_PERIOD_PS, RING_PERIOD_PS, Block, core_edge_time, ring_edge_time
+import stimulus
+from block import CORE_CLOCK_HZ, CORE_PERIOD_PS, RING_PERIOD_PS, Block, core_edge_time, ring_edge_time
 from core import ERASED, HIT, MISS, UNWRITTEN
 from events import IMPULSE, event_entries
-from stimulus import Stimulus, cycles_per_sample, phase_increment
+from stimulus import Stimulus, cycles_per_sample, phase_increment, use_core_period
 from vectors import FIRST_DEFINED_LINE, write_case
 
 OFDM = 204.8e6
@@ -111,6 +113,18 @@ def strobes_at_rate(stim, rng, channel, rate, first, end):
     stim.strobe_schedule(channel, first + rng.random() * period, period, end)
 
 
+def run_lines(lines, lines_at_833):
+    """Core lines of a run whose layout needs more room at 833 ps than at 941 ps. At 833 ps a ring
+    edge moves a load by 12.005 cycles, so loads reach a given cycle of the 16-cycle frame only in
+    stretches of about 1,600 cycles in every 10,000, and a timed commit can wait that much longer."""
+    return lines_at_833 if stimulus.core_period == 833 else lines
+
+
+def ring_step(stim):
+    """Most core cycles between the loads of commits written on consecutive ring lines."""
+    return ceil_div(RING_PERIOD_PS, stim.core_period)
+
+
 def ring_at_core(stim, core_line):
     stim.ring_goto(max(stim.cursor, stim.ring_line_after(core_line)))
 
@@ -124,7 +138,13 @@ def predicted_load(stim, frame):
     """Core line that loads a commit written by the frame that starts on ring line
     `frame`, with the core out of reset and no handshake under way."""
     request_time = ring_edge_time(commit_edge_line(frame))
-    return (request_time - core_edge_time(0)) // stim.core_period + 3
+    return (request_time - core_edge_time(0, stim.core_period)) // stim.core_period + 3
+
+
+def noise_after_load(stim, rng, frame):
+    """Noise from line 900 on, and not before the commit written on ring line `frame` has loaded
+    K, since the default K flags bursts in noise. At 833 ps the first commit loads after line 900."""
+    noise(stim, rng, max(900, predicted_load(stim, frame) + 1), stim.core_lines, 200)
 
 
 def epoch_start_before(stim, line):
@@ -134,9 +154,9 @@ def epoch_start_before(stim, line):
 
 def timed_commit(stim, earliest, residues, writes=lambda residue: []):
     """A commit whose load falls on a cycle n with n mod 16 in `residues`, so that cycle
-    n+1 is a chosen map slot. The ring edges step the load by about 10.6 cycles, so
-    only a few residues come round soon. writes(residue) gives the register writes
-    sent just ahead of the commit. Returns the load line and its residue."""
+    n+1 is a chosen map slot. The ring edges step the load by about 10.6 cycles at 941 ps
+    and 12.0 at 833 ps, so only a few residues come round soon. writes(residue) gives the
+    register writes sent just ahead of the commit. Returns the load line and its residue."""
     ring_at_core(stim, earliest)
     start = epoch_start_before(stim, earliest)
     frame = stim.cursor + 4 * len(writes(0))
@@ -479,7 +499,7 @@ def case_core_reset():
     def pending_commit(pin_low, length):
         """A commit whose write lands while the core is held in reset."""
         target = stim.ring_line_after(pin_low + 4)
-        assert ring_edge_time(target) < core_edge_time(pin_low + length - 2)
+        assert ring_edge_time(target) < core_edge_time(pin_low + length - 2, stim.core_period)
         stim.ring_goto(target - 3)
         stim.commit()
 
@@ -676,7 +696,7 @@ def case_handshake():
         stim.write(reg.ch_delay(0), 500 + 10 * number)
         frame = stim.commit()
         request_time = ring_edge_time(commit_edge_line(frame))
-        first_capture = (request_time - core_edge_time(0)) // stim.core_period + 1
+        first_capture = (request_time - core_edge_time(0, stim.core_period)) // stim.core_period + 1
         acting = first_capture + offset
         stim.core_reset(acting - 2, CORE_RESET_MIN)
         reloads.append((acting - 2 + CORE_RESET_MIN + 2, offset < 5))
@@ -745,7 +765,7 @@ def case_handshake():
     frame = stim.cursor
     request_line = commit_edge_line(frame)
     drop_time = ring_edge_time(request_line + 1)
-    first_accepted = (drop_time - core_edge_time(0)) // stim.core_period + 1
+    first_accepted = (drop_time - core_edge_time(0, stim.core_period)) // stim.core_period + 1
     stim.core_reset(first_accepted - 60, 58)
     stim.commit()
     stim.ring_reset(request_line - 1, RING_RESET_MIN)
@@ -756,7 +776,7 @@ def case_handshake():
     # both resets together at their minimum lengths, then a fresh commit
     line = 13700
     ring_line = stim.ring_line_after(line)
-    core_line = (ring_edge_time(ring_line) - core_edge_time(0)) // stim.core_period
+    core_line = (ring_edge_time(ring_line) - core_edge_time(0, stim.core_period)) // stim.core_period
     stim.core_reset(core_line, CORE_RESET_MIN)
     stim.ring_reset(ring_line, RING_RESET_MIN)
     stim.ring_goto(ring_line + RING_RESET_MIN + 3)
@@ -783,7 +803,7 @@ def case_handshake():
 
 def case_ring():
     rng = random.Random(1009)
-    stim = Stimulus(9000)
+    stim = Stimulus(run_lines(9000, 10200))  # the ring program takes about 800 ring lines
     power_up(stim)
     noise(stim, rng, EPOCH_START, stim.core_lines, 200)
     strobes_at_rate(stim, rng, 0, OFDM, 60, stim.core_lines)
@@ -867,7 +887,7 @@ def case_ring():
     stim.ring_wait(4)
     early_read = stim.read(reg.STATUS)
     sampled = ring_edge_time(early_read - 1)
-    strobe_line = (sampled - 1 - core_edge_time(0)) // stim.core_period - 3
+    strobe_line = (sampled - 1 - core_edge_time(0, stim.core_period)) // stim.core_period - 3
     stim.strobe(2, strobe_line)
     late_read = stim.read(reg.STATUS)
     ring_at_core(stim, 8000)
@@ -977,7 +997,7 @@ def case_random():
     periods = []
     for line in (7000, 15000):
         ring_line = stim.ring_line_after(line)
-        core_line = (ring_edge_time(ring_line) - core_edge_time(0)) // stim.core_period
+        core_line = (ring_edge_time(ring_line) - core_edge_time(0, stim.core_period)) // stim.core_period
         stim.core_reset(core_line, CORE_RESET_MIN)
         stim.ring_reset(ring_line, RING_RESET_MIN)
         periods.append(ring_line)
@@ -1116,7 +1136,7 @@ def commit_window(channel):
 
 def commit_section():
     rng = random.Random(1014)
-    stim = Stimulus(17000)
+    stim = Stimulus(run_lines(17000, 23500))  # the SPAN commit waits for a read set-up cycle
     power_up(stim)
     channels = {
         0: (0, 0, 7904, 4096),
@@ -1124,14 +1144,13 @@ def commit_section():
         2: (1, 0, 600, 4096),
         3: (1, 100, 2000, rate_inc(SCQAM_A)),
     }
-    configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels)
-    noise(stim, rng, 900, stim.core_lines, 200)
+    noise_after_load(stim, rng, configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels))
     # strobes in every cycle, with their times, so that events are judged on channels 0 and 2 too
     stim.strobe_schedule(0, 60, 1.0, stim.core_lines)
     strobes_at_rate(stim, rng, 1, OFDM, 60, stim.core_lines)
     stim.strobe_schedule(2, 60, 1.0, stim.core_lines)
     strobes_at_rate(stim, rng, 3, SCQAM_A, 60, stim.core_lines)
-    for line in range(1000, 16000, 650):
+    for line in range(1000, stim.core_lines - 1000, 650):
         impulse(stim, rng, line + rng.randrange(100), 4, amplitude=1900)
 
     # channel 0 enabled at the largest DELAY - H, with its load on the worst cycle of the frame;
@@ -1161,7 +1180,7 @@ def commit_section():
     stim.write(reg.ch_delay(2), 1200)
     stim.write(reg.ch_control(3), control_word(1, 1000))
     stim.commit(clear=1)
-    ring_at_core(stim, 16500)
+    ring_at_core(stim, stim.core_lines - 500)
     stim.read(reg.STATUS)
 
     def epoch(r):
@@ -1212,8 +1231,7 @@ def reset_section():
         3: (1, 0, 500, rate_inc(SCQAM_B)),
         4: (1, 16, 600, rate_inc(OFDM)),
     }
-    configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels)
-    noise(stim, rng, 900, stim.core_lines, 200)
+    noise_after_load(stim, rng, configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels))
     strobes_at_rate(stim, rng, 0, EVERY_CYCLE, 60, stim.core_lines)
     strobes_at_rate(stim, rng, 1, EVERY_CYCLE, 60, stim.core_lines)
     strobes_at_rate(stim, rng, 2, OFDM, 60, stim.core_lines)
@@ -1585,12 +1603,12 @@ def crossing_of(stim, frame):
     the first synchronizer flop takes the request, the load, the last edge before the ring's first
     flop takes the acknowledge, and the first flop takes the dropped request."""
     request_time = ring_edge_time(commit_edge_line(frame))
-    capture = (request_time - core_edge_time(0)) // stim.core_period + 1
+    capture = (request_time - core_edge_time(0, stim.core_period)) // stim.core_period + 1
     ack_ring = stim.ring_line_after(capture + 2)
     return {
         "capture": capture,
         "load": capture + 2,
-        "ack": (ring_edge_time(ack_ring) - core_edge_time(0) - 1) // stim.core_period,
+        "ack": (ring_edge_time(ack_ring) - core_edge_time(0, stim.core_period) - 1) // stim.core_period,
         "drop": stim.core_line_after(ack_ring + 2),
     }
 
@@ -1647,8 +1665,7 @@ for _c in STALE_CHANNELS:
 def stale_traffic(stim, rng, first):
     """Settings, noise and strobes of the stale runs. The noise starts after the commit has loaded
     K, since the default K flags bursts in noise."""
-    configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=STALE_CHANNELS)
-    noise(stim, rng, 900, stim.core_lines, 200)
+    noise_after_load(stim, rng, configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=STALE_CHANNELS))
     for c in (0, 1, 7):
         stim.strobe_schedule(c, first + 20, 1.0, stim.core_lines)
     strobes_at_rate(stim, rng, 2, OFDM, first + 20, stim.core_lines)
@@ -1765,7 +1782,7 @@ def fresh_word_section():
     channels = {c: (1, 0, 240, 4096) for c in range(1, 8)}
     configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels)
     noise(stim, rng, 900, stim.core_lines, 200)
-    ring_at_core(stim, 1200)
+    stim.ring_wait(8)  # until the handshake of the settings has ended, so the clearing commit is not refused
     stim.commit(clear=1)
     reset = 1600
     stim.core_reset(reset, CORE_RESET_MIN)
@@ -1806,15 +1823,16 @@ def rows_of(rows, epoch):
 
 def stale_commit_section():
     rng = random.Random(1016)
-    stim = Stimulus(34000)
+    stim = Stimulus(run_lines(34000, 38500))  # the crossing takes more core edges at 833 ps
     power_up(stim)
     stale_traffic(stim, rng, EPOCH_START)
 
     # A commit of the loaded settings and a minimum core reset, whose first clearing edge takes each
     # core edge of the commit's crossing in turn: from the edge before the first synchronizer flop takes
     # the request to the edge after the core drops its acknowledge. The commit reloads after the reset
-    # exactly when the ring has not taken the acknowledge. The ring edges are 10.6 core cycles apart, so
-    # the clearing edges fall on different phases of the map frame.
+    # exactly when the ring has not taken the acknowledge. The ring edges are 10.6 core cycles apart at 941 ps
+    # and 12.0 at 833 ps, and each segment starts 3 cycles later than the last, so the clearing edges fall on
+    # different phases of the map frame.
     segments = []
     line = 1700
     step = 0
@@ -1966,7 +1984,7 @@ def stale_enable_section():
 
     # both resets together at their minimum lengths, strobes in the first cycle after each
     ring_line = stim.ring_line_after(stim.core_line_after(stim.cursor) + 200)
-    core_line = (ring_edge_time(ring_line) - core_edge_time(0)) // stim.core_period
+    core_line = (ring_edge_time(ring_line) - core_edge_time(0, stim.core_period)) // stim.core_period
     stim.core_reset(core_line, CORE_RESET_MIN)
     stim.ring_reset(ring_line, RING_RESET_MIN)
     both_start = first_accepted(core_line, CORE_RESET_MIN)
@@ -1985,7 +2003,8 @@ def stale_enable_section():
         return next(number for number, epoch in enumerate(r.core.epochs) if epoch.start_line == start)
 
     def loads_as_planned(r):
-        return all(load in r.core.loads and cycle <= load - start < cycle + 12 for cycle, start, load, status in enables)
+        return all(load in r.core.loads and cycle <= load - start < cycle + ring_step(stim)
+                   for cycle, start, load, status in enables)
 
     def nothing_until_load(r):
         for start, load in [(start, load) for cycle, start, load, status in enables] + [(both_start, last_load)]:
@@ -2058,8 +2077,7 @@ def span_two_commits_section():
         2: (1, narrow[2], 700, 6144),
         3: (1, narrow[3], 2200, rate_inc(OFDM)),
     }
-    configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels)
-    noise(stim, rng, 900, stim.core_lines, 200)
+    noise_after_load(stim, rng, configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels))
     stim.strobe_schedule(0, 60, 1.0, stim.core_lines)
     strobes_at_rate(stim, rng, 1, OFDM, 60, stim.core_lines)
     stim.strobe_schedule(2, 60.25, 1.5, stim.core_lines)
@@ -2111,7 +2129,7 @@ def span_two_commits_section():
 
 def span_widen_section():
     rng = random.Random(1019)
-    stim = Stimulus(12000)
+    stim = Stimulus(run_lines(12000, 17000))  # the SPAN commit waits for a read set-up cycle
     power_up(stim)
     narrow = {0: 8, 1: 16, 2: 0, 3: 4}
     wide = {0: 200, 1: 600, 2: 1, 3: 4095}
@@ -2121,8 +2139,7 @@ def span_widen_section():
         2: (1, narrow[2], 1200, 6144),
         3: (1, narrow[3], 4400, 4096),
     }
-    configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels)
-    noise(stim, rng, 900, stim.core_lines, 200)
+    noise_after_load(stim, rng, configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels))
     stim.strobe_schedule(0, 60, 1.0, stim.core_lines)
     strobes_at_rate(stim, rng, 1, OFDM, 60, stim.core_lines)
     stim.strobe_schedule(2, 60.25, 1.5, stim.core_lines)
@@ -2135,10 +2152,7 @@ def span_widen_section():
     # restart and its strobes miss for one word.
     ring_at_core(stim, 3500)
     stim.commit(clear=1)
-    ring_at_core(stim, 4000)
-    for c in channels:
-        stim.write(reg.ch_control(c), control_word(1, wide[c]))
-    load = predicted_load(stim, stim.commit())
+    load, _ = timed_commit(stim, 4000, [11], lambda residue: [(reg.ch_control(c), control_word(1, wide[c])) for c in channels])
 
     # events widened with the old span just before the load, and events after it
     for line in (load - 100, load - 280, load - 460, load - 640):
@@ -2199,8 +2213,7 @@ def frame_slots_section():
         5: (1, 24, 1400, rate_inc(OFDM)),
         6: (0, 0, 2300, 4096),
     }
-    configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels)
-    noise(stim, rng, 900, stim.core_lines, 200)
+    noise_after_load(stim, rng, configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels))
     for c in (0, 3, 6):
         stim.strobe_schedule(c, 60, 1.0, stim.core_lines)
     strobes_at_rate(stim, rng, 5, OFDM, 60, stim.core_lines)
@@ -2287,14 +2300,19 @@ def frame_slots_section():
 
 
 # RUNS IN SECTIONS
-SECTION_LINES = 10000  # core lines in a whole number of ring cycles
-SECTION_RING_LINES = SECTION_LINES * CORE_PERIOD_PS // RING_PERIOD_PS
+SECTION_LINES = 10000  # core lines in a whole number of ring cycles at any period in ps
+
+
+def ring_offset(offset, period):
+    """Ring line at which a section starting on core line `offset` starts."""
+    assert offset % SECTION_LINES == 0 and SECTION_LINES * period % RING_PERIOD_PS == 0
+    return offset * period // RING_PERIOD_PS
 
 
 def folded(*builders):
     """One run made of several, each starting with its own resets. A section starts on a multiple of
-    10000 core lines, which are exactly 941 ring lines, so both clocks keep the phases that the section
-    was built and checked with. The lines up to the next section are idle."""
+    10000 core lines, which are exactly 941 ring lines at 941 ps and 833 at 833 ps, so both clocks keep
+    the phases that the section was built and checked with. The lines up to the next section are idle."""
     sections = []
     line = 0
     for builder in builders:
@@ -2304,15 +2322,15 @@ def folded(*builders):
 
     stim = Stimulus(line)
     for _, offset, section in sections:
-        ring_offset = offset // SECTION_LINES * SECTION_RING_LINES
+        ring_start = ring_offset(offset, stim.core_period)
         for name in ("core_rst", "adc_valid", "adc_data", "strobes"):
             getattr(stim, name)[offset:offset + section.core_lines] = getattr(section, name)
         for name in ("ring_rst", "ring_valid", "ring_data"):
-            values = getattr(section, name)[:stim.ring_lines - ring_offset]
-            getattr(stim, name)[ring_offset:ring_offset + len(values)] = values
+            values = getattr(section, name)[:stim.ring_lines - ring_start]
+            getattr(stim, name)[ring_start:ring_start + len(values)] = values
         for c, times in section.sample_times.items():
             stim.sample_times.setdefault(c, {}).update({k + offset: t + offset for k, t in times.items()})
-        stim.status_reads += [frame + ring_offset for frame in section.status_reads if frame + ring_offset < stim.ring_lines]
+        stim.status_reads += [frame + ring_start for frame in section.status_reads if frame + ring_start < stim.ring_lines]
     stim.sections = sections
     return stim
 
@@ -2342,12 +2360,12 @@ def as_in_sections(result, sections):
     is left out because the strobes of the next section follow its last mark."""
     entries = []
     for name, offset, section in sections:
-        ring_offset = offset // SECTION_LINES * SECTION_RING_LINES
+        ring_start = ring_offset(offset, result.stim.core_period)
         own = section.stim.core_lines
         if result.core_out[offset + FIRST_DEFINED_LINE:offset + own] != section.core_out[FIRST_DEFINED_LINE:own]:
             raise AssertionError(f"{name}: core outputs differ from the section's own run")
-        own = min(section.stim.ring_lines, result.stim.ring_lines - ring_offset)
-        if result.ring_out[ring_offset + FIRST_DEFINED_LINE:ring_offset + own] != section.ring_out[FIRST_DEFINED_LINE:own]:
+        own = min(section.stim.ring_lines, result.stim.ring_lines - ring_start)
+        if result.ring_out[ring_start + FIRST_DEFINED_LINE:ring_start + own] != section.ring_out[FIRST_DEFINED_LINE:own]:
             raise AssertionError(f"{name}: ring outputs differ from the section's own run")
         base = strobes_before(result.stim, offset)
         entries += [(c, kind, first + base[c], last + base[c]) for c, kind, first, last in section.entries]
@@ -2378,7 +2396,7 @@ def run_parts(name, result):
     bench checks at each part's end, and every STATUS read with the part that holds it."""
     stim = result.stim
     if stim.sections:
-        bounds = [(section_name.removesuffix("_section"), offset, offset // SECTION_LINES * SECTION_RING_LINES)
+        bounds = [(section_name.removesuffix("_section"), offset, ring_offset(offset, stim.core_period))
                   for section_name, offset, section in stim.sections]
     else:
         bounds = [(name, 0, 0)]
@@ -2414,7 +2432,7 @@ def run_parts(name, result):
     return parts, status
 
 
-def build(name):
+def build(name, out=CASES):
     started = time.time()
     stim = CASE_BUILDERS[name]()
     sections = []
@@ -2431,7 +2449,7 @@ def build(name):
     undecided = undecided_lookups(result)
     windows, skipped = restart_windows(result)
     parts, status = run_parts(name, result)
-    write_case(os.path.join(CASES, name), stim, result.core_out, result.ring_out, result.entries, parts, status)
+    write_case(os.path.join(out, name), stim, result.core_out, result.ring_out, result.entries, parts, status)
     return {
         "name": name,
         "core_lines": stim.core_lines,
@@ -2453,13 +2471,18 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bench vectors of every run into tests/cases.")
     parser.add_argument("names", nargs="*", default=list(CASE_BUILDERS))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--period-ps", type=int, default=CORE_PERIOD_PS, choices=sorted(CORE_CLOCK_HZ),
+                        help="core clock period of the speed grade (default %(default)s)")
+    parser.add_argument("--out", default=CASES, help="folder of the case folders (default tests/cases)")
     args = parser.parse_args()
     for name in args.names:
         if name not in CASE_BUILDERS:
             parser.error(f"unknown run {name}")
 
-    with Pool(min(args.jobs, len(args.names))) as pool:
-        results = pool.map(build, args.names)
+    use_core_period(args.period_ps)
+    print(f"core period {args.period_ps} ps, {CORE_CLOCK_HZ[args.period_ps] / 1e9:g} GHz, into {args.out}")
+    with Pool(min(args.jobs, len(args.names)), initializer=use_core_period, initargs=(args.period_ps,)) as pool:
+        results = pool.map(partial(build, out=args.out), args.names)
     total = 0
     for result in results:
         total += result["core_lines"]

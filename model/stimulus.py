@@ -1,25 +1,32 @@
 import math
 
-from block import CORE_PERIOD_PS, RING_PERIOD_PS, core_edge_time, ring_edge_time, ring_lines_for
+from block import CORE_CLOCK_HZ, CORE_PERIOD_PS, RING_PERIOD_PS, core_edge_time, ring_edge_time, ring_lines_for
 from core import join_lanes
 from registers import COMMIT, RING_NODE, STATUS
 
-CORE_HZ = 1.0625e9
-PAIRS_PER_SECOND = 2.125e9
+core_period = CORE_PERIOD_PS  # speed grade of the runs being built
+
+
+def use_core_period(period):
+    global core_period
+    if period not in CORE_CLOCK_HZ:
+        raise ValueError(f"no speed grade has a {period} ps core period")
+    core_period = period
 
 
 def phase_increment(rate):
-    return round(PAIRS_PER_SECOND / rate * 2048)
+    """Pairs per channel sample times 2^11, two pairs to a core cycle at the grade's clock."""
+    return round(2 * CORE_CLOCK_HZ[core_period] / rate * 2048)
 
 
 def cycles_per_sample(rate):
-    return CORE_HZ / rate
+    return CORE_CLOCK_HZ[core_period] / rate
 
 
 class Stimulus:
     """Port values of one bench run, line by line, for both clocks."""
 
-    def __init__(self, core_lines, core_period=CORE_PERIOD_PS):
+    def __init__(self, core_lines):
         self.core_period = core_period
         self.core_lines = core_lines
         self.ring_lines = ring_lines_for(core_lines, core_period)

@@ -1,6 +1,6 @@
 import os
 
-from block import CORE_PERIOD_PS, RING_PERIOD_PS
+from block import RING_PERIOD_PS
 
 FIRST_DEFINED_LINE = 3
 
@@ -76,4 +76,3 @@ def write_case(folder, stim, core_out, ring_out, events, parts, status):
     with open(os.path.join(folder, "meta.hex"), "w") as handle:
         handle.write("\n".join(f"{value:08x}" for value in meta) + "\n")
 
-    assert stim.core_period == CORE_PERIOD_PS
