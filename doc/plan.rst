@@ -876,6 +876,212 @@ the core reset, and for 16 cycles after the last of them. It is closed from the
 cycle with a valid squarer output. Like every gate, it is open while
 ``scan_en`` is high.
 
+Speed grades
+------------
+
+``jawfish_ind`` is hardened in two speed grades from the same RTL. Both take
+four samples per cycle, and the function at the ports is the same cycle for
+cycle. Every rule of this document that counts samples, pairs or cycles holds
+in both grades. Only the time that those counts stand for differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - Sample rate
+     - Sign-off level
+   * - 1.0625 GHz
+     - 941 ps
+     - 4.25 GS/s
+     - ``jawfish_ind``
+   * - 1.2 GHz
+     - 833 ps
+     - 4.8 GS/s
+     - ``jawfish_ind_1g2``
+
+``ring_clk`` stays at 10 ns and asynchronous in both grades, and the corners,
+modes, uncertainties, outline and floorplan are the same. The periods are the
+nominal ones rounded to the picosecond, and the times below are taken from
+the nominal clocks.
+
+Figures in time
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Count
+     - 1.0625 GHz
+     - 1.2 GHz
+   * - one sample
+     - 1/4 cycle
+     - 235.3 ps
+     - 208.3 ps
+   * - sample path, ``adc_data`` to ``blk_data``
+     - 20 cycles
+     - 18.82 ns
+     - 16.67 ns
+   * - impulse decision at the blanker (bound)
+     - 6 cycles (12)
+     - 5.65 ns (11.29 ns)
+     - 5.00 ns (10.00 ns)
+   * - envelope sliding window
+     - 64 samples
+     - 15.06 ns
+     - 13.33 ns
+   * - pre-trigger guard, largest
+     - 32 samples
+     - 7.53 ns
+     - 6.67 ns
+   * - hold-off, largest
+     - 255 samples
+     - 60.00 ns
+     - 53.13 ns
+   * - kurtosis window
+     - 256 samples
+     - 60.24 ns
+     - 53.33 ns
+   * - burst flag after the window's last sample (bound)
+     - 10 cycles (16)
+     - 9.41 ns (15.06 ns)
+     - 8.33 ns (13.33 ns)
+   * - code presented to the aligners
+     - 80 cycles
+     - 75.29 ns
+     - 66.67 ns
+   * - map frame, one write and one read per channel
+     - 16 cycles
+     - 15.06 ns
+     - 13.33 ns
+   * - map depth
+     - 16,384 samples (4,096 cycles)
+     - 3.855 us
+     - 3.413 us
+   * - group delay range, ``DELAY`` - H
+     - 225 to 7,904 pairs
+     - 105.9 ns to 3.720 us
+     - 93.75 ns to 3.293 us
+   * - erasure after its strobe
+     - 5 cycles
+     - 4.71 ns
+     - 4.17 ns
+   * - longest run of 11 after a core reset
+     - 5,200 strobe cycles
+     - 4.89 us
+     - 4.33 us
+   * - ``history_fresh`` set after a core reset
+     - 88 cycles
+     - 82.82 ns
+     - 73.33 ns
+
+Channel strobes
+~~~~~~~~~~~~~~~
+
+The channel rates are fixed in time by DOCSIS, so a channel sample spans more
+core cycles in the faster grade. ``PHASE_INC`` is the channel's sample period
+in pairs times 2^11, with two pairs per core cycle, so software must program
+it for the grade of the part. The same settings on the other grade read the
+map at the wrong pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel rate
+     - Cycles per sample, 1.0625 GHz
+     - ``PHASE_INC``, 1.0625 GHz
+     - Cycles per sample, 1.2 GHz
+     - ``PHASE_INC``, 1.2 GHz
+   * - 204.8 MS/s
+     - 5.188
+     - 21250
+     - 5.859
+     - 24000
+   * - 5.360537 MS/s
+     - 198.2
+     - 811859
+     - 223.9
+     - 916923
+   * - 5.056941 MS/s
+     - 210.1
+     - 860599
+     - 237.3
+     - 971971
+
+Strobes may still come in every cycle, and the read position stays within
+three pairs of the exact one at every rate of both grades.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+The reset lengths are counted in edges of each domain's own clock, so they
+hold in both grades. A minimum core reset of 32 ``core_clk`` edges lasts
+30.1 ns or 26.7 ns, longer than one ``ring_clk`` cycle, so the ring side
+always samples it and sets "core reset seen". A minimum ring reset of 4
+``ring_clk`` edges lasts 40 ns in both grades, which is 42.5 or 48 core
+cycles.
+
+A ``ring_clk`` cycle is 10.6 core cycles in the slower grade and 12.0 in the
+faster one. A commit loads on the third core edge after the ring edge that
+raises the request, 1.88 ns to 2.82 ns or 1.67 ns to 2.50 ns after it. That
+is well inside the ``ring_clk`` cycle by which a ring reset delays the return
+of the ring-side registers to their defaults, in both grades. Because the ring
+edges fall in other core cycles, the bench runs of the 1.2 GHz grade have
+vectors of their own, made by the model at 833 ps (see the notes on the bench
+vectors of the 1.2 GHz grade).
+
+The timing bounds that this document gives as one core period scale with the
+grade: each reset pin's bound into its synchronizer and the bound on the
+crossings between the clocks are 941 ps or 833 ps, and the scan ports of the
+core chains get half of it in ``func`` (470 ps or 416 ps). The ring chain
+keeps 5 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+The functional budgets of the faster grade are the same shares of its shorter
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - 1.0625 GHz
+     - 1.2 GHz
+   * - ``adc_*``
+     - input
+     - 425 ps
+     - 376 ps
+   * - ``blk_*``
+     - output
+     - 375 ps
+     - 332 ps
+   * - ``ch_*``
+     - input and output
+     - 515 ps
+     - 456 ps
+   * - ``ring_*``
+     - input and output
+     - 5 ns
+     - 5 ns
+
+In ``shift`` both grades run at 10 ns with the same budgets. For IR analysis
+each SRAM counts 2.83 mW in the faster grade, the 2.5 mW of the slower grade
+scaled with the clock and rounded up.
+
+Telling the grades apart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No register of this block tells the grades apart. ``ID`` gives the revision of
+the function, and the function is the same, so ``ID`` reads 0x4A46_1008 in
+both grades. The grade is a property of the part. It is fixed by which
+hardened block the chip's top instantiates and clocks at that block's period,
+and the chip reports it through its own part identification or straps. Software
+must take the core clock, and with it ``PHASE_INC``, from the chip's
+identification and never from ``ID``.
+
 Size
 ----
 
