@@ -323,7 +323,7 @@ HISTORY_GATE_CASES := $(CHECKS_DIR)/history_gate/cases
 
 check-history-gate: $(CHECK_MODELS)
 	rm -rf $(HISTORY_GATE_CASES)
-	$(PYTHON) scripts/make_history_gate_case.py --out $(HISTORY_GATE_CASES)
+	$(PYTHON) scripts/make_history_gate_case.py --out $(HISTORY_GATE_CASES) --period-ps $(CORE_PERIOD_PS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_history_gate.sh --out $(CHECKS_DIR)/history_gate \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
 	  --case $(HISTORY_GATE_CASES)/reset_idle --damage $(HISTORY_GATE_DAMAGE)
@@ -335,7 +335,7 @@ MAP_CLOCK_CASES := $(CHECKS_DIR)/map_clock/cases
 
 check-map-clock: $(CHECK_MODELS)
 	rm -rf $(MAP_CLOCK_CASES)
-	$(PYTHON) scripts/make_map_clock_case.py --out $(MAP_CLOCK_CASES)
+	$(PYTHON) scripts/make_map_clock_case.py --out $(MAP_CLOCK_CASES) --period-ps $(CORE_PERIOD_PS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_map_clock.sh --out $(CHECKS_DIR)/map_clock \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
 	  --case $(MAP_CLOCK_CASES)/read_setup_load --damage $(MAP_CLOCK_DAMAGE)

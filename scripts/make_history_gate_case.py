@@ -64,7 +64,10 @@ def case_reset_idle():
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True, help="folder that receives the run's folder")
+    parser.add_argument("--period-ps", type=int, default=941, choices=sorted(cases.CORE_CLOCK_HZ),
+                        help="core period of the speed grade")
     args = parser.parse_args()
+    cases.use_core_period(args.period_ps)
 
     stim = case_reset_idle()
     block, core_out, ring_out = cases.simulate(stim)
