@@ -367,10 +367,20 @@ module ind_aligner #(
   end
 
   // MAP ACCESS CHECKS
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(write_setup & read_setup));
+`ifndef SYNTHESIS
+  // The assertions below wait for the first reset edge of this clock, because the registers start in
+  // any state at power-up. The bit exists in simulation only.
+  logic checks_on = 1'b0;
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ram_ce |-> (ram_we ? (cycle[3:0] == WRITE_SLOT) : (cycle[3:0] == READ_SLOT)));
+  always @(posedge clk) begin
+    if (reset) checks_on <= 1'b1;
+  end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ram_we |-> ram_ce);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) ~(write_setup & read_setup));
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) ram_ce |-> (ram_we ? (cycle[3:0] == WRITE_SLOT) : (cycle[3:0] == READ_SLOT)));
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) ram_we |-> ram_ce);
+`endif
 
 endmodule

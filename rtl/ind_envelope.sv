@@ -165,7 +165,18 @@ module ind_envelope (
 
   // ASSERTIONS
   history_gate_on_in_reset : assert property (@(posedge clk) reset |-> history_enable);
-  no_flag_before_warm_up : assert property (@(posedge clk) disable iff (reset)
+
+`ifndef SYNTHESIS
+  // The assertions below wait for the first reset edge of this clock, because the registers start in
+  // any state at power-up. The bit exists in simulation only.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) checks_on <= 1'b1;
+  end
+
+  no_flag_before_warm_up : assert property (@(posedge clk) disable iff (reset || !checks_on)
     !threshold_armed |=> raw_flag == 4'd0);
+`endif
 
 endmodule

@@ -251,7 +251,18 @@ module ind_kurtosis (
   // ASSERTIONS
   end_of_window_gates_on_in_reset : assert property (@(posedge clk)
     reset |-> stage6_enable & stage7_enable & stage8_enable & stage9_enable & stage10_enable);
-  single_cycle_flag_valid : assert property (@(posedge clk) disable iff (reset)
+
+`ifndef SYNTHESIS
+  // The assertions below wait for the first reset edge of this clock, because the registers start in
+  // any state at power-up. The bit exists in simulation only.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) checks_on <= 1'b1;
+  end
+
+  single_cycle_flag_valid : assert property (@(posedge clk) disable iff (reset || !checks_on)
     stage10_valid |=> !stage10_valid);
+`endif
 
 endmodule

@@ -314,10 +314,22 @@ module ind_ring #(
   end
 
   // ASSERTIONS
-  file_held_while_busy      : assert property (@(posedge clk) disable iff (reset !== 1'b0 || file_reset !== 1'b0)
-    busy |-> !file_clock_enable);
-  idle_output_is_zero       : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !ring_out_valid |-> ring_out_data == '0);
   file_gate_on_in_reset     : assert property (@(posedge clk) reset |-> file_clock_enable);
+
+`ifndef SYNTHESIS
+  // The assertions below wait for the first reset edge of this clock, because the registers start in
+  // any state at power-up. The bit exists in simulation only.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) checks_on <= 1'b1;
+  end
+
+  file_held_while_busy      : assert property (@(posedge clk)
+    disable iff (reset !== 1'b0 || file_reset !== 1'b0 || !checks_on)
+    busy |-> !file_clock_enable);
+  idle_output_is_zero       : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
+    !ring_out_valid |-> ring_out_data == '0);
+`endif
 
 endmodule

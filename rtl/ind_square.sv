@@ -52,7 +52,18 @@ module ind_square (
 
   // ASSERTIONS
   square_gate_on_in_reset : assert property (@(posedge clk) reset |-> square_enable);
-  zero_q_when_invalid : assert property (@(posedge clk) disable iff (reset)
+
+`ifndef SYNTHESIS
+  // The assertions below wait for the first reset edge of this clock, because the registers start in
+  // any state at power-up. The bit exists in simulation only.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) checks_on <= 1'b1;
+  end
+
+  zero_q_when_invalid : assert property (@(posedge clk) disable iff (reset || !checks_on)
     !sq_valid |-> sq_q == 64'd0);
+`endif
 
 endmodule

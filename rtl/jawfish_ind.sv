@@ -243,10 +243,20 @@ module jawfish_ind #(
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // The assertions below wait for the first reset edge of this clock, because the registers start in
+  // any state at power-up. The bit exists in simulation only.
+  logic core_checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_reset) core_checks_on <= 1'b1;
+  end
+
   // Write slot c and read slot c+8 leave at most one map SRAM enabled in any cycle. The check
-  // waits for a known reset, because the reset synchronizer starts unknown at power-up.
-  map_access_exclusive : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  // also waits for a known reset, because the reset synchronizer starts unknown at power-up.
+  map_access_exclusive : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !core_checks_on)
     (map_ce & (map_ce - NUM_CHANNELS'(1))) == '0);
+`endif
 
   // SCAN
   // Chains are stitched by the layout flow, which drives these outputs.
