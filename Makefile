@@ -216,7 +216,7 @@ signoff-level: backend
 OWN_CHECKS = "check-floorplan PLACED_STAGE=place" \
   "check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v SCAN_REPORT=$(BACKEND_REPORTS)/scan_chains.rpt" \
   "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-history-gate check-map-clock \
-  check-gate-reset equiv-mutants check-stages check-fanout check-hold-buffers check-spares equiv-final
+  check-gate-reset check-assertions-start equiv-mutants check-stages check-fanout check-hold-buffers check-spares equiv-final
 
 own-checks:
 	@failed=""; \
@@ -276,10 +276,13 @@ LATENCY_DAMAGE ?= none
 HISTORY_GATE_DAMAGE ?= none
 MAP_CLOCK_DAMAGE ?= none
 GATE_RESET_DAMAGE ?= none
+ASSERTIONS_START_DAMAGE ?= none
+ASSERTIONS_START_SEEDS ?= 1000
 FOLD_NETLIST ?= $(FLOW_DIR)/gpl.v
 FOLD_DAMAGE ?= none
 
-.PHONY: bench-sim check-scan check-reset-x check-latency check-history-gate check-map-clock check-gate-reset check-fold
+.PHONY: bench-sim check-scan check-reset-x check-latency check-history-gate check-map-clock check-gate-reset check-fold \
+  check-assertions-start
 
 # The kit's SRAM model ORs a write into the old word, so the checks use a copy that overwrites it.
 $(CHECKS_DIR)/fakeram_256x64.v:
@@ -347,6 +350,14 @@ check-gate-reset: $(CHECK_MODELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_gate_reset.sh --out $(CHECKS_DIR)/gate_reset \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
 	  --damage $(GATE_RESET_DAMAGE)
+
+# The RTL's assertions from a random start state in Verilator: each seed runs 1,000 cycles with both reset pins
+# high, then resets both domains and enables every channel. No assertion may fire, before or after the resets.
+check-assertions-start: $(CHECKS_DIR)/fakeram_256x64.v $(SIM_MODELS)
+	scripts/check_assertions_start.sh --out $(CHECKS_DIR)/assertions_start $(addprefix --rtl ,$(RTL_FILES)) \
+	  $(addprefix --model ,$(CHECKS_DIR)/fakeram_256x64.v $(call kit_model,SEQ) $(call kit_model,SIMPLE) \
+	  $(SIM_DIR)/asap7sc7p5t_AO_LVT.v $(SIM_DIR)/asap7sc7p5t_INVBUF_LVT.v) --seeds $(ASSERTIONS_START_SEEDS) \
+	  --threads 4 --damage $(ASSERTIONS_START_DAMAGE)
 
 # The clone folding ahead of the CI equivalence proof, on a stitched netlist or a damaged copy of it.
 check-fold:
