@@ -715,9 +715,17 @@ started from unknown state. Mutants without the restart and with
        own assertions fire before the first reset (25 of 41 first runs).
        Present since release 1.0.
      - weakness of the checks
-     - none: the bench and our own checks always start with a reset. Open.
-     - the review's Verilator runs from a random start state (not a bench
-       run)
+     - Closed in release 1.4. Each assertion that reads registers waits for a
+       simulation-only bit that the first reset edge of its clock sets, and
+       the gate checks, which hold from any state, are unchanged. The
+       synthesized netlist is the same, byte for byte. On release 1.3's RTL
+       the review's 41 first runs failed in 26 and its 573 cases in 352, all
+       before the first reset. On the new RTL none of 3,346 runs from random
+       start states (15.7 million core cycles), 1,000 seeds of the new check
+       and two four-state runs from an unknown start fired an assertion.
+     - ``make check-assertions-start`` (1,000 seeds, 1,000 cycles without a
+       reset, then both resets and 4,000 cycles); the review's Verilator runs
+       from a random start state
    * - T9
      - With a constant ``HOLDOFF``, no strobe returned anything but 11 for a
        window that reaches back before the reset or the warm-up, at every

@@ -2,15 +2,16 @@ Jawfish-IND own checks
 ======================
 
 Jawfish-IND is verified against its reference model by the top-level testbench
-(see the testbench notes) and by sign-off. Six short simulations of our own
+(see the testbench notes) and by sign-off. Seven short simulations of our own
 cover what neither of them measures: a shift through every scan chain of a
 stitched netlist, the outputs after each reset from an unknown start and the
 reset synchronizers in both modes, the two decision latencies of the
 requirements, the q history's clock gate in every cycle of the bench's runs
 and of one run of its own, the map SRAM clock gates and word-buffer loads in
-the bench's runs and one of its own, and every clock gate's enable and the
-registers that the first reset edge clears. All six run in the four-state
-simulator and finish in seconds.
+the bench's runs and one of its own, every clock gate's enable and the
+registers that the first reset edge clears, and the RTL's assertions from a
+random start state. The first six run in the four-state simulator and finish
+in seconds. The last runs 1,000 seeds in Verilator in under a minute.
 Two more checks run no simulation: the clone folding ahead of the CI
 equivalence proof, and the proofs of the mutants that survive the sign-off
 mutant check (see Mutant survivors).
@@ -49,6 +50,10 @@ mutant check (see Mutant survivors).
      - ``tb/jawfish_ind_tb.sv`` with ``checks/gate_reset_monitor.sv`` and
        ``checks/reset_clear_monitor.sv``
      - ``scripts/check_gate_reset.sh``
+   * - ``make check-assertions-start``
+     - RTL, in Verilator
+     - ``tb/checks/assertion_start_tb.sv``
+     - ``scripts/check_assertions_start.sh``
 
 Running
 -------
@@ -77,9 +82,12 @@ plusargs. Everything else goes to ``build/checks``.
      - netlist run after the RTL; empty for the RTL alone
    * - ``SCAN_DAMAGE``, ``RESET_X_DAMAGE``, ``LATENCY_DAMAGE``,
        ``HISTORY_GATE_DAMAGE``, ``MAP_CLOCK_DAMAGE``, ``GATE_RESET_DAMAGE``,
-       ``FOLD_DAMAGE``
+       ``ASSERTIONS_START_DAMAGE``, ``FOLD_DAMAGE``
      - ``none``
      - run on a damaged copy instead (see Bad inputs)
+   * - ``ASSERTIONS_START_SEEDS``
+     - 1000
+     - random start states of ``make check-assertions-start``
    * - ``FOLD_NETLIST``
      - ``build/flow/gpl.v``
      - stitched netlist for the clone folding
@@ -338,6 +346,142 @@ seen by each monitor, 7 of them with marks in the impulse line (one in
 ``core_reset``, five in ``handshake``, one in ``random``) and 2 with flags in
 the history (``core_reset`` and ``handshake``), and 2,344 burst flags, in
 14 s in all.
+
+Assertions from a random start
+------------------------------
+
+The RTL's assertions run in every simulation of the RTL: the bench, our own
+checks and sign-off's bench, coverage and mutant runs. Those that read
+registers wait for the first reset edge of their clock. The assertion block of
+each such module declares a bit under ``ifndef SYNTHESIS`` (``checks_on``, and
+``core_checks_on`` at the top), which starts at 0 and is set at the first edge
+with the reset high, and each of these properties takes it in its ``disable
+iff``. The checks that a clock gate is open in reset (``reset |-> enable``)
+stay as they were, because every such enable contains the reset term, so they
+hold from any state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Waits for the first reset
+     - Holds from any state
+   * - ``ind_aligner``
+     - the three map access checks
+     - none
+   * - ``ind_envelope``
+     - ``no_flag_before_warm_up``
+     - ``history_gate_on_in_reset``
+   * - ``ind_kurtosis``
+     - ``single_cycle_flag_valid``
+     - ``end_of_window_gates_on_in_reset``
+   * - ``ind_ring``
+     - ``file_held_while_busy``, ``idle_output_is_zero``
+     - ``file_gate_on_in_reset``
+   * - ``ind_shadow``
+     - none
+     - ``shadow_gate_on_in_reset``
+   * - ``ind_square``
+     - ``zero_q_when_invalid``
+     - ``square_gate_on_in_reset``
+   * - ``jawfish_ind``
+     - ``map_access_exclusive``
+     - none
+
+The aligner's check that write and read set-up never meet compares the cycle
+count with two constants and holds from any two-state start. It waits as well,
+because the count stays unknown until the first reset in the four-state
+simulator, where it failed in every cycle before the reset.
+
+Synthesis defines ``SYNTHESIS`` and never sees the bit. ``make synth`` wrote
+the same netlist, byte for byte, before and after the change (26,737 cells,
+8,073 registers), and ``make equiv-synth`` proved it equal to the new RTL.
+Sign-off's RTL reader (Yosys with ``read_slang``, which does not define
+``SYNTHESIS``) drops the bit with the assertions, and its statistics of the
+flattened design did not change. Coverage does count the bit's lines and
+branches. Run ``ci_t8`` (``signoff run signoff/jawfish_ind.toml --only
+lock,design,bench,coverage,mutants``) passed with 504 of 504 lines and 179 of
+179 branches, against 486 and 167 in run ``ci3``, and its mutant figures are
+those of ``ci3``: 28 of 30 caught and 1 proved, 19 of 20 caught and 1 proved,
+with the same three survivors.
+
+``make check-assertions-start`` builds the RTL and
+``tb/checks/assertion_start_tb.sv`` in Verilator with ``--x-initial unique``
+and ``--x-assign unique``, and runs the bench once for each seed with
+``+verilator+rand+reset+2``. Every register, SRAM word and bench variable
+without an initial value then starts from a value that the seed draws. Both
+reset pins are high from time 0, and samples, impulses, bursts and strobes run
+from the first cycle. After 1,000 core cycles both pins are held low for their
+minimum lengths (32 core and 4 ring edges). The ring then enables all eight
+channels, commits and reads ``STATUS`` until 4,000 core cycles after the
+resets. A run fails on any assertion failure, before or after the resets, or
+without its result line. The check also fails unless the runs saw map accesses
+and ring output beats after the resets. It runs 1,000 seeds in 36 to 45 s on 4
+threads, build included, and passed:
+
+.. code-block:: text
+
+   check-assertions-start: PASS, no assertion fired in 1000 seeds, 1000 cycles
+   from a random start, both resets, then 4000 cycles; 726 runs were reset by
+   the synchronizer's start state before the pins fell; 2630000 map accesses
+   and 222000 ring beats after the resets
+
+A synchronizer that starts at 0 asserts its reset for one or two cycles before
+the pin falls, so in about three runs of four the first reset edge comes from
+the start state, and the assertions are on for the rest of the 1,000 cycles.
+None fired there either.
+
+The review's Verilator bench of revision 0x10 (see the design review notes,
+row T8) ran its cases again without its own wait for the resets, on the RTL of
+release 1.3 and on the new RTL. Each run draws its start state from its seed.
+The four-state runs start unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Core cycles
+     - Release 1.3 RTL, runs that failed
+     - New RTL
+   * - the review's 41 first cases (``max``), up to 500 cycles after the
+       first reset, with their seeds
+     - 23,596
+     - 26
+     - none
+   * - all 573 cases of the review the same way, and 2,000 more seeds
+     - 2,065,930
+     - 1,595 of 2,573
+     - none
+   * - all 573 cases, whole
+     - 9,804,103
+     - 352
+     - none
+   * - 200 seeds with both pins high for 1,500 cycles, then the review's
+       ``smoke`` case with a reset
+     - 3,825,600
+     - 121
+     - none
+   * - four-state, pins low from time 0
+     - 368
+     - none
+     - none
+   * - four-state, both pins high for about 1,700 cycles, then ``smoke``
+     - 19,183
+     - 1 (15,354 failures)
+     - none
+
+Every failure on release 1.3's RTL came at or before the first edge with the
+reset high. The assertions that fired were the aligner's slot check and its
+check that a write enables the SRAM, ``map_access_exclusive``,
+``zero_q_when_invalid``, ``idle_output_is_zero`` and
+``single_cycle_flag_valid``, and in the four-state run the aligner's set-up
+check and ``map_access_exclusive`` in every cycle. Two mutated copies of the
+new RTL show that the assertions still act after a reset, in 50 seeds each of
+the 1,500 free cycles and ``smoke`` above. With ``ram_ce`` set in the read
+slot only, the aligner's check that a write enables the SRAM failed 63,540
+times in 50 of 50 runs, and a ring output of 1 on idle beats failed
+``idle_output_is_zero`` 87,326 times in 50 of 50, every failure after the
+first reset.
 
 Clone folding
 -------------
@@ -1114,6 +1258,13 @@ fails.
      - ``stage5_in_window`` set in the first cycle after a reset (mutant 95 of
        seed 2 at ``rtl/ind_kurtosis.sv:30``)
      - FAIL as ``window-held``, with the same 28 errors
+   * - ``make check-assertions-start ASSERTIONS_START_DAMAGE=reset-seen``
+     - every assertion without its wait for the first reset, as in release
+       1.3
+     - FAIL, 644 of 1,000 runs with 36,024 assertion failures, all before the
+       pin resets reached the registers (32,015 of ``map_access_exclusive``,
+       2,944 of the aligner's checks, 540 of ``zero_q_when_invalid``, 263 of
+       ``single_cycle_flag_valid``, 262 of ``idle_output_is_zero``)
    * - ``make check-map-clock MAP_CLOCK_DAMAGE=read-setup``
      - ``read_setup`` inverted where it selects the read address of channel
        5 (mutant 111 of seed 2 at ``rtl/ind_aligner.sv:157``)
