@@ -96,8 +96,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   DESIGN_HOME=$(CURDIR) WORK_HOME=$(CURDIR)/$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME)
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN_NAME)/base
 # The back end's hooks and settings rerun only the back end (flow/backend_targets.mk).
-BACKEND_ONLY_FILES := flow/backend.mk flow/backend_targets.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_restitch.tcl \
-  flow/route.tcl flow/eco.tcl flow/hold.tcl
+BACKEND_ONLY_FILES := flow/backend.mk flow/backend_targets.mk flow/cts_prepare.tcl flow/cts.tcl flow/grt_prepare.tcl \
+  flow/scan_restitch.tcl flow/route.tcl flow/eco.tcl flow/hold.tcl
 FLOW_FILES := $(filter-out $(BACKEND_ONLY_FILES),$(wildcard flow/*.mk flow/*.tcl scripts/floorplan.py)) \
   constraints/func.sdc tools/tools.mk
 FLOW_SETTINGS = $(TOOL_VERSIONS) $(FLOW_HOME) $(CORE_PERIOD_PS)

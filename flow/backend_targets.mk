@@ -9,8 +9,8 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 BACKEND_RESULTS := $(BACKEND_DIR)/results/asap7/$(DESIGN_NAME)/base
 BACKEND_LOGS := $(BACKEND_DIR)/logs/asap7/$(DESIGN_NAME)/base
 BACKEND_REPORTS := $(BACKEND_DIR)/reports/asap7/$(DESIGN_NAME)/base
-BACKEND_FILES := flow/backend.mk flow/cts_prepare.tcl flow/cts.tcl flow/scan_restitch.tcl flow/route.tcl flow/eco.tcl \
-  flow/hold.tcl \
+BACKEND_FILES := flow/backend.mk flow/cts_prepare.tcl flow/cts.tcl flow/grt_prepare.tcl flow/scan_restitch.tcl flow/route.tcl \
+  flow/eco.tcl flow/hold.tcl \
   constraints/func.sdc constraints/shift.sdc
 REMOVED_CELLS := TAPCELL* FILLER* DECAP*
 

@@ -283,6 +283,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set ::env(SETUP_SLACK_MARGIN) $::env(BACKEND_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
