@@ -32,7 +32,7 @@ export TREE_SDC_FILE = $(DESIGN_HOME)/constraints/func.sdc
 # SETUP MARGIN AFTER THE TREE
 # The repairs after the tree and on the global routes keep this much setup slack at SS, in ps. The tree step is the
 # first to see propagated clocks with derates, and with no margin a positive slack left every path as placed, so the
-# paths that the tree parts near its root kept the derate and skew that it gave them (run r33). Without the margin on
+# paths that the tree parts near its root kept the derate and skew that it gave them (run r34). Without the margin on
 # the global routes, that repair gave met slack back for area (833 ps: +58 ps at the tree, +7 ps after it).
 export BACKEND_SETUP_MARGIN = 50
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/grt_prepare.tcl
