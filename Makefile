@@ -192,7 +192,9 @@ ci:
 # The whole sign-off: every stage from a clean checkout to GDS and the hand-off views, the sign-off
 # command, and the project's own checks of what the command does not measure, for each level in turn.
 # The levels run side by side, each logged to build/signoff_LEVEL.log, whose end is printed when both are done.
+# SIGNOFF_ARGS adds options to each level's sign-off run, such as --record.
 SIGNOFF_CORES ?= 7
+SIGNOFF_ARGS ?=
 
 signoff:
 	mkdir -p build
@@ -207,7 +209,7 @@ signoff:
 
 signoff-level: backend
 	status=0; \
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(LEVEL) || status=$$?; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(LEVEL) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -1,0 +1,89 @@
+Run r35: RTL cuts for 833 ps, tried and not taken
+=================================================
+
+Run r33 named the long paths at 833 ps by unit and stage. We cut them in the
+RTL without moving any stage, so that both decisions kept their latency (6
+and 10 cycles) and every port its cycle:
+
+- the squarer keeps a second copy of q for the envelope detector;
+- the q history keeps the prefix sums of its oldest row, formed one shift
+  ahead, so stage 3 subtracts one sum for each lane position;
+- the running sum R and the whole part of the IIR average each get a copy for
+  their second reader (IIR target and threshold multiplier);
+- the shadow load limits ``IIR_SHIFT`` to 16, which takes the compare off the
+  IIR loop;
+- the kurtosis unit adds lane 3's q^2 in the stage 5 copy register;
+- each channel's H - ``DELAY`` is loaded with the shadows, so the strobe
+  anchor is one sum, and the aligner picks the buffer entry's pair at the
+  erasure register.
+
+All 24 bench runs passed on the cut RTL (twelve at 941 ps on the locked
+vectors, twelve at 833 ps on the grade's own), and a lockstep simulation
+against release 1.3's RTL compared every output after every edge.
+
+Results
+-------
+
+Both grades were laid out with the back end of run r34 (50 ps setup margin
+after the tree), once from release 1.3's RTL with the assertion change of T8
+(the same synthesized netlist) and once from the cut RTL. Flow timing at SS,
+``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 833 ps, release 1.3 RTL
+     - 833 ps, cut RTL
+     - 941 ps, release 1.3 RTL
+     - 941 ps, cut RTL
+   * - setup placed (ps)
+     - +49.2
+     - +67.3
+     - +65.9
+     - +56.0
+   * - setup after the tree (ps)
+     - +63.0
+     - +65.3
+     - +68.3
+     - +66.4
+   * - setup final (ps)
+     - +67.6
+     - +64.9
+     - +78.3
+     - +69.7
+   * - hold final, FF (ps)
+     - +12.1
+     - +9.6
+     - +10.4
+     - +12.0
+   * - cell area (um2)
+     - 5,251
+     - 5,407
+     - 5,201
+     - 5,322
+   * - SLVT
+     - 2.16%
+     - 3.88%
+     - 1.49%
+     - 2.32%
+   * - buffers
+     - 2,580
+     - 2,912
+     - 2,400
+     - 2,544
+
+The cuts raised the placed slack at 833 ps by 18 ps, but the repair after the
+tree now works to a 50 ps margin, so both netlists end within 3 ps of each
+other, and the cut RTL ends lower at both periods. The copies cost 156 um2 at
+833 ps and 121 um2 at 941 ps, which takes the 1.0625 GHz grade to 5,322 um2,
+over its goal of 5,300 um2.
+
+Decision
+--------
+
+The cuts were not taken. The RTL of release 1.4 is release 1.3's, with only
+the assertion change of T8, and its synthesized netlist is the same file. The
+placed slack of release 1.3's RTL at 833 ps (+49.2 ps) already keeps the
+19.1 ps that the tree and routing took in release 1.3 above the goal of
++25 ps. The cut RTL was not committed.
