@@ -18,8 +18,15 @@ and 10 cycles) and every port its cycle:
   erasure register.
 
 All 24 bench runs passed on the cut RTL (twelve at 941 ps on the locked
-vectors, twelve at 833 ps on the grade's own), and a lockstep simulation
-against release 1.3's RTL compared every output after every edge.
+vectors, twelve at 833 ps on the grade's own). A lockstep simulation against
+release 1.3's RTL (10 million random cycles over five seeds, with about 6,500
+commits, 50 core and 50 ring resets a seed, and the twelve bench runs) found
+no output that differed after any edge of either clock, and a bounded proof
+held the squarer and envelope detector equal to release 1.3's for 21 cycles
+from reset. No stage was added in front of either decision: the impulse and
+burst events reach the status bits from the decision registers, and a status
+clear keeps only the events of its load cycle, so a later decision would show
+at the ring.
 
 Results
 -------
@@ -78,6 +85,12 @@ tree now works to a 50 ps margin, so both netlists end within 3 ps of each
 other, and the cut RTL ends lower at both periods. The copies cost 156 um2 at
 833 ps and 121 um2 at 941 ps, which takes the 1.0625 GHz grade to 5,322 um2,
 over its goal of 5,300 um2.
+
+The table's cut RTL includes the aligner's look-up split. Without it (the
+proof of the aligner's line-166 mutant found no answer with the split), the
+cut RTL placed at +53.2 ps and routed at +20.5 ps at 833 ps with the back end
+of release 1.3, against +49.2 and +28.9 ps for release 1.3's RTL (run r33b).
+Groups that the cuts did not touch moved by 10 to 50 ps between syntheses.
 
 Decision
 --------
