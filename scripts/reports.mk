@@ -22,7 +22,7 @@ report-spare-reach:
 # DRC WINDOWS
 # The windows that the sign-off DRC deck ran on in each run, placed on the die from their own wires and vias, and
 # the share of the die that they judged together. DRC_WINDOW_GDS must be the GDS that the runs read.
-DRC_WINDOW_RUNS ?= $(BUILD)/signoff/$(DESIGN_NAME)
+DRC_WINDOW_RUNS ?= $(BUILD)/signoff/$(LEVEL)
 DRC_WINDOW_GDS ?= $(VIEWS_DIR)/$(DESIGN_NAME).gds
 DRC_WINDOW_REPORT ?= $(BUILD)/reports/drc_windows.txt
 
