@@ -22,6 +22,19 @@ export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE = 80
 export SRAM_CLOCK_MARGIN = 2
 
+# Tree nets within this reach of the SRAM clock pin, in um, and this many of those nearest in arrival, are tried.
+export SRAM_CLOCK_REACH = 120
+export SRAM_CLOCK_CANDIDATES = 16
+
+# The 1.2 GHz grade's deeper tree gave four SRAMs no net early enough within 120 um, and its pins came up to 9 ps
+# later against the register mean after the repair and routing than at the search, which left six of eight short
+# of the aim (run r38). Its search reaches further and asks for 12 ps more lead.
+ifeq ($(CORE_PERIOD_PS),833)
+export SRAM_CLOCK_MARGIN = 12
+export SRAM_CLOCK_REACH = 250
+export SRAM_CLOCK_CANDIDATES = 32
+endif
+
 # Sizes that the SRAM clock buffer may take, to place the pin between two levels of the tree (run r28).
 export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx10_ASAP7_75t_L

@@ -196,7 +196,7 @@ foreach pass {1 2} {
     set tried [list [list [lead_miss [late_arrival $pin] $wanted] $first]]
     puts $trials [format "pass %d, %s: wanted %.1f ps, gate to pin %.1f ps, first net %s at %.1f ps" $pass $name $wanted \
       $delay $first [late_arrival $pin]]
-    foreach net [candidate_nets $nets $pin [expr {$wanted - $delay}] 120 16] {
+    foreach net [candidate_nets $nets $pin [expr {$wanted - $delay}] $::env(SRAM_CLOCK_REACH) $::env(SRAM_CLOCK_CANDIDATES)] {
       $gate_clock disconnect
       $gate_clock connect [$block findNet $net]
       estimate_parasitics -placement
