@@ -95,6 +95,12 @@ plusargs. Everything else goes to ``build/checks``.
      - ``aligner-141-bit3 envelope-37-bit1 aligner-166-bit5``
      - mutants that ``make equiv-mutants`` proves (see Mutant survivors)
 
+``LEVEL=jawfish_ind_1g2`` runs a check on the 1.2 GHz grade: its build folder
+is ``build/1g2``, and the checks that replay the bench's runs (history gate,
+map clock and gate reset) take that grade's vectors in ``tests/cases_1g2`` at
+833 ps, with their own extra runs made by the model at that period.
+``make signoff`` runs every check on both levels.
+
 A check prints one line that starts with its target name and PASS or FAIL, and
 exits with 0 only on a pass. A missing netlist, report, model or simulator, a
 report line that does not parse, a run over 300 s and a log without the

@@ -18,8 +18,8 @@ first metal-only change makes revision 0x11.
    * - ``rehearsal``
      - one spare of every kind taken in three clusters, chained on new nets
      - not for release; shows that every kind can be reached and routed on
-       the release's database (``make eco-rehearsal``, run r31 on release
-       1.3, run r22 on release 1.2)
+       the release's database (``make eco-rehearsal``; run r38 on release
+       1.4's 1.2 GHz grade, r31 on release 1.3, r22 on release 1.2)
 
 The two changes released on release 1.2, ``erase_unknown`` (revision 0x02,
 release 1.2.1) and ``unwritten_after_reset`` (revision 0x03, release 1.2.2),
@@ -234,6 +234,13 @@ The rehearsal runs as ``make eco-rehearsal``, which is
 
    make eco-layers eco-signoff ECO=rehearsal ECO_SIGNOFF_ARGS=--only=frozen,drc,lvs
 
+Each speed grade has its own routed database, so a change is made on the
+grade that it is for: ``make eco ECO=NAME LEVEL=jawfish_ind_1g2`` starts from
+``build/1g2`` and runs ``signoff/jawfish_ind_1g2_NAME.toml``. The rehearsal's
+``settings.mk`` sets ``ECO_TRIM=lost``: on the 1.2 GHz grade's layout a changed
+net that kept its whole wire stayed shorted on M2 beside two registers through
+all three rounds, and the trimmed net routed clean in the first (run r38).
+
 Checks
 ------
 
@@ -274,10 +281,10 @@ build):
 Sign-off
 --------
 
-Each change has its own configuration, ``signoff/jawfish_ind_NAME.toml``,
-which shares the limits, the power sources and
-``signoff/jawfish_ind.common.toml`` (modes, the SRAM, ports, crossings and
-scan) with the release, and keeps the release's goals. Its design is the
+Each change has its own configuration, ``signoff/LEVEL_NAME.toml``,
+which shares the limits, the power sources,
+``signoff/jawfish_ind.common.toml`` (the SRAM, ports, crossings and scan) and
+the level's modes file with the release, and keeps the release's goals. Its design is the
 patched copy with the patched bench and vectors, its netlist for ``equiv`` is
 the resynthesized patched RTL, and its ``[frozen]`` section holds the cells,
 fill, pins, pin order, outline, ports and clock tree to the release's DEF, and
@@ -285,8 +292,10 @@ the layers that the change leaves alone to their shapes. Its ``[[rebuilt]]``
 entries hold the rebuilt abstract and pin order to the release's committed
 files. The released configurations of revisions 0x02 and 0x03 stand in the
 commits of releases 1.2.1 and 1.2.2 as examples.
-``signoff/jawfish_ind_rehearsal.toml`` runs only ``frozen``, ``drc`` and
-``lvs``, since the rehearsal's logic is no function of the RTL.
+``signoff/jawfish_ind_rehearsal.toml`` and ``jawfish_ind_1g2_rehearsal.toml``
+run only ``frozen``, ``drc`` and ``lvs``, since the rehearsal's logic is no
+function of the RTL. Each level's modes file (``signoff/LEVEL.modes.toml``)
+gives the modes and the core period.
 
 How the chip takes a metal-only revision
 ----------------------------------------

@@ -18,16 +18,16 @@ jawfish_ind,wire_length_um,188801
 jawfish_ind_1g2,bench_alignment_error_samples,1
 jawfish_ind_1g2,bench_latency_cycles,20
 jawfish_ind_1g2,bench_samples_per_cycle,4
-jawfish_ind_1g2,cell_area_um2,5251.23
+jawfish_ind_1g2,cell_area_um2,5269.12
 jawfish_ind_1g2,core_area_um2,26094.7
 jawfish_ind_1g2,die_area_um2,27549.9
 jawfish_ind_1g2,excepted_endpoints,1505
 jawfish_ind_1g2,exceptions,17
-jawfish_ind_1g2,hold_slack_ns,0.011425
+jawfish_ind_1g2,hold_slack_ns,0.011398
 jawfish_ind_1g2,max_delays_ns,4.715
 jawfish_ind_1g2,period_ns,0.833
-jawfish_ind_1g2,power_mw,42.0972
-jawfish_ind_1g2,setup_slack_ns,0.073114
+jawfish_ind_1g2,power_mw,42.1123
+jawfish_ind_1g2,setup_slack_ns,0.054389
 jawfish_ind_1g2,synth_cells,27149
 jawfish_ind_1g2,timed_endpoints,33992
-jawfish_ind_1g2,wire_length_um,188964
+jawfish_ind_1g2,wire_length_um,189276
