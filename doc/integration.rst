@@ -8,13 +8,17 @@ resets, lands bumps on the M9 mesh and uses the notch for its own memories.
 These notes take the block in R0, with the notch at its north-east corner.
 Cycle-level behaviour is in the specification and the interface notes.
 
-These notes go with release 1.3 (revision 0x10). Unless a figure names
-another source, it comes from the routed layout of that release, rebuilt from
-a clean checkout by ``make signoff`` in run r30 and signed off again with
-``--release`` in run r32. Release 1.3 has the outline, pins, pin order, port
-budgets, supply grid and abstract of releases 1.0 to 1.2.2. Its RTL, spare
-cells, clock tree, scan chains and timing views are new (section Changes
-from revision 0x03).
+These notes go with release 1.4 (revision 0x10), which comes in two speed
+grades from one RTL: ``jawfish_ind`` at 1.0625 GHz (941 ps) and
+``jawfish_ind_1g2`` at 1.2 GHz (833 ps). The function at the ports is the same
+cycle for cycle, and ``ID`` reads 0x4A46_1008 in both, so the chip's top
+knows the grade from the block it instantiates (the specification, section
+Speed grades). Unless a figure names another source, it comes from the routed
+layouts of that release, rebuilt from a clean checkout by ``make signoff`` in
+run r39 and signed off again with ``--release``. Both grades have the outline,
+pins, pin order, supply grid and abstract of releases 1.0 to 1.3. The timing
+views, clock trees, scan chains and layouts are new in both (section Changes
+from release 1.3). Where the grades differ, the tables give both.
 
 Outline and notch
 -----------------
@@ -52,7 +56,7 @@ placed as fixed objects and that overlap with the block's box accepted.
 The notch is free on every layer. The routed DEF and the GDS have no shape
 inside it, so the top may place cells and macros in it and route through it
 on M1 to M9 and ``Pad``. Our shapes come close to it. In the routed DEF,
-signal wires on M4 to M7 end 0.23 to 0.56 um from its west wall, the M5 and M6
+signal wires on M4 to M7 end 0.23 to 0.56 um from its west wall (run r19), the M5 and M6
 straps 0.74 um and the M8 and M9 straps 1.18 um from it, and the M9 straps of
 the south leg end 1.0 um below its floor. The obstructions reach the die edge,
 so a router that keeps its spacing to them keeps it to our shapes.
@@ -127,60 +131,74 @@ stay stable until the reference edge, and outputs do not change before it.
 
    * - Ports
      - Clock
-     - ``func`` (max / min)
+     - ``func``, 1.0625 GHz (max / min)
+     - ``func``, 1.2 GHz (max / min)
      - ``shift`` (max / min)
    * - ``adc_valid``, ``adc_data[47:0]``
      - ``core_clk``
      - input 425 / 0 ps
-     - as ``func``
+     - input 376 / 0 ps
+     - 425 / 0 ps
    * - ``blk_valid``, ``blk_data[47:0]``
      - ``core_clk``
      - output 375 / 0 ps
-     - as ``func``
+     - output 332 / 0 ps
+     - 375 / 0 ps
    * - ``ch_strobe[7:0]``
      - ``core_clk``
      - input 515 / 0 ps
-     - as ``func``
+     - input 456 / 0 ps
+     - 515 / 0 ps
    * - ``ch_erasure[15:0]``, ``ch_erasure_valid[7:0]``
      - ``core_clk``
      - output 515 / 0 ps
-     - as ``func``
+     - output 456 / 0 ps
+     - 515 / 0 ps
    * - ``ring_in_valid``, ``ring_in_data[15:0]``
      - ``ring_clk``
+     - input 5 / 0 ns
      - input 5 / 0 ns
      - as ``func``
    * - ``ring_out_valid``, ``ring_out_data[15:0]``
      - ``ring_clk``
      - output 5 / 0 ns
+     - output 5 / 0 ns
      - as ``func``
    * - ``scan_in[18:0]``, ``scan_out[18:0]``
      - ``core_clk``
      - 470 / 0 ps each way
+     - 416 / 0 ps each way
      - 2 / 0 ns each way
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``ring_clk``
+     - 5 / 0 ns each way
      - 5 / 0 ns each way
      - 2 / 0 ns each way
    * - ``core_rst_n``, ``ring_rst_n``
      - own clock
      - asynchronous, at most 941 ps to the synchronizer, hold not checked
+     - asynchronous, at most 833 ps to the synchronizer, hold not checked
      - input 2 / 0 ns
    * - ``scan_en``, ``test_mode``
      - none
+     - held at 0
      - held at 0
      - held at 1
 
 The budgets were timed with every input driven by ``BUFx4_ASAP7_75t_L``, clock
 ports included, and with 5 fF on every output and 10 fF on ``ch_erasure*``
-(the sign-off configuration). In ``shift`` both clocks run at 10 ns. The scan
-budgets in ``func`` keep the chain ends timed and carry no data.
+(the sign-off configuration). Each budget of the 1.2 GHz grade is the same
+share of its period as the 1.0625 GHz grade's. In ``shift`` both clocks run
+at 10 ns in both grades, with the same budgets. The scan budgets in ``func``
+keep the chain ends timed and carry no data.
 
 Seen from the clock port, the reference edge is later by the mean insertion
 delay of the next section. The top's clock tree should therefore take each
 clock port as a sink with that insertion delay, so that our registers and the
 top's registers see the same edge. An input then has to arrive at the pin
-within 425 ps of the registers' edge, which is 674.0 ps after the edge at the
-``core_clk`` port at SS.
+within 425 ps of the registers' edge, which is 675.7 ps after the edge at the
+``core_clk`` port at SS in the 1.0625 GHz grade (376 ps and 647.6 ps in the
+1.2 GHz grade).
 
 Clock insertion delay and skew
 ------------------------------
@@ -193,7 +211,7 @@ sink's arrival is taken midway between its early and late arrival (5% OCV),
 for the rising edge, from the clock port. The port is driven as by
 ``BUFx4_ASAP7_75t_L`` (42.6 ps of slew at the ``core_clk`` port at SS and 21.8
 ps at FF), and the arrival at the port itself is 0. The figures below are from
-those two reports of the release 1.3 build (run r30).
+those two reports of each grade's release build (run r39).
 
 .. list-table::
    :header-rows: 1
@@ -202,76 +220,64 @@ those two reports of the release 1.3 build (run r30).
      - Corner
      - Sinks
      - Count
-     - Earliest (ps)
-     - Mean (ps)
-     - Latest (ps)
-     - Skew (ps)
+     - 1.0625 GHz: earliest / mean / latest, skew (ps)
+     - 1.2 GHz: earliest / mean / latest, skew (ps)
    * - ``core_clk``
      - SS
      - registers
-     - 7,630
-     - 242.9
-     - 249.8
-     - 260.3
-     - 17.4
+     - 7,630 / 7,631
+     - 242.6 / 250.7 / 262.4, 19.8
+     - 255.8 / 271.6 / 281.5, 25.7
    * - ``core_clk``
      - SS
      - SRAM clock pins (estimate)
      - 8
-     - 153.2
-     - 159.2
-     - 169.4
-     - 16.2
+     - 155.6 / 158.5 / 161.7, 6.1
+     - 167.3 / 175.0 / 180.9, 13.6
    * - ``core_clk``
      - FF
      - registers
-     - 7,630
-     - 137.4
-     - 144.4
-     - 154.1
-     - 16.7
+     - 7,630 / 7,631
+     - 137.6 / 145.0 / 155.4, 17.8
+     - 147.8 / 159.4 / 172.4, 24.6
    * - ``core_clk``
      - FF
      - SRAM clock pins (estimate)
      - 8
-     - 84.0
-     - 88.7
-     - 94.1
-     - 10.1
+     - 85.3 / 89.1 / 93.6, 8.2
+     - 95.2 / 100.1 / 104.1, 8.9
    * - ``ring_clk``
      - SS
      - registers
      - 541
-     - 146.4
-     - 150.7
-     - 152.3
-     - 5.9
+     - 146.9 / 151.4 / 153.0, 6.1
+     - 160.3 / 166.0 / 167.8, 7.5
    * - ``ring_clk``
      - FF
      - registers
      - 541
-     - 79.2
-     - 83.7
-     - 89.9
-     - 10.7
+     - 79.3 / 84.0 / 90.0, 10.7
+     - 91.0 / 93.0 / 95.2, 4.2
 
 The mean at the registers is the figure that the port budgets count from. With
-the derates applied the register arrivals of ``core_clk`` span 222.3 ps early
-to 284.0 ps late at SS and 126.7 to 166.7 ps at FF, and those of ``ring_clk``
-133.7 to 166.2 ps and 72.9 to 96.1 ps. The register counts include the 98
-spare flops. Releases 1.2 to 1.2.2 had a ``core_clk`` mean of 241.0 ps at SS
-and 139.5 ps at FF, so a top balanced to them must move its ``core_clk`` sink
-by 8.8 ps more at SS and 4.9 ps more at FF. The ``ring_clk`` mean moved from
-147.9 to 150.7 ps at SS and from 82.1 to 83.7 ps at FF.
+the derates applied the register arrivals of ``core_clk`` span 222.1 ps early
+to 286.0 ps late at SS and 127.0 to 168.1 ps at FF in the 1.0625 GHz grade,
+and 233.3 to 305.1 ps at SS and 136.0 to 185.8 ps at FF in the 1.2 GHz grade. The register counts include the 98 spare
+flops. Release 1.3 had a ``core_clk`` mean of 249.8 ps at SS and 144.4 ps at
+FF, so a top balanced to it moves its ``core_clk`` sink by 0.9 ps more at SS
+and 0.6 ps more at FF for the 1.0625 GHz grade, and by 21.8 ps more at SS and 15.0 ps more at FF for the
+1.2 GHz grade. The grades' trees differ because each is built on its own
+netlist and repaired at its own period.
 
 The SRAM clock pins are hung ahead of the registers on purpose, to pay for the
 SRAM's hold time. Each SRAM is clocked through its clock gate in the map
 memory wrapper and a clock buffer beside its pin, and the gate hangs on the
-tree net, with the buffer size, that puts the pin at least 80 ps ahead. They
-lead the register mean by 80.4 to 96.6 ps at SS and by 50.3 to 60.4 ps at
-FF. Their load comes from the SRAM's typical-only model, so the SRAM rows are
-estimates. ``ring_clk`` reaches no SRAM. Clock gates are not counted as sinks,
-and the registers behind them are.
+tree net, with the buffer size, that puts the pin at least 80 ps ahead in
+both grades (run r33 derives the aim at 833 ps). They lead the register mean
+by 89.0 to 95.1 ps at SS in the 1.0625 GHz grade and by 90.6 to 104.3 ps in the
+1.2 GHz grade. Their load comes from the SRAM's typical-only model, so the
+SRAM rows are estimates. ``ring_clk`` reaches no SRAM. Clock gates are not
+counted as sinks, and the registers behind them are.
 
 Power
 -----
@@ -357,26 +363,32 @@ reproduces from the routed DEF).
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Source
-   * - static IR drop, ``VDD``
-     - 0.67% (4.67 mV), worst at a clock buffer at (200.66, 48.33) um
-     - sign-off ``ir``, run r19, typical corner
-   * - static IR drop, ``VSS``
-     - 0.91% (6.38 mV), worst at a clock buffer at (20.14, 5.40) um
-     - sign-off ``ir``, run r19, typical corner
-   * - power in the sustained workload
-     - 37.0 mW at TT (estimate), 23.8 mW of it in the SRAMs and the 2.5 mW
-       each assumed for IR
-     - sign-off ``power``, run r19
-   * - power of each SRAM
-     - 2.5 mW, assumed
-     - the specification's figure for IR analysis
+     - 1.0625 GHz
+     - 1.2 GHz
+   * - static IR drop, ``VDD``, typical corner
+     - 0.68% (4.79 mV), worst at a clock buffer at (40.18, 4.59) um
+     - 0.75% (5.27 mV), worst at a clock buffer at (43.20, 9.45) um
+   * - static IR drop, ``VSS``, typical corner
+     - 0.97% (6.76 mV), worst at a clock buffer at (25.76, 4.32) um
+     - 1.07% (7.47 mV), worst at a clock buffer at (25.27, 4.32) um
+   * - power in the sustained workload, TT (estimate)
+     - 37.30 mW, 23.81 mW of it in the SRAMs
+     - 42.11 mW, 26.78 mW of it in the SRAMs
+   * - leakage at TT
+     - 1.08 mW, 1.03 mW of it in the SRAMs and 3.9 uW in the 458 SLVT cells
+     - 1.08 mW, 1.03 mW of it in the SRAMs and 5.4 uW in the 604 SLVT cells
+   * - power of each SRAM assumed for IR
+     - 2.5 mW
+     - 2.83 mW, 2.5 mW scaled with the clock
+
+The figures are from sign-off's ``ir`` and ``power`` checks in run r39.
 
 The limit is 3% a rail, and the drop of the chip's own grid and package from
 the bumps comes on top of ours. The SRAM model is typical-only and its power
-is the assumed 2.5 mW, so every figure in this table is an estimate in its
-SRAM part.
+is assumed, so every figure in this table is an estimate in its SRAM part.
+The sustained workload takes four samples a cycle, so its power scales with
+the clock: 8.78 pJ a sample at 4.25 GS/s and 8.77 pJ at 4.8 GS/s, against the
+9.41 pJ of the goals (40 mW at 4.25 GS/s).
 
 Resets
 ------
@@ -443,12 +455,12 @@ drives the resets on their own clocks with the 2 ns shift budget.
 Spare cells and revision
 ------------------------
 
-The layout carries 38 clusters of spare cells for metal-only fixes, and the
-ID register's revision field (``ID[15:8]``, 0x10 in release 1.3) is set by
-revision cells that a metal change can move. The specification (sections
-Spare cells and Register map) gives the mix and the rules. The figures here
-are from ``build/views/spare_cells.txt`` of the release build (``make
-check-spares``).
+Each grade's layout carries clusters of spare cells for metal-only fixes, and
+the ID register's revision field (``ID[15:8]``, 0x10 in release 1.4) is set
+by revision cells that a metal change can move. The specification (sections
+Spare cells and Register map) gives the mix and the rules, which both grades
+follow. The figures here are from ``spare_cells.txt`` of each release build
+(``make check-spares``, run r39).
 
 .. list-table::
    :header-rows: 1
@@ -456,23 +468,25 @@ check-spares``).
    * - Item
      - Value
    * - clusters
-     - 38: 15 among the aligners' registers (one for channel 0, two for each
-       other channel), 5 at the ring node, the register file, the shadow
-       registers and both detectors' flags, and 18 that cover the rest of the
-       core
+     - 38 at 1.0625 GHz and 32 at 1.2 GHz: 15 among the aligners'
+       registers (one for channel 0, two for each other channel), 5 at the
+       ring node, the register file, the shadow registers and both
+       detectors' flags, and the rest to cover the core
    * - spare cells
      - 735 (98 ``INVx2``, 49 ``BUFx2``, 49 ``BUFx4``, 98 ``NAND2x1``, 98
        ``NOR2x1``, 49 ``AO21x1``, 49 ``OA21x2``, 49 ``XOR2x1``, 49
        ``XNOR2x1``, 49 ``AO22x1``, 98 ``SDFHx1``), each with a tie cell of its
        own
    * - spare area
-     - 100.0 um2, 1.92% of the standard-cell area
+     - 100.0 um2, 1.92% of the standard-cell area at 1.0625 GHz and
+       1.90% at 1.2 GHz
    * - farthest standard cell from a free spare (Manhattan)
-     - 25.8 um from an inverter, 24.8 um from a NAND2, 24.3 um from a NOR2,
-       25.6 um from a ``BUFx2``
+     - 25.8, 24.8, 24.3 and 25.6 um from an inverter, a NAND2, a NOR2 and a
+       ``BUFx2`` at 1.0625 GHz, and 24.5, 24.2, 24.9 and 25.8 um at 1.2 GHz
    * - farthest aligner register from a free spare of each kind
-     - 26.7 um (frame counter, written-word count, map read path and erasure
-       registers of every channel)
+     - 26.7 um at 1.0625 GHz and 24.6 um at 1.2 GHz (frame counter,
+       written-word count, map read path and erasure registers of every
+       channel)
    * - spare flops
      - on ``ring_clk`` in the ring node and register file clusters, on
        ``core_clk`` elsewhere, all on the ungated tree and all on the scan
@@ -483,8 +497,9 @@ nets are ``spare_cNN_low_N``. The revision bit b is driven by
 ``u_ring.g_revision[b].u_cell.u_tie_high`` (1) or ``u_tie_low`` (0), which
 stand side by side, and its net is ``u_ring.g_revision[b].u_cell.value``.
 
-A late fix is made on metal alone, from the routed database of the release
-rebuilt from its commit, as ``eco/README.rst`` describes. ``make eco
+A late fix is made on metal alone, from the routed database of the grade's
+release rebuilt from its commit, as ``eco/README.rst`` describes
+(``LEVEL=jawfish_ind_1g2`` for the 1.2 GHz grade). ``make eco
 ECO=NAME`` patches copies of the RTL, bench and model, resynthesizes,
 connects spare and revision cells in the routed database, routes the changed
 nets with every other net held, writes the GDS and views, and runs our own
@@ -492,49 +507,60 @@ checks and the ECO's own sign-off configuration. A spare flop keeps its scan
 connections when a fix takes it, so the chains keep their order and length,
 but it adds a functional load to the chain's next scan input.
 
-Changes from revision 0x03
---------------------------
+Changes from release 1.3
+------------------------
 
-Release 1.3 is a new full-layer base, so the top takes a new GDS, netlist,
-parasitics, timing views and scan chain files, while the outline, pins, pin
-order, port budgets, supply grid and abstract stay those of release 1.2
-(sign-off compares the rebuilt ``views/jawfish_ind.lef`` and
-``views/pin_order.txt`` with the committed files).
+Release 1.4 keeps release 1.3's RTL and function: its only RTL change is in
+the assertions, and the synthesized netlist of the 1.0625 GHz grade is the
+same file. Both grades are laid out again with the back end's setup margin
+after the tree (run r34), so the top takes a new GDS, netlist, parasitics,
+timing views and scan chain files for either grade, while the outline, pins,
+pin order, supply grid and abstract stay those of release 1.2 (sign-off
+compares the rebuilt ``views/jawfish_ind.lef`` and ``views/pin_order.txt``
+of each grade with the committed files).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Revision 0x03 (release 1.2.2)
-     - Revision 0x10 (release 1.3)
+     - Release 1.3
+     - Release 1.4, 1.0625 GHz
+     - Release 1.4, 1.2 GHz
+   * - ``core_clk`` period
+     - 941 ps
+     - 941 ps
+     - 833 ps
    * - ``ID`` after reset
-     - 0x4A46_0308
+     - 0x4A46_1008
+     - 0x4A46_1008
      - 0x4A46_1008
    * - ``core_clk`` insertion, register mean, SS and FF
-     - 241.0 ps and 139.5 ps
      - 249.8 ps and 144.4 ps
+     - 250.7 ps and 145.0 ps
+     - 271.6 ps and 159.4 ps
    * - ``ring_clk`` insertion, register mean, SS and FF
-     - 147.9 ps and 82.1 ps
      - 150.7 ps and 83.7 ps
+     - 151.4 ps and 84.0 ps
+     - 166.0 ps and 93.0 ps
+   * - port budgets in ``func``
+     - 425, 375, 515 ps
+     - 425, 375, 515 ps
+     - 376, 332, 456 ps
    * - scan chains
-     - 20 chains, 7,917 flops, 90 spare flops on no chain
-     - 20 chains, 8,148 flops with every spare flop, restitched (table
-       below); every chain's patterns are made again
-   * - pairs without a decision after a core reset
-     - trusted codes for the warm-up pairs and the first widened pairs
-     - 11 up to 81 + H strobe cycles after the unwritten run, with
-       ``adc_valid`` high from cycle 0
-   * - ``SPAN`` change on an enabled channel
-     - old-span codes read as hits; commit ``SPAN`` with the channel disabled
-     - the history restarts: unwritten reads, then 11 for the first 2H + 2
-       new pairs
-   * - status after a core reset with a commit pending
-     - miss and unwritten bits both set
-     - unwritten bit only
+     - 20 chains, 8,148 flops
+     - 20 chains, 8,148 flops, restitched
+     - 20 chains, 8,149 flops, stitched on the grade's own layout
+   * - ``PHASE_INC`` for 204.8 MS/s
+     - 21250
+     - 21250
+     - 24000 (the specification, section Speed grades)
+   * - RTL assertions before the first reset
+     - fire from a random start state
+     - wait for the first reset edge
+     - wait for the first reset edge
 
-Software keeps its sequences: a status clear after a reset or a ``SPAN``
-change should load after the run of 11s (interface notes, section Where
-requests meet), and a ``SPAN`` commit no longer needs the channel disabled.
+Software that runs on both grades must take the core clock, and with it
+``PHASE_INC``, from the chip's own identification, since ``ID`` is the same.
 
 Scan
 ----
@@ -565,13 +591,13 @@ respect to ``scan_in``, and a chain of even length does not.
      - 520
      - true
 
-The lengths are from the scan chain report of the release 1.3 layout
-(``build/backend/reports/asap7/jawfish_ind/base/scan_chains.rpt``, with the
-flop order in ``scan_chains.txt`` beside it, both copied into the hand-off
-set). ``make check-scan`` shifted all 20 chains (8,148 flops) in the routed
-netlist at 10 ns in run r30. A new layout gives new chains, so test patterns
-must be made from its own report, and every chain differs from revision
-0x03's.
+The lengths are from the scan chain report of the 1.0625 GHz grade's
+release 1.4 layout (``build/backend/reports/asap7/jawfish_ind/base/scan_chains.rpt``,
+with the flop order in ``scan_chains.txt`` beside it, both copied into the
+hand-off set). The 1.2 GHz grade's netlist, synthesized at 833 ps, has one flop more: its 8,149 flops stand in chains of 402 flops (0 to 3, 5 to 8, 10, 11, true at ``scan_out``), 401 flops (4, 9, 12 to 18, inverted) and 520 (19). ``make check-scan`` shifted all 20 chains of each
+grade in its routed netlist at 10 ns in run r39. A new layout gives new
+chains, so test patterns must be made from each grade's own report, and every
+chain differs from release 1.3's.
 
 - Shift: ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 10 ns (100 MHz).
   Clock gates take ``scan_en`` as their test enable, the map SRAM clock
@@ -587,8 +613,11 @@ must be made from its own report, and every chain differs from revision
 Views
 -----
 
-``make handoff`` builds the whole set into ``build/views``, and
-``views/README.rst`` lists each file. What the top needs to know about them:
+``make handoff`` builds the whole set of the 1.0625 GHz grade into
+``build/views``, and ``make handoff LEVEL=jawfish_ind_1g2`` that of the 1.2 GHz
+grade into ``build/1g2/views``, with the same file names but for the timing
+models. ``views/README.rst`` lists each file. The grades share the abstract
+and the pin order. What the top needs to know about them:
 
 .. list-table::
    :header-rows: 1
@@ -601,12 +630,15 @@ Views
      - ``SIZE`` is the bounding box. M9 is obstructed over the supply pins
        and ``Pad`` is free (see Power). No antenna data, since the kit has no
        antenna rules.
-   * - ``views/jawfish_ind_func_slow.lib``, ``jawfish_ind_func_fast.lib``
+   * - ``views/jawfish_ind_func_slow.lib``, ``jawfish_ind_func_fast.lib``,
+       and ``jawfish_ind_1g2_func_slow.lib``, ``jawfish_ind_1g2_func_fast.lib``
+       of the 1.2 GHz grade
      - timing models of ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
        each from its own corner's libraries, with the insertion delay inside
        every arc
      - No typical corner. SRAM paths are estimates.
-   * - ``views/jawfish_ind_shift_slow.lib``, ``jawfish_ind_shift_fast.lib``
+   * - ``views/jawfish_ind_shift_slow.lib``, ``jawfish_ind_shift_fast.lib``,
+       and the ``jawfish_ind_1g2_shift_*`` pair
      - timing models of ``shift`` at SS and FF: scan ports and both resets
        against their clocks, written like those of ``func``
      - As for ``func``. Capture is not modelled.

@@ -26,7 +26,7 @@ is bits [12j+11:12j], two's complement, and the later sample for a larger j.
      - 1
      -
      - north, near the inner corner
-     - 1.0625 GHz core clock
+     - core clock, 1.0625 GHz or 1.2 GHz by speed grade
    * - ``ring_clk``
      - in
      - 1

@@ -1043,6 +1043,63 @@ revision explains (burst bits in ``blanking``, ``blk_data`` in ``random``),
 which we take as the latch race of its clock-gate cells that the sign-off
 notes describe. We did not use it.
 
+Release 1.4
+-----------
+
+Every own check ran on both grades' release layouts in ``make signoff`` (run
+r39, as in the working builds of runs r36 and r38, whose layouts are the
+same). The checks that read only the RTL ran on each grade with its own
+vectors and period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.0625 GHz (``jawfish_ind``)
+     - 1.2 GHz (``jawfish_ind_1g2``)
+   * - ``check-scan``
+     - 20 chains of 401 to 520 flops, 8,148 flops, 98 spare flops
+     - 20 chains of 401 to 520 flops, 8,149 flops, 98 spare flops
+   * - ``check-reset-x``
+     - no unknown output after reset, RTL and routed netlist
+     - the same
+   * - ``check-latency``
+     - 6 and 10 cycles (limits 12 and 16)
+     - the same RTL
+   * - ``check-history-gate``
+     - 13 runs, 335,874 cycles checked
+     - 13 runs at 833 ps, 347,074 cycles checked
+   * - ``check-map-clock``
+     - 13 runs, 188,132 gated edges
+     - 13 runs at 833 ps, 190,997 gated edges
+   * - ``check-gate-reset``
+     - 12 runs, 292,785 gate cycles in reset
+     - 12 runs at 833 ps, 302,085 gate cycles in reset
+   * - ``check-assertions-start``
+     - 1,000 seeds, no assertion fired
+     - the same RTL
+   * - ``equiv-mutants``
+     - 3 mutants proved
+     - 3 mutants proved
+   * - ``check-stages``
+     - spread 26.0 ps
+     - spread 57.7 ps
+   * - ``check-fanout``
+     - 10 registers and clones, at most 13 loads
+     - 11 registers and clones, at most 11 loads
+   * - ``check-hold-buffers``
+     - 1,092 buffers, 10 after routing (0.9%)
+     - 1,411 buffers, 15 after routing (1.1%)
+   * - ``check-spares``
+     - 38 clusters, 1.92%, aligners within 26.7 um
+     - 32 clusters, 1.90%, aligners within 24.6 um
+   * - ``equiv-final``
+     - equivalent
+     - equivalent
+
+The 1.2 GHz grade's netlist is synthesized at 833 ps and differs from the
+1.0625 GHz grade's, so its equivalence and mutant proofs ran on their own.
+
 Bad inputs
 ----------
 

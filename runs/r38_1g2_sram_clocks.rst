@@ -93,3 +93,8 @@ it, so the rehearsal's ``settings.mk`` sets ``ECO_TRIM=lost`` alone. On the
 r38 layout the rehearsal routed 99 changed nets with 0 markers in the first
 round, rerouted no untouched net, changed V1 to M4 only, and passed sign-off's
 ``frozen``, ``drc`` and ``lvs``.
+
+The same rehearsal on the 1.0625 GHz grade's release 1.4 layout (run r36's
+database, clusters ``spare_c23``, ``spare_c02`` and ``spare_c26``) also routed
+99 changed nets with 0 markers in the first round, rerouted no untouched net,
+changed V1 to M4 only, and passed ``frozen``, ``drc`` and ``lvs``.
