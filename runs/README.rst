@@ -356,3 +356,83 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 5,203
      - ``r30_release_1_3.rst``
+   * - r33a
+     - b42e5ca
+     - release 1.3 netlist placed and routed at 833 ps
+     - +17.1
+     - 0
+     - +22.0 / +6.0
+     - 0
+     - n/a
+     - 5,241
+     - ``r33_paths_at_833.rst``
+   * - r33b
+     - c47b60e
+     - release 1.3 RTL at 833 ps, routed, sign-off timing
+     - +28.9 (sign-off +35.2)
+     - 0
+     - +22.3 / +12.1 (sign-off +11.6)
+     - 0
+     - n/a
+     - 5,243
+     - ``r33_paths_at_833.rst``
+   * - r34
+     - 1749e27
+     - setup margin after the tree, release 1.3 netlist at 941 / 833 ps
+     - +78.3 / +62.3 (sign-off +83.6 / +69.8)
+     - 0
+     - +10.4 / +12.0 at FF
+     - 0
+     - n/a
+     - 5,201 / 5,236
+     - ``r34_clock_tree.rst``
+   * - r35
+     - 67738b7 (not on main)
+     - RTL cuts at 833 / 941 ps, routed
+     - +64.9 / +69.7
+     - 0
+     - +9.6 / +12.0 at FF
+     - 0
+     - n/a
+     - 5,407 / 5,322
+     - ``r35_rtl_cuts.rst``
+   * - r36
+     - 78a5dcc
+     - both grades, whole sign-off of the working build, 941 / 833 ps
+     - +78.3 / +67.6 (sign-off +83.6 / +73.1)
+     - 0
+     - +22.1 / +10.4 and +25.2 / +12.1 (sign-off +11.8 / +11.4 at FF)
+     - 0
+     - 0
+     - 5,201 / 5,251
+     - ``r36_first_layouts.rst``
+   * - r37
+     - 78a5dcc, 010eb70
+     - DRC seed draws on both released layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (six draws a level)
+     - 5,201 / 5,269
+     - ``r37_drc_draws.rst``
+   * - r38
+     - 010eb70
+     - 1.2 GHz grade, SRAM clock search, whole sign-off, rehearsal
+     - +52.3 (sign-off +54.4)
+     - 0
+     - +28.3 / +12.1 (sign-off +11.4)
+     - 0
+     - 0
+     - 5,269
+     - ``r38_1g2_sram_clocks.rst``
+   * - r39
+     - b8ade53
+     - whole sign-off of both levels from a clean checkout, release 1.4
+     - +78.3 / +52.3 (sign-off +83.6 / +54.4)
+     - 0
+     - sign-off +11.8 / +11.4 at FF
+     - 0
+     - 0
+     - 5,201 / 5,269
+     - ``r39_release_1_4.rst``

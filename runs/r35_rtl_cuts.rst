@@ -90,7 +90,11 @@ The table's cut RTL includes the aligner's look-up split. Without it (the
 proof of the aligner's line-166 mutant found no answer with the split), the
 cut RTL placed at +53.2 ps and routed at +20.5 ps at 833 ps with the back end
 of release 1.3, against +49.2 and +28.9 ps for release 1.3's RTL (run r33b).
-Groups that the cuts did not touch moved by 10 to 50 ps between syntheses.
+Two intermediate versions on the way placed at +58.8 and +67.3 ps and routed
+at +13.5 and +18.3 ps with the back end of release 1.3. Groups that the cuts
+did not touch moved by 10 to 50 ps between syntheses, and the routed loss of
+those versions lay mostly in the tree (stage 9's gated clock reached its
+registers about 40 ps later than stage 10's), which run r34's margin answers.
 
 Decision
 --------
