@@ -32,6 +32,22 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
 
+# Scan capture runs at the functional clocks, so that the chip's at-speed test times every path as the function does.
+# The capture entries are optional only so that a build without the mode still reads these limits.
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 0.833
+uncertainty_ns = [0.010, 0.028]
+optional = true
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.028]
+optional = true
+
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.010, 0.028]
@@ -59,6 +75,34 @@ name = ["ring_*"]
 modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# PORTS, CAPTURE MODE
+# The functional budgets, since the chip's at-speed test drives and samples these ports at the functional clock.
+[[timing.port]]
+name = ["adc_*"]
+modes = ["capture"]
+input_ns = [0.0, 0.376]
+optional = true
+
+[[timing.port]]
+name = ["blk_*"]
+modes = ["capture"]
+output_ns = [0.0, 0.332]
+optional = true
+
+[[timing.port]]
+name = ["ch_*"]
+modes = ["capture"]
+input_ns = [0.0, 0.456]
+output_ns = [0.0, 0.456]
+optional = true
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+optional = true
 
 # BENCH FIGURES
 [[goal]]
