@@ -1,3 +1,10 @@
+# SPEED GRADE
+# The crossing bounds follow the level's core period, which the level gives in ps through CORE_PERIOD_PS.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "shift.sdc: CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -79,14 +86,15 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # CROSSINGS BETWEEN CORE_CLK AND RING_CLK
-# The tester runs both clocks at one period but not in phase, so the crossings keep the functional bound.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The tester runs both clocks at one period but not in phase. The crossings keep the grade's functional bound of one
+# core period, which the layout meets for the functional mode anyway, so that shift asks nothing new of them.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The same bound from the core side.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold between the two tester clocks has no meaning, and the bounds above keep the setup side.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold from ring_clk into core_clk, for the same reason.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Through the test bypass the tester's core_rst_n also reaches the ring side's core-reset synchronizer.
-# Its bound is the 2 ns input budget plus one core period, in place of the register bound above.
-set_max_delay 2941 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
+# Its bound is the 2 ns input budget plus one core period of the grade, in place of the register bound above.
+set_max_delay [expr {2000 + $core_period}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]

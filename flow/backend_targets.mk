@@ -9,9 +9,9 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 BACKEND_RESULTS := $(BACKEND_DIR)/results/asap7/$(DESIGN_NAME)/base
 BACKEND_LOGS := $(BACKEND_DIR)/logs/asap7/$(DESIGN_NAME)/base
 BACKEND_REPORTS := $(BACKEND_DIR)/reports/asap7/$(DESIGN_NAME)/base
-BACKEND_FILES := flow/backend.mk flow/cts_prepare.tcl flow/cts.tcl flow/grt_prepare.tcl flow/scan_restitch.tcl flow/route.tcl \
+BACKEND_FILES := flow/backend.mk flow/backend_targets.mk flow/cts_prepare.tcl flow/cts.tcl flow/grt_prepare.tcl flow/scan_restitch.tcl flow/route.tcl \
   flow/eco.tcl flow/hold.tcl \
-  constraints/func.sdc constraints/shift.sdc
+  constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 REMOVED_CELLS := TAPCELL* FILLER* DECAP*
 
 # Libraries of one corner: $(call corner_libs,SS|FF|TT). The SRAM has a typical view alone.
@@ -49,9 +49,13 @@ backend-grt: $(BACKEND_RESULTS)/5_1_grt.odb
 backend-route: $(BACKEND_RESULTS)/5_route.odb
 
 # HOLD BEFORE ROUTING
-# Hold is repaired on the global routes in each mode at the fast corner, one session each, with the margins of
-# flow/backend.mk. The stock step repairs the func mode alone, which left the shift mode's misses to the ECO.
-HOLD_SESSIONS := shift.fast func.fast
+# Hold is repaired on the global routes in each mode, with the margins of flow/backend.mk, and nowhere before: the
+# tree step and the stock global-route step repair setup alone (run r40). Register paths are mended with both
+# corners loaded, so that setup at SS is kept, and port paths then with the fast corner alone, timed as sign-off
+# times them. The modes at the functional clocks go first: their misses on functional paths are shift's too, and
+# only their sessions see what a buffer costs those paths' setup at the functional period.
+MODES := func shift capture
+HOLD_SESSIONS := func.both capture.both shift.both func.fast capture.fast shift.fast
 
 $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb
 	$(BACKEND_ORFS) do-5_1_grt
@@ -75,7 +79,7 @@ $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb
 
 # ECO
 # Each mode and corner in turn repairs what the routed database still misses, in a session of its own.
-ECO_SESSIONS := shift.fast shift.slow func.fast func.slow
+ECO_SESSIONS := shift.fast shift.slow func.fast func.slow capture.fast capture.slow
 
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb
 	mkdir -p $(BACKEND_DIR)/eco
@@ -110,7 +114,7 @@ timing_session = TIMING_ODB=$(2) TIMING_SDC=constraints/$(5).sdc TIMING_PARASITI
   TIMING_REPORT=$(TIMING_DIR)/$(1).$(5).$(6).txt \
   $(call run_pnr_script,scripts/stage_timing.tcl,$(TIMING_DIR)/$(1).$(5).$(6).log);
 stage_timing = mkdir -p $(TIMING_DIR); \
-  $(foreach mode,func shift,$(foreach corner,slow fast,$(call timing_session,$(1),$(2),$(3),$(4),$(mode),$(corner))))
+  $(foreach mode,$(MODES),$(foreach corner,slow fast,$(call timing_session,$(1),$(2),$(3),$(4),$(mode),$(corner))))
 
 $(TIMING_DIR)/place.done: $(BACKEND_RESULTS)/3_place.odb scripts/stage_timing.tcl
 	@echo "stage timing: place"
@@ -151,12 +155,12 @@ backend-summary: backend-timing $(BACKEND_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
 # The timing models come from each mode's SDC without the input drivers, since a model would count the driver
-# of the clock port into every arc. Each model is written in a session of its own, with one corner loaded.
+# of the clock port into every arc; capture's model reads the functional model's SDC. Each model is written in a session of its own, with one corner loaded.
 # ASAP7 has one set of extraction rules, so both corners take the same parasitics.
-VIEW_MODES := func shift
+VIEW_MODES := $(MODES)
 # Timing views carry the level's name, since the two speed grades share the abstract and differ in timing.
 VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS_DIR)/$(LEVEL)_$(mode)_$(corner).lib))
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .def .lef .v _slow.spef _fast.spef .func.sdc .shift.sdc) \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .def .lef .v _slow.spef _fast.spef .func.sdc .shift.sdc .capture.sdc) \
   $(VIEW_LIBERTY) $(VIEWS_DIR)/pin_order.txt
 PIN_ORDER := $(BUILD)/phys/floorplan/pin_order.txt
 # Test patterns follow the chain report and flop order, which go with the views.
@@ -175,7 +179,8 @@ $(VIEW_FILES) &: $(BACKEND_RESULTS)/6_final.gds scripts/write_views.tcl $(PIN_OR
 	$(call view_session,slow) VIEW_SDC=constraints/func.sdc VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef \
 	  VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v $(call run_pnr_script,scripts/write_views.tcl,$(BACKEND_DIR)/views_abstract.log)
 	for mode in $(VIEW_MODES); do \
-	  grep -v '^ *set_driving_cell' constraints/$$mode.sdc > $(BACKEND_DIR)/model.$$mode.sdc; \
+	  sed -e '/^ *set_driving_cell/d' -e 's/ func\.sdc\]$$/ model.func.sdc]/' constraints/$$mode.sdc \
+	    > $(BACKEND_DIR)/model.$$mode.sdc; \
 	  $(call view_session,slow) VIEW_SDC=constraints/$$mode.sdc VIEW_WRITTEN_SDC=$(VIEWS_DIR)/$(DESIGN_NAME).$$mode.sdc \
 	    $(call run_pnr_script,scripts/write_views.tcl,$(BACKEND_DIR)/views_$$mode.log); \
 	done
@@ -259,11 +264,11 @@ check-spares: $(SPARES_ODB)
 	@cat $(SPARES_REPORT)
 
 # ROUTED DATABASE
-# The hand-off set carries the final database with the constraints of both modes.
-$(VIEWS_DIR)/database/$(DESIGN_NAME).odb: $(BACKEND_RESULTS)/6_final.odb constraints/func.sdc constraints/shift.sdc
+# The hand-off set carries the final database with the constraints of every mode.
+$(VIEWS_DIR)/database/$(DESIGN_NAME).odb: $(BACKEND_RESULTS)/6_final.odb $(foreach mode,$(MODES),constraints/$(mode).sdc)
 	mkdir -p $(dir $@)
 	cp $(BACKEND_RESULTS)/6_final.sdc $(dir $@)$(DESIGN_NAME).final.sdc
-	cp constraints/func.sdc constraints/shift.sdc $(dir $@)
+	cp $(foreach mode,$(MODES),constraints/$(mode).sdc) $(dir $@)
 	cp $< $@
 
 # EQUIVALENCE
@@ -284,15 +289,25 @@ clean-backend:
 	rm -rf $(BACKEND_DIR) $(VIEWS_DIR)
 
 # CLOCK INSERTION
-# Insertion delay and skew of both clocks on the final database, one corner to a session.
-CLOCK_INSERTION_REPORTS := $(foreach corner,slow fast,$(VIEWS_DIR)/clock_insertion_$(corner).txt)
+# Insertion delay and skew of both clocks on the final database, one corner to a session, in the functional mode
+# and in capture, whose clock gates follow their functional enables too.
+CLOCK_INSERTION_REPORTS := $(foreach corner,slow fast,$(VIEWS_DIR)/clock_insertion_$(corner).txt \
+  $(VIEWS_DIR)/clock_insertion_capture_$(corner).txt)
 
 clock-insertion: $(CLOCK_INSERTION_REPORTS)
 
+# $(call clock_insertion,SDC,CORNER,REPORT)
+clock_insertion = CLOCKS_ODB=$(BACKEND_RESULTS)/6_final.odb CLOCKS_SPEF=$(BACKEND_RESULTS)/6_final.spef CLOCKS_SDC=$(1) \
+  CLOCKS_LIBS="$(CORNER_LIBS_$(2))" CLOCKS_CORNER=$(2) CLOCKS_NAMES="core_clk ring_clk" CLOCKS_REPORT=$(3) \
+  $(call run_pnr_script,scripts/clock_insertion.tcl,$(basename $(3)).log)
+
+$(VIEWS_DIR)/clock_insertion_capture_%.txt: $(VIEWS_DIR)/checked scripts/clock_insertion.tcl constraints/func.sdc \
+  constraints/capture.sdc
+	$(call clock_insertion,constraints/capture.sdc,$*,$@)
+	@cat $@
+
 $(VIEWS_DIR)/clock_insertion_%.txt: $(VIEWS_DIR)/checked scripts/clock_insertion.tcl constraints/func.sdc
-	CLOCKS_ODB=$(BACKEND_RESULTS)/6_final.odb CLOCKS_SPEF=$(BACKEND_RESULTS)/6_final.spef CLOCKS_SDC=constraints/func.sdc \
-	  CLOCKS_LIBS="$(CORNER_LIBS_$*)" CLOCKS_CORNER=$* CLOCKS_NAMES="core_clk ring_clk" CLOCKS_REPORT=$@ \
-	  $(call run_pnr_script,scripts/clock_insertion.tcl,$(BACKEND_DIR)/clock_insertion_$*.log)
+	$(call clock_insertion,constraints/func.sdc,$*,$@)
 	@cat $@
 
 # HAND-OFF SET

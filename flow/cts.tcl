@@ -284,7 +284,10 @@ read_sdc $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) $::env(BACKEND_SETUP_MARGIN)
-repair_timing_helper
+# Setup alone: hold is repaired on the global routes, one mode and corner to a session (flow/hold.tcl). With both
+# corners loaded, the port budgets count from a register chosen for both corners, which at FF lies about 7 ps
+# ahead of the FF mean that sign-off uses, so every port path read that much short of hold here (run r40).
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

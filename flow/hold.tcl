@@ -7,11 +7,23 @@ foreach name {HOLD_INPUT HOLD_OUTPUT HOLD_SDC HOLD_MODE HOLD_CORNER HOLD_SCAN_MA
 }
 set started [clock seconds]
 
-# DESIGN, MODE AND CORNER
-# Hold is repaired on the global routes in each mode at the fast corner, one to a session, as the ECO repairs it
-# after routing. The flow's own repairs before this step see the func mode alone.
-foreach lib $::env([string toupper $::env(HOLD_CORNER)]_LIB_FILES) {
-  read_liberty $lib
+# DESIGN, MODE AND CORNERS
+# Hold is repaired on the global routes, one mode to a session, and nowhere before (run r40). A session with both
+# corners loaded mends the register paths, so that no buffer takes a path's setup slack at SS below the margin of
+# the tree step. There the port budgets count from a register chosen for both corners, which lies about 7 ps ahead
+# of the FF mean that sign-off uses, so port paths are left to a session with the fast corner alone.
+set corners [expr {$::env(HOLD_CORNER) eq "both" ? {slow fast} : [list $::env(HOLD_CORNER)]}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 read_db $::env(HOLD_INPUT)
 set block [ord::get_db_block]
@@ -22,6 +34,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
+
+# PORT PATHS
+# Left to the session with the fast corner alone, for the reason above.
+if {[llength $corners] > 1} {
+  set_false_path -hold -from [all_inputs -no_clocks]
+  set_false_path -hold -to [all_outputs]
+}
 
 # MARGINS BY END CLASS
 # Scan inputs take HOLD_SCAN_MARGIN, other register and port ends HOLD_DATA_MARGIN, and SRAM inputs
@@ -86,7 +105,8 @@ puts $report [format "mode %s, corner %s, margins %s ps scan, %s ps data, %s ps 
 puts $report "before  [class_figures $classes]"
 set buffers [hold_buffer_count $block]
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SCAN_MARGIN) -hold_missed_only -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SCAN_MARGIN) -setup_margin $::env(BACKEND_SETUP_MARGIN) \
+  -hold_missed_only -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import re
 import sys
 from pathlib import Path
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 
 
 def read_def(path):
@@ -160,9 +161,10 @@ def main():
     name = args.design
     files = {
         "def": f"{name}.def", "gds": f"{name}.gds", "lef": f"{name}.lef", "netlist": f"{name}.v", "slow_spef": f"{name}_slow.spef",
-        "fast_spef": f"{name}_fast.spef", "func_sdc": f"{name}.func.sdc", "shift_sdc": f"{name}.shift.sdc",
-        "pin_order": "pin_order.txt",
+        "fast_spef": f"{name}_fast.spef", "pin_order": "pin_order.txt",
     }
+    for mode in MODES:
+        files[f"{mode}_sdc"] = f"{name}.{mode}.sdc"
     for mode in MODES:
         for corner in ("slow", "fast"):
             files[f"{mode}_{corner}_lib"] = f"{args.level or name}_{mode}_{corner}.lib"
@@ -182,15 +184,16 @@ def main():
         check_liberties(paths[f"{mode}_slow_lib"], paths[f"{mode}_fast_lib"], name, pins, supplies, problems)
     # Each mode's view must come from its own constraints.
     for corner in ("slow", "fast"):
-        texts = [re.sub(r"library\s*\(\s*\S+?\s*\)", "", paths[f"{mode}_{corner}_lib"].read_text()) for mode in MODES]
-        if texts[0] == texts[1]:
-            problems.append(f"the {corner} views of {' and '.join(MODES)} are the same model")
+        texts = {mode: re.sub(r"library\s*\(\s*\S+?\s*\)", "", paths[f"{mode}_{corner}_lib"].read_text()) for mode in MODES}
+        for first, second in itertools.combinations(MODES, 2):
+            if texts[first] == texts[second]:
+                problems.append(f"the {corner} views of {first} and {second} are the same model")
     check_netlist(paths["netlist"], name, pins, supplies, args.removed, problems)
     for key in ("slow_spef", "fast_spef"):
         head = paths[key].read_text(errors="replace")[:4000]
         if f'*DESIGN "{name}"' not in head or "*D_NET" not in paths[key].read_text(errors="replace"):
             problems.append(f"{files[key]}: not a SPEF of {name} with nets")
-    for key in ("func_sdc", "shift_sdc"):
+    for key in (f"{mode}_sdc" for mode in MODES):
         text = paths[key].read_text()
         for clock in ("core_clk", "ring_clk"):
             if not re.search(rf"create_clock\s+-name\s+{clock}\b", text):

@@ -2,10 +2,9 @@
 name = "fakeram_256x64"
 
 # TIMING
-[timing]
-# The crossings between the clocks are bounded at one core period. In shift the tester's core_rst_n reaches the
-# ring side's core-reset synchronizer through the test bypass, with its 2 ns input budget counted in the bound.
-max_delay_ns = 2.941
+# The crossings between the clocks are bounded at one core period of the grade. In shift the tester's core_rst_n
+# reaches the ring side's core-reset synchronizer through the test bypass, with its 2 ns input budget counted in the
+# bound. Each level's modes file gives the longest bound, max_delay_ns.
 
 # PORTS, ALL MODES
 [[timing.port]]
@@ -60,8 +59,8 @@ reason = "asynchronous reset pins, each into the two-flop reset synchronizer of 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets on its own clock"
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers: in shift the tester drives both resets on its own clock, and through an at-speed capture it holds them inactive"
 
 [[crossing]]
 scheme = "synchroniser"
