@@ -135,12 +135,42 @@ every 500 cycles and a burst every 1,000, and channel strobes run throughout.
 The ring writes every setting, enables all eight channels, commits, and reads
 the registers back between frames for another node.
 
-A domain's outputs (``blk_valid``, ``blk_data``, ``ch_erasure_valid`` and
-``ch_erasure`` for the core, ``ring_out_valid`` and ``ring_out_data`` for the
-ring) are checked at every falling edge from the cycle after edge E'+2, when its
-reset has cleared the registers (see the specification, section Resets), to the
-end of the run. The pins are held low for the minimum lengths of 32 core and 4
-ring edges unless the table says otherwise.
+Each case runs on the RTL and on the netlist twice, first with ``test_mode``
+at 0 and then with ``test_mode`` held at 1 from time 0 (``+test_mode=1``).
+``scan_en`` stays at 0 and both clocks keep their functional periods, as in
+capture, where the tester drives the resets straight from the pins.
+
+We treat the six functional output ports as control outputs:
+``blk_valid``, ``blk_data``, ``ch_erasure_valid`` and ``ch_erasure`` for the
+core, ``ring_out_valid`` and ``ring_out_data`` for the ring. Each of them is
+a register with a synchronous reset term, or sits behind a clock gate whose
+enable includes the reset (``blk_data``), so one clock edge with the internal
+reset high clears it. A domain's outputs are checked at every falling edge from
+the cycle after that edge to the end of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_mode``
+     - Internal reset
+     - Outputs known from
+   * - 0
+     - from the second synchronizer flop, high after edge E'+1
+     - the cycle after edge E'+2 (see the specification, section Resets)
+   * - 1
+     - from the pin through the bypass, high as soon as the pin falls
+     - the cycle after edge E', the first edge that samples the pin low
+
+``scan_out`` is not checked. The RTL ties it low, and in a netlist each chain
+ends on a flop whose value is the data that the tester unloads after a
+capture. That flop need not have a reset term. On release 1.4's routed netlist
+six of the 20 chains end on an aligner word register, which loads map words
+that may not have been written since time 0, and their ``scan_out`` bits are
+unknown in 3,522 of the 7,997 checked cycles of the ``both`` case, the last
+after core edge 4,763. Each log gives this count.
+
+The pins are held low for the minimum lengths of 32 core and 4 ring edges
+unless the table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +195,11 @@ first clock edge (a two-state start) or if it saw no valid output, no marked
 erasure or no ring output beat. Note that the RTL is optimistic about an
 unknown ``if`` condition, which the netlist run does not share.
 
+A run with ``test_mode`` at 1 ends with the same result line as the others,
+with ``test_mode 1`` after the case name, and its log is
+``DESIGN_CASE_test_mode.log``. A failed run does not stop the check, so every
+run goes and the FAIL line names each run that failed.
+
 The same target then runs ``checks/reset_bypass_tb.sv`` on the RTL, which
 holds the internal resets ``core_reset`` and ``ring_reset`` to the reset
 synchronizer's two modes (see the specification, section Resets). Both pins
@@ -174,9 +209,48 @@ With ``test_mode`` at 0 a reset must follow its pin through two edges of its
 clock. With ``test_mode`` at 1 it must follow the pin at once, before the next
 edge. The reset is read just after each pin change and after one and two
 edges, 102 readings in all, and the run passes with ``RESET_BYPASS PASS``
-only if every reading matches and all 102 were made. The bench holds
-``test_mode`` at 0, so this is the only run in which the bypass acts. It
-needs the internal nets by name and therefore runs on the RTL only.
+only if every reading matches and all 102 were made. It needs the internal
+nets by name and therefore runs on the RTL only.
+
+The bypass run reads the internal resets only, and it raises ``test_mode``
+after a power-up reset through the synchronizers, when every register is
+already known. The runs with ``test_mode`` at 1 start unknown and need the
+pins alone to clear every output register, through the reset buffers and the
+bypass cells of the netlist too. The top-level testbench holds ``test_mode``
+at 0, so the bypass acts only in these runs and in the bypass run.
+
+The ring half of the runs is weak. The ring outputs follow the ring traffic
+from the first ring edge, and the registers that the reads return are written
+or cleared by the configuration first, so no ring output is unknown even when
+the ring reset never asserts (damage ``pin`` below). A copy of release 1.4's
+routed netlist with ``test_mode`` tied to 0 at the ring synchronizer's
+inverter, which delays the ring reset by two edges, passes all three cases
+with ``test_mode`` at 1. The same change at the core synchronizer fails
+``both`` with unknown outputs after core edges 1 and 2. The ring bypass
+therefore rests on the bypass run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RESET_X_DAMAGE``
+     - Damage
+     - Result
+   * - ``shadow``
+     - the reset of the ``cfg_ch_enable`` shadows removed, RTL only
+     - FAIL in all 7 runs. ``map_access_exclusive`` fails in every run, and
+       ``both`` and ``core`` have unknown ``ch_erasure_valid`` from edge 39,
+       or edge 37 with ``test_mode`` at 1 (1,183 cycles in ``both``).
+   * - ``bypass``
+     - ``test_mode`` tied to 0 at the input of the ring synchronizer's bypass
+       inverter, ring instance only, RTL only
+     - FAIL in the bypass run with 8 of 102 readings wrong, and the six reset
+       runs pass
+   * - ``pin``
+     - the pin input (A2) of both bypass cells tied high, in the RTL and in
+       the netlist
+     - FAIL in the six runs with ``test_mode`` at 1, with 7,953 to 8,031
+       unknown core cycles from edge 1, and in the bypass run with 24 of 102
+       readings wrong. The six runs with ``test_mode`` at 0 pass.
 
 Decision latency
 ----------------

@@ -75,35 +75,75 @@ elif [[ $damage == bypass ]]; then
     || fail "the ring synchronizer's bypass inverter was not found as expected"
   echo "check-reset-x: damaged copies with the ring bypass inverter's input at 0: $out/damaged"
   netlist=""
+
+# Ties the pin input of both bypasses high, in the RTL and in the netlist. With test_mode at 1 the resets
+# then never assert, and with it at 0 that input is masked by the bypass.
+elif [[ $damage == pin ]]; then
+  mkdir -p "$out/damaged"
+  for index in "${!rtl[@]}"; do
+    if [[ $(basename "${rtl[$index]}") == ind_reset_sync.sv ]]; then
+      sed 's/^\( *\)\.A2 (rst_n_pin),$/\1.A2 (1'"'"'b1),/' "${rtl[$index]}" > "$out/damaged/ind_reset_sync.sv"
+      rtl[$index]=$out/damaged/ind_reset_sync.sv
+    fi
+  done
+  grep -q "^ *\.A2 (1'b1),\$" "$out/damaged/ind_reset_sync.sv" 2> /dev/null \
+    || fail "the bypass's pin input was not found in ind_reset_sync.sv"
+  if [[ -n $netlist ]]; then
+    awk '/^ *AOI22x1_ASAP7_75t_[A-Z]+ \\u_(core|ring)_reset_sync\.u_bypass / { bypass = 1 }
+      bypass && /^ *\.A2\([^)]*\),$/ { sub(/\.A2\([^)]*\)/, ".A2(1'"'"'b1)"); bypass = 0; tied++ }
+      { print }
+      END { exit tied != 2 }' "$netlist" > "$out/damaged/$(basename "$netlist")" \
+      || fail "the pin inputs of both bypasses were not found in $netlist"
+    netlist=$out/damaged/$(basename "$netlist")
+  fi
+  echo "check-reset-x: damaged copies with the pin input of both bypasses tied high: $out/damaged"
 elif [[ $damage != none ]]; then
   fail "unknown damage $damage"
 fi
 
 # RUNS
-# Each case runs on the RTL and, when one is given, on the netlist.
+# Each case runs on the RTL and, when one is given, on the netlist, first with test_mode at 0 and then
+# with it at 1 from time 0. A failed run is reported and the others still run, so that a damaged
+# copy shows every run that it breaks.
 designs=(rtl)
 [[ -n $netlist ]] && designs+=(netlist)
 passed=()
-for design in "${designs[@]}"; do
-  list=$out/$design.f
-  if [[ $design == rtl ]]; then
-    printf '%s\n' "${rtl[@]}" "${models[@]}" $bench > "$list"
-  else
-    printf '%s\n' "$netlist" "${models[@]}" $bench > "$list"
-  fi
-  for run in "${cases[@]}"; do
-    log=$out/${design}_$run.log
-    [[ $damage == none ]] || log=$out/${design}_${run}_$damage.log
-    rm -f "$log"
-    status=0
-    timeout 300 "${simulator[@]}" "$list" reset_x_tb "$log" "+case=$run" || status=$?
-    ((status != 124)) || fail "$design $run ran over 300 s, see $log"
-    result=$(grep -E '^RESET_X (PASS|FAIL)' "$log" 2> /dev/null || true)
-    if ((status != 0)) || [[ $(wc -l <<< "$result") -ne 1 || $result != "RESET_X PASS"* ]]; then
-      grep -E '^unknown|^outputs unknown|ERROR|FATAL|^activity' "$log" 2> /dev/null | head -12 | sed 's/^/  /' || true
-      fail "$design $run: ${result:-no result line} (exit $status), see $log"
+passed_test_mode=()
+failed=()
+for mode in 0 1; do
+  for design in "${designs[@]}"; do
+    list=$out/$design.f
+    if [[ $design == rtl ]]; then
+      printf '%s\n' "${rtl[@]}" "${models[@]}" $bench > "$list"
+    else
+      printf '%s\n' "$netlist" "${models[@]}" $bench > "$list"
     fi
-    passed+=("$design $run")
+    for run in "${cases[@]}"; do
+      name="$design $run"
+      log=$out/${design}_$run
+      plusargs=("+case=$run")
+      if ((mode == 1)); then
+        name+=" test_mode 1"
+        log+=_test_mode
+        plusargs+=(+test_mode=1)
+      fi
+      [[ $damage == none ]] || log+=_$damage
+      log+=.log
+      rm -f "$log"
+      status=0
+      timeout 300 "${simulator[@]}" "$list" reset_x_tb "$log" "${plusargs[@]}" || status=$?
+      ((status != 124)) || fail "$name ran over 300 s, see $log"
+      result=$(grep -E '^RESET_X (PASS|FAIL)' "$log" 2> /dev/null || true)
+      if ((status != 0)) || [[ $(wc -l <<< "$result") -ne 1 || $result != "RESET_X PASS"* ]]; then
+        grep -E '^unknown|^outputs unknown|ERROR|FATAL|^activity' "$log" 2> /dev/null | head -4 | sed 's/^/  /' || true
+        echo "  $name: ${result:-no result line} (exit $status), see $log"
+        failed+=("$name")
+      elif ((mode == 1)); then
+        passed_test_mode+=("$name")
+      else
+        passed+=("$name")
+      fi
+    done
   done
 done
 
@@ -121,9 +161,16 @@ result=$(grep -E '^RESET_BYPASS (PASS|FAIL)' "$log" 2> /dev/null || true)
 summary=$(grep -E '^BYPASS checks [0-9]+ errors [0-9]+$' "$log" 2> /dev/null || true)
 if ((status != 0)) || [[ $(wc -l <<< "$result") -ne 1 || $result != "RESET_BYPASS PASS" || -z $summary ]]; then
   grep -E '^BYPASS|ERROR|FATAL' "$log" 2> /dev/null | head -6 | sed 's/^/  /' || true
-  fail "rtl bypass: ${result:-no result line} (exit $status), see $log"
+  echo "  rtl bypass: ${result:-no result line} (exit $status), see $log"
+  failed+=("rtl bypass")
+fi
+
+if ((${#failed[@]})); then
+  names=$(printf '%s, ' "${failed[@]}")
+  fail "${#failed[@]} of $((2 * ${#designs[@]} * ${#cases[@]} + 1)) runs: ${names%, }"
 fi
 read -r _ _ bypass_checks _ _ <<< "$summary"
 
 echo "check-reset-x: PASS, no unknown output after reset in ${#passed[@]} runs (rtl${netlist:+ and $netlist}: ${cases[*]})," \
+  "nor in ${#passed_test_mode[@]} runs with test_mode at 1 from the cycle after the first edge in reset," \
   "and both synchronizers follow their pins as the mode requires ($bypass_checks checks)"

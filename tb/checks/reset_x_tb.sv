@@ -9,6 +9,7 @@ module reset_x_tb;
   localparam int CORE_RESET_MIN = 32;     // core_clk edges with the pin low
   localparam int RING_RESET_MIN = 4;      // ring_clk edges with the pin low
   localparam int CLEAR_EDGE     = 3;      // edge E'+2, counting E' as the first low edge
+  localparam int BYPASS_CLEAR_EDGE = 1;   // edge E' itself, with the bypass from the pin
   localparam int RUN_CYCLES     = 8000;   // core cycles of a run
   localparam int MAX_REPORTS    = 20;
 
@@ -82,11 +83,21 @@ module reset_x_tb;
   //   reset alone in mid-traffic
   // core: the core reset ends alone while the ring is still held in reset
   // ring: the ring reset ends alone while the core is still held in reset
+  // +test_mode=1 holds test_mode high from time 0, so that both resets come from the pins.
   string run_case = "";
+  int    test_mode_run = 0;
+  int    clear_edge = CLEAR_EDGE;
   int    core_cycle = 0;
   bit    core_done = 1'b0;
 
   initial begin
+    if ($value$plusargs("test_mode=%d", test_mode_run) && !(test_mode_run inside {0, 1})) begin
+      $fatal(1, "RESET_X FAIL +test_mode=%0d, expected 0 or 1", test_mode_run);
+    end
+    test_mode = test_mode_run[0];
+    if (test_mode_run == 1) begin
+      clear_edge = BYPASS_CLEAR_EDGE;
+    end
     if (!$value$plusargs("case=%s", run_case) || !(run_case inside {"both", "core", "ring"})) begin
       $fatal(1, "RESET_X FAIL no +case=both|core|ring");
     end
@@ -222,9 +233,11 @@ module reset_x_tb;
 
   // UNKNOWN CHECKS
   // A domain's outputs are checked from the cycle after edge E'+2, at which its reset clears the
-  // registers, to the end of the run. Unknown outputs before the first clock edge show that the
-  // run started unknown, and the activity counts that it reached the maps and the ring, so that a
-  // two-state or quiet run cannot pass.
+  // registers, to the end of the run. With test_mode the reset follows the pin without the
+  // synchronizer, so the check starts in the cycle after edge E'. Unknown outputs before the first
+  // clock edge show that the run started unknown, and the activity counts that it reached the maps
+  // and the ring, so that a two-state or quiet run cannot pass. The scan outputs are counted but
+  // not checked, because a netlist chain can end on a register without a reset term.
   int  core_edges = 0;
   int  ring_edges = 0;
   int  core_low_edges = 0;
@@ -242,6 +255,8 @@ module reset_x_tb;
   int  erasures = 0;
   int  marked_erasures = 0;
   int  ring_beats = 0;
+  int  scan_unknown_cycles = 0;
+  int  scan_unknown_last = -1;
 
   initial begin
     #0.5;
@@ -252,7 +267,7 @@ module reset_x_tb;
   always @(posedge core_clk) begin
     core_edges++;
     core_low_edges = (core_rst_n === 1'b0) ? core_low_edges + 1 : 0;
-    if (core_low_edges == CLEAR_EDGE && !core_checking) begin
+    if (core_low_edges == clear_edge && !core_checking) begin
       core_checking = 1'b1;
       core_from = core_edges;
     end
@@ -261,7 +276,7 @@ module reset_x_tb;
   always @(posedge ring_clk) begin
     ring_edges++;
     ring_low_edges = (ring_rst_n === 1'b0) ? ring_low_edges + 1 : 0;
-    if (ring_low_edges == CLEAR_EDGE && !ring_checking) begin
+    if (ring_low_edges == clear_edge && !ring_checking) begin
       ring_checking = 1'b1;
       ring_from = ring_edges;
     end
@@ -281,6 +296,10 @@ module reset_x_tb;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         erasures += (ch_erasure_valid[c] === 1'b1);
         marked_erasures += (ch_erasure_valid[c] === 1'b1 && ch_erasure[2*c +: 2] != 2'b00);
+      end
+      if ($isunknown(scan_out)) begin
+        scan_unknown_cycles++;
+        scan_unknown_last = core_edges;
       end
     end
   end
@@ -306,14 +325,17 @@ module reset_x_tb;
     $display("outputs unknown before the first edge: core %b ring %b", core_unknown_at_start, ring_unknown_at_start);
     $display("activity: %0d valid output cycles, %0d erasures, %0d of them marked, %0d ring output beats",
       valid_cycles, erasures, marked_erasures, ring_beats);
+    $display("scan_out unknown in %0d of %0d core cycles, the last after edge %0d (not checked)", scan_unknown_cycles,
+      core_checked, scan_unknown_last);
     if (unknowns == 0 && core_checking && ring_checking && core_unknown_at_start && ring_unknown_at_start
         && valid_cycles > 0 && marked_erasures > 0 && ring_beats > 0) begin
-      $display("RESET_X PASS case %s core from edge %0d, %0d cycles; ring from edge %0d, %0d cycles", run_case,
-        core_from, core_checked, ring_from, ring_checked);
+      $display("RESET_X PASS case %s%s core from edge %0d, %0d cycles; ring from edge %0d, %0d cycles", run_case,
+        test_mode ? " test_mode 1" : "", core_from, core_checked, ring_from, ring_checked);
       $finish;
     end
-    $display("RESET_X FAIL case %s core from edge %0d, %0d cycles; ring from edge %0d, %0d cycles; unknown %0d; unknown at start core %b ring %b",
-      run_case, core_from, core_checked, ring_from, ring_checked, unknowns, core_unknown_at_start, ring_unknown_at_start);
+    $display("RESET_X FAIL case %s%s core from edge %0d, %0d cycles; ring from edge %0d, %0d cycles; unknown %0d; unknown at start core %b ring %b",
+      run_case, test_mode ? " test_mode 1" : "", core_from, core_checked, ring_from, ring_checked, unknowns,
+      core_unknown_at_start, ring_unknown_at_start);
     $fatal(1, "reset check failed");
   end
 
