@@ -35,13 +35,14 @@ Clocks, resets and modes
      - 10 ns (100 MHz), asynchronous to ``core_clk``
      - ring node and ring-side register file
 
-- Uncertainty is 28 ps for setup and 10 ps for hold on both clocks in both
-  modes. Timing uses 5% OCV on cells and nets and 10% on the SRAMs, whose
+- Uncertainty is 28 ps for setup and 10 ps for hold on both clocks in every
+  mode. Timing uses 5% OCV on cells and nets and 10% on the SRAMs, whose
   Liberty is a single typical view. Setup and hold are met at SS and FF in
-  both modes.
+  every mode.
 - ``func`` is the functional mode (``scan_en`` = 0, ``test_mode`` = 0).
   ``shift`` is scan shift with both clocks at 10 ns, ``scan_en`` = 1 and
-  ``test_mode`` = 1.
+  ``test_mode`` = 1. ``capture`` is scan capture at the functional clocks,
+  with ``scan_en`` = 0 and ``test_mode`` = 1 (see Test modes).
 
 Resets
 ~~~~~~
@@ -834,12 +835,6 @@ along the leaves of the clock tree once it is built, and none ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` as their test enable.
 SRAM chip and write enables are held off while ``scan_en`` is high.
 
-The map SRAMs are black boxes to pattern generation, so the enable of each map
-SRAM's clock gate and the SRAM's chip and write enables can be seen only
-through the SRAM. A stuck-at-0 on the gate's enable would stop every map
-access. It is left to a functional map test, a write followed by a read into
-the word buffer, as every aligner run of the bench does.
-
 Spare flops (see Spare cells) are on the scan chains like every other flop:
 ``SI`` from the chain, ``SE`` on ``scan_en``, and ``D`` tied low. Their faults
 on ``D`` are untestable while they are unused. A metal ECO that takes a spare
@@ -855,11 +850,20 @@ Port budgets of the test ports are our own, since the requirements give none.
 - In ``func`` the scan ports carry no data, and get half a period of their
   chain's clock each way (470 ps for the core chains, 5 ns for the ring chain),
   so that the chain ends stay timed for setup and hold.
-- Each reset pin has a zero input delay on its own clock and a 941 ps bound
-  into its synchronizer, with hold not checked. The crossings between the
-  clocks are bounded at 941 ps with ``set_max_delay -ignore_clock_latency``:
-  a setting is stable for the two core cycles that the request spends in its
-  synchronizer, and every other crossing is a level into a synchronizer.
+- ``capture`` keeps the ``func`` budgets on the ``adc_*``, ``blk_*``,
+  ``ch_*`` and ``ring_*`` ports, and the scan ports get half a period of their
+  chain's clock as in ``func``. Both reset pins are held at 1, so they start
+  no timed path.
+- In ``func`` each reset pin has a zero input delay on its own clock and a
+  bound of one core period into its synchronizer, with hold not checked.
+- The crossings between the clocks are bounded at one core period of the
+  grade (941 ps or 833 ps) with ``set_max_delay -ignore_clock_latency`` in
+  ``func``, ``capture`` and ``shift``, with hold not checked. A setting is
+  stable for the two core cycles that the request spends in its
+  synchronizer, and every other crossing is a level into a synchronizer. In
+  ``shift`` the core reset pin also reaches the ring side's core-reset
+  synchronizer through the bypass, and that path is bounded at the 2 ns
+  input budget plus one core period (2,941 ps or 2,833 ps).
 
 Clock gating uses the ICG cell behind one wrapper. Gated groups: the datapath
 stages on the valid pipeline, the kurtosis end-of-window stages (one window in
@@ -875,6 +879,114 @@ the core reset, and for 16 cycles after the last of them. It is closed from the
 17th such idle cycle on, when every row holds zero, and opens again in the next
 cycle with a valid squarer output. Like every gate, it is open while
 ``scan_en`` is high.
+
+Test modes
+~~~~~~~~~~
+
+``capture`` is scan capture at the functional clocks. It is timed with the
+functional constraints and ``test_mode`` at 1, with both resets held
+inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``func``
+     - ``shift``
+     - ``capture``
+   * - ``test_mode``, ``scan_en``
+     - 0, 0
+     - 1, 1
+     - 1, 0
+   * - ``core_clk``
+     - functional clock at the grade's period (941 ps or 833 ps), from the
+       chip's clock controller
+     - 10 ns shift clock from the tester, through the chip's clock controller
+     - launch and capture pulses at the grade's period from the chip's clock
+       controller, after the last shift edge (launch on capture)
+   * - ``ring_clk``
+     - 10 ns from the chip, asynchronous to ``core_clk``
+     - 10 ns from the tester, not in phase with ``core_clk``
+     - 10 ns from the tester, in capture procedures of its own
+   * - Clock gates
+     - follow their enables, forced on in their domain's reset
+     - open
+     - follow their enables, as loaded by the shift
+   * - Map SRAMs
+     - gate opened by the chip enable, one write and one read in 16 cycles
+     - gate open, chip and write enables held off, nothing read or written
+     - gate and enables follow the aligner's registers, so a pulse can read
+       or write the map
+   * - Resets
+     - pins through the two-flop synchronizers
+     - pins through the bypass, timed as scan inputs
+     - pins held at 1 by the tester, through the bypass
+   * - Crossings
+     - bounded at one core period, hold not checked
+     - as in ``func``, and ``core_rst_n`` to the ring side's core-reset
+       synchronizer at 2 ns plus one core period
+     - as in ``func``, with one clock domain pulsed in each capture
+       procedure
+
+The tester holds ``core_rst_n`` and ``ring_rst_n`` at 1 through every
+at-speed capture. In function a reset reaches the registers from the second
+stage of its synchronizer, a register path of one period of its clock. In
+``test_mode`` the bypass takes the pin instead, so an at-speed capture could
+only launch a reset from the pin, between the two pulses. The function never
+uses that path, and it would need a pin-to-register budget well inside one
+core period, which the chip cannot give an asynchronous reset. A reset
+asserted during a capture would also clear every register with a reset term,
+and the capture would test little else. Each reset is therefore pulsed only in
+patterns of its own, which capture at the shift period (10 ns). The ``shift``
+constraints time both pins through the bypass into the registers' D inputs
+with their 2 ns budget, since ``scan_en`` does not block those arcs in timing.
+The second synchronizer stage drives the reset only with ``test_mode`` at 0,
+so no scan pattern sees that path.
+
+The map SRAMs are not scanned and have no reset, so pattern generation takes
+them as black boxes with unknown contents. Their chip and write enables are
+held off only while ``scan_en`` is high, so in ``capture`` the SRAM's clock
+gate and enables follow the aligner's registers, and a pulse can read the map
+or write it with whatever the shift loaded. What the SRAM returns is unknown,
+and the word buffer entries that load ``rd_out`` capture an unknown value. On
+the write side the gated chip and write enables, the enable of the SRAM's
+clock gate and the write data drivers after the word hold registers end only
+at the SRAM, so their faults are not observed. This leaves 954 fault sites per SRAM,
+the SRAM's own pins included, about 3.2% of the block's stuck-at fault sites
+(7,632 of 238,658, two per connected pin, clock tree buffers not counted),
+counted on release 1.4's routed netlist by the map SRAM shadow report in run
+r41. They are left to a functional map test, a write followed by a read into
+the word buffer, as every aligner run of the bench does. A stuck-at-0 on the
+enable of an SRAM's clock gate would stop every access to that map. A capture
+can change any map word, so a core reset must follow the scan test. It
+restarts every channel's word count, and no word written in test is replayed
+(see Pairs without history).
+
+Every crossing between the clocks ends at the first stage of a synchronizer,
+which is not scanned, or at a core register that takes the ring-side settings
+without one (the shadow registers and the core status bits). The two clocks have no defined phase in test and hold
+is not checked across them, so a capture procedure that pulsed both could
+catch a crossing in transit, with a value that pattern generation cannot
+predict. Masking would have to cover those core registers as well as the
+first stages, and would give up the crossings' coverage. The block therefore expects
+one clock domain per capture procedure: ``ring_clk`` stays low in every
+procedure that pulses ``core_clk``, and ``core_clk`` stays low in every
+procedure that pulses ``ring_clk``. Every crossing then starts from a
+register that holds its shifted value. A first stage loads it at the first
+pulse of its own clock and passes it to the scanned second stage at the
+second. Pattern generation must model the first stages as non-scan flops for
+this, and no capture then needs a mask. The ring domain captures at 10 ns, which is its
+functional period.
+
+Of the chip's clock controller the block needs only the following:
+
+- Clean pulses at the grade's period, with no runt or extra pulse, since the
+  capture flops and the clock gates take them directly.
+- ``scan_en`` settled low at every scan flop and clock gate before the launch
+  pulse. No mode times a change of ``scan_en``, which is a constant in each,
+  so at least one shift period (10 ns) must pass between the last shift edge
+  and the launch pulse.
+- ``core_clk`` held low in the capture procedures that pulse ``ring_clk``.
 
 Speed grades
 ------------
