@@ -46,8 +46,48 @@ hold_slacks = SLACKS_ODB=$(1) SLACKS_SDC=constraints/$(2).sdc SLACKS_LIBS="$(COR
 report-hold-correlation:
 	mkdir -p $(HOLD_CORRELATION_DIR)
 	rm -f $(HOLD_CORRELATION_DIR)/*.tsv $(HOLD_CORRELATION_DIR)/*.txt
-	$(foreach mode,func shift,$(call hold_slacks,$(BACKEND_RESULTS)/5_1_grt.odb,$(mode),global_routing,grt) \
+	$(foreach mode,$(MODES),$(call hold_slacks,$(BACKEND_RESULTS)/5_1_grt.odb,$(mode),global_routing,grt) \
 	  $(call hold_slacks,$(BACKEND_RESULTS)/5_3_fillcell.odb,$(mode),extracted,route))
 	$(PYTHON) scripts/hold_correlation.py --tables $(HOLD_CORRELATION_DIR) --band $(HOLD_CORRELATION_BAND) \
 	  --out $(HOLD_CORRELATION_DIR)/band.txt
 	$(PYTHON) scripts/hold_correlation.py --tables $(HOLD_CORRELATION_DIR) --band 0 30 --out $(HOLD_CORRELATION_DIR)/wide.txt
+
+# MAP SRAM SHADOW
+# Stuck-at fault sites that capture cannot reach, because every path between them and a flop or port runs through
+# a map SRAM, which pattern generation takes as a black box. SRAM_SHADOW_DAMAGE=sram_as_flop reads the SRAMs as
+# flops and must bring the figure to zero; drop_sram and unparsed must fail.
+.PHONY: report-sram-shadow
+SRAM_SHADOW_NETLIST ?= $(VIEWS_DIR)/$(DESIGN_NAME).v
+SRAM_SHADOW_SRAMS ?= 8
+SRAM_SHADOW_DAMAGE ?= none
+SRAM_SHADOW_TAG = $(if $(filter-out none,$(SRAM_SHADOW_DAMAGE)),.$(SRAM_SHADOW_DAMAGE))
+SRAM_SHADOW_REPORT ?= $(BUILD)/reports/sram_shadow$(SRAM_SHADOW_TAG).txt
+
+report-sram-shadow:
+	mkdir -p $(dir $(SRAM_SHADOW_REPORT))
+	rm -f $(SRAM_SHADOW_REPORT)
+	$(PYTHON) scripts/sram_shadow.py --netlist $(SRAM_SHADOW_NETLIST) --liberty $(CORNER_LIBS_slow) \
+	  --exclude $(foreach pattern,$(REMOVED_CELLS),'$(pattern)') --srams $(SRAM_SHADOW_SRAMS) \
+	  --damage $(SRAM_SHADOW_DAMAGE) --out $(SRAM_SHADOW_REPORT)
+
+# TEST POWER
+# Power of scan shift, at-speed capture and the functional mode at TT on the final routed database and its SPEF,
+# with activities set on the scan flops, inputs and clock gates and propagated through the logic. The functional
+# report is written first, since the test modes give their ratio to it. TEST_POWER_VCD_shift and
+# TEST_POWER_VCD_capture can name dumps of a netlist simulation (scope TEST_POWER_VCD_SCOPE) to price instead.
+.PHONY: report-test-power
+TEST_POWER_DIR ?= $(BUILD)/reports/test_power
+TEST_POWER_ODB ?= $(BACKEND_RESULTS)/6_final.odb
+TEST_POWER_SPEF ?= $(BACKEND_RESULTS)/6_final.spef
+TEST_POWER_VCD_SCOPE ?= tb/dut
+test_power = POWER_ODB=$(TEST_POWER_ODB) POWER_SPEF=$(TEST_POWER_SPEF) POWER_SDC=constraints/$(1).sdc \
+  POWER_LIBS="$(CORNER_LIBS_typical)" POWER_MODE=$(1) POWER_REPORT=$(TEST_POWER_DIR)/$(1).txt \
+  POWER_FUNCTIONAL=$(if $(filter func,$(1)),,$(TEST_POWER_DIR)/func.txt) \
+  POWER_VCD="$(TEST_POWER_VCD_$(1))" POWER_VCD_SCOPE=$(TEST_POWER_VCD_SCOPE) \
+  $(call run_pnr_script,scripts/test_power.tcl,$(TEST_POWER_DIR)/$(1).log);
+
+report-test-power:
+	mkdir -p $(TEST_POWER_DIR)
+	rm -f $(TEST_POWER_DIR)/*.txt $(TEST_POWER_DIR)/*.groups
+	$(foreach mode,func shift capture,$(call test_power,$(mode)))
+	@cat $(TEST_POWER_DIR)/func.txt $(TEST_POWER_DIR)/shift.txt $(TEST_POWER_DIR)/capture.txt
