@@ -40,10 +40,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # REPAIR
-# The tree step and the stock global-route step repair hold to the ECO's aim of 12 ps, the sign-off aim of 10 ps
-# plus 2 ps. The margins by end class that hold the drop to extraction are taken on the global routes afterwards
-# (flow/backend.mk).
-export HOLD_SLACK_MARGIN = 12
+# The stock repairs take setup alone. Hold is repaired on the global routes, with margins by end class
+# (flow/backend.mk, run r40).
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

@@ -35,6 +35,11 @@ source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 
+# The SDC is read again with the parasitics in place: the port budgets count from the register nearest the mean
+# clock arrival, which the wires move, and sign-off picks it with its parasitics read.
+read_sdc $::env(HOLD_SDC)
+set_propagated_clock [all_clocks]
+
 # PORT PATHS
 # Left to the session with the fast corner alone, for the reason above.
 if {[llength $corners] > 1} {

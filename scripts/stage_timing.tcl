@@ -44,6 +44,13 @@ switch -glob -- $::env(TIMING_PARASITICS) {
   }
 }
 
+# The port budgets count from the register nearest the mean clock arrival, which the wires move, so the SDC is read
+# again with the parasitics in place, as sign-off reads it.
+if {$::clock_tree_built} {
+  read_sdc $::env(TIMING_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 set report [open $::env(TIMING_REPORT) w]
 proc figure {name value} {
   puts $::report [format "%-28s %s" $name $value]
