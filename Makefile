@@ -217,7 +217,8 @@ signoff-level: backend
 # Every own check runs, and any failure fails the target.
 OWN_CHECKS = "check-floorplan PLACED_STAGE=place" \
   "check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v SCAN_REPORT=$(BACKEND_REPORTS)/scan_chains.rpt" \
-  "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-history-gate check-map-clock \
+  "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" \
+  "check-test-exit TEST_EXIT_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-history-gate check-map-clock \
   check-gate-reset check-assertions-start equiv-mutants check-stages check-fanout check-hold-buffers check-spares equiv-final
 
 own-checks:
@@ -274,6 +275,8 @@ SCAN_REPORT ?= $(FLOW_DIR)/reports/asap7/$(DESIGN_NAME)/base/scan_chains.rpt
 SCAN_DAMAGE ?= none
 RESET_X_NETLIST ?= $(FLOW_DIR)/place.v
 RESET_X_DAMAGE ?= none
+TEST_EXIT_NETLIST ?= $(FLOW_DIR)/place.v
+TEST_EXIT_DAMAGE ?= none
 LATENCY_DAMAGE ?= none
 HISTORY_GATE_DAMAGE ?= none
 MAP_CLOCK_DAMAGE ?= none
@@ -283,7 +286,7 @@ ASSERTIONS_START_SEEDS ?= 1000
 FOLD_NETLIST ?= $(FLOW_DIR)/gpl.v
 FOLD_DAMAGE ?= none
 
-.PHONY: bench-sim check-scan check-reset-x check-latency check-history-gate check-map-clock check-gate-reset check-fold \
+.PHONY: bench-sim check-scan check-reset-x check-test-exit check-latency check-history-gate check-map-clock check-gate-reset check-fold \
   check-assertions-start
 
 # The kit's SRAM model ORs a write into the old word, so the checks use a copy that overwrites it.
@@ -316,6 +319,13 @@ check-reset-x: $(CHECK_MODELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_reset_x.sh --out $(CHECKS_DIR)/reset_x \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) \
 	  $(if $(RESET_X_NETLIST),--netlist $(RESET_X_NETLIST)) --damage $(RESET_X_DAMAGE)
+
+# The exit from scan test from an unknown start: both pins low with test_mode at 1, then test_mode low and
+# both resets held for their minimum lengths. The RTL run also reads the shadow registers by name.
+check-test-exit: $(CHECK_MODELS)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_test_exit.sh --out $(CHECKS_DIR)/test_exit \
+	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) \
+	  $(if $(TEST_EXIT_NETLIST),--netlist $(TEST_EXIT_NETLIST)) --damage $(TEST_EXIT_DAMAGE)
 
 check-latency: $(CHECK_MODELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_decision_latency.sh --out $(CHECKS_DIR)/latency \

@@ -252,6 +252,55 @@ therefore rests on the bypass run.
        unknown core cycles from edge 1, and in the bypass run with 24 of 102
        readings wrong. The six runs with ``test_mode`` at 0 pass.
 
+Exit from scan test
+-------------------
+
+``make check-test-exit`` (``tb/checks/test_exit_tb.sv``, driven by
+``scripts/check_test_exit.sh``) runs the exit from scan test on the RTL and on
+``TEST_EXIT_NETLIST`` in the four-state simulator (see the specification,
+section Leaving test). The run starts in capture with every register and SRAM
+word unknown, which stands for any scan load: ``test_mode`` at 1, ``scan_en``
+at 0, both clocks at their functional periods and both pins high for 200 core
+cycles. Both pins then fall, ``test_mode`` falls two ring edges later, when
+both synchronizers hold the low pins, and the pins are held for the minimum
+lengths of 32 core and 4 ring edges from there, so the core pin is released
+about 14 ns before the ring pin. Quiet samples of magnitude 64 to 127
+(``adc_valid`` low about one cycle in 16) and strobes on every channel run
+throughout, and the ring stays idle for 2,000 core cycles after the release,
+then carries one read of ``ENVELOPE``.
+
+From edge E'+2 after ``test_mode`` falls, the outputs must be idle until the
+release and known to the end of the run. ``ring_out_valid`` must stay low until
+the read, whose three beats must leave with 0x0000_0C40. ``blk_valid`` and
+``blk_data`` must equal the inputs of exactly 20 cycles earlier from the first
+accepted edge E+2, and ``ch_erasure_valid`` and ``ch_erasure`` must stay zero.
+The RTL run also reads every shadow register by name against its reset value,
+with the commit request and acknowledge low. In the netlist the shadows are
+scan flops under synthesized names, so there they are checked only through the
+samples and erasures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TEST_EXIT_DAMAGE``
+     - Damage
+     - Result on the RTL and on the routed netlist of the 941 ps grade
+   * - ``none``
+     - the exit as specified
+     - PASS in both runs, 3,029 core and 282 ring cycles checked, 2,821 valid
+       sample cycles compared, in 0.7 s (RTL) and 2 s (netlist)
+   * - ``core_only``
+     - the ring pin stays high throughout, so only the core leaves reset
+     - FAIL in both runs. The scanned commit request stays unknown, so every
+       shadow is unknown after the release, ``ch_erasure_valid`` is unknown
+       from the seventh core edge after it, ``blk_data`` from the 23rd (33rd
+       in the netlist) and the read returns an unknown value.
+       ``map_access_exclusive`` fails 2,997 times in the RTL run.
+
+Note that the ring outputs stay known without a ring reset, since the node
+arms itself on the first idle input, so the ring half of this check rests on
+the value that the read returns.
+
 Decision latency
 ----------------
 
@@ -1434,9 +1483,11 @@ Limits
   enable is never the only thing that holds it open.
 - ``reset_idle`` uses resets of the minimum length only. A reset of one cycle
   is outside the specification, and no run has one.
-- The bypass run checks the internal resets, not the registers behind them,
-  and never shifts or captures with ``test_mode`` at 1. Capture is not one of
-  our modes (see the integration notes, section Scan).
+- The bypass run checks the internal resets, not the registers behind them.
+  The reset runs with ``test_mode`` at 1 reach the registers from the pins,
+  but no run shifts or captures: the scan shift check covers shift, and
+  capture is covered by timing (sign-off's ``capture`` mode) and by the exit
+  check, not by a capture simulation.
 - The reset-clear monitors watch the input register, the impulse line, the
   flag history and the kurtosis window count. Other registers with a reset
   term are held to it only through the outputs that the bench compares. The
@@ -1747,8 +1798,9 @@ cycle 73 (section Kurtosis detector).
 Mutant 11 acts only with ``test_mode`` at 1, which the bench never sets. The
 specification bypasses the synchronizer from the pin in ``test_mode``
 (section Resets), and the bypass run of ``make check-reset-x`` holds both
-internal resets to that. Capture with ``test_mode`` at 1 is not one of our
-modes, but the tester drives the resets through the bypass.
+internal resets to that, and the reset runs with ``test_mode`` at 1 hold the
+registers behind them. In ``capture`` the tester holds both resets inactive,
+and reset patterns capture at the shift period (specification, Test modes).
 
 Mutant 111 is a fault in the specified use. The specification reads the delay
 of a map read in the set-up cycle (section Map read and word buffer). The
