@@ -764,3 +764,168 @@ with the old span. S4 and S7 are closed in the same way. The review found no
 fault in the map slots, the erasure timing, the reset of the new registers
 from an unknown state, the saturation of the armed count or the wrap of the
 cycle count.
+
+Test modes
+----------
+
+Release 1.5 adds the capture mode (see the specification, section Test modes).
+The test-mode section was reviewed from the requirements, the plan and that
+section alone, by working concrete cases through it. The constraints of the
+three modes had been drafted before the review and were checked against it
+afterwards. The requirements allow full scan and clock gating only, so every
+fix below is in the specification or the integration notes, and no test logic
+is added to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The last scan load leaves the ring-side commit request at 1 in about
+       half of all patterns. After a core reset alone the core loads that
+       pending commit, so every channel comes up enabled with random
+       settings, and the unreset ring node can send a scanned beat on
+       ``ring_out_*``. When ``test_mode`` falls, a second synchronizer stage
+       that still holds a scanned value can take a domain out of reset for a
+       cycle.
+     - serious
+     - The specification gives the exit sequence: with ``scan_en`` at 0
+       assert both reset pins (the reset acts at once through the bypass),
+       set ``test_mode`` to 0 and return ``ring_clk`` to the chip's source,
+       hold both pins low with both clocks running for each reset's minimum
+       length (32 and 4 edges), then release both and commit. Two edges of
+       each clock before ``test_mode`` falls keep the second stages from
+       releasing a domain for a cycle. A core reset alone is not an exit.
+       Map words left by the test are harmless because the word counts
+       restart.
+     - ``make check-test-exit``: a four-state simulation of the exit sequence
+       from an unknown state, on the RTL and the routed netlist. The shadows
+       hold their defaults, ``ring_out_valid`` stays low until a frame
+       arrives, ``blk_data`` equals ``adc_data`` delayed by 20 cycles and no
+       erasure is marked. Its damage mode, a core reset alone, fails.
+   * - C2
+     - A stuck-at-0 on the enable of channel 3's map clock gate, a stuck bit
+       cell or a slow map read passes every scan pattern, since the gate
+       enable ends only at the SRAM and the SRAM is a black box. In function
+       the map is never written or read again.
+     - serious
+     - A functional map test at the chip, through the ring: one channel
+       programmed at a time, a known impulse pattern on ``adc_data``,
+       ``ch_erasure`` compared with the model at the grade's period. Its
+       vectors are built from the bench's ``aligner`` run. Memory BIST is not
+       in the requirements.
+     - Run r41: the ``aligner`` bench run on a copy of the RTL with channel
+       3's map clock gate enable tied low, which must fail.
+   * - C3
+     - With no phase between the two shift clocks, a synchronizer's first
+       stage holds the last or the next-to-last shifted value of its source,
+       depending on which clock's last edge came first. The 335 shadow
+       registers can then capture an unknown load, and patterns that assume
+       one edge order fail good parts.
+     - weakness
+     - The test controller gives the shift clocks a fixed phase, ``ring_clk``
+       rising 5 ns after ``core_clk``. Every crossing is bounded at one core
+       period, so each first stage samples a settled value, and pattern
+       generation simulates the shift waveform with that phase. The first
+       stages are modelled as non-scan flops, and no mask is needed.
+     - Sign-off timing of ``shift``: the crossings' bound of one core period,
+       below the 5 ns phase (run r44).
+   * - C4
+     - In capture the map enables follow the scanned aligner registers, so a
+       pulse accesses about half the maps and now and then all eight. The
+       power grid assumes at most one access a cycle. ``rd_out`` is unknown
+       and reaches the word buffer and the erasure registers behind it.
+     - weakness
+     - Any number of maps can be accessed in capture. Pattern generation
+       treats ``rd_out`` as unknown and masks what it reaches: the word
+       buffer entries loaded at the launch pulse and what the capture pulse
+       carries from them. The integration notes give the power of capture
+       with random loads (every map enable at 0.5): about 0.8 to 1.2 times
+       the functional total, the standard cells 1.4 to 2.4 times sign-off's
+       IR workload, and a static drop of 1.4% to 2.6% against the 3% limit,
+       estimated by scaling.
+     - Run r43 (test power of both grades). The static drop is estimated,
+       not checked, and dynamic drop is not checked in any mode. Listed open.
+   * - C5
+     - A reset pattern (one 10 ns pulse with the reset pin driven low) fits no
+       timed mode, and whether ``shift`` still times the D and gate enable
+       arcs with ``scan_en`` at 1 was asserted without a check. The clock
+       controller's needs named no 10 ns capture pulse, and the table gave
+       no clock for stuck-at capture.
+     - weakness
+     - The table has a stuck-at capture column: one pulse at 10 ns,
+       ``scan_en`` low, ``test_mode`` at 1. Reset patterns are stuck-at
+       captures at 10 ns with the pin under test driven by the tester
+       (2 ns budget) and the other at 1, timed by ``shift`` through the
+       bypass into the D inputs and clock gate enables. The clock controller
+       gives a single 10 ns capture pulse with ``scan_en`` low.
+     - Run r41: the endpoints reached from each reset pin in ``shift``,
+       counted against those reached from the synchronizer output in
+       ``func``.
+   * - C6
+     - ``scan_en`` is a constant in every mode, so no report shows its delay
+       or slew to its 8,148 scan flops, 84 clock gates and the map enable
+       gates. A late fall at the far end of the south leg leaves flops
+       shifting at the launch pulse.
+     - weakness
+     - ``scan_en`` is a static mode signal in each timed mode. The
+       specification requires at least one shift period (10 ns) between a
+       change of ``scan_en``, in either direction, and the next clock edge.
+     - Run r41: arrival time and slew of ``scan_en`` at every sink at SS.
+   * - C7
+     - At chip level the reset pins come from the chip's reset logic, and
+       ``adc_*`` from the ADC front end. A scanned reset source can toggle at
+       the launch pulse, and an unscanned input fills the input registers
+       with unknowns in every pattern.
+     - weakness
+     - The integration notes list the chip's requirements in test mode:
+       reset ports from a tester-controlled override, at 1 except in reset
+       patterns; ``adc_*``, ``ch_strobe`` and ``ring_in_*`` held or driven
+       from scanned chip flops on the same capture clock; in at-speed capture
+       inputs held and outputs not measured unless the neighbours share the
+       controller's pulses; exactly two pulses per at-speed procedure;
+       ``test_mode`` static through the whole test; clock sources switched
+       only during reset.
+     - Nothing at block level. The chip-level design rule check of pattern
+       generation covers it. Listed open.
+   * - C8
+     - The section timed capture at "the grade's period (941 ps or 833 ps)",
+       but the clock list gave only 941 ps, so a capture constraint set for
+       ``jawfish_ind_1g2`` written from it would get a 470 ps scan budget.
+       Whether the grade is a separate build or a sort bin was not said.
+     - weakness
+     - The specification's Speed grades section defines ``jawfish_ind_1g2``
+       as a layout of its own (build, netlist, views and patterns) at 833 ps,
+       and the test text gives both grades' figures: scan budgets of 470 ps
+       and 416 ps.
+     - Sign-off timing of ``capture`` in both levels (run r44).
+   * - C9
+     - The section counted the map SRAM sites alone, and did not say whether
+       ``rd_out`` and the word buffer inputs were in that count. The first
+       stages, the blocked bypass leg, the spare flops and the transition
+       faults on crossings, reset paths and ports were not counted.
+     - documentation
+     - The specification has a table of the untestable and unobserved
+       classes in capture, with what the 954 sites per map hold. The stuck-at
+       classes come to 11,902 of 238,658 sites and the transition classes
+       add 6,604. The requirements give no coverage target, and no pattern
+       generation was run.
+     - The map SRAM shadow report, which counts every class, on release
+       1.4's routed netlist (``make report-sram-shadow``). Its damage modes
+       read the SRAMs as flops (shadow to zero) and fail on a missing SRAM,
+       an unparsed line and a flop without a clock.
+   * - C10
+     - The section departs from the plan without saying so: three modes
+       where the plan and the requirements list two, map SRAM clocks gated
+       and not forced on in reset, and chains stitched again after the tree,
+       which moves the scan input that the fanout count includes.
+     - documentation
+     - The specification lists the departures. The fanout check and the
+       chain check run on the final routed database, after the last stitch.
+     - Reading of the specification; ``make check-fanout`` and ``make
+       check-scan`` read the final routed database.

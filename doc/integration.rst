@@ -449,8 +449,8 @@ expect this sequence:
 Samples pass from edge E+2 of the core reset on, with the default settings
 until the first commit.
 
-In ``test_mode`` both synchronizers are bypassed from the pins, and the tester
-drives the resets on their own clocks with the 2 ns shift budget.
+In ``test_mode`` both synchronizers are bypassed from the pins. Section Test
+modes gives the resets in test and the sequence that leaves it.
 
 Spare cells and revision
 ------------------------
@@ -599,16 +599,163 @@ grade in its routed netlist at 10 ns in run r39. A new layout gives new
 chains, so test patterns must be made from each grade's own report, and every
 chain differs from release 1.3's.
 
-- Shift: ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 10 ns (100 MHz).
-  Clock gates take ``scan_en`` as their test enable, the map SRAM clock
-  gates included, and the SRAM chip and write enables are held off while
-  ``scan_en`` is high.
-- Functional mode: the top must tie ``scan_en`` and ``test_mode`` to 0. The
-  ``func`` constraints and timing models assume both at 0 and carry no arcs on
-  them.
-- Capture, with ``test_mode`` = 1 and ``scan_en`` = 0, is not one of our
-  modes. It differs from ``func`` only in the reset bypass, and it is not
-  timed as such.
+Clock gates take ``scan_en`` as their test enable, the map SRAM clock gates
+included, and the SRAM chip and write enables are held off while ``scan_en``
+is high.
+
+Test modes
+----------
+
+Release 1.5 times three modes: ``func``, ``shift`` and ``capture``, which is
+scan capture at the functional clocks with ``test_mode`` at 1 and ``scan_en``
+at 0. Stuck-at patterns capture with one pulse at 10 ns, and at-speed patterns
+launch and capture with two pulses at the grade's period. The specification
+(section Test modes) gives the reasons. This section is what the chip's test
+controller and top must do.
+
+In ``func`` the top ties ``scan_en`` and ``test_mode`` to 0. The ``func``
+constraints and timing models assume both at 0 and carry no arcs on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Shift
+     - Stuck-at capture
+     - At-speed capture
+   * - ``test_mode``, ``scan_en``
+     - 1, 1
+     - 1, 0
+     - 1, 0
+   * - ``core_clk``
+     - 10 ns, rising edges at 0 ns
+     - one pulse at 10 ns, ``ring_clk`` held low
+     - two pulses at 941 ps (``jawfish_ind``) or 833 ps
+       (``jawfish_ind_1g2``), ``ring_clk`` held low
+   * - ``ring_clk``
+     - 10 ns, rising edges at 5 ns, never with ``core_clk``
+     - one pulse at 10 ns, ``core_clk`` held low
+     - two pulses at 10 ns, ``core_clk`` held low
+   * - ``core_rst_n``, ``ring_rst_n``
+     - 1
+     - 1, except the pin under test in a reset pattern (2 ns budget)
+     - 1
+   * - ``adc_*``, ``ch_strobe``, ``ring_in_*``
+     - held
+     - held, or from scanned chip flops on the same capture clock
+     - held, unless the driving blocks share the controller's pulses
+   * - timed by
+     - ``shift``
+     - ``capture``, and ``shift`` for reset patterns
+     - ``capture`` of the grade's own level
+
+Both grades shift at 10 ns. Each grade has its own netlist, scan chains and
+patterns (section Scan), and its at-speed capture runs at its own period.
+
+Clocks and ``scan_en``
+~~~~~~~~~~~~~~~~~~~~~~
+
+- In shift ``ring_clk`` rises 5 ns after ``core_clk``. Every crossing is held
+  to one core period, so each synchronizer's first stage, which is not
+  scanned, samples a settled value. Pattern generation must simulate the
+  shift with that phase and model the 23 first stages as non-scan flops.
+- Every capture procedure pulses one clock only. An at-speed procedure has
+  exactly two pulses, with no runt or extra pulse, since the capture flops and
+  the clock gates take them directly. Stuck-at and reset patterns need a
+  single pulse at 10 ns with ``scan_en`` low.
+- ``scan_en`` is not timed in any mode. It must change at least 10 ns before
+  the next rising edge of either clock, after the last shift edge and after
+  the last capture pulse alike. Its arrival and slew at every sink at SS are
+  in run r41.
+- ``test_mode`` stays at 1 from the first shift to the exit sequence below,
+  and the clock sources (the ``ring_clk`` multiplexer in particular, which
+  must be glitch-free) are switched only while both resets are asserted.
+
+Port budgets and resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``capture`` every functional port keeps its ``func`` budget of the grade,
+and the core scan ports get 470 ps or 416 ps each way and the ring chain 5 ns
+(section Port budgets). Both reset pins are held at 1, so they start no timed
+path. A reset pattern drives one pin within the 2 ns ``shift`` budget, and
+``shift`` times both pins through the bypass into the registers and clock gate
+enables.
+
+Map SRAMs
+~~~~~~~~~
+
+The map SRAMs are black boxes to pattern generation, with unknown contents.
+Shift never writes them. In capture their enables follow the aligners'
+scanned registers, so any number of maps can be read or written at one pulse.
+Pattern generation must treat ``rd_out`` as unknown and mask what it reaches:
+the word buffer entries that load at the launch pulse and what the capture
+pulse carries from them. The maps and their write-side logic are covered by a
+functional map test through the ring instead (the specification, section Map
+SRAMs in test). Its vectors come from the bench's ``aligner`` run, one channel
+at a time at the grade's period.
+
+With random scan loads, which set every map enable in half the pulses,
+capture draws about 0.8 to 1.2 times the functional total, and the standard
+cells 1.4 to 2.4 times their power in sign-off's IR workload (run r43, both
+grades, TT). Scaling the static drop of section Power by those factors gives
+1.4% to 2.6% against the 3% limit. That is an estimate, not an IR analysis of
+capture, and dynamic drop is not checked in any mode.
+
+Leaving test
+~~~~~~~~~~~~
+
+A core reset alone does not return the block to function, since the ring side
+keeps its scanned commit request and ring node state. The chip must run this
+sequence after the last pattern:
+
+1. With ``scan_en`` at 0 and ``test_mode`` at 1, assert both reset pins.
+2. With both pins low, set ``test_mode`` to 0 and return ``ring_clk`` to the
+   chip's source.
+3. Keep both pins low with both clocks running for at least 32 ``core_clk``
+   and 4 ``ring_clk`` rising edges.
+4. Release both pins, then write the registers over the ring and commit, as
+   at power-up (section Resets).
+
+Until the first ``ring_clk`` edge of step 1, ``ring_out_*`` show what the last
+pattern left, so the next node on the ring must not take it as a frame. Two
+rising edges of each clock in step 1 keep a domain from leaving reset for a
+cycle when ``test_mode`` falls (the specification, section Leaving test).
+Map words left by the test are never replayed, because the core reset
+restarts every channel's word count.
+
+Chip requirements
+~~~~~~~~~~~~~~~~~
+
+Nothing at block level checks the following. The chip's design rule check of
+pattern generation must.
+
+- The reset ports come from a tester-controlled override, at 1 except in
+  reset patterns.
+- ``adc_*``, ``ch_strobe`` and ``ring_in_*`` are held constant, or driven from
+  scanned chip flops on the same capture clock.
+- In at-speed capture, inputs are held and outputs are not measured, unless
+  the neighbouring blocks share the controller's pulses.
+- Each at-speed procedure has exactly two pulses.
+- ``test_mode`` is static through the whole test.
+- Clock sources are switched only during reset.
+
+Capture clock insertion
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In capture the clock gates follow their functional enables, as in ``func``.
+``make clock-insertion`` writes ``clock_insertion_capture_slow.txt`` and
+``clock_insertion_capture_fast.txt`` beside the reports of section Clock
+insertion delay and skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0625 GHz
+     - 1.2 GHz
+   * - ``core_clk`` insertion delay in capture, register mean, SS and FF
+     - see run r44
+     - see run r44
 
 Views
 -----
@@ -641,7 +788,13 @@ and the pin order. What the top needs to know about them:
        and the ``jawfish_ind_1g2_shift_*`` pair
      - timing models of ``shift`` at SS and FF: scan ports and both resets
        against their clocks, written like those of ``func``
-     - As for ``func``. Capture is not modelled.
+     - As for ``func``.
+   * - ``build/views/jawfish_ind_capture_slow.lib``,
+       ``jawfish_ind_capture_fast.lib``, and the ``jawfish_ind_1g2_capture_*``
+       pair
+     - timing models of ``capture`` at SS and FF, written from the ``func``
+       model's constraints with ``test_mode`` and both resets at 1
+     - As for ``func``.
    * - ``views/pin_order.txt``
      - edge, index, layer and position of every port
      -
@@ -652,7 +805,8 @@ and the pin order. What the top needs to know about them:
      - extracted parasitics of the routed layout
      - ASAP7 has one set of extraction rules, so both files hold the same
        parasitics.
-   * - ``build/views/jawfish_ind.func.sdc``, ``jawfish_ind.shift.sdc``
+   * - ``build/views/jawfish_ind.func.sdc``, ``jawfish_ind.shift.sdc``,
+       ``jawfish_ind.capture.sdc``
      - written constraints of each mode, with the budgets' reference pins
      - The reference pins are names of this layout.
    * - ``build/views/jawfish_ind.gds``, ``jawfish_ind.def``

@@ -29,7 +29,8 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``core_clk``
-     - 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C
+     - 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, and 833 ps (1.2 GHz) in the
+       faster grade (see Speed grades)
      - datapath, maps, aligners, shadow registers
    * - ``ring_clk``
      - 10 ns (100 MHz), asynchronous to ``core_clk``
@@ -847,13 +848,13 @@ Port budgets of the test ports are our own, since the requirements give none.
 
 - In ``shift`` the scan ports and both reset pins have 2 ns input and output
   budgets at 10 ns, and the functional ports keep their ``func`` budgets.
-- In ``func`` the scan ports carry no data, and get half a period of their
-  chain's clock each way (470 ps for the core chains, 5 ns for the ring chain),
-  so that the chain ends stay timed for setup and hold.
-- ``capture`` keeps the ``func`` budgets on the ``adc_*``, ``blk_*``,
-  ``ch_*`` and ``ring_*`` ports, and the scan ports get half a period of their
-  chain's clock as in ``func``. Both reset pins are held at 1, so they start
-  no timed path.
+- In ``func`` and ``capture`` the scan ports carry no data, and get half a
+  period of their chain's clock each way, so that the chain ends stay timed
+  for setup and hold: 470 ps in the 1.0625 GHz grade and 416 ps in the
+  1.2 GHz grade for the core chains, 5 ns for the ring chain.
+- ``capture`` keeps the ``func`` budgets of its grade on the ``adc_*``,
+  ``blk_*``, ``ch_*`` and ``ring_*`` ports. Both reset pins are held at 1, so
+  they start no timed path.
 - In ``func`` each reset pin has a zero input delay on its own clock and a
   bound of one core period into its synchronizer, with hold not checked.
 - The crossings between the clocks are bounded at one core period of the
@@ -864,6 +865,11 @@ Port budgets of the test ports are our own, since the requirements give none.
   ``shift`` the core reset pin also reaches the ring side's core-reset
   synchronizer through the bypass, and that path is bounded at the 2 ns
   input budget plus one core period (2,941 ps or 2,833 ps).
+- ``scan_en`` and ``test_mode`` are constant in each mode and are not timed.
+  Between a change of ``scan_en``, in either direction, and the next rising
+  edge of either clock there must be at least one shift period (10 ns).
+  ``test_mode`` stays at 1 through the whole test and falls only as Leaving
+  test describes.
 
 Clock gating uses the ICG cell behind one wrapper. Gated groups: the datapath
 stages on the valid pipeline, the kurtosis end-of-window stages (one window in
@@ -883,9 +889,12 @@ cycle with a valid squarer output. Like every gate, it is open while
 Test modes
 ~~~~~~~~~~
 
-``capture`` is scan capture at the functional clocks. It is timed with the
-functional constraints and ``test_mode`` at 1, with both resets held
-inactive.
+Scan capture comes in two kinds of procedure. A stuck-at capture gives one
+pulse at the shift period (10 ns), and an at-speed capture gives a launch and
+a capture pulse at the clock's functional period (launch on capture). Both
+are timed with the functional constraints and ``test_mode`` at 1 (mode
+``capture``), since a pulse at 10 ns only adds setup margin and hold does not
+depend on the period.
 
 .. list-table::
    :header-rows: 1
@@ -893,100 +902,245 @@ inactive.
    * - Item
      - ``func``
      - ``shift``
-     - ``capture``
+     - stuck-at capture
+     - at-speed capture
    * - ``test_mode``, ``scan_en``
      - 0, 0
      - 1, 1
      - 1, 0
+     - 1, 0
    * - ``core_clk``
-     - functional clock at the grade's period (941 ps or 833 ps), from the
-       chip's clock controller
-     - 10 ns shift clock from the tester, through the chip's clock controller
-     - launch and capture pulses at the grade's period from the chip's clock
-       controller, after the last shift edge (launch on capture)
+     - the grade's period from the chip's clock controller
+     - 10 ns from the tester, through the chip's clock controller
+     - one pulse at 10 ns from the clock controller
+     - two pulses at the grade's period (941 ps or 833 ps) from the clock
+       controller
    * - ``ring_clk``
      - 10 ns from the chip, asynchronous to ``core_clk``
-     - 10 ns from the tester, not in phase with ``core_clk``
-     - 10 ns from the tester, in capture procedures of its own
+     - 10 ns from the tester, rising 5 ns after ``core_clk``
+     - one pulse at 10 ns, in procedures of its own
+     - two pulses at 10 ns, in procedures of its own
    * - Clock gates
-     - follow their enables, forced on in their domain's reset
+     - follow their enables, forced on in their domain's reset (map SRAM
+       gates excepted)
      - open
-     - follow their enables, as loaded by the shift
+     - follow their enables as loaded by the shift
+     - as stuck-at capture
    * - Map SRAMs
-     - gate opened by the chip enable, one write and one read in 16 cycles
+     - one write and one read per channel in 16 cycles, at most one access
+       in any cycle
      - gate open, chip and write enables held off, nothing read or written
-     - gate and enables follow the aligner's registers, so a pulse can read
-       or write the map
+     - gate and enables follow each aligner's registers as loaded, so any
+       number of maps can be accessed at a pulse
+     - as stuck-at capture
    * - Resets
      - pins through the two-flop synchronizers
-     - pins through the bypass, timed as scan inputs
-     - pins held at 1 by the tester, through the bypass
+     - pins through the bypass, 2 ns budget
+     - through the bypass: both at 1, or in a reset pattern the pin under
+       test driven by the tester (2 ns budget) and the other at 1
+     - both pins held at 1
    * - Crossings
      - bounded at one core period, hold not checked
-     - as in ``func``, and ``core_rst_n`` to the ring side's core-reset
-       synchronizer at 2 ns plus one core period
-     - as in ``func``, with one clock domain pulsed in each capture
-       procedure
+     - as in ``func``; every first stage samples 5 ns after the other
+       clock's edge
+     - one clock pulsed in each procedure
+     - one clock pulsed in each procedure
+   * - Timed by
+     - ``func``
+     - ``shift``
+     - ``capture``, and ``shift`` for the reset paths
+     - ``capture``, in each grade's own level
 
-The tester holds ``core_rst_n`` and ``ring_rst_n`` at 1 through every
-at-speed capture. In function a reset reaches the registers from the second
-stage of its synchronizer, a register path of one period of its clock. In
-``test_mode`` the bypass takes the pin instead, so an at-speed capture could
-only launch a reset from the pin, between the two pulses. The function never
-uses that path, and it would need a pin-to-register budget well inside one
-core period, which the chip cannot give an asynchronous reset. A reset
-asserted during a capture would also clear every register with a reset term,
-and the capture would test little else. Each reset is therefore pulsed only in
-patterns of its own, which capture at the shift period (10 ns). The ``shift``
-constraints time both pins through the bypass into the registers' D inputs
-with their 2 ns budget, since ``scan_en`` does not block those arcs in timing.
-The second synchronizer stage drives the reset only with ``test_mode`` at 0,
-so no scan pattern sees that path.
+Clocks in test
+^^^^^^^^^^^^^^
+
+In shift both clocks run at 10 ns, with ``ring_clk`` rising 5 ns (half a
+period) after ``core_clk`` and never together with it. Every crossing is
+bounded at one core period, well inside those 5 ns, so each synchronizer's
+first stage samples a settled value at every shift edge. Pattern generation
+simulates the shift waveform with that phase and models the first stages as
+non-scan flops. They then hold known values when the shift ends, and no
+capture needs a mask for them.
+
+Each capture procedure pulses one clock: ``ring_clk`` stays low in every
+procedure that pulses ``core_clk``, and ``core_clk`` stays low in every
+procedure that pulses ``ring_clk``. Every crossing then starts from a register
+that holds its shifted value, which a first stage loads at the first pulse of
+its own clock and passes to the scanned second stage at the second. The shadow
+registers and the core status bits, which take ring-side values without a
+synchronizer, see a stable source in the same way. Transition faults on the
+crossings are therefore never launched and captured in one procedure (see
+Coverage). The ring domain captures at 10 ns, which is its functional period.
+
+Of the chip's clock controller the block needs the following:
+
+- shift clocks at 10 ns with ``ring_clk`` rising 5 ns after ``core_clk``,
+- a single capture pulse at 10 ns with ``scan_en`` low, for stuck-at and reset
+  patterns,
+- exactly two clean pulses at the grade's period for each at-speed
+  procedure, with no runt or extra pulse, since the capture flops and the
+  clock gates take them directly,
+- the other clock held low in every capture procedure,
+- at least 10 ns between a change of ``scan_en`` and the next rising edge of
+  either clock, after the last shift edge and after the last capture pulse
+  alike.
+
+Resets in test
+^^^^^^^^^^^^^^
+
+In ``test_mode`` each reset comes from its pin through the bypass, and the
+second synchronizer stage drives it only with ``test_mode`` at 0, so no scan
+pattern sees that path. The tester holds both pins at 1 through every at-speed
+capture. An at-speed capture could only launch a reset from the pin, between
+the two pulses, which would need a pin-to-register budget well inside one core
+period that the chip cannot give an asynchronous reset. A reset asserted in a
+capture would also clear every register with a reset term, and the capture
+would test little else.
+
+Reset patterns are therefore stuck-at captures at 10 ns. The tester drives the
+pin under test within its 2 ns budget and holds the other at 1. Their paths are
+timed by ``shift``, whose constraints time both pins through the bypass into
+the registers' D inputs and the clock gate enables.
+
+Map SRAMs in test
+^^^^^^^^^^^^^^^^^
 
 The map SRAMs are not scanned and have no reset, so pattern generation takes
 them as black boxes with unknown contents. Their chip and write enables are
-held off only while ``scan_en`` is high, so in ``capture`` the SRAM's clock
-gate and enables follow the aligner's registers, and a pulse can read the map
-or write it with whatever the shift loaded. What the SRAM returns is unknown,
-and the word buffer entries that load ``rd_out`` capture an unknown value. On
-the write side the gated chip and write enables, the enable of the SRAM's
-clock gate and the write data drivers after the word hold registers end only
-at the SRAM, so their faults are not observed. This leaves 954 fault sites per SRAM,
-the SRAM's own pins included, about 3.2% of the block's stuck-at fault sites
-(7,632 of 238,658, two per connected pin, clock tree buffers not counted),
-counted on release 1.4's routed netlist by the map SRAM shadow report in run
-r41. They are left to a functional map test, a write followed by a read into
-the word buffer, as every aligner run of the bench does. A stuck-at-0 on the
-enable of an SRAM's clock gate would stop every access to that map. A capture
-can change any map word, so a core reset must follow the scan test. It
-restarts every channel's word count, and no word written in test is replayed
-(see Pairs without history).
+held off only while ``scan_en`` is high. In capture each aligner's slot state
+comes from the scan load, so any number of maps can be read or written at one
+pulse, and the rule of at most one map access in any cycle (see Map read and
+word buffer) holds in ``func`` only. The integration notes give the power of
+capture. Pattern generation treats ``rd_out`` as unknown and masks what it
+reaches: the word buffer entries that load at the launch pulse, and whatever
+the capture pulse carries from them.
 
-Every crossing between the clocks ends at the first stage of a synchronizer,
-which is not scanned, or at a core register that takes the ring-side settings
-without one (the shadow registers and the core status bits). The two clocks have no defined phase in test and hold
-is not checked across them, so a capture procedure that pulsed both could
-catch a crossing in transit, with a value that pattern generation cannot
-predict. Masking would have to cover those core registers as well as the
-first stages, and would give up the crossings' coverage. The block therefore expects
-one clock domain per capture procedure: ``ring_clk`` stays low in every
-procedure that pulses ``core_clk``, and ``core_clk`` stays low in every
-procedure that pulses ``ring_clk``. Every crossing then starts from a
-register that holds its shifted value. A first stage loads it at the first
-pulse of its own clock and passes it to the scanned second stage at the
-second. Pattern generation must model the first stages as non-scan flops for
-this, and no capture then needs a mask. The ring domain captures at 10 ns, which is its
-functional period.
+The requirements allow full scan and clock gating only, so the maps have no
+memory BIST and no bypass. The maps and their write-side logic are tested by a
+functional map test at the chip, through the ring. It programs one channel at a
+time, drives a known impulse pattern on ``adc_data`` and compares
+``ch_erasure`` with the model at the grade's period. Its vectors are built
+from those of the bench's ``aligner`` run. A stuck-at-0 on the enable of a
+map's clock gate stops every access to that map, and the map test must fail on
+it.
 
-Of the chip's clock controller the block needs only the following:
+A capture can change any map word. The words left by the test are harmless
+after the exit sequence below, since the core reset restarts every channel's
+word count and no word written before it is replayed (see Pairs without
+history).
 
-- Clean pulses at the grade's period, with no runt or extra pulse, since the
-  capture flops and the clock gates take them directly.
-- ``scan_en`` settled low at every scan flop and clock gate before the launch
-  pulse. No mode times a change of ``scan_en``, which is a constant in each,
-  so at least one shift period (10 ns) must pass between the last shift edge
-  and the launch pulse.
-- ``core_clk`` held low in the capture procedures that pulse ``ring_clk``.
+Leaving test
+^^^^^^^^^^^^
+
+The last scan load leaves every register with a random value, the ring-side
+commit request and the ring node's beats included. The chip returns the block
+to function as follows:
+
+1. With ``scan_en`` at 0 and ``test_mode`` still at 1, assert ``core_rst_n``
+   and ``ring_rst_n``. Through the bypass the reset acts at once, and each
+   domain's registers clear at its next clock edge.
+2. With both pins low, set ``test_mode`` to 0 and return ``ring_clk`` to the
+   chip's source.
+3. Keep both pins low, with both clocks running, for at least each reset's
+   minimum length (32 ``core_clk`` and 4 ``ring_clk`` rising edges, see
+   Resets), counted once ``test_mode`` is 0 and ``ring_clk`` comes from the
+   chip's source.
+4. Release both pins, in either order. Software then writes the registers and
+   commits.
+
+When ``test_mode`` falls, each reset moves from the pin to the second
+synchronizer stage. If that stage has not sampled the low pin by then, it
+still holds a scanned value, and the domain can leave reset for up to two
+cycles. The minimum length of step 3 then clears it again, but a scanned beat
+can leave on ``ring_out_*`` in that window. The test controller should give
+each clock at least two rising edges in step 1 to avoid it.
+
+A core reset alone is not an exit. The ring side keeps its scanned commit
+request, register file and ring node state, so the core would load random
+settings into the shadows after the reset, and the ring node could send a
+scanned beat on to the next node.
+
+Coverage
+^^^^^^^^
+
+The requirements give no coverage target, and no pattern generation has been
+run. The classes below are not detected by the block's scan patterns, or, for
+the first stages, only by patterns that pulse their clock twice. They are
+counted on release 1.4's routed netlist by the map SRAM shadow report
+(``make report-sram-shadow``), two sites per connected pin, clock tree
+buffers not counted, out of 238,658. Each site is counted in the first row
+that holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Faults
+     - Sites
+     - Reason
+   * - map SRAM shadow
+     - stuck-at
+     - 7,632 (954 per map, run r41)
+     - Per map, the 139 SRAM pins (278 sites), the D inputs of the 256
+       word buffer flops that load ``rd_out`` (512), and 39 write-side cells
+       that end only at the SRAM (164): its clock gate, the two gates that
+       hold chip and write enable off with ``scan_en``, and 36 write data
+       inverters after the word hold registers.
+   * - synchronizer first stages
+     - stuck-at
+     - 138 (23 flops)
+     - Not scanned. The value comes from the shift waveform and is observed
+       only through the second stage, after two pulses of its clock.
+   * - functional leg of the reset bypass
+     - stuck-at
+     - 16
+     - ``test_mode`` at 1 blocks the second stage's reset output: both
+       bypass cells, their ``test_mode`` inverters and the inverter after the
+       core's second stage.
+   * - spare flops
+     - stuck-at
+     - 98
+     - ``D`` tied low, while unused.
+   * - spare logic and tie cells
+     - stuck-at
+     - 3,920 (1,372 cells)
+     - Inputs tied low and outputs open, while unused.
+   * - other tie cells
+     - stuck-at
+     - 98 (45 cells)
+     - Constant by design: the ID revision bits and the read logic that they
+       fix, and six kurtosis stage bits that synthesis ties low.
+   * - crossings
+     - transition
+     - 2,012 (671 cells)
+     - Never launched and captured in one procedure: the D inputs of the
+       shadow registers and of the first stages, and the logic that only
+       these paths use.
+   * - reset paths
+     - transition
+     - 2,448 (1,100 cells)
+     - From each reset pin through the bypass. Tested at 10 ns only.
+   * - port paths
+     - transition
+     - 2,144 (596 cells)
+     - Inputs held and outputs not measured in at-speed capture (see the
+       integration notes).
+
+The stuck-at classes come to 11,902 sites (5.0%), 4,018 of them in unused
+spare cells. The transition classes add 6,604 sites (2.8%).
+
+Departures from the plan
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The plan and the requirements list two modes. Capture is a third, so that
+  the chip's at-speed test times every path as the function does, and every
+  timing target holds in three modes at both corners in each grade.
+- The map SRAM clocks are gated (release 1.1, see RTL freeze), and their
+  gates are not forced on in reset, since the SRAM has no reset.
+- The chains are stitched a second time, along the leaves of the clock tree.
+  The fanout check, which counts the next flop's scan input as a clone's
+  16th load, and the chain check therefore run on the final routed database,
+  after the last stitch.
 
 Speed grades
 ------------
@@ -1016,6 +1170,11 @@ in both grades. Only the time that those counts stand for differs.
 modes, uncertainties, outline and floorplan are the same. The periods are the
 nominal ones rounded to the picosecond, and the times below are taken from
 the nominal clocks.
+
+Each grade is a layout of its own, with its own build, netlist, timing views,
+scan chains and test patterns. Parts are not sorted between the grades. Each
+grade's at-speed capture runs at its own period and is signed off in its own
+level.
 
 Figures in time
 ~~~~~~~~~~~~~~~
@@ -1146,8 +1305,8 @@ vectors of the 1.2 GHz grade).
 The timing bounds that this document gives as one core period scale with the
 grade: each reset pin's bound into its synchronizer and the bound on the
 crossings between the clocks are 941 ps or 833 ps, and the scan ports of the
-core chains get half of it in ``func`` (470 ps or 416 ps). The ring chain
-keeps 5 ns.
+core chains get half of it in ``func`` and ``capture`` (470 ps or 416 ps). The
+ring chain keeps 5 ns.
 
 Port budgets
 ~~~~~~~~~~~~
