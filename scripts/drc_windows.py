@@ -145,6 +145,18 @@ def read_run(folder, design):
     if design.sha256 not in inputs.values():
         fail(f"{folder} read another GDS than {design.path}")
 
+    # The windows of a run are placed once for each GDS and kept beside the run, since placing them reads the
+    # whole layout for every window.
+    cache_path = os.path.join(folder, "drc_windows.json")
+    names = [os.path.basename(path)[:-4] for path in paths]
+    try:
+        with open(cache_path) as stream:
+            cache = json.load(stream)
+        if cache["gds_sha256"] == design.sha256 and [window["name"] for window in cache["windows"]] == names:
+            return [cached_window(window, design) for window in cache["windows"]]
+    except (OSError, ValueError, KeyError, TypeError):
+        pass
+
     windows = []
     for path in paths:
         name = os.path.basename(path)[:-4]
@@ -176,7 +188,17 @@ def read_run(folder, design):
                  f"missing, and {len(outside)} of its own lie outside the tile's margin")
         box = design.tile(column, row)
         windows.append({"name": name, "tile": (column, row), "box": box, "die_um2": design.die_part([box])})
+    with open(cache_path, "w") as stream:
+        json.dump({"gds_sha256": design.sha256, "windows": [
+            {key: value for key, value in window.items() if key != "box"} for window in windows]}, stream)
     return windows
+
+
+def cached_window(window, design):
+    if window["tile"] is None:
+        return window
+    tile = tuple(window["tile"])
+    return {"name": window["name"], "tile": tile, "box": design.tile(*tile), "die_um2": window["die_um2"]}
 
 
 def off_die(name, design):
@@ -250,9 +272,22 @@ def main():
                          f"{len(placed(second)):>3}, {'same windows' if same else 'different windows'}")
         lines.append("")
     union = [window for label in labels for window in runs[label]]
-    lines.append(f"union of {len(labels)} runs: {len(set().union(*map(placed, labels)))} windows on the die, "
+    judged = set().union(*map(placed, labels))
+    on_die = [tile for tile in itertools.product(range(design.columns), range(design.rows))
+              if design.die_part([design.tile(*tile)]) > 0]
+    never = sorted(tile for tile in on_die if tile not in judged)
+    lines.append(f"union of {len(labels)} runs: {len(judged)} windows on the die, "
                  f"share of the die {share(design, union):.2f}%, {share(design, union, MARGIN_UM):.2f}% with the "
                  f"margins")
+    lines.append(f"windows on the die never drawn: {len(never)} of {len(on_die)}")
+
+    # Each row of the grid, bottom up, with the never-drawn windows on the die marked.
+    if never:
+        lines.append(f"  {'row':>4} {'y0_um':>8}  columns never drawn")
+        for row in range(design.rows):
+            columns = [column for column, tile_row in never if tile_row == row]
+            if columns:
+                lines.append(f"  {row:>4} {design.tile(0, row).bottom:>8.3f}  {' '.join(str(column) for column in columns)}")
 
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")

@@ -33,6 +33,17 @@ report-drc-windows:
 	  --out $(DRC_WINDOW_REPORT)
 	@cat $(DRC_WINDOW_REPORT)
 
+# DRC DRAWS
+# Further seeds of sign-off's DRC draw on the level's layout, two at a time, after its whole sign-off run, until every
+# window on the die has been judged or five draws in a row add none. The union after each draw is in
+# $(BUILD)/signoff/drc_draws/union.txt.
+.PHONY: drc-draws
+DRC_DRAWS_FIRST_SEED ?= 1
+
+drc-draws:
+	scripts/drc_draws.sh --level $(LEVEL) --build $(BUILD) --first-seed $(DRC_DRAWS_FIRST_SEED) --stall 5 --jobs 3 \
+	  --parallel 2
+
 # HOLD CORRELATION
 # Hold slack of every end at FF in both modes, on the global routes of the database that detailed routing starts
 # from and on the extracted routed database before the ECO, and the drop between them by end class. The margins
@@ -55,7 +66,7 @@ report-hold-correlation:
 # MAP SRAM SHADOW
 # Stuck-at fault sites that capture cannot reach, because every path between them and a flop or port runs through
 # a map SRAM, which pattern generation takes as a black box. SRAM_SHADOW_DAMAGE=sram_as_flop reads the SRAMs as
-# flops and must bring the figure to zero; drop_sram and unparsed must fail.
+# flops and must bring the figure to zero; drop_sram, unparsed and unclocked must fail.
 .PHONY: report-sram-shadow
 SRAM_SHADOW_NETLIST ?= $(VIEWS_DIR)/$(DESIGN_NAME).v
 SRAM_SHADOW_SRAMS ?= 8
