@@ -26,7 +26,7 @@ figure = "hold_slack_ns"
 min = 0.010
 
 # HAND-OFF VIEWS
-# The abstract, the timing views of both modes at both corners and the pin order are committed; make views
+# The abstract, the timing views of every mode at both corners and the pin order are committed; make views
 # rebuilds them.
 [[rebuilt]]
 committed = "views/jawfish_ind.lef"
@@ -47,6 +47,14 @@ built = "build/views/jawfish_ind_shift_slow.lib"
 [[rebuilt]]
 committed = "views/jawfish_ind_shift_fast.lib"
 built = "build/views/jawfish_ind_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_capture_slow.lib"
+built = "build/views/jawfish_ind_capture_slow.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_capture_fast.lib"
+built = "build/views/jawfish_ind_capture_fast.lib"
 
 [[rebuilt]]
 committed = "views/pin_order.txt"

@@ -26,7 +26,7 @@ figure = "hold_slack_ns"
 min = 0.010
 
 # HAND-OFF VIEWS
-# The grade shares the abstract and the pin order of the 1.0625 GHz grade, and its own timing views of both modes
+# The grade shares the abstract and the pin order of the 1.0625 GHz grade, and its own timing views of every mode
 # at both corners are committed; make views LEVEL=jawfish_ind_1g2 rebuilds them.
 [[rebuilt]]
 committed = "views/jawfish_ind.lef"
@@ -47,6 +47,14 @@ built = "build/1g2/views/jawfish_ind_1g2_shift_slow.lib"
 [[rebuilt]]
 committed = "views/jawfish_ind_1g2_shift_fast.lib"
 built = "build/1g2/views/jawfish_ind_1g2_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_1g2_capture_slow.lib"
+built = "build/1g2/views/jawfish_ind_1g2_capture_slow.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_1g2_capture_fast.lib"
+built = "build/1g2/views/jawfish_ind_1g2_capture_fast.lib"
 
 [[rebuilt]]
 committed = "views/pin_order.txt"
