@@ -8,17 +8,20 @@ resets, lands bumps on the M9 mesh and uses the notch for its own memories.
 These notes take the block in R0, with the notch at its north-east corner.
 Cycle-level behaviour is in the specification and the interface notes.
 
-These notes go with release 1.4 (revision 0x10), which comes in two speed
+These notes go with release 1.5 (revision 0x10), which comes in two speed
 grades from one RTL: ``jawfish_ind`` at 1.0625 GHz (941 ps) and
 ``jawfish_ind_1g2`` at 1.2 GHz (833 ps). The function at the ports is the same
 cycle for cycle, and ``ID`` reads 0x4A46_1008 in both, so the chip's top
 knows the grade from the block it instantiates (the specification, section
-Speed grades). Unless a figure names another source, it comes from the routed
-layouts of that release, rebuilt from a clean checkout by ``make signoff`` in
-run r39 and signed off again with ``--release``. Both grades have the outline,
-pins, pin order, supply grid and abstract of releases 1.0 to 1.3. The timing
-views, clock trees, scan chains and layouts are new in both (section Changes
-from release 1.3). Where the grades differ, the tables give both.
+Speed grades). Release 1.5 keeps release 1.4's RTL. It adds scan capture
+(``capture``) as a third timed mode with its own timing models, and both
+grades are laid out again with a new hold repair (run r40). Unless a figure
+names another source, it comes from the routed layouts of release 1.5,
+rebuilt from a clean checkout in run r44. Both grades have the outline, pins,
+pin order, supply grid and abstract of releases 1.0 to 1.4, and they keep
+release 1.4's clock tree buffers and scan chain order. The timing views and
+the routed layouts are new in both (section Changes from release 1.4). Where
+the grades differ, the tables give both.
 
 Outline and notch
 -----------------
@@ -117,9 +120,23 @@ Port budgets
 Every budget counts from the mean clock arrival at the block's registers, not
 from the clock port (the interface notes, section Ports, and the sign-off
 configuration's port entries). The written SDC states this with
-``-reference_pin`` on the register nearest that mean. On this layout that is
-``u_kurtosis.stage3_q_square[1][12]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_ring.channel_config[4][13]$_DFFE_PP_/CLK`` for ``ring_clk``.
+``-reference_pin`` on the register nearest that mean, which differs between
+the grades and between layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 1.0625 GHz
+     - 1.2 GHz
+   * - ``core_clk``
+     - ``u_envelope.partial_power[0][1]$_DFF_P_/CLK``
+     - ``u_kurtosis.stage8_s2_square[10]$_DFF_P_/CLK``
+   * - ``ring_clk``
+     - ``spare_c00_dff_0/CLK`` (a spare flop)
+     - ``u_ring.channel_config[4][15]$_DFFE_PP_/CLK``
+
+The written SDC of every mode uses the same pins.
 
 An input budget is the latest arrival at the pin after that reference edge,
 and the block owns the rest of the period. An output budget is the part of the
@@ -189,15 +206,16 @@ The budgets were timed with every input driven by ``BUFx4_ASAP7_75t_L``, clock
 ports included, and with 5 fF on every output and 10 fF on ``ch_erasure*``
 (the sign-off configuration). Each budget of the 1.2 GHz grade is the same
 share of its period as the 1.0625 GHz grade's. In ``shift`` both clocks run
-at 10 ns in both grades, with the same budgets. The scan budgets in ``func``
-keep the chain ends timed and carry no data.
+at 10 ns in both grades, with the same budgets. ``capture`` keeps every
+``func`` budget of its grade (section Test modes). The scan budgets in
+``func`` keep the chain ends timed and carry no data.
 
 Seen from the clock port, the reference edge is later by the mean insertion
 delay of the next section. The top's clock tree should therefore take each
 clock port as a sink with that insertion delay, so that our registers and the
 top's registers see the same edge. An input then has to arrive at the pin
-within 425 ps of the registers' edge, which is 675.7 ps after the edge at the
-``core_clk`` port at SS in the 1.0625 GHz grade (376 ps and 647.6 ps in the
+within 425 ps of the registers' edge, which is 675.5 ps after the edge at the
+``core_clk`` port at SS in the 1.0625 GHz grade (376 ps and 648.5 ps in the
 1.2 GHz grade).
 
 Clock insertion delay and skew
@@ -209,9 +227,10 @@ clocks and the extracted parasitics, and writes
 ``build/views/clock_insertion_slow.txt`` and ``clock_insertion_fast.txt``. A
 sink's arrival is taken midway between its early and late arrival (5% OCV),
 for the rising edge, from the clock port. The port is driven as by
-``BUFx4_ASAP7_75t_L`` (42.6 ps of slew at the ``core_clk`` port at SS and 21.8
-ps at FF), and the arrival at the port itself is 0. The figures below are from
-those two reports of each grade's release build (run r39).
+``BUFx4_ASAP7_75t_L``, and the arrival at the port itself is 0. The slew at
+the ``core_clk`` port is 44.4 ps at SS and 22.6 ps at FF in the 1.0625 GHz
+grade, and 54.3 ps and 27.2 ps in the 1.2 GHz grade. The figures below are
+from those two reports of each grade's release build (run r44).
 
 .. list-table::
    :header-rows: 1
@@ -226,56 +245,58 @@ those two reports of each grade's release build (run r39).
      - SS
      - registers
      - 7,630 / 7,631
-     - 242.6 / 250.7 / 262.4, 19.8
-     - 255.8 / 271.6 / 281.5, 25.7
+     - 242.3 / 250.5 / 262.2, 19.9
+     - 257.1 / 272.5 / 282.7, 25.6
    * - ``core_clk``
      - SS
      - SRAM clock pins (estimate)
      - 8
-     - 155.6 / 158.5 / 161.7, 6.1
-     - 167.3 / 175.0 / 180.9, 13.6
+     - 155.4 / 158.5 / 161.8, 6.3
+     - 168.4 / 175.6 / 181.2, 12.8
    * - ``core_clk``
      - FF
      - registers
      - 7,630 / 7,631
-     - 137.6 / 145.0 / 155.4, 17.8
-     - 147.8 / 159.4 / 172.4, 24.6
+     - 137.6 / 145.0 / 155.6, 18.1
+     - 148.7 / 160.0 / 173.3, 24.6
    * - ``core_clk``
      - FF
      - SRAM clock pins (estimate)
      - 8
-     - 85.3 / 89.1 / 93.6, 8.2
-     - 95.2 / 100.1 / 104.1, 8.9
+     - 85.2 / 89.1 / 93.7, 8.5
+     - 95.9 / 100.4 / 105.0, 9.1
    * - ``ring_clk``
      - SS
      - registers
      - 541
-     - 146.9 / 151.4 / 153.0, 6.1
-     - 160.3 / 166.0 / 167.8, 7.5
+     - 146.9 / 150.9 / 153.0, 6.1
+     - 160.6 / 165.9 / 167.7, 7.1
    * - ``ring_clk``
      - FF
      - registers
      - 541
-     - 79.3 / 84.0 / 90.0, 10.7
-     - 91.0 / 93.0 / 95.2, 4.2
+     - 79.5 / 83.7 / 90.1, 10.6
+     - 91.0 / 92.9 / 94.5, 3.5
 
 The mean at the registers is the figure that the port budgets count from. With
-the derates applied the register arrivals of ``core_clk`` span 222.1 ps early
-to 286.0 ps late at SS and 127.0 to 168.1 ps at FF in the 1.0625 GHz grade,
-and 233.3 to 305.1 ps at SS and 136.0 to 185.8 ps at FF in the 1.2 GHz grade. The register counts include the 98 spare
-flops. Release 1.3 had a ``core_clk`` mean of 249.8 ps at SS and 144.4 ps at
-FF, so a top balanced to it moves its ``core_clk`` sink by 0.9 ps more at SS
-and 0.6 ps more at FF for the 1.0625 GHz grade, and by 21.8 ps more at SS and 15.0 ps more at FF for the
-1.2 GHz grade. The grades' trees differ because each is built on its own
-netlist and repaired at its own period.
+the derates applied the register arrivals of ``core_clk`` span 221.9 ps early
+to 286.0 ps late at SS and 127.0 to 168.3 ps at FF in the 1.0625 GHz grade,
+and 234.5 to 306.5 ps at SS and 136.8 to 186.8 ps at FF in the 1.2 GHz grade.
+The register counts include the 98 spare flops. Release 1.4 had a
+``core_clk`` mean of 250.7 ps at SS and 145.0 ps at FF in the 1.0625 GHz
+grade, and 271.6 ps and 159.4 ps in the 1.2 GHz grade (run r39). A top
+balanced to release 1.4 therefore moves its ``core_clk`` sink 0.2 ps earlier
+at SS and not at all at FF for the 1.0625 GHz grade, and 0.9 ps later at SS
+and 0.6 ps later at FF for the 1.2 GHz grade. The grades' trees differ
+because each is built on its own netlist and repaired at its own period.
 
 The SRAM clock pins are hung ahead of the registers on purpose, to pay for the
 SRAM's hold time. Each SRAM is clocked through its clock gate in the map
 memory wrapper and a clock buffer beside its pin, and the gate hangs on the
 tree net, with the buffer size, that puts the pin at least 80 ps ahead in
 both grades (run r33 derives the aim at 833 ps). They lead the register mean
-by 89.0 to 95.1 ps at SS in the 1.0625 GHz grade and by 90.6 to 104.3 ps in the
-1.2 GHz grade. Their load comes from the SRAM's typical-only model, so the
+by 88.8 to 95.1 ps at SS in the 1.0625 GHz grade and by 91.4 to 104.2 ps in
+the 1.2 GHz grade. Their load comes from the SRAM's typical-only model, so the
 SRAM rows are estimates. ``ring_clk`` reaches no SRAM. Clock gates are not
 counted as sinks, and the registers behind them are.
 
@@ -381,14 +402,19 @@ reproduces from the routed DEF).
      - 2.5 mW
      - 2.83 mW, 2.5 mW scaled with the clock
 
-The figures are from sign-off's ``ir`` and ``power`` checks in run r39.
+The figures of this table are from sign-off's ``ir`` and ``power`` checks on
+release 1.4's layouts (run r39). On release 1.5's layouts sign-off gives
+37.27 mW and 42.06 mW in the same workload, 20.0 mW and 22.6 mW of it the
+fixed allowance for the eight SRAMs, and 0.97% and 1.07% of static drop on
+``VSS`` (run r43). The other figures of release 1.5 are in the sign-off
+record of run r44.
 
 The limit is 3% a rail, and the drop of the chip's own grid and package from
 the bumps comes on top of ours. The SRAM model is typical-only and its power
 is assumed, so every figure in this table is an estimate in its SRAM part.
 The sustained workload takes four samples a cycle, so its power scales with
-the clock: 8.78 pJ a sample at 4.25 GS/s and 8.77 pJ at 4.8 GS/s, against the
-9.41 pJ of the goals (40 mW at 4.25 GS/s).
+the clock: 8.77 pJ a sample at 4.25 GS/s and 8.76 pJ at 4.8 GS/s in release
+1.5, against the 9.41 pJ of the goals (40 mW at 4.25 GS/s).
 
 Resets
 ------
@@ -456,11 +482,11 @@ Spare cells and revision
 ------------------------
 
 Each grade's layout carries clusters of spare cells for metal-only fixes, and
-the ID register's revision field (``ID[15:8]``, 0x10 in release 1.4) is set
-by revision cells that a metal change can move. The specification (sections
-Spare cells and Register map) gives the mix and the rules, which both grades
-follow. The figures here are from ``spare_cells.txt`` of each release build
-(``make check-spares``, run r39).
+the ID register's revision field (``ID[15:8]``, 0x10 in releases 1.4 and
+1.5) is set by revision cells that a metal change can move. The specification
+(sections Spare cells and Register map) gives the mix and the rules, which
+both grades follow. The figures here are from ``spare_cells.txt`` of each
+release build (``make check-spares``, run r44).
 
 .. list-table::
    :header-rows: 1
@@ -478,8 +504,8 @@ follow. The figures here are from ``spare_cells.txt`` of each release build
        ``XNOR2x1``, 49 ``AO22x1``, 98 ``SDFHx1``), each with a tie cell of its
        own
    * - spare area
-     - 100.0 um2, 1.92% of the standard-cell area at 1.0625 GHz and
-       1.90% at 1.2 GHz
+     - 100.0 um2, 1.93% of the standard-cell area at 1.0625 GHz and
+       1.91% at 1.2 GHz
    * - farthest standard cell from a free spare (Manhattan)
      - 25.8, 24.8, 24.3 and 25.6 um from an inverter, a NAND2, a NOR2 and a
        ``BUFx2`` at 1.0625 GHz, and 24.5, 24.2, 24.9 and 25.8 um at 1.2 GHz
@@ -507,57 +533,145 @@ checks and the ECO's own sign-off configuration. A spare flop keeps its scan
 connections when a fix takes it, so the chains keep their order and length,
 but it adds a functional load to the chain's next scan input.
 
-Changes from release 1.3
+Changes from release 1.4
 ------------------------
 
-Release 1.4 keeps release 1.3's RTL and function: its only RTL change is in
-the assertions, and the synthesized netlist of the 1.0625 GHz grade is the
-same file. Both grades are laid out again with the back end's setup margin
-after the tree (run r34), so the top takes a new GDS, netlist, parasitics,
-timing views and scan chain files for either grade, while the outline, pins,
-pin order, supply grid and abstract stay those of release 1.2 (sign-off
-compares the rebuilt ``views/jawfish_ind.lef`` and ``views/pin_order.txt``
-of each grade with the committed files).
+Release 1.5 keeps release 1.4's RTL and function. It times scan capture
+(``capture``) in both grades at their functional clocks, with its own
+constraints, timing models and written SDC, and repairs hold in a new way:
+on the global routes alone, one mode to a session, with the port paths
+mended last against the fast corner alone as sign-off times them (run r40).
+Release 1.4 repaired hold after the tree and again on the global routes, in
+sessions with both corners loaded, where the budgets' reference register lay
+about 7 ps ahead of the FF mean. Every input port path then looked short of
+hold and was mended too far, so that the worst setup path of release 1.4 at
+833 ps was an input port path, ``ch_strobe[2]`` at +54.4 ps. In release 1.5
+the worst setup paths of both grades are register paths (run r41). The top
+takes a new GDS, netlist, parasitics and timing views for either grade, while
+the outline, pins, pin order, supply grid and abstract stay those of release
+1.2 (sign-off compares the rebuilt ``views/jawfish_ind.lef`` and
+``views/pin_order.txt`` of each grade with the committed files).
+
+Release 1.5 changed the hold repair after the tree, not the placement or the
+clock tree. We compared the routed netlists and DEFs of the two releases:
+every clock buffer has the same cell and place, every register the same clock
+net, and every scan flop the same predecessor on its chain, buffers aside.
+The clock tree and the scan chains of each grade are therefore release 1.4's,
+and the insertion delays move by tenths of a picosecond with the routing.
+Release 1.4 figures are from run r39 and release 1.5 figures from run r44,
+unless a cell names another source.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.3
      - Release 1.4, 1.0625 GHz
      - Release 1.4, 1.2 GHz
+     - Release 1.5, 1.0625 GHz
+     - Release 1.5, 1.2 GHz
    * - ``core_clk`` period
      - 941 ps
+     - 833 ps
      - 941 ps
      - 833 ps
    * - ``ID`` after reset
      - 0x4A46_1008
      - 0x4A46_1008
      - 0x4A46_1008
+     - 0x4A46_1008
+   * - modes timed, with timing models and written SDC
+     - ``func``, ``shift``
+     - ``func``, ``shift``
+     - ``func``, ``shift``, ``capture``
+     - ``func``, ``shift``, ``capture``
+   * - setup at SS, ``func`` and ``capture`` (sign-off)
+     - +83.6 ps, capture not timed
+     - +54.4 ps, capture not timed
+     - +83.8 ps in both
+     - +65.8 ps in both
+   * - hold at FF, worst of every mode (sign-off)
+     - +11.8 ps
+     - +11.4 ps
+     - +11.1 ps
+     - +10.5 ps
+   * - setup at SS, ``shift`` (sign-off)
+     - +388.9 ps
+     - +530.2 ps
+     - +405.8 ps
+     - +431.6 ps
+   * - hold at FF from ``ch_strobe[2]`` into channel 2's ``strobe_port``
+       (sign-off)
+     - +22.8 ps
+     - +52.0 ps
+     - +24.4 ps
+     - +33.6 ps
+   * - hold-repair buffers, all and after routing
+     - 1,092 and 10
+     - 1,411 and 15
+     - 810 and 13 (1.6%)
+     - 937 and 33 (3.5%)
    * - ``core_clk`` insertion, register mean, SS and FF
-     - 249.8 ps and 144.4 ps
      - 250.7 ps and 145.0 ps
      - 271.6 ps and 159.4 ps
+     - 250.5 ps and 145.0 ps
+     - 272.5 ps and 160.0 ps
+   * - ``core_clk`` skew at the registers, SS
+     - 19.8 ps
+     - 25.7 ps
+     - 19.9 ps
+     - 25.6 ps
    * - ``ring_clk`` insertion, register mean, SS and FF
-     - 150.7 ps and 83.7 ps
      - 151.4 ps and 84.0 ps
      - 166.0 ps and 93.0 ps
-   * - port budgets in ``func``
-     - 425, 375, 515 ps
+     - 150.9 ps and 83.7 ps
+     - 165.9 ps and 92.9 ps
+   * - SRAM clock pins ahead of the register mean, SS
+     - 89.0 to 95.1 ps
+     - 90.6 to 104.3 ps
+     - 88.8 to 95.1 ps
+     - 91.4 to 104.2 ps
+   * - port budgets in ``func`` (and ``capture``)
      - 425, 375, 515 ps
      - 376, 332, 456 ps
+     - 425, 375, 515 ps
+     - 376, 332, 456 ps
+   * - power, TT workload (estimate)
+     - 37.30 mW
+     - 42.11 mW
+     - 37.27 mW (run r43)
+     - 42.06 mW (run r43)
+   * - cell area
+     - 5,201.4 um2
+     - 5,269.1 um2
+     - 5,186 um2 (back-end summary)
+     - 5,243 um2 (back-end summary)
+   * - spare clusters, share of the standard-cell area
+     - 38, 1.92%
+     - 32, 1.90%
+     - 38, 1.93%
+     - 32, 1.91%
+   * - farthest cell from a free inverter, NAND2, NOR2, ``BUFx2``
+     - 25.8, 24.8, 24.3, 25.6 um
+     - 24.5, 24.2, 24.9, 25.8 um
+     - 25.8, 24.8, 24.3, 25.6 um
+     - 24.5, 24.2, 24.9, 25.8 um
    * - scan chains
      - 20 chains, 8,148 flops
-     - 20 chains, 8,148 flops, restitched
-     - 20 chains, 8,149 flops, stitched on the grade's own layout
+     - 20 chains, 8,149 flops
+     - as release 1.4, same flop order
+     - as release 1.4, same flop order
    * - ``PHASE_INC`` for 204.8 MS/s
      - 21250
+     - 24000
      - 21250
      - 24000 (the specification, section Speed grades)
-   * - RTL assertions before the first reset
-     - fire from a random start state
-     - wait for the first reset edge
-     - wait for the first reset edge
+
+The ``ch_strobe[2]`` row is sign-off's own line for that endpoint, whose
+reference register differs from the flow's. The hold repair after routing
+grew in the 1.2 GHz grade, but stays within its limit of a tenth of all hold
+buffers. A top balanced to release 1.4's ``core_clk`` insertion needs no
+change beyond the tenths of a picosecond of section Clock insertion delay and
+skew.
 
 Software that runs on both grades must take the core clock, and with it
 ``PHASE_INC``, from the chip's own identification, since ``ID`` is the same.
@@ -592,12 +706,16 @@ respect to ``scan_in``, and a chain of even length does not.
      - true
 
 The lengths are from the scan chain report of the 1.0625 GHz grade's
-release 1.4 layout (``build/backend/reports/asap7/jawfish_ind/base/scan_chains.rpt``,
-with the flop order in ``scan_chains.txt`` beside it, both copied into the
-hand-off set). The 1.2 GHz grade's netlist, synthesized at 833 ps, has one flop more: its 8,149 flops stand in chains of 402 flops (0 to 3, 5 to 8, 10, 11, true at ``scan_out``), 401 flops (4, 9, 12 to 18, inverted) and 520 (19). ``make check-scan`` shifted all 20 chains of each
-grade in its routed netlist at 10 ns in run r39. A new layout gives new
-chains, so test patterns must be made from each grade's own report, and every
-chain differs from release 1.3's.
+release 1.5 layout
+(``build/backend/reports/asap7/jawfish_ind/base/scan_chains.rpt``, with the
+flop order in ``scan_chains.txt`` beside it, both copied into the hand-off
+set). The 1.2 GHz grade's netlist, synthesized at 833 ps, has one flop more.
+Its 8,149 flops stand in chains of 402 flops (0 to 3, 5 to 8, 10 and 11, true
+at ``scan_out``), 401 flops (4, 9 and 12 to 18, inverted) and 520 (19).
+``make check-scan`` shifted all 20 chains of each grade in its routed netlist
+at 10 ns (8,148 and 8,149 flops compared, run r44). Test patterns must be
+made from each grade's own chain report. The chains of release 1.5 keep
+release 1.4's lengths and flop order (section Changes from release 1.4).
 
 Clock gates take ``scan_en`` as their test enable, the map SRAM clock gates
 included, and the SRAM chip and write enables are held off while ``scan_en``
@@ -694,12 +812,47 @@ functional map test through the ring instead (the specification, section Map
 SRAMs in test). Its vectors come from the bench's ``aligner`` run, one channel
 at a time at the grade's period.
 
-With random scan loads, which set every map enable in half the pulses,
-capture draws about 0.8 to 1.2 times the functional total, and the standard
-cells 1.4 to 2.4 times their power in sign-off's IR workload (run r43, both
-grades, TT). Scaling the static drop of section Power by those factors gives
-1.4% to 2.6% against the 3% limit. That is an estimate, not an IR analysis of
-capture, and dynamic drop is not checked in any mode.
+Test power
+~~~~~~~~~~
+
+``make report-test-power`` prices shift and at-speed capture at TT on the
+routed database with its parasitics, and the functional mode by the same
+method so that the method can be set against sign-off (run r43). The timer
+propagates activities set on the registers, inputs and clock gates. Shift
+runs at 10 ns from random scan loads with every clock gate open. Capture is
+one launch-on-capture cycle at the grade's period from a random load, in
+which each map SRAM is enabled in half the pulses. The SRAMs carry their
+Liberty power here, without the fixed allowance of sign-off's workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload, TT
+     - 1.0625 GHz: total, standard cells
+     - 1.2 GHz: total, standard cells
+   * - ``func``, same method
+     - 25.88 mW, 13.36 mW
+     - 29.42 mW, 15.41 mW
+   * - shift at 10 ns
+     - 8.17 mW, 4.99 mW
+     - 8.40 mW, 5.22 mW
+   * - at-speed capture
+     - 43.75 mW, 31.18 mW
+     - 50.92 mW, 36.84 mW
+   * - sign-off's functional workload
+     - 37.27 mW, 13.46 mW
+     - 42.06 mW, 15.28 mW
+
+Propagation takes a gate's inputs as independent, so it counts transitions
+that cancel in deep arithmetic, and the capture figures are the high side.
+Priced from gate-level simulation dumps on release 1.4's layouts, capture
+drew 30.4 mW and 34.1 mW (run r43). Between the dumps and propagation, the
+standard cells draw 1.4 to 2.4 times their power in sign-off's workload in
+capture, and shift draws a fifth to a third of the functional power. Scaling the static drop of section
+Power by those factors gives 1.4% to 2.6% against the 3% limit. That is an
+estimate, not an IR analysis of capture. Dynamic drop, which matters most in
+the launch-to-capture window with several maps accessed at once, is not
+checked in any mode.
 
 Leaving test
 ~~~~~~~~~~~~
@@ -754,8 +907,19 @@ insertion delay and skew.
      - 1.0625 GHz
      - 1.2 GHz
    * - ``core_clk`` insertion delay in capture, register mean, SS and FF
-     - see run r44
-     - see run r44
+     - 250.5 ps and 145.0 ps
+     - 272.5 ps and 160.0 ps
+   * - ``core_clk`` skew at the registers in capture, SS and FF
+     - 19.9 ps and 18.1 ps
+     - 25.6 ps and 24.6 ps
+   * - map SRAM clock pins in capture, mean at SS
+     - 158.5 ps (88.8 to 95.1 ps ahead of the register mean)
+     - 175.6 ps (91.4 to 104.2 ps ahead)
+
+The capture reports equal the ``func`` reports of section Clock insertion
+delay and skew line for line, since no clock gate or tree net depends on
+``test_mode`` (runs r41 and r44). The SRAM leads are read from each SRAM's
+own line of the reports.
 
 Views
 -----
@@ -763,8 +927,8 @@ Views
 ``make handoff`` builds the whole set of the 1.0625 GHz grade into
 ``build/views``, and ``make handoff LEVEL=jawfish_ind_1g2`` that of the 1.2 GHz
 grade into ``build/1g2/views``, with the same file names but for the timing
-models. ``views/README.rst`` lists each file. The grades share the abstract
-and the pin order. What the top needs to know about them:
+models. The hand-off notes list each file. The grades share the abstract and
+the pin order. What the top needs to know about them:
 
 .. list-table::
    :header-rows: 1
@@ -789,12 +953,12 @@ and the pin order. What the top needs to know about them:
      - timing models of ``shift`` at SS and FF: scan ports and both resets
        against their clocks, written like those of ``func``
      - As for ``func``.
-   * - ``build/views/jawfish_ind_capture_slow.lib``,
+   * - ``views/jawfish_ind_capture_slow.lib``,
        ``jawfish_ind_capture_fast.lib``, and the ``jawfish_ind_1g2_capture_*``
        pair
      - timing models of ``capture`` at SS and FF, written from the ``func``
-       model's constraints with ``test_mode`` and both resets at 1
-     - As for ``func``.
+       constraints with ``test_mode`` and both resets at 1
+     - As for ``func``. No arc from the reset pins, which ``shift`` times.
    * - ``views/pin_order.txt``
      - edge, index, layer and position of every port
      -
@@ -813,16 +977,17 @@ and the pin order. What the top needs to know about them:
      - full layout
      -
    * - ``build/views/database/``
-     - routed database with the flow's last constraints and those of both
-       modes
+     - routed database with the flow's last constraints and those of the
+       three modes
      -
-   * - ``build/views/clock_insertion_slow.txt``, ``clock_insertion_fast.txt``
-     - insertion delay and skew of both clocks
+   * - ``build/views/clock_insertion_slow.txt``, ``clock_insertion_fast.txt``,
+       and the ``clock_insertion_capture_*`` pair
+     - insertion delay and skew of both clocks in ``func`` and in ``capture``
      - SRAM rows are estimates.
    * - ``build/views/kurtosis_stages.txt``, ``flag_fanout.txt``
      - stage slacks of the kurtosis pipeline and the loads of every flag
        register and clone, on the final database
      -
 
-The scan chain order is a flow report, not one of the views. No power model
-is written beyond the figures above.
+The scan chain files of section Scan are flow reports, copied into the set
+beside the views. No power model is written beyond the figures above.

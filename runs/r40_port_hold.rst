@@ -17,8 +17,9 @@ hold in one session with both corners loaded. There the port budgets count
 from the register that ``at_mean_arrival`` picks for both corners at once,
 which at FF lies about 7 ps ahead of the FF mean that sign-off's one-corner
 sessions use. Every input port path therefore read about 7 ps short of hold
-in those repairs. Timed on release 1.4's databases with the func SDC, FF, one
-session with both corners and one with FF alone:
+in those repairs. Timed on release 1.4's databases with the func SDC read
+before the parasitics, as the flow's sessions read it, FF, one session with
+both corners and one with FF alone:
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +59,7 @@ margin of the tree step. The port paths are left out of those sessions and
 mended afterwards with the fast corner alone, timed as sign-off times them.
 The modes at the functional clocks go first.
 
-Three attempts led there (833 ps, flow timing at SS, ``func``):
+The attempts that led there (833 ps, flow timing at SS, ``func``):
 
 .. list-table::
    :header-rows: 1
@@ -79,9 +80,13 @@ Three attempts led there (833 ps, flow timing at SS, ``func``):
      - -3.1
      - +1.4
      - +12.1
-   * - the same, functional modes first (chosen)
+   * - the same, functional modes first
      - +59.0
      - +63.1
+     - +12.1
+   * - the same, with the SDC read again after the wires (chosen)
+     - +59.0
+     - +62.7
      - +12.1
 
 The first two attempts lost setup at one path, ``u_shadow.cfg_ch_span[13]``
@@ -96,8 +101,10 @@ the delay on the short paths alone, and shift finds that miss already mended.
 Results
 -------
 
-Port paths on the final databases, timed with the func SDC and the SPEF, one
-corner to a session:
+A last change followed: the hold sessions read the SDC again once the
+parasitics stand (below), which moved the 833 ps layout once more. Port paths
+on the final databases, timed with the func SDC read after the SPEF, as
+sign-off reads it, one corner to a session:
 
 .. list-table::
    :header-rows: 1
@@ -108,43 +115,43 @@ corner to a session:
      - 941 ps, release 1.4
      - 941 ps, release 1.5
    * - ``ch_strobe[2]`` hold FF / setup SS (ps)
-     - +53.5 / +52.3
-     - +32.0 / +98.3
-     - +21.3 / +199.2
-     - +20.8 / +199.2
+     - +52.6 / +53.0
+     - +33.7 / +95.0
+     - +23.2 / +195.3
+     - +24.2 / +192.8
    * - hold buffers on ``ch_strobe[2]``
-     - 3
-     - 2
+     - 3 (HB4, HB3, HB1)
+     - 3 (HB3, HB2, HB1)
      - 2
      - 2
    * - input ports, hold FF worst / mean / largest (ps)
-     - +15.6 / +26.1 / +53.5
-     - +12.7 / +19.5 / +40.0
-     - +13.2 / +20.0 / +30.1
-     - +11.7 / +18.8 / +26.8
+     - +14.6 / +25.1 / +52.6
+     - +13.0 / +18.4 / +33.7
+     - +15.1 / +21.9 / +32.0
+     - +12.9 / +19.2 / +25.0
    * - hold buffers on the 57 input port paths
      - 90
-     - 51
+     - 61
      - 89
-     - 64
+     - 59
    * - input ports, setup SS worst (ps)
-     - +52.3
-     - +84.2
-     - +183.7
-     - +187.3
+     - +53.0
+     - +95.0
+     - +179.8
+     - +192.8
    * - output ports, setup SS / hold FF worst (ps)
-     - +112.5 / +26.0
-     - +105.4 / +27.0
-     - +119.3 / +34.7
-     - +128.5 / +34.9
+     - +113.9 / +26.9
+     - +112.9 / +27.2
+     - +131.4 / +30.6
+     - +136.6 / +30.1
    * - hold buffers in the block, of them after routing
      - 1,411, 15
-     - 930, 20
+     - 937, 33
      - 1,092, 10
-     - 810, 13
+     - 807, 17
    * - flow setup SS final, ``func`` (ps)
      - +52.3
-     - +63.1
+     - +62.7
      - +78.3
      - +78.1
    * - cell area (um2)
@@ -153,10 +160,21 @@ corner to a session:
      - 5,201
      - 5,186
 
-The remaining excess on ``ch_strobe[2]`` (+32.0 ps) is the estimate of the
-global routes: its session left it at +18.5 ps against the 14.5 ps margin for
-data ends (two HB3 where one was short), and extraction gave it 13.5 ps more.
-The margins by end class stay as run r28 derived them.
+The remaining excess on ``ch_strobe[2]`` is the estimate of the global
+routes. Before the last change its session left it at +18.5 ps against the
+14.5 ps margin for data ends (two HB3 where one was short), and extraction gave
+it 13.5 ps more (+32.0 ps). The margins by end class stay as run r28 derived
+them.
+
+The port budgets count from the register nearest the mean clock arrival, and
+the hold sessions had read the SDC before estimating the wires, so they picked
+that register from arrivals without wires. Sign-off reads its SPEF first. On
+the 833 ps layout the two readings differed by about 2 ps on the port paths
+(+12.4 against +10.1 ps at ``adc_data[37]``), and sign-off's worst hold was
++10.1 ps. The hold sessions and the stage timing now read the SDC again with
+the parasitics in place. Sign-off's worst hold at FF then moved from +10.1 to
++10.5 ps at 833 ps and from +10.9 to +11.1 ps at 941 ps, and the worst ends
+are scan hops, not ports.
 
 Not done: the stock repairs before this step still time the port paths for
 setup in a two-corner session, where the reference register lies off the SS
