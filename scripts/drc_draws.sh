@@ -29,7 +29,6 @@ done
 gds=$build/views/jawfish_ind.gds
 default_run=$build/signoff/$level
 [[ -s $gds ]] || fail "no GDS at $gds"
-[[ -s $default_run/report.json ]] || fail "no sign-off run at $default_run, whose default draw counts first"
 out=$build/signoff/drc_draws
 mkdir -p "$out"
 log=$out/union.txt
@@ -37,19 +36,21 @@ log=$out/union.txt
 
 # DRAWS
 # Seeds run in batches of --parallel, each in its own output folder. After each batch the union of all draws so far
-# is placed on the die; the draws stop when every window on the die has been judged, or when --stall draws in a
-# row have added none.
-runs=("$default_run")
+# is placed on the die, with the default draw of the level's whole sign-off run once that run has finished. The
+# draws stop when every window on the die has been judged, or when --stall draws in a row have added none.
+runs=()
 judged() {
-  python3 scripts/drc_windows.py --gds "$gds" $(printf -- '--run %s ' "${runs[@]}") --out "$out/windows.txt" > /dev/null
+  local all=("${runs[@]}")
+  if [[ -s $default_run/report.json ]] && grep -q '"drc"' "$default_run/report.json"; then
+    all=("$default_run" "${all[@]}")
+  fi
+  python3 scripts/drc_windows.py --gds "$gds" $(printf -- '--run %s ' "${all[@]}") --out "$out/windows.txt" > /dev/null
   sed -n 's/^union of \([0-9]*\) runs: \([0-9]*\) windows on the die.*/\2/p' "$out/windows.txt"
 }
 never() {
   sed -n 's/^windows on the die never drawn: \([0-9]*\) of \([0-9]*\)$/\1/p' "$out/windows.txt"
 }
-count=$(judged)
-[[ -n $count ]] || fail "no union line in $out/windows.txt"
-echo "default draw: $count windows judged, $(never) never drawn" | tee -a "$log"
+count=0
 seed=$first
 idle=0
 while :; do
