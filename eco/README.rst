@@ -18,8 +18,9 @@ first metal-only change makes revision 0x11.
    * - ``rehearsal``
      - one spare of every kind taken in three clusters, chained on new nets
      - not for release; shows that every kind can be reached and routed on
-       the release's database (``make eco-rehearsal``; run r38 on release
-       1.4's 1.2 GHz grade, r31 on release 1.3, r22 on release 1.2)
+       the release's database (``make eco-rehearsal``; run r44 on both
+       grades of release 1.5, r38 on release 1.4's 1.2 GHz grade, r31 on
+       release 1.3, r22 on release 1.2)
 
 The two changes released on release 1.2, ``erase_unknown`` (revision 0x02,
 release 1.2.1) and ``unwritten_after_reset`` (revision 0x03, release 1.2.2),

@@ -32,13 +32,17 @@ default_run=$build/signoff/$level
 out=$build/signoff/drc_draws
 mkdir -p "$out"
 log=$out/union.txt
-: > "$log"
+touch "$log"
 
 # DRAWS
 # Seeds run in batches of --parallel, each in its own output folder. After each batch the union of all draws so far
 # is placed on the die, with the default draw of the level's whole sign-off run once that run has finished. The
 # draws stop when every window on the die has been judged, or when --stall draws in a row have added none.
+# Draws that an earlier call finished on this layout count, so that the draws can be resumed from a later seed.
 runs=()
+for folder in "$out"/seed_*; do
+  [[ -d $folder && -s $folder/report.json ]] && grep -q '^PASS  drc' "$folder.log" 2> /dev/null && runs+=("$folder")
+done
 judged() {
   local all=("${runs[@]}")
   if [[ -s $default_run/report.json ]] && grep -q '"drc"' "$default_run/report.json"; then
@@ -51,6 +55,10 @@ never() {
   sed -n 's/^windows on the die never drawn: \([0-9]*\) of \([0-9]*\)$/\1/p' "$out/windows.txt"
 }
 count=0
+if ((${#runs[@]})); then
+  count=$(judged)
+  echo "resumed with ${#runs[@]} earlier draws: $count windows judged, $(never) never drawn" | tee -a "$log"
+fi
 seed=$first
 idle=0
 while :; do

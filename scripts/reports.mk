@@ -36,7 +36,7 @@ report-drc-windows:
 # DRC DRAWS
 # Further seeds of sign-off's DRC draw on the level's layout, two at a time, after its whole sign-off run, until every
 # window on the die has been judged or five draws in a row add none. The union after each draw is in
-# $(BUILD)/signoff/drc_draws/union.txt.
+# $(BUILD)/signoff/drc_draws/union.txt. Finished draws in that folder count, so DRC_DRAWS_FIRST_SEED resumes.
 .PHONY: drc-draws
 DRC_DRAWS_FIRST_SEED ?= 1
 
