@@ -28,9 +28,14 @@ mutant check (see Mutant survivors).
      - ``tb/checks/scan_shift_tb.sv``
      - ``scripts/check_scan_shift.py``
    * - ``make check-reset-x``
-     - RTL and the placed netlist, and the RTL alone for the bypass
+     - RTL and the placed netlist with ``test_mode`` at 0 and at 1, and the
+       RTL alone for the bypass
      - ``tb/checks/reset_x_tb.sv`` and ``checks/reset_bypass_tb.sv``
      - ``scripts/check_reset_x.sh``
+   * - ``make check-test-exit``
+     - RTL and the placed netlist
+     - ``tb/checks/test_exit_tb.sv``
+     - ``scripts/check_test_exit.sh``
    * - ``make check-latency``
      - RTL
      - ``tb/checks/decision_latency_tb.sv``
@@ -1166,12 +1171,12 @@ revision explains (burst bits in ``blanking``, ``blk_data`` in ``random``),
 which we take as the latch race of its clock-gate cells that the sign-off
 notes describe. We did not use it.
 
-Release 1.4
+Release 1.5
 -----------
 
 Every own check ran on both grades' release layouts in ``make signoff`` (run
-r39, as in the working builds of runs r36 and r38, whose layouts are the
-same). The checks that read only the RTL ran on each grade with its own
+r44, whose layouts equal the working builds'; release 1.4's figures are in run
+r39). The checks that read only the RTL ran on each grade with its own
 vectors and period.
 
 .. list-table::
@@ -1184,7 +1189,13 @@ vectors and period.
      - 20 chains of 401 to 520 flops, 8,148 flops, 98 spare flops
      - 20 chains of 401 to 520 flops, 8,149 flops, 98 spare flops
    * - ``check-reset-x``
-     - no unknown output after reset, RTL and routed netlist
+     - no unknown output after reset, RTL and routed netlist, 6 runs with
+       ``test_mode`` at 0 and 6 at 1
+     - the same
+   * - ``check-test-exit``
+     - no unknown output, no ring beat before the read, ``blk_data`` 20 cycles
+       after ``adc_data``, no erasure after the exit from test, RTL and routed
+       netlist
      - the same
    * - ``check-latency``
      - 6 and 10 cycles (limits 12 and 16)
@@ -1205,17 +1216,17 @@ vectors and period.
      - 3 mutants proved
      - 3 mutants proved
    * - ``check-stages``
-     - spread 26.0 ps
-     - spread 57.7 ps
+     - spread 26.1 ps
+     - spread 56.2 ps
    * - ``check-fanout``
      - 10 registers and clones, at most 13 loads
      - 11 registers and clones, at most 11 loads
    * - ``check-hold-buffers``
-     - 1,092 buffers, 10 after routing (0.9%)
-     - 1,411 buffers, 15 after routing (1.1%)
+     - 807 buffers, 17 after routing (2.1%)
+     - 937 buffers, 33 after routing (3.5%)
    * - ``check-spares``
-     - 38 clusters, 1.92%, aligners within 26.7 um
-     - 32 clusters, 1.90%, aligners within 24.6 um
+     - 38 clusters, 1.93%, aligners within 26.7 um
+     - 32 clusters, 1.91%, aligners within 24.6 um
    * - ``equiv-final``
      - equivalent
      - equivalent
@@ -1249,6 +1260,14 @@ fails.
      - ``cfg_ch_enable`` shadows without their reset
      - FAIL, 1,267 cycles with unknown ``ch_erasure_valid`` from edge 39, and
        ``map_access_exclusive`` fails
+   * - ``make check-reset-x RESET_X_DAMAGE=pin``
+     - the pin input of both bypass cells tied high
+     - FAIL, all six runs with ``test_mode`` at 1 (7,953 to 8,031 unknown core
+       cycles) and the bypass run; the six runs at 0 pass
+   * - ``make check-test-exit TEST_EXIT_DAMAGE=core_only``
+     - the exit releases a core reset alone
+     - FAIL on the RTL and the routed netlist: shadows unknown from the
+       release, ``blk_data`` mismatches, the ring read returns unknown data
    * - ``make check-latency LATENCY_DAMAGE=late-flag``
      - seven more stages in front of ``impulse_flag``
      - FAIL, impulse decision after 13 cycles

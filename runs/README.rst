@@ -436,3 +436,53 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 5,201 / 5,269
      - ``r39_release_1_4.rst``
+   * - r40
+     - 08fb2af, a05ec4e
+     - hold repaired on the global routes alone, ports in one-corner sessions; both grades routed
+     - +78.1 / +62.7
+     - 0
+     - +25.9 / +12.1 and +23.9 / +12.1 (sign-off +11.1 / +10.5 at FF)
+     - 0
+     - n/a
+     - 5,186 / 5,243
+     - ``r40_port_hold.rst``
+   * - r41
+     - 08fb2af, 7725ece
+     - capture mode: constraints, timing on release 1.4's and 1.5's layouts, review runs
+     - capture +83.8 / +65.8 (sign-off)
+     - 0
+     - capture +11.1 / +10.5 at FF (sign-off)
+     - n/a
+     - n/a
+     - 5,186 / 5,243
+     - ``r41_capture_mode.rst``
+   * - r42
+     - 44c6ba0
+     - DRC seed draws on both release 1.5 layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - R42ROW
+     - 5,186 / 5,243
+     - ``r42_drc_draws.rst``
+   * - r43
+     - 7817ca1
+     - test power of shift and capture, both grades
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,186 / 5,243
+     - ``r43_test_power.rst``
+   * - r44
+     - 44c6ba0
+     - whole sign-off of both levels from a clean checkout, release 1.5; rehearsals; --release
+     - +78.1 / +62.7 (sign-off +83.8 / +65.8)
+     - 0
+     - sign-off +11.1 / +10.5 at FF
+     - 0
+     - 0
+     - 5,186 / 5,243
+     - ``r44_release_1_5.rst``
