@@ -463,7 +463,7 @@ the paths, the diagnosis and the fix of each run that decided something.
      - n/a
      - n/a
      - n/a
-     - R42ROW
+     - 0 (default and 15 seeds a level; 156 and 159 of 224 windows)
      - 5,186 / 5,243
      - ``r42_drc_draws.rst``
    * - r43
