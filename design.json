@@ -2,6 +2,7 @@
   "top": "jawfish_ind",
   "files": [
     "rtl/ind_pkg.sv",
+    "rtl/levels/ind_level_8ch.sv",
     "rtl/ind_aligner.sv",
     "rtl/ind_blanker.sv",
     "rtl/ind_clock_gate.sv",

@@ -1,4 +1,5 @@
-from registers import DEFAULT_SETTINGS, NUM_CHANNELS, PAIR_WRAP, decode
+import registers as reg
+from registers import PAIR_WRAP, decode
 from registers import STATUS_BURST, STATUS_IMPULSE, status_miss, status_unwritten
 
 ZERO_LANES = (0, 0, 0, 0)
@@ -195,7 +196,7 @@ class Aligner:
         self.forced_buffer = [0] * 4
         self.lookup_codes = {}  # strobe cycle -> (erasure, forced)
         self.read_data = None
-        self.setup = DEFAULT_SETTINGS.channels[channel]
+        self.setup = reg.DEFAULT_SETTINGS.channels[channel]
         self.events = 0
         self.acc = 0
         self.strobe_pipe = [0, 0]
@@ -369,11 +370,11 @@ class Epoch:
 
 
 class Core:
-    def __init__(self, num_channels=NUM_CHANNELS):
-        self.num_channels = num_channels
+    def __init__(self, num_channels=None):
+        self.num_channels = num_channels or reg.NUM_CHANNELS
         self.reset_sync = ResetSynchronizer()
         self.request_sync = Synchronizer()
-        self.rams = [MapRam() for _ in range(num_channels)]
+        self.rams = [MapRam() for _ in range(self.num_channels)]
         self.epochs = []
         self.loads = []
         self.clear()
@@ -381,7 +382,7 @@ class Core:
     def clear(self):
         self.n = -1
         self.epoch = None
-        self.shadow = DEFAULT_SETTINGS
+        self.shadow = reg.DEFAULT_SETTINGS
         self.acknowledge = 0
         self.status = 0
         self.blk = (0, 0)

@@ -59,10 +59,11 @@ class ChannelStrobes:
         return marked
 
 
-def event_entries(stim, block, core_out, channels=range(8)):
+def event_entries(stim, block, core_out, channels=None):
     """Entries for every isolated impulse and burst mark, and the model's own largest
     alignment error. Raises if the model is more than one channel sample off."""
     core = block.core
+    channels = range(core.num_channels) if channels is None else channels
     strobes = [ChannelStrobes(stim, c) for c in channels]
     ranges = {}
     candidates = []

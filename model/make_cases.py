@@ -211,10 +211,13 @@ def case_workload():
     rng = random.Random(1001)
     stim = Stimulus(25000)
     power_up(stim)
-    channels = {
-        0: (1, 24, 1600, OFDM), 1: (1, 40, 2400, OFDM), 2: (1, 16, 900, OFDM), 3: (1, 64, 3200, OFDM),
-        4: (1, 800, 5200, SCQAM_A), 5: (1, 1200, 7000, SCQAM_A), 6: (1, 1000, 6100, SCQAM_B), 7: (1, 600, 4400, SCQAM_B),
-    }
+    plan = [
+        (1, 24, 1600, OFDM), (1, 40, 2400, OFDM), (1, 16, 900, OFDM), (1, 64, 3200, OFDM),
+        (1, 800, 5200, SCQAM_A), (1, 1200, 7000, SCQAM_A), (1, 1000, 6100, SCQAM_B), (1, 600, 4400, SCQAM_B),
+    ]
+    # six channels keep one channel at each SC-QAM rate
+    kept = range(8) if reg.NUM_CHANNELS == 8 else (0, 1, 2, 3, 4, 6)
+    channels = {c: plan[kept_channel] for c, kept_channel in enumerate(kept)}
     configure(
         stim, blank=blank_word(32, 255), envelope=envelope_word(0x40, 12), kurtosis=0x060,
         channels={c: (e, s, d, rate_inc(r)) for c, (e, s, d, r) in channels.items()},
@@ -239,7 +242,7 @@ def case_workload():
     stim.read(reg.STATUS)
     stim.expect("every channel enabled to the end", lambda r: all(ch.enable for ch in r.core.shadow.channels))
     stim.expect("a single epoch with continuous samples", lambda r: len(r.core.epochs) == 1 and all(stim.adc_valid[EPOCH_START:]))
-    stim.expect("isolated events on every channel", lambda r: all(len([e for e in r.entries if e[0] == c]) >= (8 if c < 4 else 5) for c in range(8)))
+    stim.expect("isolated events on every channel", lambda r: all(len([e for e in r.entries if e[0] == c]) >= (8 if c < 4 else 5) for c in range(reg.NUM_CHANNELS)))
     return stim
 
 
@@ -368,37 +371,47 @@ def case_aligner():
     rng = random.Random(1004)
     stim = Stimulus(29500)
     power_up(stim)
-    trial_span = {6: 255, 7: 20}
     channels = {
         0: (1, 0, 225, rate_inc(OFDM)),
         1: (1, 4095, 8031, rate_inc(OFDM)),
         2: (1, 255, 352, rate_inc(OFDM)),
         3: (1, 0, 7904, rate_inc(OFDM)),
-        4: (1, 16, 2000, rate_inc(OFDM)),
-        5: (1, 8, 1500, 20480),
-        6: (0, trial_span[6], 1600, rate_inc(SCQAM_A)),
-        7: (0, trial_span[7], 1200, rate_inc(OFDM)),
     }
+    if reg.NUM_CHANNELS == 8:
+        paused, coarse, trials = 4, 5, (6, 7)
+        pauses = [(3000, 48), (7000, 48), (14000, 48)]
+        channels[paused] = (1, 16, 2000, rate_inc(OFDM))
+        channels[coarse] = (1, 8, 1500, 20480)
+    else:
+        # Six channels put the pauses and the coarse increment on channels 2 and 3. Each pause then comes
+        # just ahead of a trial impulse, since channel 2 marks it only 176 cycles later.
+        paused, coarse, trials = 2, 3, (4, 5)
+        pauses = [(2800, 48), (6400, 48), (13600, 48)]
+        channels[coarse] = (1, 0, 7904, 20480)
+    trial_span = {trials[0]: 255, trials[1]: 20}
+    channels[trials[0]] = (0, trial_span[trials[0]], 1600, rate_inc(SCQAM_A))
+    channels[trials[1]] = (0, trial_span[trials[1]], 1200, rate_inc(OFDM))
     configure(stim, blank=blank_word(16, 255), kurtosis=0x0A0, channels=channels)
     noise(stim, rng, EPOCH_START, stim.core_lines, 200)
     for c in range(4):
-        strobes_at_rate(stim, rng, c, OFDM, 50, stim.core_lines)
+        if c not in (paused, coarse):
+            strobes_at_rate(stim, rng, c, OFDM, 50, stim.core_lines)
     period = cycles_per_sample(OFDM)
-    stim.strobe_schedule(4, 50.4, period, stim.core_lines, pauses=[(3000, 48), (7000, 48), (14000, 48)])
-    stim.strobe_schedule(5, 50.7, period, stim.core_lines)
+    stim.strobe_schedule(paused, 50.4, period, stim.core_lines, pauses=pauses)
+    stim.strobe_schedule(coarse, 50.7, period, stim.core_lines)
 
-    # trials: enable channels 6 and 7, first strobe at a chosen offset from the load, one impulse
+    # trials: enable the trial channels, first strobe at a chosen offset from the load, one impulse
     offsets = [(-1, 0), (0, 1), (1, 2), (2, 3), (5, -1), (13, 4)]
     line = 1500
     for _ in offsets:
         ring_at_core(stim, line)
-        stim.write(reg.ch_control(6), control_word(1, trial_span[6]))
-        stim.write(reg.ch_control(7), control_word(1, trial_span[7]))
+        for c in trials:
+            stim.write(reg.ch_control(c), control_word(1, trial_span[c]))
         stim.commit()
         impulse(stim, rng, line + 1400, rng.randint(3, 10), amplitude=1900)
         ring_at_core(stim, line + 3400)
-        stim.write(reg.ch_control(6), control_word(0, trial_span[6]))
-        stim.write(reg.ch_control(7), control_word(0, trial_span[7]))
+        for c in trials:
+            stim.write(reg.ch_control(c), control_word(0, trial_span[c]))
         stim.commit()
         line += 3600
 
@@ -413,8 +426,8 @@ def case_aligner():
     trial_loads = loads[1::2]
     off_loads = loads[2::2]
     assert len(trial_loads) == len(offsets) and len(off_loads) == len(offsets), loads
-    for (offset6, offset7), load, off in zip(offsets, trial_loads, off_loads):
-        for c, offset, rate in ((6, offset6, SCQAM_A), (7, offset7, OFDM)):
+    for (first_offset, second_offset), load, off in zip(offsets, trial_loads, off_loads):
+        for c, offset, rate in ((trials[0], first_offset, SCQAM_A), (trials[1], second_offset, OFDM)):
             period = cycles_per_sample(rate)
             first = load + offset
             fraction = (rate_inc(rate) % 4096) / 4096
@@ -431,10 +444,10 @@ def case_aligner():
 
     stim.expect("no miss or unwritten read at DELAY - H of 225 and 7,904", lambda r: all(settled(r, c) for c in range(4)))
     stim.expect("aligned after every strobe pause", lambda r: all(
-        r.entries_near(4, IMPULSE, pause + 1000, 1000) for pause, _ in ((3000, 48), (7000, 48), (14000, 48))))
-    stim.expect("coarse increment still aligned long after a word would have slipped", lambda r: r.entries_near(5, IMPULSE, 18000, 3000))
+        r.entries_near(paused, IMPULSE, pause + 1000, 1000) for pause, _ in pauses))
+    stim.expect("coarse increment still aligned long after a word would have slipped", lambda r: r.entries_near(coarse, IMPULSE, 18000, 3000))
     stim.expect("trial channels aligned after most first-strobe offsets", lambda r: all(
-        sum(1 for load in trial_loads if r.entries_near(c, IMPULSE, load + 1400 + channels[c][2] // 2, 400)) >= 4 for c in (6, 7)))
+        sum(1 for load in trial_loads if r.entries_near(c, IMPULSE, load + 1400 + channels[c][2] // 2, 400)) >= 4 for c in trials))
     return stim
 
 
@@ -725,23 +738,23 @@ def case_handshake():
     stim.ring_wait(8)
     stim.read(reg.STATUS)
 
-    # commits under traffic, loaded in the set-up cycle of a map slot: channels 3 to 7
+    # commits under traffic, loaded in the set-up cycle of a map slot: channels 3 to the last
     # are enabled with one of them about to write a word that holds an impulse, and
     # later the delay of one of them moves by two words just before its read slot
     ring_at_core(stim, 10900)
     stim.write(reg.ch_delay(0), 900)
     stim.write(reg.ch_phase_inc(2), rate_inc(SCQAM_B))
     stim.write(reg.ENVELOPE, envelope_word(0x30, 10))
-    for c in range(3, 8):
+    for c in range(3, reg.NUM_CHANNELS):
         stim.write(reg.ch_control(c), control_word(1, 0))
         stim.write(reg.ch_delay(c), 600)
         stim.write(reg.ch_phase_inc(c), 4096)
         strobes_at_rate(stim, rng, c, EVERY_CYCLE, 60, stim.core_lines)
-    enable_load, write_channel = timed_commit(stim, 11300, range(3, 8))
+    enable_load, write_channel = timed_commit(stim, 11300, range(3, reg.NUM_CHANNELS))
     start = epoch_start_before(stim, enable_load)
     skipped_word = (enable_load - start - 97 - write_channel) // 16
     impulse(stim, rng, start + 16 * skipped_word + 4, 4, amplitude=1800)
-    delay_load, residue = timed_commit(stim, 11900, range(11, 16), lambda residue: [(reg.ch_delay(residue - 8), 536)])
+    delay_load, residue = timed_commit(stim, 11900, range(11, 8 + reg.NUM_CHANNELS), lambda residue: [(reg.ch_delay(residue - 8), 536)])
 
     # the read in the slot after that load still uses the old delay, so the word two
     # ahead of it is never fetched; an impulse in that word shows the difference
@@ -834,7 +847,8 @@ def case_ring():
         expected[stim.read(address)] = patterns[address]
 
     # read-only and unlisted addresses
-    for address in (reg.ID, reg.STATUS, 0x03, 0x07, 0x0F, 0x13, 0x2F, 0x30, 0x80, 0xFF):
+    absent = [reg.ch_control(c) + i for c in range(reg.NUM_CHANNELS, 8) for i in range(3)]
+    for address in [reg.ID, reg.STATUS, 0x03, 0x07, 0x0F, 0x13] + absent + [0x2F, 0x30, 0x80, 0xFF]:
         stim.write(address, 0xA5A5A5A5)
         read = stim.read(address)
         if address != reg.STATUS:
@@ -1650,26 +1664,43 @@ def strobe_first_cycle(stim, line, channels):
         stim.strobe(c, line)
 
 
-STALE_CHANNELS = {
-    0: (1, 0, 300, 4096),
-    1: (1, 8, 644, 4096),
-    2: (1, 24, 612, rate_inc(OFDM)),
-    5: (1, 16, 528, 6144),
-    7: (1, 0, 226, 4096),
-}
-STALE_STATUS = reg.STATUS_CORE_RESET
-for _c in STALE_CHANNELS:
-    STALE_STATUS |= reg.status_unwritten(_c)
+# The 204.8 MS/s increment of these runs is taken when the module loads, at 941 ps, so that the 833 ps
+# runs keep the vectors they were checked with (21250 at either period).
+STALE_OFDM_INC = rate_inc(OFDM)
+STALE_CHANNELS = {}
+STALE_STATUS = 0
+STALE_LAST = 0  # the last channel, strobed in every cycle
+STALE_SLOW = 0
+
+
+def use_stale_channels():
+    """Channels 0 to 2, the third from last (1.5 cycles a strobe) and the last (every cycle)."""
+    global STALE_CHANNELS, STALE_STATUS, STALE_LAST, STALE_SLOW
+    STALE_LAST = reg.NUM_CHANNELS - 1
+    STALE_SLOW = reg.NUM_CHANNELS - 3
+    STALE_CHANNELS = {
+        0: (1, 0, 300, 4096),
+        1: (1, 8, 644, 4096),
+        2: (1, 24, 612, STALE_OFDM_INC),
+        STALE_SLOW: (1, 16, 528, 6144),
+        STALE_LAST: (1, 0, 226, 4096),
+    }
+    STALE_STATUS = reg.STATUS_CORE_RESET
+    for c in STALE_CHANNELS:
+        STALE_STATUS |= reg.status_unwritten(c)
+
+
+use_stale_channels()
 
 
 def stale_traffic(stim, rng, first):
     """Settings, noise and strobes of the stale runs. The noise starts after the commit has loaded
     K, since the default K flags bursts in noise."""
     noise_after_load(stim, rng, configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=STALE_CHANNELS))
-    for c in (0, 1, 7):
+    for c in (0, 1, STALE_LAST):
         stim.strobe_schedule(c, first + 20, 1.0, stim.core_lines)
     strobes_at_rate(stim, rng, 2, OFDM, first + 20, stim.core_lines)
-    stim.strobe_schedule(5, first + 20.25, 1.5, stim.core_lines)
+    stim.strobe_schedule(STALE_SLOW, first + 20.25, 1.5, stim.core_lines)
 
 
 def reset_frame_section():
@@ -1766,7 +1797,7 @@ def reset_frame_section():
     stim.expect("every look-up whose window reaches back before the reset or the warm-up returns 11",
                 lambda r: undecided_lookups(r) > 0)
     stim.expect("map codes again after each window", lambda r: all(
-        r.entries_near(c, IMPULSE, load + 250 + STALE_CHANNELS[c][2] // 2, 60) for *rest, load, status in resets for c in (1, 7)))
+        r.entries_near(c, IMPULSE, load + 250 + STALE_CHANNELS[c][2] // 2, 60) for *rest, load, status in resets for c in (1, STALE_LAST)))
     return stim
 
 
@@ -1775,11 +1806,11 @@ def fresh_word_section():
     stim = Stimulus(3000)
     power_up(stim)
 
-    # Channels 1 to 7 at Dn = 240, with a commit pending through a core reset. Word -1, set up in cycle
+    # Channels 1 to the last at Dn = 240, with a commit pending through a core reset. Word -1, set up in cycle
     # 80 + c, holds pairs from before the reset; the read of frame 5 fetches it, and the strobes of edges
     # 104 to 119 alone read its pairs. Each must be an unwritten read, so the status shows whether the
     # word was counted: a history_fresh set before cycle 80 + c would make those look-ups hits.
-    channels = {c: (1, 0, 240, 4096) for c in range(1, 8)}
+    channels = {c: (1, 0, 240, 4096) for c in range(1, reg.NUM_CHANNELS)}
     configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels)
     noise(stim, rng, 900, stim.core_lines, 200)
     stim.ring_wait(8)  # until the handshake of the settings has ended, so the clearing commit is not refused
@@ -1895,7 +1926,7 @@ def stale_commit_section():
         pending += [epoch_of(r, start) for cycle, start, status in ends if cycle < 2]
         for number in pending:
             found = rows_of(rows, number)
-            for c in (0, 1, 7):
+            for c in (0, 1, STALE_LAST):
                 if c not in found or found[c]["first"] != 0 or found[c]["samples"] != found[c]["bound"]:
                     return False
         return True
@@ -1917,7 +1948,7 @@ def stale_commit_section():
 
     def marks_after_each(r):
         starts = [s[1] for s in segments] + [e[1] for e in ends]
-        return all(r.entries_near(c, IMPULSE, start + 200 + STALE_CHANNELS[c][2] // 2, 60) for start in starts for c in (0, 1, 7))
+        return all(r.entries_near(c, IMPULSE, start + 200 + STALE_CHANNELS[c][2] // 2, 60) for start in starts for c in (0, 1, STALE_LAST))
 
     stim.expect("an epoch for every reset", lambda r: len(r.core.epochs) == 1 + len(segments) + len(ends))
     stim.expect("no burst flag", lambda r: not any(any(epoch.kurtosis.flags) for epoch in r.core.epochs))
@@ -2033,7 +2064,7 @@ def stale_enable_section():
 
     def marks_after_each(r):
         return all(r.entries_near(c, IMPULSE, load + 250 + STALE_CHANNELS[c][2] // 2, 60)
-                   for cycle, start, load, status in enables for c in (0, 1, 7))
+                   for cycle, start, load, status in enables for c in (0, 1, STALE_LAST))
 
     stim.expect("an epoch for the power-up and each core reset", lambda r: len(r.core.epochs) == 1 + len(enables) + 1)
     stim.expect("no burst flag", lambda r: not any(any(epoch.kurtosis.flags) for epoch in r.core.epochs))
@@ -2207,14 +2238,15 @@ def frame_slots_section():
     rng = random.Random(1021)
     stim = Stimulus(21000)
     power_up(stim)
+    spanned = reg.NUM_CHANNELS - 2  # channel 6 at eight channels, 4 at six
     channels = {
         0: (0, 0, 300, 4096),
         3: (1, 0, 600, 4096),
         5: (1, 24, 1400, rate_inc(OFDM)),
-        6: (0, 0, 2300, 4096),
+        spanned: (0, 0, 2300, 4096),
     }
     noise_after_load(stim, rng, configure(stim, blank=blank_word(8, 16), kurtosis=0xFFF, channels=channels))
-    for c in (0, 3, 6):
+    for c in (0, 3, spanned):
         stim.strobe_schedule(c, 60, 1.0, stim.core_lines)
     strobes_at_rate(stim, rng, 5, OFDM, 60, stim.core_lines)
     for line in range(1500, stim.core_lines - 1000, 530):
@@ -2247,12 +2279,13 @@ def frame_slots_section():
         stim.ring_wait(8)
         line = max(line + 560, enable_load + 420)
 
-    # Channel 6 disabled: SPAN 0 to 1 keeps H, then 4,095 restarts the history while the channel is
-    # off, and the enable follows within its 2H + 2 forced pairs; then 2 and an enable long after it.
+    # Channel 6 (4 at six channels) disabled: SPAN 0 to 1 keeps H, then 4,095 restarts the history while
+    # the channel is off, and the enable follows within its 2H + 2 forced pairs; then 2 and an enable long
+    # after it.
     spans = []
     for span, enable, wait in ((1, 0, 300), (4095, 0, 400), (4095, 1, 2600), (2, 0, 300), (2, 1, 700)):
         ring_at_core(stim, line)
-        stim.write(reg.ch_control(6), control_word(enable, span))
+        stim.write(reg.ch_control(spanned), control_word(enable, span))
         spans.append((span, enable, predicted_load(stim, stim.commit())))
         line += wait
     ring_at_core(stim, line)
@@ -2279,11 +2312,11 @@ def frame_slots_section():
     def span_restarts(r):
         """SPAN 1 restarts nothing, 4,095 and 2 restart while the channel is disabled."""
         epoch = r.core.epochs[0]
-        changes = [t - 1 for t, kind in settings_changes(epoch, 6) if kind == "span"]
+        changes = [t - 1 for t, kind in settings_changes(epoch, spanned) if kind == "span"]
         return changes == [spans[1][2] - EPOCH_START, spans[3][2] - EPOCH_START]
 
     def enables_after_restart(r):
-        found = rows_by(r, "enable", 6)
+        found = rows_by(r, "enable", spanned)
         return len(found) == 2 and found[0]["forced"] > 0 and found[0]["bound"] == found[0]["length"]
 
     stim.expect("no write refused", lambda r: not any(write[3] for write in r.ring.writes))
@@ -2294,8 +2327,8 @@ def frame_slots_section():
     stim.expect("every look-up whose window reaches back before a change of H returns 11", lambda r: undecided_lookups(r) > 0)
     stim.expect("erasures exactly at the look-ups without history or with a forced 11", erased_exactly_there)
     stim.expect("status shows the unwritten reads of the enables and the misses of the DELAY commits", lambda r: (
-        status_bits(r, status, reg.status_unwritten(0) | reg.status_miss(3) | reg.status_unwritten(6))
-        and status_clear(r, status, reg.status_miss(0) | reg.status_unwritten(3) | reg.status_miss(6))))
+        status_bits(r, status, reg.status_unwritten(0) | reg.status_miss(3) | reg.status_unwritten(spanned))
+        and status_clear(r, status, reg.status_miss(0) | reg.status_unwritten(3) | reg.status_miss(spanned))))
     return stim
 
 
@@ -2467,21 +2500,30 @@ def build(name, out=CASES):
     }
 
 
+def use_level(period, channels):
+    use_core_period(period)
+    reg.use_channels(channels)
+    use_stale_channels()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bench vectors of every run into tests/cases.")
     parser.add_argument("names", nargs="*", default=list(CASE_BUILDERS))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--period-ps", type=int, default=CORE_PERIOD_PS, choices=sorted(CORE_CLOCK_HZ),
                         help="core clock period of the speed grade (default %(default)s)")
+    parser.add_argument("--channels", type=int, default=8, choices=(6, 8),
+                        help="channel count of the level (default %(default)s)")
     parser.add_argument("--out", default=CASES, help="folder of the case folders (default tests/cases)")
     args = parser.parse_args()
     for name in args.names:
         if name not in CASE_BUILDERS:
             parser.error(f"unknown run {name}")
 
-    use_core_period(args.period_ps)
-    print(f"core period {args.period_ps} ps, {CORE_CLOCK_HZ[args.period_ps] / 1e9:g} GHz, into {args.out}")
-    with Pool(min(args.jobs, len(args.names)), initializer=use_core_period, initargs=(args.period_ps,)) as pool:
+    use_level(args.period_ps, args.channels)
+    print(f"core period {args.period_ps} ps, {CORE_CLOCK_HZ[args.period_ps] / 1e9:g} GHz, {args.channels} channels, "
+          f"into {args.out}")
+    with Pool(min(args.jobs, len(args.names)), initializer=use_level, initargs=(args.period_ps, args.channels)) as pool:
         results = pool.map(partial(build, out=args.out), args.names)
     total = 0
     for result in results:

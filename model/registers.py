@@ -26,7 +26,6 @@ def ch_phase_inc(channel):
 
 
 REVISION = 0x10
-ID_VALUE = 0x4A460000 | (REVISION << 8) | NUM_CHANNELS
 
 # STATUS BITS
 STATUS_IMPULSE = 1 << 0
@@ -43,16 +42,6 @@ def status_unwritten(channel):
     return 1 << (16 + channel)
 
 
-# WRITABLE FIELDS AND RESET VALUES
-FIELD_MASK = {BLANK: 0x0000FF3F, ENVELOPE: 0x00001FFF, KURTOSIS: 0x00000FFF}
-DEFAULTS = {BLANK: 0, ENVELOPE: 0x0C40, KURTOSIS: 0x030}
-for _c in range(NUM_CHANNELS):
-    FIELD_MASK[ch_control(_c)] = 0x000FFF01
-    FIELD_MASK[ch_delay(_c)] = 0x00001FFF
-    FIELD_MASK[ch_phase_inc(_c)] = 0x00FFFFFF
-    DEFAULTS[ch_control(_c)] = 0
-    DEFAULTS[ch_delay(_c)] = 1024
-    DEFAULTS[ch_phase_inc(_c)] = 0
 
 
 @dataclass(frozen=True)
@@ -103,4 +92,24 @@ def decode(registers):
     )
 
 
-DEFAULT_SETTINGS = decode(DEFAULTS)
+# CHANNEL COUNT OF THE LEVEL
+def use_channels(count):
+    """Sets the level's channel count, with the ID value, register map and reset values that follow from it."""
+    global NUM_CHANNELS, ID_VALUE, FIELD_MASK, DEFAULTS, DEFAULT_SETTINGS
+    if not 1 <= count <= 8:
+        raise ValueError(f"the register map holds 1 to 8 channels, not {count}")
+    NUM_CHANNELS = count
+    ID_VALUE = 0x4A460000 | (REVISION << 8) | count
+    FIELD_MASK = {BLANK: 0x0000FF3F, ENVELOPE: 0x00001FFF, KURTOSIS: 0x00000FFF}
+    DEFAULTS = {BLANK: 0, ENVELOPE: 0x0C40, KURTOSIS: 0x030}
+    for c in range(count):
+        FIELD_MASK[ch_control(c)] = 0x000FFF01
+        FIELD_MASK[ch_delay(c)] = 0x00001FFF
+        FIELD_MASK[ch_phase_inc(c)] = 0x00FFFFFF
+        DEFAULTS[ch_control(c)] = 0
+        DEFAULTS[ch_delay(c)] = 1024
+        DEFAULTS[ch_phase_inc(c)] = 0
+    DEFAULT_SETTINGS = decode(DEFAULTS)
+
+
+use_channels(NUM_CHANNELS)

@@ -1,5 +1,6 @@
 from core import ResetSynchronizer, Synchronizer
-from registers import COMMIT, DEFAULTS, FIELD_MASK, ID, ID_VALUE, RING_NODE, STATUS
+import registers as reg
+from registers import COMMIT, ID, RING_NODE, STATUS
 from registers import STATUS_CORE_RESET, STATUS_WRITE_REFUSED
 
 
@@ -59,7 +60,7 @@ class RingSide:
         self.status_sync = Synchronizer()
         self.core_reset_sync = Synchronizer()
         self.node = RingNode()
-        self.registers = dict(DEFAULTS)
+        self.registers = dict(reg.DEFAULTS)
         self.previous_reset = 0
         self.request = 0
         self.clear_status = 0
@@ -89,7 +90,7 @@ class RingSide:
             self.write_refused = 0
             self.core_reset_seen = 0
             if self.previous_reset:
-                self.registers = dict(DEFAULTS)
+                self.registers = dict(reg.DEFAULTS)
                 self.clear_status = 0
             self.previous_reset = 1
             self.out = (0, 0)
@@ -98,7 +99,7 @@ class RingSide:
 
         def read(address):
             if address == ID:
-                return ID_VALUE
+                return reg.ID_VALUE
             if address == COMMIT:
                 return busy
             if address == STATUS:
@@ -121,9 +122,9 @@ class RingSide:
                     self.request = 1
                     self.clear_status = (value >> 1) & 1
                     clear = self.clear_status
-            elif address in FIELD_MASK:
+            elif address in reg.FIELD_MASK:
                 self.registers = dict(registers)
-                self.registers[address] = value & FIELD_MASK[address]
+                self.registers[address] = value & reg.FIELD_MASK[address]
 
         # handshake and ring-side status
         if ack:

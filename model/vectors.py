@@ -1,5 +1,6 @@
 import os
 
+import registers as reg
 from block import RING_PERIOD_PS
 
 FIRST_DEFINED_LINE = 3
@@ -12,12 +13,27 @@ def first_checked_line(pin):
     return FIRST_DEFINED_LINE
 
 
+def packed(fields):
+    """Hex digits of the fields, most significant first, each (value, width in bits)."""
+    word = 0
+    width = 0
+    for value, bits in fields:
+        if not 0 <= value < 1 << bits:
+            raise ValueError(f"{value:#x} does not fit a {bits}-bit field")
+        word = (word << bits) | value
+        width += bits
+    return f"{word:0{width // 4}x}"
+
+
 def core_line(stim, k, out, check):
+    """The channel fields are NUM_CHANNELS bits wide and packed without padding, so the line has
+    112 + 4 x NUM_CHANNELS bits (144 at eight channels)."""
     blk_valid, blk_data, erasure_valid, erasure = out if check else (0, 0, 0, 0)
-    return (
-        f"{stim.core_rst[k]:x}{stim.adc_valid[k]:x}{stim.adc_data[k]:012x}{stim.strobes[k]:02x}"
-        f"{check:x}{blk_valid:x}{blk_data:012x}{erasure_valid:02x}{erasure:04x}"
-    )
+    channels = reg.NUM_CHANNELS
+    return packed([
+        (stim.core_rst[k], 4), (stim.adc_valid[k], 4), (stim.adc_data[k], 48), (stim.strobes[k], channels),
+        (check, 4), (blk_valid, 4), (blk_data, 48), (erasure_valid, channels), (erasure, 2 * channels),
+    ])
 
 
 def ring_line(stim, m, out, check):

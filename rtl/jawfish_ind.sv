@@ -1,6 +1,6 @@
 // Impulse and burst-noise detector with erasure marking, top level.
 module jawfish_ind #(
-  parameter int NUM_CHANNELS = 8,
+  parameter int NUM_CHANNELS = ind_level_pkg::NUM_CHANNELS,
   parameter int SCAN_CHAINS = 20,
   parameter logic [3:0] RING_NODE = 4'h1
 ) (

@@ -2,7 +2,7 @@
 
 module jawfish_ind_tb;
 
-  localparam int NUM_CHANNELS       = 8;
+  localparam int NUM_CHANNELS       = ind_level_pkg::NUM_CHANNELS;  // from the level's file list
   localparam int SCAN_CHAINS        = 20;
   localparam int MAX_CORE_LINES     = 131072;
   localparam int MAX_RING_LINES     = 16384;
@@ -127,10 +127,10 @@ module jawfish_ind_tb;
 
   // VECTORS
   logic [31:0]  meta [7];
-  logic [143:0] core_vector [MAX_CORE_LINES];
+  logic [$bits(core_line_t)-1:0] core_vector [MAX_CORE_LINES];
   logic [47:0]  ring_vector [MAX_RING_LINES];
   logic [63:0]  event_vector [MAX_EVENTS];
-  logic [671:0] part_vector [MAX_PARTS];
+  logic [$bits(part_line_t)-1:0] part_vector [MAX_PARTS];
   logic [71:0]  status_vector [MAX_STATUS_READS];
 
   // RESULTS
