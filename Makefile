@@ -9,22 +9,40 @@ DESIGN_NAME := jawfish_ind
 NUM_CORES := 8
 
 # LEVELS
-# Both speed grades of the block are built from one RTL and one flow, each level in a build folder of its own.
+# Both speed grades of the eight-channel block and the six-channel derivative are built from one RTL and one
+# flow, each level in a build folder of its own. A level's channel count comes from the level package that its
+# design file lists; NUM_CHANNELS here only checks the netlist. FLOORPLAN_STEP is the outline frozen for the
+# level, and SPARE_AREA_UM2 about 2% of its routed cell area (specification, Six-channel derivative).
 LEVEL ?= jawfish_ind
-LEVELS := jawfish_ind jawfish_ind_1g2
+LEVELS := jawfish_ind jawfish_ind_1g2 jawfish_ind_6ch
 ifeq ($(LEVEL),jawfish_ind)
   BUILD := build
   CORE_PERIOD_PS := 941
   DESIGN_FILE := design.json
   CASES_DIR := tests/cases
+  NUM_CHANNELS := 8
+  FLOORPLAN_STEP := 243
+  SPARE_AREA_UM2 := 100
 else ifeq ($(LEVEL),jawfish_ind_1g2)
   BUILD := build/1g2
   CORE_PERIOD_PS := 833
   DESIGN_FILE := designs/jawfish_ind_1g2.json
   CASES_DIR := tests/cases_1g2
+  NUM_CHANNELS := 8
+  FLOORPLAN_STEP := 243
+  SPARE_AREA_UM2 := 100
+else ifeq ($(LEVEL),jawfish_ind_6ch)
+  BUILD := build/6ch
+  CORE_PERIOD_PS := 941
+  DESIGN_FILE := designs/jawfish_ind_6ch.json
+  CASES_DIR := tests/cases_6ch
+  NUM_CHANNELS := 6
+  FLOORPLAN_STEP := 220
+  SPARE_AREA_UM2 := 88
 else
   $(error LEVEL must be one of $(LEVELS))
 endif
+export NUM_CHANNELS FLOORPLAN_STEP SPARE_AREA_UM2
 export CORE_PERIOD_PS
 export LEVEL_BUILD := $(CURDIR)/$(BUILD)
 
@@ -100,7 +118,7 @@ BACKEND_ONLY_FILES := flow/backend.mk flow/backend_targets.mk flow/cts_prepare.t
   flow/scan_restitch.tcl flow/route.tcl flow/eco.tcl flow/hold.tcl
 FLOW_FILES := $(filter-out $(BACKEND_ONLY_FILES),$(wildcard flow/*.mk flow/*.tcl scripts/floorplan.py)) \
   constraints/func.sdc tools/tools.mk
-FLOW_SETTINGS = $(TOOL_VERSIONS) $(FLOW_HOME) $(CORE_PERIOD_PS)
+FLOW_SETTINGS = $(TOOL_VERSIONS) $(FLOW_HOME) $(CORE_PERIOD_PS) $(NUM_CHANNELS) $(FLOORPLAN_STEP) $(SPARE_AREA_UM2)
 
 # Writes a stage's DEF and netlist: $(call write_stage,ODB,NAME)
 write_stage = STAGE_ODB=$(1) STAGE_DEF=$(FLOW_DIR)/$(2).def STAGE_NETLIST=$(FLOW_DIR)/$(2).v \
@@ -191,9 +209,9 @@ ci:
 
 # The whole sign-off: every stage from a clean checkout to GDS and the hand-off views, the sign-off
 # command, and the project's own checks of what the command does not measure, for each level in turn.
-# The levels run side by side, each logged to build/signoff_LEVEL.log, whose end is printed when both are done.
+# The levels run side by side, each logged to build/signoff_LEVEL.log, whose end is printed when all are done.
 # SIGNOFF_ARGS adds options to each level's sign-off run, such as --record.
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 5
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -296,8 +314,8 @@ $(CHECKS_DIR)/fakeram_256x64.v:
 	grep -q 'mem\[addr_in\] <= wd_in;' $@
 
 # BENCH IN VERILATOR
-# The bench notes' Verilator command, with the kit's SIMPLE RVT model that the revision cells need. BENCH_ROOT can
-# name a patched copy (build/eco/NAME).
+# The bench notes' Verilator command on the level's RTL files, with the kit's SIMPLE RVT model that the revision
+# cells need. BENCH_ROOT can name a patched copy (build/eco/NAME).
 BENCH_ROOT ?= .
 BENCH_TEST ?= workload
 BENCH_OBJ = $(BUILD)/tb/obj$(if $(filter-out .,$(BENCH_ROOT)),_$(notdir $(BENCH_ROOT)))
@@ -305,7 +323,7 @@ BENCH_OBJ = $(BUILD)/tb/obj$(if $(filter-out .,$(BENCH_ROOT)),_$(notdir $(BENCH_
 bench-sim: $(CHECKS_DIR)/fakeram_256x64.v $(SIM_MODELS)
 	mkdir -p $(BUILD)/tb
 	verilator --binary --timing -Wno-fatal -j $(NUM_CORES) --top-module jawfish_ind_tb -Mdir $(BENCH_OBJ) \
-	  -o jawfish_ind_tb $(BENCH_ROOT)/rtl/ind_pkg.sv $(filter-out %/ind_pkg.sv,$(wildcard $(BENCH_ROOT)/rtl/*.sv)) \
+	  -o jawfish_ind_tb $(addprefix $(BENCH_ROOT)/,$(RTL_FILES)) \
 	  $(CHECKS_DIR)/fakeram_256x64.v $(call kit_model,SEQ) $(call kit_model,SIMPLE) $(SIM_DIR)/asap7sc7p5t_AO_LVT.v \
 	  $(SIM_DIR)/asap7sc7p5t_INVBUF_LVT.v $(BENCH_ROOT)/tb/jawfish_ind_tb.sv > $(BENCH_OBJ).log 2>&1 \
 	  || { tail -20 $(BENCH_OBJ).log; exit 1; }
@@ -338,7 +356,8 @@ HISTORY_GATE_CASES := $(CHECKS_DIR)/history_gate/cases
 
 check-history-gate: $(CHECK_MODELS)
 	rm -rf $(HISTORY_GATE_CASES)
-	$(PYTHON) scripts/make_history_gate_case.py --out $(HISTORY_GATE_CASES) --period-ps $(CORE_PERIOD_PS)
+	$(PYTHON) scripts/make_history_gate_case.py --out $(HISTORY_GATE_CASES) --period-ps $(CORE_PERIOD_PS) \
+	  --channels $(NUM_CHANNELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_history_gate.sh --out $(CHECKS_DIR)/history_gate \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
 	  --case $(HISTORY_GATE_CASES)/reset_idle --damage $(HISTORY_GATE_DAMAGE)
@@ -350,7 +369,8 @@ MAP_CLOCK_CASES := $(CHECKS_DIR)/map_clock/cases
 
 check-map-clock: $(CHECK_MODELS)
 	rm -rf $(MAP_CLOCK_CASES)
-	$(PYTHON) scripts/make_map_clock_case.py --out $(MAP_CLOCK_CASES) --period-ps $(CORE_PERIOD_PS)
+	$(PYTHON) scripts/make_map_clock_case.py --out $(MAP_CLOCK_CASES) --period-ps $(CORE_PERIOD_PS) \
+	  --channels $(NUM_CHANNELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_map_clock.sh --out $(CHECKS_DIR)/map_clock \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
 	  --case $(MAP_CLOCK_CASES)/read_setup_load --damage $(MAP_CLOCK_DAMAGE)

@@ -3,7 +3,7 @@
 
 module reset_bypass_tb;
 
-  localparam int NUM_CHANNELS = 8;
+  localparam int NUM_CHANNELS = ind_level_pkg::NUM_CHANNELS;
   localparam int SCAN_CHAINS  = 20;
   localparam real CORE_HALF_NS = 0.4705;
   localparam real RING_HALF_NS = 5.0;

@@ -35,6 +35,10 @@ export SRAM_CLOCK_REACH = 250
 export SRAM_CLOCK_CANDIDATES = 32
 endif
 
+# Cells that an SRAM clock gate may take where no tree net brings its pin early enough with the buffer alone. Larger
+# RVT gates gained under 2 ps on the derivative's east pair, so the gate moves to the base Vt.
+export SRAM_CLOCK_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+
 # Sizes that the SRAM clock buffer may take, to place the pin between two levels of the tree (run r28).
 export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx10_ASAP7_75t_L

@@ -220,10 +220,30 @@ foreach pass {1 2} {
         }
       }
     }
+    # Where no tree net brings the pin ahead of the wanted arrival, as for SRAMs far from the root buffer of a small
+    # tree, the gate takes a faster cell: at SS an RVT ICGx1 spends about 50 ps into the larger buffers.
     lassign $best miss net master
     $buffer swapMaster $master
     $gate_clock disconnect
     $gate_clock connect [$block findNet $net]
+    if {$pass == 2 && $miss - 1000.0 > $::env(SRAM_CLOCK_MARGIN)} {
+      set gate_master [$gate getMaster]
+      lappend best $gate_master
+      foreach size $::env(SRAM_CLOCK_GATES) {
+        $gate swapMaster [[ord::get_db] findMaster $size]
+        foreach master $buffer_masters {
+          $buffer swapMaster $master
+          estimate_parasitics -placement
+          set miss [lead_miss [late_arrival $pin] $wanted]
+          puts $trials [format "  %-28s %-20s %-20s pin %6.1f ps" $net [$master getName] $size [late_arrival $pin]]
+          if {$miss < [lindex $best 0]} {
+            set best [list $miss $net $master [$gate getMaster]]
+          }
+        }
+      }
+      $gate swapMaster [lindex $best 3]
+      $buffer swapMaster [lindex $best 2]
+    }
   }
 }
 close $trials

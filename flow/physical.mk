@@ -15,9 +15,12 @@ export MACRO_ROWS_HALO_Y = 2
 export PRE_FLOORPLAN_TCL = $(PHYSICAL_DIR)/revision_cells.tcl
 export POST_FLOORPLAN_TCL = $(PHYSICAL_DIR)/scan_swap.tcl
 
+ifndef FLOORPLAN_STEP
+  $(error FLOORPLAN_STEP, the level's frozen outline step, is not set)
+endif
 $(FLOORPLAN_DIR)/floorplan.mk $(FLOORPLAN_DIR)/floorplan.tcl &: $(FLOORPLAN_NETLIST) $(PROJECT_DIR)/scripts/floorplan.py
 	python3 $(PROJECT_DIR)/scripts/floorplan.py --netlist $(FLOORPLAN_NETLIST) --out $(FLOORPLAN_DIR) \
-	  $(if $(NUM_CHANNELS),--channels $(NUM_CHANNELS))
+	  --step $(FLOORPLAN_STEP) $(if $(NUM_CHANNELS),--channels $(NUM_CHANNELS))
 
 .PHONY: floorplan_script
 floorplan_script: $(FLOORPLAN_DIR)/floorplan.mk
@@ -37,7 +40,11 @@ export SCAN_OUT_BUFFER = $(MIN_BUF_CELL_AND_PORTS)
 export FLAG_CLUSTER_SINKS = 15
 
 # SPARE CELLS
-# About 2% of the standard-cell area (release 1.1 routed 4,987 um2), with every cell within 30 um (Manhattan) of a
-# free spare of each kind. The planned radius leaves 6 um for a spare's place in its cluster and for legalization.
-export SPARE_AREA_UM2 = 100
+# About 2% of the level's standard-cell area, which the Makefile sets for each level, with every cell within 30 um
+# (Manhattan) of a free spare of each kind. The planned radius leaves 6 um for a spare's place in its cluster and
+# for legalization.
+ifndef SPARE_AREA_UM2
+  $(error SPARE_AREA_UM2, the level's spare cell area, is not set)
+endif
+export SPARE_AREA_UM2
 export SPARE_RADIUS = 24

@@ -129,7 +129,7 @@ foreach {anchor clock prefixes} $anchors {
 # Each aligner's cluster goes to the point that is nearest, in Manhattan distance, to the farthest of its frame
 # counter, written-word count, map read and erasure registers. Where that point leaves a register beyond
 # SPARE_RADIUS, the registers are split in two by distance and each part gets a cluster of its own: the erasure
-# outputs of channels 4 to 7 lie across the SRAM row from the rest of their aligner.
+# outputs of the channels whose SRAMs stand in the upper leg lie across the SRAM row from the rest of their aligner.
 source [file join [file dirname [info script]] spare_groups.tcl]
 
 # Centre and radius of the smallest Manhattan disc around points {x y}.
@@ -258,10 +258,14 @@ while {[dict size $::spare_uncovered]} {
       break
     }
   }
-  if {$fresh == 0} {
-    utl::error FLW 983 "spare cells: [dict size $::spare_uncovered] bins can not be covered"
+  if {$fresh > 0} {
+    lassign [lindex $candidates $best] x y
+  } else {
+    # An occupied bin out of every candidate's reach, such as a few cells in a narrow column, gets a cluster at its
+    # own centre.
+    lassign [bin_centre [lindex [dict keys $::spare_uncovered] 0]] x y
+    utl::info FLW 983 [format "spare cells: a cluster of its own for the lone bin at (%.1f, %.1f)" $x $y]
   }
-  lassign [lindex $candidates $best] x y
   lappend clusters [list cover core_clk $x $y]
   cover $x $y
 }

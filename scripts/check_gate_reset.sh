@@ -6,8 +6,16 @@ bench=tb/jawfish_ind_tb.sv
 monitor="checks/gate_reset_monitor.sv checks/reset_clear_monitor.sv"
 source "$(dirname "$0")/monitor_runs.sh"
 
-channels_expected=$(sed -n 's/^ *parameter int NUM_CHANNELS = \([0-9]*\).*/\1/p' rtl/jawfish_ind.sv)
-[[ $channels_expected =~ ^[0-9]+$ ]] || fail "NUM_CHANNELS not found in rtl/jawfish_ind.sv"
+# CHANNELS
+# The level package among the RTL files gives the count.
+channels_expected=""
+for file in "${rtl[@]}"; do
+  grep -q '^ *package ind_level_pkg;' "$file" || continue
+  [[ -z $channels_expected ]] || fail "more than one level package among the RTL files"
+  channels_expected=$(sed -n 's/^ *localparam int NUM_CHANNELS = \([0-9]*\);.*/\1/p' "$file")
+  [[ $channels_expected =~ ^[1-9][0-9]*$ ]] || fail "no NUM_CHANNELS in the level package $file"
+done
+[[ -n $channels_expected ]] || fail "no level package (ind_level_pkg) among the RTL files"
 
 # DAMAGED COPY
 # output-gate drops the reset term from the enable of the blanker's output gate, which has no assertion of its own.

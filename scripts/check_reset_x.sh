@@ -37,6 +37,24 @@ for file in "${rtl[@]}" "${models[@]}" $bench $bypass_bench ${netlist:+"$netlist
 done
 mkdir -p "$out"
 
+# LEVEL
+# The benches take the channel count from the level package, which the netlist runs read as well. The netlist's
+# channel ports must have that width.
+level_package=""
+for file in "${rtl[@]}"; do
+  grep -q '^ *package ind_level_pkg;' "$file" || continue
+  [[ -z $level_package ]] || fail "more than one level package among the RTL files"
+  level_package=$file
+done
+[[ -n $level_package ]] || fail "no level package (ind_level_pkg) among the RTL files"
+channels=$(sed -n 's/^ *localparam int NUM_CHANNELS = \([0-9]*\);.*/\1/p' "$level_package")
+[[ $channels =~ ^[1-9][0-9]*$ ]] || fail "no NUM_CHANNELS in the level package $level_package"
+if [[ -n $netlist ]]; then
+  msb=$(sed -n -E 's/^ *input +\[([0-9]+):0\] +ch_strobe *;.*/\1/p' "$netlist")
+  [[ $msb =~ ^[0-9]+$ ]] || fail "no ch_strobe port found in $netlist"
+  ((msb + 1 == channels)) || fail "$netlist has $((msb + 1)) channels, the level package $channels"
+fi
+
 # DAMAGED COPY
 # Drops the reset of the channel enable shadows, which then stay unknown until the first commit.
 if [[ $damage == shadow ]]; then
@@ -116,7 +134,7 @@ for mode in 0 1; do
     if [[ $design == rtl ]]; then
       printf '%s\n' "${rtl[@]}" "${models[@]}" $bench > "$list"
     else
-      printf '%s\n' "$netlist" "${models[@]}" $bench > "$list"
+      printf '%s\n' "$level_package" "$netlist" "${models[@]}" $bench > "$list"
     fi
     for run in "${cases[@]}"; do
       name="$design $run"

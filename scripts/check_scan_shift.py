@@ -12,6 +12,7 @@ SCAN_CHAINS = 20
 BENCH = "tb/checks/scan_shift_tb.sv"
 TOP = "scan_shift_tb"
 ROW = re.compile(r"^(\d+)\s+(core_clk|ring_clk)\s+(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+\S")
+CHANNEL_PORT = re.compile(r"^\s*input\s+\[(\d+):0\]\s+ch_strobe\s*;", re.MULTILINE)
 
 
 def fail(message):
@@ -71,6 +72,18 @@ def write_order(chains, path):
             for position, name in enumerate(names, start=1):
                 order.write(f"  check_flop(cycle, {chain}, {position}, dut.\\{name} .QN);\n")
         order.write("endtask\n")
+
+
+# LEVEL PACKAGE
+# The bench takes the channel count from the level package, which is written here from the width of the
+# netlist's channel ports.
+def write_level_package(netlist, path):
+    match = CHANNEL_PORT.search(netlist.read_text())
+    if not match:
+        fail(f"no ch_strobe port found in {netlist}")
+    channels = int(match.group(1)) + 1
+    path.write_text(f"package ind_level_pkg;\n  localparam int NUM_CHANNELS = {channels};\nendpackage\n")
+    return channels
 
 
 # DAMAGED COPY
@@ -141,11 +154,13 @@ def main():
         netlist = args.out / f"damaged_{args.damage}.v"
         damage(args.netlist, chains[3], args.damage, netlist)
     write_order(chains, args.out / "scan_order.svh")
+    level_package = args.out / "ind_level_pkg.sv"
+    channels = write_level_package(args.netlist, level_package)
 
     chain_file = args.out / "chains.hex"
     chain_file.write_text("".join(f"{length:x}\n" for length in lengths))
     file_list = args.out / "files.f"
-    sources = [netlist, *args.model, Path(BENCH)]
+    sources = [level_package, netlist, *args.model, Path(BENCH)]
     file_list.write_text(f"+incdir+{args.out.resolve()}\n" + "".join(f"{source.resolve()}\n" for source in sources))
 
     log = args.out / f"scan_{args.damage}.log"
@@ -169,7 +184,7 @@ def main():
     if process.returncode == 0 and len(summary) == 1 and summary[0].startswith("SCAN PASS"):
         spares = sum(1 for names in chains for name in names if name.startswith("spare_c"))
         print(f"check-scan: PASS, {SCAN_CHAINS} chains of {min(lengths)} to {max(lengths)} flops at "
-              f"{args.period_ns:g} ns, {spares} spare flops among them, {netlist} ({summary[0]})")
+              f"{args.period_ns:g} ns, {spares} spare flops among them, {channels} channels, {netlist} ({summary[0]})")
         return
     if log.is_file():
         for line in log.read_text(errors="replace").splitlines()[-12:]:

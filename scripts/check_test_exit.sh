@@ -36,6 +36,24 @@ for file in "${rtl[@]}" "${models[@]}" $bench ${netlist:+"$netlist"}; do
 done
 mkdir -p "$out"
 
+# LEVEL
+# The benches take the channel count from the level package, which the netlist runs read as well. The netlist's
+# channel ports must have that width.
+level_package=""
+for file in "${rtl[@]}"; do
+  grep -q '^ *package ind_level_pkg;' "$file" || continue
+  [[ -z $level_package ]] || fail "more than one level package among the RTL files"
+  level_package=$file
+done
+[[ -n $level_package ]] || fail "no level package (ind_level_pkg) among the RTL files"
+channels=$(sed -n 's/^ *localparam int NUM_CHANNELS = \([0-9]*\);.*/\1/p' "$level_package")
+[[ $channels =~ ^[1-9][0-9]*$ ]] || fail "no NUM_CHANNELS in the level package $level_package"
+if [[ -n $netlist ]]; then
+  msb=$(sed -n -E 's/^ *input +\[([0-9]+):0\] +ch_strobe *;.*/\1/p' "$netlist")
+  [[ $msb =~ ^[0-9]+$ ]] || fail "no ch_strobe port found in $netlist"
+  ((msb + 1 == channels)) || fail "$netlist has $((msb + 1)) channels, the level package $channels"
+fi
+
 # RUNS
 # The RTL run also reads the shadow registers by their RTL names.
 designs=(rtl)
@@ -46,7 +64,7 @@ for design in "${designs[@]}"; do
   if [[ $design == rtl ]]; then
     printf '%s\n' +define+TEST_EXIT_SHADOWS "${rtl[@]}" "${models[@]}" $bench > "$list"
   else
-    printf '%s\n' "$netlist" "${models[@]}" $bench > "$list"
+    printf '%s\n' "$level_package" "$netlist" "${models[@]}" $bench > "$list"
   fi
   log=$out/$design.log
   [[ $damage == none ]] || log=$out/${design}_$damage.log

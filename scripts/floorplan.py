@@ -23,9 +23,9 @@ UTILIZATION = 0.54
 # corner on the site and row grid.
 DIE_STEP_X = 0.864
 DIE_STEP_Y = 0.54
-# The outline was frozen with the RTL at 243 steps (209.952 x 131.220 um), so a netlist that has
-# grown since fills it above the target instead of moving the pins.
-FROZEN_STEP = 243
+# Each level's outline is frozen at a step of its own (--step; the eight-channel levels at 243 steps,
+# 209.952 x 131.220 um), so a netlist that has grown since fills it above the target instead of moving the
+# pins. The step that the sizing rule gives for the netlist at hand is reported beside it.
 
 # MACROS
 SRAM_MASTER = "fakeram_256x64"
@@ -228,6 +228,14 @@ def outline(step, margin):
             "die": die, "core": core, "core_area": area}
 
 
+def rule_step(area, margin):
+    # The plan's sizing rule: the smallest L on the die's steps whose core holds the area at UTILIZATION.
+    step = 1
+    while outline(step, margin)["core_area"] * UTILIZATION < area:
+        step += 1
+    return step
+
+
 def inside_core(box, shape):
     x0, y0, x1, y1 = box
     low = MARGIN - 1e-6
@@ -282,14 +290,25 @@ def place_srams(shape, channels, sram_width, sram_height):
     pair_width = 2 * sram_width + 2 * PIN_HALO
     free = shape["width"] - MARGIN - shape["notch_x"] - south * pair_width
     east_column = EAST_COLUMN if free >= EAST_COLUMN + (south - 1) * (PAIR_GAP - pair_width / 2) else 0.0
+    south_gap = PAIR_GAP
+
+    # A south leg too short for that keeps a column by narrowing the gap between the south pairs to the
+    # narrowest that keeps rows, as long as the west pair still reaches under the notch. Without the column the
+    # blanked-sample pins would crowd above the east pair. This column is just wide enough for rows, which keep
+    # the output registers beside their pins.
+    row_gap = snap_up(MIN_ROW_WIDTH + 2 * HALO + SITE_WIDTH, SITE_WIDTH)
+    row_column = snap_up(MIN_ROW_WIDTH + HALO + SITE_WIDTH, SITE_WIDTH)
+    if south == 2 and not east_column and free >= row_column + row_gap - pair_width:
+        east_column = row_column
+        south_gap = row_gap
     east_pair = pair_sites(shape["width"] - MARGIN - east_column, MARGIN, sram_width)
     sites.append(east_pair)
     if south == 2:
         preferred_left = snap_up(shape["notch_x"], SITE_WIDTH)
         preferred_right = snap_up(preferred_left + sram_width + 2 * PIN_HALO, SITE_WIDTH)
-        latest_right = east_pair[0] - PAIR_GAP - sram_width
+        latest_right = east_pair[0] - south_gap - sram_width
         if preferred_right > latest_right:
-            west_pair = pair_sites(east_pair[0] - PAIR_GAP, MARGIN, sram_width)
+            west_pair = pair_sites(east_pair[0] - south_gap, MARGIN, sram_width)
         else:
             west_pair = (preferred_left, preferred_right, MARGIN)
         sites.insert(0, west_pair)
@@ -627,6 +646,7 @@ def main():
     parser.add_argument("--top", default="jawfish_ind")
     parser.add_argument("--out", required=True)
     parser.add_argument("--channels", type=int)
+    parser.add_argument("--step", type=int, required=True, help="the level's frozen outline step")
     parser.add_argument("--lef", action="append")
     args = parser.parse_args()
 
@@ -649,7 +669,8 @@ def main():
     # AREA
     sram_area = channels * sram_width * sram_height
     cell_area = cells["cell_area_um2"] + cells["scan_swap_area_um2"] + cells["scan_enable_area_um2"]
-    step = FROZEN_STEP
+    step = args.step
+    rule = rule_step(cell_area + sram_area, MARGIN)
 
     # MACROS, ROWS AND PINS
     shape = outline(step, MARGIN)
@@ -673,6 +694,8 @@ def main():
         "channels": channels,
         "utilization_target": UTILIZATION,
         "utilization": round(fill, 4),
+        "frozen_step": step,
+        "rule_step": rule,
         "cell_area_um2": round(cells["cell_area_um2"], 3),
         "scan_swap_area_um2": round(cells["scan_swap_area_um2"], 3),
         "scan_enable_area_um2": round(cells["scan_enable_area_um2"], 3),
@@ -706,6 +729,8 @@ def main():
           f" SRAM {sram_area:.1f} um2")
     print(f"die {shape['width']:.2f} x {shape['height']:.2f} um, notch from ({shape['notch_x']:.2f},"
           f" {shape['notch_y']:.2f}), core L {shape['core_area']:.1f} um2, utilization {100 * fill:.2f}%")
+    print(f"outline step {step} (frozen), the sizing rule gives {rule} for this netlist"
+          + ("" if rule == step else "; the frozen step stands"))
     print(f"rows: {len(pieces)} pieces, narrowest {narrowest:.2f} um, {len(removed)} pieces under"
           f" {MIN_ROW_WIDTH} um removed, cells fill {100 * cell_area / row_area:.1f}% of the rows")
     for macro in macros:

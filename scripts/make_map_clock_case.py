@@ -77,8 +77,15 @@ def main():
     parser.add_argument("--out", required=True, help="folder that receives the run's folder")
     parser.add_argument("--period-ps", type=int, default=941, choices=sorted(cases.CORE_CLOCK_HZ),
                         help="core period of the speed grade")
+    parser.add_argument("--channels", type=int, default=os.environ.get("NUM_CHANNELS"),
+                        help="channel count of the level (default: NUM_CHANNELS of the environment)")
     args = parser.parse_args()
-    cases.use_core_period(args.period_ps)
+    if args.channels is None:
+        parser.error("no --channels and no NUM_CHANNELS in the environment")
+    if CHANNEL >= args.channels:
+        print(f"make_map_clock_case: FAIL, {NAME}: channel {CHANNEL} does not exist at {args.channels} channels")
+        return 1
+    cases.use_level(args.period_ps, args.channels)
 
     stim, loads, marked = case_read_setup_load()
     block, core_out, ring_out = cases.simulate(stim)

@@ -69,7 +69,7 @@ report-hold-correlation:
 # flops and must bring the figure to zero; drop_sram, unparsed and unclocked must fail.
 .PHONY: report-sram-shadow
 SRAM_SHADOW_NETLIST ?= $(VIEWS_DIR)/$(DESIGN_NAME).v
-SRAM_SHADOW_SRAMS ?= 8
+SRAM_SHADOW_SRAMS ?= $(NUM_CHANNELS)
 SRAM_SHADOW_DAMAGE ?= none
 SRAM_SHADOW_TAG = $(if $(filter-out none,$(SRAM_SHADOW_DAMAGE)),.$(SRAM_SHADOW_DAMAGE))
 SRAM_SHADOW_REPORT ?= $(BUILD)/reports/sram_shadow$(SRAM_SHADOW_TAG).txt

@@ -811,7 +811,8 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True, help="flat gate-level netlist of the block")
     parser.add_argument("--liberty", type=Path, nargs="+", required=True, help="cell and SRAM Liberty files")
     parser.add_argument("--sram-cell", default="fakeram_256x64")
-    parser.add_argument("--srams", type=int, default=8, help="map SRAMs that the netlist must hold")
+    parser.add_argument("--srams", type=int,
+                        help="map SRAMs that the netlist must hold (default: one per bit of the port ch_strobe)")
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "ring_clk"])
     parser.add_argument("--exclude", nargs="*", default=["TAPCELL*", "FILLER*", "DECAP*"])
     parser.add_argument("--test-mode", default="test_mode", help="port held at 1 through every test")
@@ -836,6 +837,10 @@ def main():
     cells, drivers, loads, port_in, port_out = build(netlist, library, args.sram_cell, args.exclude, args.damage)
 
     sram_nodes = [node for node, cell in enumerate(cells) if cell["cell"] == args.sram_cell]
+    if args.srams is None:
+        if "ch_strobe" not in netlist.ranges:
+            fail("no port ch_strobe in the netlist to count the channels by")
+        args.srams = len(netlist.ranges["ch_strobe"])
     if len(sram_nodes) != args.srams:
         fail(f"{len(sram_nodes)} instances of {args.sram_cell} in the netlist, {args.srams} expected")
     srams = {node: 2 << position for position, node in enumerate(sram_nodes)}

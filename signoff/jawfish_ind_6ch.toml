@@ -1,4 +1,5 @@
-include = ["signoff/jawfish_ind_6ch.limits.toml", "signoff/jawfish_ind.common.toml", "signoff/jawfish_ind.modes.toml"]
+include = ["signoff/jawfish_ind_6ch.limits.toml", "signoff/jawfish_ind_6ch.power.toml", "signoff/jawfish_ind.common.toml",
+  "signoff/jawfish_ind.modes.toml"]
 design = "designs/jawfish_ind_6ch.json"
 
 [files]
@@ -23,3 +24,38 @@ min = 0.025
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+# HAND-OFF VIEWS
+# The derivative's own abstract, pin order and timing views of every mode at both corners are committed; make views
+# LEVEL=jawfish_ind_6ch rebuilds them.
+[[rebuilt]]
+committed = "views/jawfish_ind_6ch.lef"
+built = "build/6ch/views/jawfish_ind.lef"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_6ch_func_slow.lib"
+built = "build/6ch/views/jawfish_ind_6ch_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_6ch_func_fast.lib"
+built = "build/6ch/views/jawfish_ind_6ch_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_6ch_shift_slow.lib"
+built = "build/6ch/views/jawfish_ind_6ch_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_6ch_shift_fast.lib"
+built = "build/6ch/views/jawfish_ind_6ch_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_6ch_capture_slow.lib"
+built = "build/6ch/views/jawfish_ind_6ch_capture_slow.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_6ch_capture_fast.lib"
+built = "build/6ch/views/jawfish_ind_6ch_capture_fast.lib"
+
+[[rebuilt]]
+committed = "views/jawfish_ind_6ch_pin_order.txt"
+built = "build/6ch/views/pin_order.txt"

@@ -2,7 +2,7 @@
 
 module reset_x_tb;
 
-  localparam int NUM_CHANNELS   = 8;
+  localparam int NUM_CHANNELS   = ind_level_pkg::NUM_CHANNELS;
   localparam int SCAN_CHAINS    = 20;
   localparam int CORE_PERIOD_PS = 941;
   localparam int RING_PERIOD_PS = 10000;
@@ -200,7 +200,8 @@ module reset_x_tb;
   endtask
 
   task automatic read_back();
-    logic [7:0] addresses [10] = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h05, 8'h06, 8'h10, 8'h11, 8'h12, 8'h2E};
+    logic [7:0] addresses [10] = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h05, 8'h06, 8'h10, 8'h11, 8'h12,
+                                   8'h12 + 8'(4 * (NUM_CHANNELS - 1))};
     foreach (addresses[index]) begin
       ring_frame(1'b0, 4'h1, addresses[index], 32'h0);
     end

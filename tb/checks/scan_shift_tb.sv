@@ -2,7 +2,7 @@
 
 module scan_shift_tb;
 
-  localparam int NUM_CHANNELS  = 8;
+  localparam int NUM_CHANNELS  = ind_level_pkg::NUM_CHANNELS;
   localparam int SCAN_CHAINS   = 20;
   localparam int MAX_LENGTH    = 4096;
   localparam int MAX_MISMATCHES = 20;

@@ -2,7 +2,7 @@
 
 module test_exit_tb;
 
-  localparam int NUM_CHANNELS   = 8;
+  localparam int NUM_CHANNELS   = ind_level_pkg::NUM_CHANNELS;
   localparam int SCAN_CHAINS    = 20;
   localparam int CORE_PERIOD_PS = 941;
   localparam int RING_PERIOD_PS = 10000;
