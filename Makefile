@@ -12,7 +12,9 @@ NUM_CORES := 8
 # Both speed grades of the eight-channel block and the six-channel derivative are built from one RTL and one
 # flow, each level in a build folder of its own. A level's channel count comes from the level package that its
 # design file lists; NUM_CHANNELS here only checks the netlist. FLOORPLAN_STEP is the outline frozen for the
-# level, and SPARE_AREA_UM2 about 2% of its routed cell area (specification, Six-channel derivative).
+# level, and SPARE_AREA_UM2 about 2% of its routed cell area. PORT_REGISTERS lists the ports whose registers move
+# to their pins after global placement; the eight-channel levels keep release 1.5's layouts and list none
+# (specification, Six-channel derivative). The SRAM clock settings are those of flow/backend.mk.
 LEVEL ?= jawfish_ind
 LEVELS := jawfish_ind jawfish_ind_1g2 jawfish_ind_6ch
 ifeq ($(LEVEL),jawfish_ind)
@@ -23,6 +25,9 @@ ifeq ($(LEVEL),jawfish_ind)
   NUM_CHANNELS := 8
   FLOORPLAN_STEP := 243
   SPARE_AREA_UM2 := 100
+  SRAM_CLOCK_MARGIN := 2
+  SRAM_CLOCK_REACH := 120
+  SRAM_CLOCK_CANDIDATES := 16
 else ifeq ($(LEVEL),jawfish_ind_1g2)
   BUILD := build/1g2
   CORE_PERIOD_PS := 833
@@ -31,6 +36,9 @@ else ifeq ($(LEVEL),jawfish_ind_1g2)
   NUM_CHANNELS := 8
   FLOORPLAN_STEP := 243
   SPARE_AREA_UM2 := 100
+  SRAM_CLOCK_MARGIN := 12
+  SRAM_CLOCK_REACH := 250
+  SRAM_CLOCK_CANDIDATES := 32
 else ifeq ($(LEVEL),jawfish_ind_6ch)
   BUILD := build/6ch
   CORE_PERIOD_PS := 941
@@ -39,10 +47,16 @@ else ifeq ($(LEVEL),jawfish_ind_6ch)
   NUM_CHANNELS := 6
   FLOORPLAN_STEP := 220
   SPARE_AREA_UM2 := 88
+  PORT_REGISTERS := blk_*
+  SRAM_CLOCK_MARGIN := 12
+  SRAM_CLOCK_REACH := 120
+  SRAM_CLOCK_CANDIDATES := 16
+  SRAM_CLOCK_GATES := ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
 else
   $(error LEVEL must be one of $(LEVELS))
 endif
-export NUM_CHANNELS FLOORPLAN_STEP SPARE_AREA_UM2
+export NUM_CHANNELS FLOORPLAN_STEP SPARE_AREA_UM2 PORT_REGISTERS SRAM_CLOCK_MARGIN SRAM_CLOCK_REACH \
+  SRAM_CLOCK_CANDIDATES SRAM_CLOCK_GATES
 export CORE_PERIOD_PS
 export LEVEL_BUILD := $(CURDIR)/$(BUILD)
 
@@ -118,7 +132,8 @@ BACKEND_ONLY_FILES := flow/backend.mk flow/backend_targets.mk flow/cts_prepare.t
   flow/scan_restitch.tcl flow/route.tcl flow/eco.tcl flow/hold.tcl
 FLOW_FILES := $(filter-out $(BACKEND_ONLY_FILES),$(wildcard flow/*.mk flow/*.tcl scripts/floorplan.py)) \
   constraints/func.sdc tools/tools.mk
-FLOW_SETTINGS = $(TOOL_VERSIONS) $(FLOW_HOME) $(CORE_PERIOD_PS) $(NUM_CHANNELS) $(FLOORPLAN_STEP) $(SPARE_AREA_UM2)
+FLOW_SETTINGS = $(TOOL_VERSIONS) $(FLOW_HOME) $(CORE_PERIOD_PS) $(NUM_CHANNELS) $(FLOORPLAN_STEP) $(SPARE_AREA_UM2) \
+  $(PORT_REGISTERS) $(SRAM_CLOCK_MARGIN) $(SRAM_CLOCK_REACH) $(SRAM_CLOCK_CANDIDATES) $(SRAM_CLOCK_GATES)
 
 # Writes a stage's DEF and netlist: $(call write_stage,ODB,NAME)
 write_stage = STAGE_ODB=$(1) STAGE_DEF=$(FLOW_DIR)/$(2).def STAGE_NETLIST=$(FLOW_DIR)/$(2).v \

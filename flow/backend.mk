@@ -20,24 +20,19 @@ export SMALL_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # does not scale with the period, and the SRAM inputs keep 466 ps of setup at SS there.
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE = 80
-export SRAM_CLOCK_MARGIN = 2
 
-# Tree nets within this reach of the SRAM clock pin, in um, and this many of those nearest in arrival, are tried.
-export SRAM_CLOCK_REACH = 120
-export SRAM_CLOCK_CANDIDATES = 16
+# The margin of lead asked for, and the reach (um) and number of the tree nets tried, are set for each level in the
+# Makefile. The 1.2 GHz grade's deeper tree gave four SRAMs no net early enough within 120 um, and its pins came up
+# to 9 ps later against the register mean after the repair and routing than at the search, which left six of eight
+# short of the aim (run r38), so its search reaches 250 um over 32 nets and asks for 12 ps more lead.
+export SRAM_CLOCK_MARGIN ?= 2
+export SRAM_CLOCK_REACH ?= 120
+export SRAM_CLOCK_CANDIDATES ?= 16
 
-# The 1.2 GHz grade's deeper tree gave four SRAMs no net early enough within 120 um, and its pins came up to 9 ps
-# later against the register mean after the repair and routing than at the search, which left six of eight short
-# of the aim (run r38). Its search reaches further and asks for 12 ps more lead.
-ifeq ($(CORE_PERIOD_PS),833)
-export SRAM_CLOCK_MARGIN = 12
-export SRAM_CLOCK_REACH = 250
-export SRAM_CLOCK_CANDIDATES = 32
-endif
-
-# Cells that an SRAM clock gate may take where no tree net brings its pin early enough with the buffer alone. Larger
-# RVT gates gained under 2 ps on the derivative's east pair, so the gate moves to the base Vt.
-export SRAM_CLOCK_GATES = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+# Cells that an SRAM clock gate may take where no tree net brings its pin early enough with the buffer alone, set
+# for each level in the Makefile. At SS an RVT ICGx1 spends about 50 ps into the larger buffers, and larger RVT
+# gates gained under 2 ps on the derivative's east pair (run r45). Empty keeps every gate as synthesized.
+export SRAM_CLOCK_GATES ?=
 
 # Sizes that the SRAM clock buffer may take, to place the pin between two levels of the tree (run r28).
 export SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \

@@ -220,13 +220,13 @@ foreach pass {1 2} {
         }
       }
     }
-    # Where no tree net brings the pin ahead of the wanted arrival, as for SRAMs far from the root buffer of a small
-    # tree, the gate takes a faster cell: at SS an RVT ICGx1 spends about 50 ps into the larger buffers.
+    # Where no tree net brings the pin early enough, as for SRAMs far from the root buffer of a small tree, the gate
+    # may take a faster cell of SRAM_CLOCK_GATES.
     lassign $best miss net master
     $buffer swapMaster $master
     $gate_clock disconnect
     $gate_clock connect [$block findNet $net]
-    if {$pass == 2 && $miss - 1000.0 > $::env(SRAM_CLOCK_MARGIN)} {
+    if {$pass == 2 && $miss >= 1000.0 && [llength $::env(SRAM_CLOCK_GATES)]} {
       set gate_master [$gate getMaster]
       lappend best $gate_master
       foreach size $::env(SRAM_CLOCK_GATES) {

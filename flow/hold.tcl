@@ -113,6 +113,64 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SCAN_MARGIN) -setup_margin $::env(BACKEND_SETUP_MARGIN) \
   -hold_missed_only -verbose
 detailed_placement
+
+# REVISION PAIRS
+# Legalization can leave the open cell of a revision bit more than 1 um from the cell that drives the bit. It then
+# moves to a free site beside that cell, in its row or the rows above and below, so that a metal change of the bit
+# stays a short jog.
+proc overlaps_any {block box skipped} {
+  foreach inst [$block getInsts] {
+    if {$inst eq $skipped} {
+      continue
+    }
+    set other [$inst getBBox]
+    if {[$other xMin] < [lindex $box 2] && [$other xMax] > [lindex $box 0] && [$other yMin] < [lindex $box 3]
+        && [$other yMax] > [lindex $box 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+set dbu [$block getDbUnitsPerMicron]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set prefix "u_ring.g_revision\\\[$bit\\\].u_cell"
+  set high [$block findInst $prefix.u_tie_high]
+  set low [$block findInst $prefix.u_tie_low]
+  set net [[$low findITerm L] getNet]
+  lassign [expr {$net ne "NULL" && [$net getName] eq "$prefix.value" ? [list $low $high] : [list $high $low]}] driver open
+  set near [$driver getBBox]
+  set box [$open getBBox]
+  set dx [expr {max(0, max([$near xMin], [$box xMin]) - min([$near xMax], [$box xMax]))}]
+  set dy [expr {max(0, max([$near yMin], [$box yMin]) - min([$near yMax], [$box yMax]))}]
+  if {hypot($dx, $dy) <= $dbu} {
+    continue
+  }
+  set width [$box dx]
+  set moved 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {abs([$row_box yMin] - [$near yMin]) > [$row_box dy] || $moved} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set right [expr {[$row_box xMin] + (([$near xMax] - [$row_box xMin] + $site - 1) / $site) * $site}]
+    set left [expr {[$row_box xMin] + (([$near xMin] - $width - [$row_box xMin]) / $site) * $site}]
+    foreach x [list $right $left] {
+      set y [$row_box yMin]
+      if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+        continue
+      }
+      if {![overlaps_any $block [list $x $y [expr {$x + $width}] [expr {$y + [$row_box dy]}]] $open]} {
+        $open setOrient [$row getOrient]
+        $open setLocation $x $y
+        set moved 1
+        break
+      }
+    }
+  }
+  utl::info FLW 996 "revision bit $bit: open cell [expr {$moved ? "moved beside its driver" : "left, no free site beside its driver"}]"
+}
+
 check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing

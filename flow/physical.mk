@@ -32,6 +32,10 @@ export PRE_FINAL_REPORT_TCL = $(PHYSICAL_DIR)/pdn_rc.tcl
 # PLACEMENT
 export PLACE_DENSITY ?= 0.60
 export POST_GLOBAL_PLACE_TCL = $(PHYSICAL_DIR)/global_place.tcl
+# The Makefile lists for each level the ports whose registers move to their pins when global placement leaves them
+# farther than the reach; an empty list leaves every register where placement put it.
+export PORT_REGISTERS ?=
+export PORT_REGISTER_REACH = 20
 export FLAG_NETS = u_envelope/impulse_flag[0] u_envelope/impulse_flag[1] u_envelope/impulse_flag[2] \
   u_envelope/impulse_flag[3] u_kurtosis/burst_flag u_kurtosis/burst_flag_valid \
   u_code/code_pair[0] u_code/code_pair[1] u_code/code_pair[2] u_code/code_pair[3]

@@ -458,8 +458,9 @@ def check_macros(report, design, macros, shape):
         members[sram["channel"] // 2].append(sram["box"])
     south = [boxes for boxes in members.values() if min(b[1] for b in boxes) - shape["y0"] < 5]
     stacked = [boxes for boxes in members.values() if min(b[1] for b in boxes) - shape["y0"] >= 5]
+    # A south pair stands under the notch with its east SRAM at least, so that the strip above it stays free.
     west_of_notch = [pair for pair, boxes in members.items() if boxes in south
-                     and (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 <= shape["notch_x"]]
+                     and sum(max(boxes, key=lambda box: box[2])[0::2]) / 2 <= shape["notch_x"]]
     # Upper pairs stand in one column or row, and the pair nearest the notch wall touches it.
     nearest_wall = max((max(b[2] for b in boxes) for boxes in stacked), default=shape["notch_x"])
     off_wall = [pair for pair, boxes in members.items() if boxes in stacked
