@@ -929,3 +929,134 @@ is added to the RTL.
        chain check run on the final routed database, after the last stitch.
      - Reading of the specification; ``make check-fanout`` and ``make
        check-scan`` read the final routed database.
+
+Six-channel derivative
+----------------------
+
+Release 1.6 adds ``jawfish_ind_6ch`` (see the specification, section Six-channel
+derivative). The section was reviewed before its floorplan was built, from the
+requirements, the plan and that section alone, by working concrete cases:
+ports and pin slots on every edge, rows in each leg, the channel paths at
+941 ps, the flag fanout, the bump count and drop, and registers, resets and
+modes at six channels. The floorplan script and the section were fixed before
+the first placement. The findings that turn on where placement puts the logic
+were then judged on the placed and routed layout (run r45).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The south leg east of pair 0 offers 1,738 um2 of rows (the 11.1 um
+       strip over the pairs and the slot between them) for aligners 1 to 3,
+       the east part of the delay line, the code unit and pair 1's port
+       registers, an estimated 1,379 to 1,855 um2, while the upper west leg
+       holds the ring at about 12%. The section quoted only the mean fill.
+     - serious
+     - No change of outline is possible (the die area is locked). Placement
+       puts the code unit and aligners 0 and 1 in the west leg and aligners 2
+       and 3 in the strip: the strip holds 722 um2 of cells, the lower west
+       leg 2,042 um2 and the upper leg 1,743 um2. Global routing has no
+       overflow and detailed routing no marker.
+     - Run r45: cells by region on the final layout, congestion at global
+       route, layout picture, routed setup slack.
+   * - D2
+     - The section gave the aligners of channels 4 and 5 no region and
+       claimed 100 to 170 um from the code stream without a basis.
+     - weakness
+     - The section places them beside their SRAMs in the upper leg and
+       drops the distance claim. On the final layout their registers centre
+       at (46.9, 80.5) and (72.5, 74.6) um and the code unit at (41.4, 62.2)
+       um.
+     - Run r45: aligner and code unit centres on the final layout; the
+       flag fanout check on the routed database.
+   * - D3
+     - 7,783.1 um2 less the SRAMs is 3,569.7 um2 of cells, not the 3,655.2
+       um2 of the size table. With 3,569.7 um2 the rule would give step 219.
+     - documentation
+     - The rule counts LEF footprints, which take row space (3,655.2 um2);
+       the synthesis report gives Liberty area (3,569.7 um2). The section
+       says so, and the step stays 220, which the floorplan script reports
+       as the rule's step for this netlist.
+     - ``scripts/floorplan.py`` prints the rule's step beside the frozen one.
+   * - D4
+     - The ``blk_*`` pins face pair 1's halo and the east column. Their
+       registers sat at y 46 um or above, 20 to 48 um away, against the plan's
+       register within a few microns of each pin.
+     - weakness
+     - The east column is 16.1 um wide and keeps rows. On the first placement
+       the registers stood by the blanker in the west leg, 125 to 169 um from
+       their pins, so the flow moves the registers of the ports that
+       ``PORT_REGISTERS`` lists to their pins after global placement. After
+       routing they lie 8.6 to 42.4 um from their pins (mean 23.3 um), as in
+       ``jawfish_ind`` (10.7 to 43.6 um, mean 25.1 um). A few microns is not
+       reached in any level.
+     - Run r45: register-to-pin distances of the ports on the final layouts.
+       Listed open in the README.
+   * - D5
+     - The section dropped pair 2's own stage while its own table put channel
+       5 farther from its pins than in ``jawfish_ind``, and gave no latency.
+     - weakness
+     - Every channel has the stages of section Floorplan, one more than the
+       logic needs, and the strobe-to-erasure latency is five cycles on every
+       channel. The farthest SRAM corner lies 1.7 um farther than in
+       ``jawfish_ind``, which closed with the same stages.
+     - The bench's erasure latency check on ``tests/cases_6ch``; routed
+       setup slack of the channel paths (run r45).
+   * - D6
+     - Power was scaled with cell area (30.0 mW). The detectors and the delay
+       line do not shrink with the channel count, and without any saving the
+       total would be 32.27 mW, over the 32.0 mW target.
+     - weakness
+     - The estimate is marked as such; sign-off measures the derivative's own
+       workload power.
+     - Sign-off power of the derivative (run r45 and the release run).
+   * - D7
+     - The drop estimate took the lower west leg as unchanged, while its rows
+       shrink from about 5,195 to 3,676 um2 and its logic is 1.41 times as
+       dense, about 1.4% on ``VSS``.
+     - documentation
+     - The section gives both estimates; sign-off's static analysis with the
+       derivative's bump sources gives the figure.
+     - Sign-off ``ir`` of the derivative.
+   * - D8
+     - The SRAM clock lead had an aim and a target but no accepted window.
+     - documentation
+     - At least 80 ps at SS; the SRAM inputs' setup slack bounds it from
+       above.
+     - The backend summary's SRAM clock leads and ``make clock-insertion``
+       on the final layout.
+   * - D9
+     - 43 spare sets over about 31 clusters cannot give every aligner two
+       sets, and the section gave no rule for sharing them.
+     - documentation
+     - The section states the rule of section Spare cells (one set each,
+       the rest in cluster order) and drops the claim.
+     - ``make check-spares`` on the final layout (every spare kind within
+       reach of every aligner register).
+   * - D10
+     - The section placed ``core_clk`` and ``core_rst_n`` but not ``ring_clk``
+       and ``ring_rst_n``.
+     - documentation
+     - The section names them with the ring pins (x 4.128 to 37.728 um).
+     - The written pin order (``views/jawfish_ind_6ch_pin_order.txt``).
+   * - D11
+     - Figure slips: the pair gap, the spare area product, the hop's wire
+       budget, the claim that no leg holds two pairs stacked, and where
+       ``core_clk`` stands.
+     - documentation
+     - Corrected in the section.
+     - Reading of the specification.
+
+Cases that were worked and found sound: 202 port bits; 49 pins on each of the
+west and east edges at 0.576 um and 8 for each pair on the south edge at 0.96
+um; the outline, die and core areas and the step arithmetic; the pair and strip
+sizes; every distance of the channel table; the 398 ps port path; 14 bumps a
+rail; the scan chain split (19 x 340 + 408 flops, under 600); the register
+addresses, ``ID``, status fields and map slots at six channels. Routing tracks
+per edge, reset lengths and test-port budgets in shift were not worked.

@@ -1362,7 +1362,8 @@ about 50,000 cells. A channel costs about 1,300 cells, and the block came to
 8. The planned size is corrected to about 27,000 cells after synthesis and
 about 32,000 after scan, clock tree and repair. The estimate of 50,000 assumed
 simpler cells and more buffering than the ASAP7 mapping gives, and no logic is
-added to reach it.
+added to reach it. The six-channel derivative has a size and outline of its own
+(see Six-channel derivative).
 
 Floorplan
 ---------
@@ -1506,7 +1507,263 @@ Vt and area
 
 LVT is the base Vt. SLVT is left to repair where placed timing needs it and
 must stay at or below 28% of the cells. The instantiated clock gates and reset
-bypass cells are RVT.
+bypass cells are RVT, but for the map SRAM clock gates of the six-channel
+derivative that miss their lead with an RVT gate, which the tree step makes
+LVT (see Six-channel derivative).
+
+Six-channel derivative
+----------------------
+
+``jawfish_ind_6ch`` is a third level built from the same RTL and flow: six
+channels and six map SRAMs at 941 ps, on a smaller L of its own. Its edges,
+layers, clocks, modes, port budgets and per-channel function are those of
+``jawfish_ind``, and every rule of this document holds for it with six
+channels. This section gives what differs. Its limits are locked in
+``signoff/jawfish_ind_6ch.limits.toml`` and its targets in
+``signoff/jawfish_ind_6ch.toml``. Of the release targets, those that differ
+from ``jawfish_ind`` are a bounding box of at most 22,582 um2, at most 54,000
+cells, at most 32.0 mW in the TT workload and at most 4,600 um2 of cell area
+with the spares. The bench must pass all 12 tests on the derivative's own
+vectors (``tests/cases_6ch``).
+
+Channel count and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's design file lists one level package.
+``rtl/levels/ind_level_8ch.sv`` (``jawfish_ind`` and ``jawfish_ind_1g2``) and
+``rtl/levels/ind_level_6ch.sv`` (``jawfish_ind_6ch``) both define
+``ind_level_pkg`` with its ``NUM_CHANNELS``, and the top takes that as its
+default. The count must come from the file list because neither the sign-off
+command nor the testbench overrides a parameter, and the bench reads the same
+package. The eight-channel levels still synthesize to release 1.5's netlists
+byte for byte. ``SCAN_CHAINS`` stays 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``jawfish_ind``
+     - ``jawfish_ind_6ch``
+   * - ``ID`` (0x00)
+     - 0x4A46_1008
+     - 0x4A46_1006, revision 0x10 in [15:8], 6 in [7:0]
+   * - ``ch_strobe``, ``ch_erasure``, ``ch_erasure_valid``
+     - [7:0], [15:0], [7:0]
+     - [5:0], [11:0], [5:0]
+   * - channel registers
+     - 0x10 + 4c to 0x12 + 4c, c = 0 to 7
+     - c = 0 to 5 (0x10 to 0x26)
+   * - ``STATUS`` alignment miss, unwritten read
+     - [15:8], [23:16]
+     - [13:8], [21:16], and bits 14, 15, 22 and 23 read 0
+   * - core status bits synchronized to ``ring_clk``
+     - 18
+     - 14
+   * - map slots in use
+     - write slots 0 to 7, read slots 8 to 15
+     - write slots 0 to 5, read slots 8 to 13
+
+All other ports keep their widths (``adc_*``, ``blk_*``, ``ring_*``, both
+clocks and resets, ``scan_en``, ``test_mode``, ``scan_in[19:0]``,
+``scan_out[19:0]``), 202 port bits in all. The registers of channels 6 and 7
+(0x28 to 0x2A and 0x2C to 0x2E) are unlisted addresses: they read as zero, and
+a write to them is accepted and ignored, or refused while a commit is busy like
+any other write. Unlike the speed grades (see Telling the grades apart), the
+derivative is told from the eight-channel parts by ``ID[7:0]``.
+
+The chains are those of Test with fewer flops. The synthesized netlist has
+6,868 scan flops (19 synchronizer first stages aside), 408 of them on
+``ring_clk``. The 19 core chains then take 340 flops each and the ring chain
+408, plus the spare flops of their clusters, against the limit of 600.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of section Floorplan from the derivative's own
+synthesis (``make synth LEVEL=jawfish_ind_6ch``: 23,316 cells, 6,887 registers,
+7,783.1 um2 with the SRAMs, against 26,737 cells at eight channels). The rule
+counts the cells' footprints in the kit's LEF, which is what takes row space:
+3,655.2 um2, where the synthesis report gives 3,569.7 um2 of Liberty area. The
+floorplan script gives the figures below at step 220, which the rule also gives
+for this netlist. Step 219 has a core L of 15,472.9 um2, short of the 15,560.8
+um2 needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells after synthesis (LEF footprints)
+     - 3,655.2 um2
+   * - scan swap, scan enable buffers
+     - 500.7 um2, 33.5 um2
+   * - six SRAMs (16.72 x 42 um each)
+     - 4,213.4 um2
+   * - L needed at 54%
+     - 8,402.8 / 0.54 = 15,560.8 um2
+   * - die bounding box (step 220)
+     - 190.080 x 118.800 um (1.6:1), 22,581.5 um2
+   * - die polygon (um)
+     - (0, 0), (190.080, 0), (190.080, 59.400), (95.040, 59.400),
+       (95.040, 118.800), (0, 118.800)
+   * - die L, core L
+     - 16,936.1 um2, 15,620.4 um2 (53.8% filled)
+   * - rows
+     - 754 pieces, narrowest 14.04 um, cells fill 43.6%
+
+The west leg is 95.04 um wide and the south leg 59.4 um high. The notch (95.04
+x 59.4 um) is 9.9 um narrower and 6.2 um lower than that of ``jawfish_ind``.
+The outline is fixed with ``FLOORPLAN_STEP`` = 220 in the Makefile.
+
+Macros, pins and data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Channels
+     - SRAMs (MY, R0), lower left x, y (um)
+     - Pins (x, um)
+   * - 0
+     - 0, 1
+     - 70.794, 95.526; y 2.16
+     - 60.048 to 66.768
+   * - 1
+     - 2, 3
+     - 130.356, 155.088; y 2.16
+     - 117.936 to 124.656
+   * - 2
+     - 4, 5
+     - 51.408, 76.140; y 58.32
+     - 51.408 to 58.128
+
+- A pair with its halos is 45.4 um wide and 46 um high. A leg is 59.4 um high
+  (55.1 um of core), so no leg holds two pairs stacked within its own height
+  (42 + 4.32 + 42 + 4 = 92.3 um). The south leg under the notch is 95 um long
+  (92.9 um of core). As in ``jawfish_ind`` a column along the east edge carries
+  the routes to the ``blk_*`` pins, and with it two pairs and the 20 um pin gap
+  would need 119 um. The floorplan script therefore narrows the gap between the
+  south pairs to 18.1 um, the narrowest that keeps rows between their halos, and
+  makes the column 16.1 um wide, which keeps rows too. Pair 0 stands 24.2 um
+  west of the inner corner (16 um in ``jawfish_ind``), its east SRAM still
+  under the notch. Pair 2 stands against the notch wall in the upper west leg,
+  nearest the south pins and the code stream, and leaves the rest of the leg to
+  the ring.
+- The ``ch_*`` pins of pair 1 sit in the gap between the south pairs. Those of
+  pairs 0 and 2 sit just west of pair 0. Every channel has the register stages
+  of section Floorplan, which include one stage more than the logic needs, so
+  the strobe-to-erasure latency is five cycles on every channel. Pair 2 gets no
+  stage beyond them (see Channel path budgets).
+- The delay line runs east along the south leg. Over the south pairs it has the
+  strip between their top halos (46.16 um) and the core edge (57.24 um), 11.1
+  um high against 17.3 um in ``jawfish_ind``. West of the inner corner, pair 0
+  lies under pair 2 from x 70.8 to 92.9 um with 10.2 um of rows between their
+  halos.
+- ``final_blank`` drives the 48 blanking gates, and the aligners take the
+  impulse and burst bits from ``code_pair``, which the code unit forms. The
+  flow clones the registers of ``FLAG_NETS`` (no net there names a channel)
+  into clusters of at most ``FLAG_CLUSTER_SINKS`` = 15 sinks. Six aligners
+  give each ``code_pair`` bit three quarters of its eight-channel loads, so it
+  needs no more clones than in ``jawfish_ind``.
+- The ring node, the register file and the shadows take the upper west leg
+  west of pair 2 and the 14.3 um strip above pair 2, under the ring and test
+  pins. The aligners of pair 2 share the upper leg with them, beside their
+  SRAMs.
+- The 49 ``blk_*`` pins take y 15.840 to 43.488 um on the east edge at the
+  0.576 um pitch of ``jawfish_ind``. Placement left their registers by the
+  blanker in the west leg, 125 to 169 um from their pins, so the flow moves the
+  registers of the ports that ``PORT_REGISTERS`` lists (``blk_*`` here, none in
+  the eight-channel levels, whose layouts stay those of release 1.5) to their
+  pins after global placement (run r45).
+
+The ``adc_*`` pins take y 15.840 to 43.488 um on the west edge (0.576 um
+pitch). On the north edge the ring pins, ``ring_rst_n`` and ``ring_clk`` take
+x 4.128 to 37.728 um, and the test pins, ``core_rst_n`` and ``core_clk`` x
+49.584 to 90.864 um (0.96 um pitch), ``core_clk`` 4.2 um west of the west leg's
+north-east corner. The floorplan script writes the pin order.
+
+Power grid and clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid script is the same, anchored at the die origin, so the bumps are those
+of ``jawfish_ind`` less the four on y = 62.5 um east of the notch wall, which
+now lie outside the die: 14 a rail, 12 of the 28 pads over an SRAM. The pads
+on x = 187.5 um overhang the east edge by 5.4 um, those on y = 112.5 um the
+north edge by 1.7 um, and those on x = 87.5 um above the notch floor the notch
+wall by 0.5 um.
+
+The ``VSS`` bump at (187.5, 12.5) has no ``VSS`` strap under its pad, because
+the line's ``VSS`` strap would lie at x 190.5 um, beyond the die. A single M9
+strap of one rail, added with the grid's strap command inside the core edge,
+was not created (run r45), so 13 ``VSS`` bumps feed the rail and the
+derivative's bump sources leave that bump out. The pad stands over no SRAM.
+
+The static drop was estimated in proportion to ``jawfish_ind`` at about 0.6%
+on ``VDD`` and 0.9% on ``VSS``, or 1.4% where the denser lower west leg is
+scaled by its own cell density (estimates). Sign-off's static analysis with
+the derivative's bump sources gives the figure (run r45).
+
+The clock tree and the SRAM clocks use the search of flow/backend.mk with the
+level's settings. The register tree of six channels is shallower, and the
+SRAMs of pair 1 lie about 120 um from the root buffer, so no tree net brought
+their pins 80 ps ahead of the register mean through an RVT gate (75.8 ps after
+routing). The derivative asks for 12 ps of margin, as the 1.2 GHz grade does,
+and lets a gate that misses take an LVT clock gate. The lead at SS must be at
+least 80 ps, and the SRAM inputs' setup slack bounds it from above.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+``SPARE_AREA_UM2`` = 100 is 2% of the eight-channel cell area. We estimated the
+derivative's routed cell area at about 4,370 um2 without spares: the
+synthesized area with scan, 4,189.4 um2, and the 207 um2 of tree and repair of
+``jawfish_ind`` scaled by 0.866. Its 2% is about 87 um2, which is 43 sets of
+2.04 um2 (87.72 um2), 645 spares with 86 flops. ``SPARE_AREA_UM2`` is therefore
+set for each level in the Makefile: 100 um2 for the eight-channel levels and 88
+um2 for the derivative. The radius (24 um) and the mix stay. The area is shared
+out as section Spare cells says: one set to each cluster, and the rest one set
+at a time to the clusters in the order they are made (anchors, aligners, then
+covering clusters), so the first 14 of the 29 clusters hold two sets. A bin of
+cells that no candidate point reaches, such as a few cells in
+the east column, gets a cluster of its own.
+
+Channel path budgets
+~~~~~~~~~~~~~~~~~~~~
+
+At 941 ps a ``ch_*`` port path has 941 - 515 - 28 = 398 ps inside the block,
+from the pin to the port register's setup or from its clock to the pin. The
+worst input and output ports of ``jawfish_ind`` kept 192.8 ps and 136.6 ps of
+setup at SS (run r40). The route from a pair to its pins lies between the port
+register and the aligner, on hops of a whole cycle: 941 - 28 = 913 ps less
+clock to output (77 to 122 ps in the synthesis timing) and setup, at most 791
+ps for wire and buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - SRAM centre to pins, 6ch (um)
+     - Farthest SRAM corner to pins, 6ch (um)
+     - Same channel in ``jawfish_ind`` (um)
+   * - 0, 1
+     - 40.8, 61.7
+     - 70.2, 91.1
+     - 40.8, 61.7
+   * - 2, 3
+     - 42.5, 63.4
+     - 71.9, 92.8
+     - 43.5, 64.4
+   * - 4, 5
+     - 86.2, 107.1
+     - 115.6, 136.5
+     - 87.0, 105.5
+
+Distances are Manhattan from the floorplan, to the middle of the channel's four
+pins. The farthest SRAM corner of the derivative (channel 5, 136.5 um) lies 1.7
+um farther from its pins than that of ``jawfish_ind`` (channel 5, 134.8 um),
+which closed with the same stages at both 941 ps and 833 ps. The channel paths
+therefore need no change, and routed slack confirms it (run r45).
 
 RTL freeze
 ----------
