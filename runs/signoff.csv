@@ -31,3 +31,19 @@ jawfish_ind_1g2,setup_slack_ns,0.065831
 jawfish_ind_1g2,synth_cells,27149
 jawfish_ind_1g2,timed_endpoints,50991
 jawfish_ind_1g2,wire_length_um,188908
+jawfish_ind_6ch,bench_alignment_error_samples,1
+jawfish_ind_6ch,bench_latency_cycles,20
+jawfish_ind_6ch,bench_samples_per_cycle,4
+jawfish_ind_6ch,cell_area_um2,4507.19
+jawfish_ind_6ch,core_area_um2,21265.8
+jawfish_ind_6ch,die_area_um2,22581.5
+jawfish_ind_6ch,excepted_endpoints,1759
+jawfish_ind_6ch,exceptions,19
+jawfish_ind_6ch,hold_slack_ns,0.010781
+jawfish_ind_6ch,max_delays_ns,3.882
+jawfish_ind_6ch,period_ns,0.941
+jawfish_ind_6ch,power_mw,30.8084
+jawfish_ind_6ch,setup_slack_ns,0.083154
+jawfish_ind_6ch,synth_cells,23310
+jawfish_ind_6ch,timed_endpoints,43345
+jawfish_ind_6ch,wire_length_um,170765
