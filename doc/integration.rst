@@ -2,18 +2,27 @@ Jawfish-IND integration notes
 =============================
 
 ``jawfish_ind`` is one flat ASAP7 hard block on an L-shaped outline. It holds
-its eight map SRAMs, runs on two clocks (``core_clk`` and ``ring_clk``) and
-has one supply pair (``VDD`` and ``VSS``). The top feeds both clocks and both
-resets, lands bumps on the M9 mesh and uses the notch for its own memories.
+one map SRAM for each of its channels, runs on two clocks (``core_clk`` and
+``ring_clk``) and has one supply pair (``VDD`` and ``VSS``). The top feeds
+both clocks and both resets, lands bumps on the M9 mesh and uses the notch for
+its own memories.
 These notes take the block in R0, with the notch at its north-east corner.
 Cycle-level behaviour is in the specification and the interface notes.
 
-These notes go with release 1.5 (revision 0x10), which comes in two speed
-grades from one RTL: ``jawfish_ind`` at 1.0625 GHz (941 ps) and
-``jawfish_ind_1g2`` at 1.2 GHz (833 ps). The function at the ports is the same
-cycle for cycle, and ``ID`` reads 0x4A46_1008 in both, so the chip's top
-knows the grade from the block it instantiates (the specification, section
-Speed grades). Release 1.5 keeps release 1.4's RTL. It adds scan capture
+These notes go with release 1.6 (revision 0x10), which builds three levels
+from one RTL. The eight-channel block comes in two speed grades,
+``jawfish_ind`` at 1.0625 GHz (941 ps) and ``jawfish_ind_1g2`` at 1.2 GHz
+(833 ps). The grades have the same function at the ports, cycle for cycle, and
+``ID`` reads 0x4A46_1008 in both, so the chip's top knows the grade from the
+block it instantiates (the specification, section Speed grades). Release 1.6
+adds the six-channel derivative ``jawfish_ind_6ch`` at 941 ps, with an outline,
+pins, grid, abstract and timing views of its own. The other sections describe
+the eight-channel levels and hold for the derivative with six channels, except
+for what section Six-channel derivative gives. The layouts and committed views
+of the eight-channel levels are those of release 1.5 byte for byte, so their
+figures below stay those of release 1.5.
+
+Release 1.5 keeps release 1.4's RTL. It adds scan capture
 (``capture``) as a third timed mode with its own timing models, and both
 grades are laid out again with a new hold repair (run r40). Unless a figure
 names another source, it comes from the routed layouts of release 1.5,
@@ -26,9 +35,9 @@ the grades differ, the tables give both.
 Outline and notch
 -----------------
 
-The die is an L: a 209.952 x 131.220 um bounding box (1.6:1) with its
-north-east quarter removed. The polygon, in um from the block origin, is fixed
-with the RTL (the specification, section RTL freeze).
+The die of the eight-channel levels is an L: a 209.952 x 131.220 um bounding
+box (1.6:1) with its north-east quarter removed. The polygon, in um from the
+block origin, is fixed with the RTL (the specification, section RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +85,7 @@ Signal pins are 0.024 um wide and 0.084 um deep, on the die edge. West and
 east pins are on M4 at a 0.576 um pitch, north and south pins on M5 at a 0.96
 um pitch. Index 0 is the southernmost pin of a vertical edge and the
 westernmost of a horizontal edge. ``views/pin_order.txt`` gives the edge,
-index, layer and position of every port.
+index, layer and position of every port of the eight-channel levels.
 
 .. list-table::
    :header-rows: 1
@@ -341,14 +350,15 @@ The grid (``flow/pdn.tcl``) is built for bumps on a 25 um checkerboard.
      - 12.5 um for each rail
 
 ``VDD`` straps are centred at 9.5 + 12.5k um and ``VSS`` straps at 15.5 + 12.5k
-um, in x on M9 and in y on M8. The M9 straps run from y 2.151 um to 129.069 um
-in the west leg and to 64.61 um east of the notch wall.
+um, in x on M9 and in y on M8. In the eight-channel levels the M9 straps run
+from y 2.151 um to 129.069 um in the west leg and to 64.61 um east of the notch
+wall.
 
 The top must connect its bumps to these M9 straps. We assumed bumps on the
 lines x = 12.5 + 25i and y = 12.5 + 25j um, ``VDD`` where i + j is even and
 ``VSS`` where it is odd, so each rail has one bump every 50 um. A 16 um pad
 centred on a bump then covers one M9 strap of its own rail, 3 um off the line.
-Inside the L this gives 16 bumps a rail.
+Inside the eight-channel L this gives 16 bumps a rail.
 
 The abstract leaves ``Pad`` unobstructed, so bumps and V9 vias may be placed
 over the L. M9 is obstructed over the whole L, the M9 pin shapes included,
@@ -373,10 +383,10 @@ obstruction at its supply pins.
        (162.5, 37.5), (187.5, 12.5), (187.5, 62.5)
 
 The four bumps on y = 62.5 um east of the notch wall overhang the notch by
-4.9 um, and they feed the block only through the part of their pad below
-y = 65.61 um. Sign-off fed each bump as source points 4 um apart on the M9
-straps under its pad, 60 points a rail, and 22 of the bumps sit over an SRAM
-with a full M8 and M9 strap pair of their rail under them
+4.9 um, and they feed the eight-channel block only through the part of their
+pad below y = 65.61 um. Sign-off fed each bump as source points 4 um apart on
+the M9 straps under its pad, 60 points a rail, and 22 of the bumps sit over
+an SRAM with a full M8 and M9 strap pair of their rail under them
 (``signoff/jawfish_ind.power.toml``, which ``scripts/bump_sources.py``
 reproduces from the routed DEF).
 
@@ -680,7 +690,8 @@ Scan
 ----
 
 Every flop except the first stage of each synchronizer is a scan flop
-(``SDFHx1``), the 98 spare flops included, stitched into 20 chains by
+(``SDFHx1``), the spare flops included (98 in the eight-channel levels),
+stitched into 20 chains by
 location and again along the clock tree's leaves. ``SDFHx1`` has only QN, so
 every flop inverts: a chain of odd length gives its ``scan_out`` inverted with
 respect to ``scan_in``, and a chain of even length does not.
@@ -748,8 +759,8 @@ constraints and timing models assume both at 0 and carry no arcs on them.
    * - ``core_clk``
      - 10 ns, rising edges at 0 ns
      - one pulse at 10 ns, ``ring_clk`` held low
-     - two pulses at 941 ps (``jawfish_ind``) or 833 ps
-       (``jawfish_ind_1g2``), ``ring_clk`` held low
+     - two pulses at 941 ps (``jawfish_ind`` and ``jawfish_ind_6ch``) or
+       833 ps (``jawfish_ind_1g2``), ``ring_clk`` held low
    * - ``ring_clk``
      - 10 ns, rising edges at 5 ns, never with ``core_clk``
      - one pulse at 10 ns, ``core_clk`` held low
@@ -767,7 +778,7 @@ constraints and timing models assume both at 0 and carry no arcs on them.
      - ``capture``, and ``shift`` for reset patterns
      - ``capture`` of the grade's own level
 
-Both grades shift at 10 ns. Each grade has its own netlist, scan chains and
+Every level shifts at 10 ns. Each level has its own netlist, scan chains and
 patterns (section Scan), and its at-speed capture runs at its own period.
 
 Clocks and ``scan_en``
@@ -776,7 +787,8 @@ Clocks and ``scan_en``
 - In shift ``ring_clk`` rises 5 ns after ``core_clk``. Every crossing is held
   to one core period, so each synchronizer's first stage, which is not
   scanned, samples a settled value. Pattern generation must simulate the
-  shift with that phase and model the 23 first stages as non-scan flops.
+  shift with that phase and model the first stages as non-scan flops (23 in
+  the eight-channel levels, 19 in ``jawfish_ind_6ch``).
 - Every capture procedure pulses one clock only. An at-speed procedure has
   exactly two pulses, with no runt or extra pulse, since the capture flops and
   the clock gates take them directly. Stuck-at and reset patterns need a
@@ -927,8 +939,10 @@ Views
 ``make handoff`` builds the whole set of the 1.0625 GHz grade into
 ``build/views``, and ``make handoff LEVEL=jawfish_ind_1g2`` that of the 1.2 GHz
 grade into ``build/1g2/views``, with the same file names but for the timing
-models. The hand-off notes list each file. The grades share the abstract and
-the pin order. What the top needs to know about them:
+models. ``make handoff LEVEL=jawfish_ind_6ch`` builds the derivative's set into
+``build/6ch/views`` (section Six-channel derivative). The hand-off notes list
+each file. The grades share the abstract and the pin order. What the top
+needs to know about them:
 
 .. list-table::
    :header-rows: 1
@@ -991,3 +1005,374 @@ the pin order. What the top needs to know about them:
 
 The scan chain files of section Scan are flow reports, copied into the set
 beside the views. No power model is written beyond the figures above.
+
+Six-channel derivative
+----------------------
+
+``jawfish_ind_6ch`` is the block with six channels and six ``fakeram_256x64``
+map SRAMs at 941 ps, built from the RTL and flow of the eight-channel levels
+on a smaller L of its own. Its clocks, modes, resets, port budgets, test
+sequence and the function of each channel are those of ``jawfish_ind``, and
+the sections above hold for it with six channels except where this section
+says otherwise. Unless a figure names another source, it comes from the
+derivative's routed layout of run r45 in ``build/6ch``.
+
+The derivative's module is ``jawfish_ind`` as well, and so is the ``MACRO`` of
+its abstract. A chip therefore holds either the derivative or an eight-channel
+level, and its netlist, abstract, parasitics and timing models must all come
+from the same level.
+
+Outline and notch
+~~~~~~~~~~~~~~~~~
+
+The die is an L of 190.080 x 118.800 um (1.6:1), sized for the derivative's
+own netlist (the specification, section Six-channel derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die polygon
+     - (0, 0), (190.080, 0), (190.080, 59.400), (95.040, 59.400),
+       (95.040, 118.800), (0, 118.800)
+   * - notch
+     - x 95.040 to 190.080, y 59.400 to 118.800 (95.040 x 59.400 um)
+   * - west leg, south leg
+     - 95.040 um wide over the full height, 59.400 um high over the full width
+   * - area of the L, of the bounding box
+     - 16,936 um2, 22,582 um2
+   * - core
+     - 2.16 um inside every die edge
+
+The notch is 9.9 um narrower and 6.2 um lower than that of the eight-channel
+levels. The chip's channelizer memories that the top places in the notch must
+fit into 95.040 x 59.400 um.
+
+``views/jawfish_ind_6ch.lef`` gives ``SIZE 190.08 BY 118.8`` with ``FOREIGN
+jawfish_ind 0 0``. On every layer from the wells and implants through M1 to M9
+its obstructions are the two rectangles (0, 0) to (190.080, 59.400) and
+(0, 59.400) to (95.040, 118.800), and ``Pad`` carries none, as in the
+eight-channel abstract. The routed DEF places no cell and no wire point inside
+the notch.
+
+Pins and ports
+~~~~~~~~~~~~~~
+
+The pins have the size, layers and pitches of section Pins.
+``views/jawfish_ind_6ch_pin_order.txt`` gives the edge, index, layer and
+position of each of the 202 port bits (210 in the eight-channel levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, from index 0
+     - Span (um)
+   * - west
+     - M4
+     - ``adc_valid``, ``adc_data[0]`` to ``adc_data[47]``
+     - y 15.840 to 43.488
+   * - east, below the notch
+     - M4
+     - ``blk_valid``, ``blk_data[0]`` to ``blk_data[47]``
+     - y 15.840 to 43.488
+   * - north, west leg
+     - M5
+     - ``ring_in_valid``, ``ring_in_data[0]`` to ``[15]``, ``ring_out_valid``,
+       ``ring_out_data[0]`` to ``[15]``, ``ring_rst_n``, ``ring_clk``
+     - x 4.128 to 37.728
+   * - north, west leg
+     - M5
+     - ``test_mode``, ``scan_en``, then ``scan_in[c]`` and ``scan_out[c]`` in
+       pairs for c = 0 to 19, ``core_rst_n``, ``core_clk``
+     - x 49.584 to 90.864
+   * - south
+     - M5
+     - three groups of two channels, each channel c with ``ch_strobe[c]``,
+       ``ch_erasure[2c]``, ``ch_erasure[2c+1]``, ``ch_erasure_valid[c]``.
+       West to east the groups are channels 4 and 5, 0 and 1, 2 and 3.
+     - x 51.408 to 58.128, 60.048 to 66.768, 117.936 to 124.656
+
+``core_clk`` enters 4.2 um west of the inner corner of the L, as in the
+eight-channel levels. Only the channel ports change width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``jawfish_ind``
+     - ``jawfish_ind_6ch``
+   * - ``ch_strobe``
+     - [7:0]
+     - [5:0]
+   * - ``ch_erasure``
+     - [15:0]
+     - [11:0]
+   * - ``ch_erasure_valid``
+     - [7:0]
+     - [5:0]
+
+In each mode every port keeps the budget that section Port budgets gives for
+``jawfish_ind``, as the written SDC of ``func``, ``shift`` and ``capture`` in
+``build/6ch/views`` shows. In all three the budgets count from
+``g_channel[0].u_aligner.g_entry[1].word[0]$_DFF_P_/CLK`` on ``core_clk`` and
+``u_ring.channel_config[2][40]$_DFFE_PP_/CLK`` on ``ring_clk``.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-insertion LEVEL=jawfish_ind_6ch`` writes the reports of section
+Clock insertion delay and skew into ``build/6ch/views``. The slew at the
+``core_clk`` port is 46.7 ps at SS and 23.8 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Count
+     - Earliest / mean / latest, skew (ps)
+   * - ``core_clk``
+     - SS
+     - registers
+     - 6,540
+     - 230.1 / 238.4 / 253.1, 23.0
+   * - ``core_clk``
+     - SS
+     - SRAM clock pins (estimate)
+     - 6
+     - 144.7 / 148.1 / 151.6, 6.9
+   * - ``core_clk``
+     - FF
+     - registers
+     - 6,540
+     - 128.5 / 135.3 / 149.1, 20.6
+   * - ``core_clk``
+     - FF
+     - SRAM clock pins (estimate)
+     - 6
+     - 80.1 / 84.9 / 90.9, 10.8
+   * - ``ring_clk``
+     - SS
+     - registers
+     - 433
+     - 129.9 / 132.4 / 134.3, 4.5
+   * - ``ring_clk``
+     - FF
+     - registers
+     - 433
+     - 71.8 / 72.9 / 74.7, 2.9
+
+``capture`` gives the same figures: its reports equal the ``func`` reports
+line for line. No report is written for ``shift``, whose written SDC takes the
+reference pins of ``func``, so its budgets count from the same register means.
+Sign-off's own clock arrival figures are the same in all three modes:
+``core_clk`` at 239.0 ps at SS and 136.1 ps at FF, ``ring_clk`` at 132.6 ps
+and 73.2 ps (run r45).
+With the derates applied the register arrivals of ``core_clk`` span 211.5 to
+273.8 ps at SS and 118.9 to 161.0 ps at FF. The register counts include the
+86 spare flops.
+
+The derivative's tree is shallower than that of ``jawfish_ind``. Its
+``core_clk`` mean is 12.1 ps earlier at SS and 9.7 ps earlier at FF, and its
+``ring_clk`` mean 18.5 ps and 10.8 ps earlier, so a top balanced for one level
+must move its clock sinks for the other. An input has to arrive at the pin
+within 425 ps of the registers' edge, which is 663.4 ps after the edge at the
+``core_clk`` port at SS.
+
+The SRAM clock pins lead the register mean by 86.8 to 93.7 ps at SS and by
+44.4 to 55.1 ps at FF. No tree net of the derivative brought them 80 ps ahead
+through an RVT clock gate, so its tree step asks for 12 ps of margin and may
+take an LVT gate (the specification, section Six-channel derivative). In the
+routed layout all six map SRAM clock gates are LVT, ``ICGx3_ASAP7_75t_L`` for
+channels 0, 4 and 5 and ``ICGx2_ASAP7_75t_L`` for channels 1 to 3. The other
+64 clock gates are ``ICGx1_ASAP7_75t_R``, as all 84 are in the eight-channel
+levels. The specification allows these six LVT gates (section Vt and area), so
+a Vt audit of the chip must accept them.
+
+Power
+~~~~~
+
+The grid is that of section Power, anchored at the die origin. The M9 straps
+run from y 2.151 um to 116.649 um in the west leg and to 58.4 um east of the
+notch wall, and the M8 supply pins end on the west edge and, in the south leg,
+on the east edge. The bumps of the checkerboard that lie inside the L are 14 a
+rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um)
+   * - ``VDD``
+     - (12.5, 12.5), (12.5, 62.5), (12.5, 112.5), (37.5, 37.5),
+       (37.5, 87.5), (62.5, 12.5), (62.5, 62.5), (62.5, 112.5), (87.5, 37.5),
+       (87.5, 87.5), (112.5, 12.5), (137.5, 37.5), (162.5, 12.5),
+       (187.5, 37.5)
+   * - ``VSS``
+     - (12.5, 37.5), (12.5, 87.5), (37.5, 12.5), (37.5, 62.5),
+       (37.5, 112.5), (62.5, 37.5), (62.5, 87.5), (87.5, 12.5), (87.5, 62.5),
+       (87.5, 112.5), (112.5, 37.5), (137.5, 12.5), (162.5, 37.5),
+       (187.5, 12.5), not fed
+
+The pads on x = 187.5 um overhang the east edge by 5.4 um, those on
+y = 112.5 um the north edge by 1.7 um, and those on x = 87.5 um above the
+notch floor the notch wall by 0.5 um.
+
+The ``VSS`` bump at (187.5, 12.5) feeds nothing. The ``VSS`` strap of its line
+would lie at x 190.5 um, beyond the die, so the only M9 strap under its pad is
+the ``VDD`` strap at x 184.5 um. The top must not drop a V9 via from that
+bump onto the block, since it would land on ``VDD``. 13 ``VSS`` bumps feed the
+rail, and sign-off's bump sources
+(``signoff/jawfish_ind_6ch.power.toml``, from ``scripts/bump_sources.py``)
+leave the bump out.
+
+Sign-off's ``ir`` and ``power`` checks give these figures on the routed layout
+(run r45), with ``VDD`` fed at 54 source points and ``VSS`` at 50.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - static IR drop, ``VDD``
+     - 0.62% (4.35 mV), worst at a clock buffer at (21.41, 14.31) um
+   * - static IR drop, ``VSS``
+     - 0.91% (6.40 mV), worst at a clock buffer at (23.22, 8.64) um
+   * - power in the sustained workload, TT (estimate)
+     - 30.81 mW, 17.87 mW of it in the SRAMs
+   * - leakage at TT
+     - 0.81 mW
+
+The limit is 3% a rail, as for the eight-channel levels, and the SRAM parts
+of these figures are estimates for the same reason. At 4.25 GS/s the workload
+power comes to 7.25 pJ a sample, against 8.77 pJ for ``jawfish_ind``, and
+the derivative's target is 32.0 mW.
+
+Scan and test
+~~~~~~~~~~~~~
+
+The derivative has the 20 chains of section Scan with fewer flops: 6,954 in
+all, 86 of them spare flops, and 19 synchronizer first stages outside the
+chains. The lengths are from ``scan_chains.txt`` of the hand-off set (run r45).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+     - Polarity at ``scan_out``
+   * - 0, 3
+     - ``core_clk``
+     - 345
+     - inverted
+   * - 1, 2, 4 to 18
+     - ``core_clk``
+     - 344
+     - true
+   * - 19
+     - ``ring_clk``
+     - 416
+     - true
+
+Test patterns must be made from the derivative's own chain report and flop
+order (``build/6ch/views/scan_chains.rpt`` and ``scan_chains.txt``), and
+pattern generation must model its 19 first stages as non-scan flops. Shift
+runs at 10 ns and at-speed capture at 941 ps, with the procedures, chip
+requirements and exit sequence of section Test modes. The functional map test
+covers channels 0 to 5, one at a time, with vectors from the derivative's own
+``aligner`` run (``tests/cases_6ch``).
+
+Registers and identification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x4A46_1006, with the revision 0x10 in bits [15:8] and the
+channel count 6 in bits [7:0], where the eight-channel levels read
+0x4A46_1008. Software tells the derivative from the eight-channel levels by
+``ID[7:0]``. The two speed grades still read the same ``ID``, so between them
+software goes by the chip's own identification. The derivative runs at 941
+ps, so its ``PHASE_INC`` for 204.8 MS/s is 21250, as in ``jawfish_ind``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``jawfish_ind``
+     - ``jawfish_ind_6ch``
+   * - channel registers
+     - 0x10 + 4c to 0x12 + 4c, c = 0 to 7
+     - c = 0 to 5 (0x10 to 0x26)
+   * - ``STATUS`` alignment-miss bits, unwritten-read bits
+     - [15:8], [23:16]
+     - [13:8], [21:16], and bits 14, 15, 22 and 23 read 0
+
+The registers of channels 6 and 7 (0x28 to 0x2A and 0x2C to 0x2E) are
+unlisted addresses in the derivative. They read as zero, and a write to them
+is accepted and ignored, or refused while a commit is busy like any other
+write.
+
+Differences at the chip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides its own views, the derivative asks the following of the chip's
+integration and test.
+
+- The block takes six strobes and gives six erasure streams, on the ports of
+  section Pins and ports, so the chip serves six demodulators from it.
+- The notch is 95.040 x 59.400 um, smaller than the eight-channel one, for the
+  channelizer memories.
+- The test pins, ``core_rst_n`` and ``core_clk`` stand 9.9 um farther west
+  than in the eight-channel levels, and the channel pins come in three
+  groups.
+- The clock sinks move by the insertion delays of section Clock insertion
+  delay, and the budgets refer to registers of this layout.
+- The ``VSS`` bump at (187.5, 12.5) is not connected.
+- Software reads ``ID[7:0]`` for the channel count, leaves the registers of
+  channels 6 and 7 alone and finds ``STATUS`` bits 14, 15, 22 and 23 at 0.
+- Test patterns come from the derivative's chain report, with 19 non-scan
+  first stages, and at-speed capture runs at 941 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries the spare mix and revision cells of section Spare cells
+and revision, scaled to its area. The figures are from ``spare_cells.txt`` of
+run r45 (``make check-spares LEVEL=jawfish_ind_6ch``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clusters
+     - 29, two of them on ``ring_clk``
+   * - spare cells
+     - 645 (86 ``INVx2``, 43 ``BUFx2``, 43 ``BUFx4``, 86 ``NAND2x1``, 86
+       ``NOR2x1``, 43 ``AO21x1``, 43 ``OA21x2``, 43 ``XOR2x1``, 43
+       ``XNOR2x1``, 43 ``AO22x1``, 86 ``SDFHx1``), each with a tie cell of its
+       own
+   * - spare area
+     - 87.77 um2, 1.95% of the 4,507.19 um2 standard-cell area
+   * - farthest standard cell from a free spare (Manhattan)
+     - 25.30, 23.95, 24.00 and 25.06 um from an inverter, a NAND2, a NOR2 and
+       a ``BUFx2``
+   * - farthest aligner register from a free spare of each kind
+     - 23.7 um
+   * - revision read off the revision cells
+     - 0x10
+
+Views
+~~~~~
+
+``make handoff LEVEL=jawfish_ind_6ch`` builds the derivative's hand-off set
+into ``build/6ch/views``. Its files have the names of section Views but for
+the timing models, which start with ``jawfish_ind_6ch`` (for example
+``jawfish_ind_6ch_func_slow.lib``). The abstract and pin order are built as
+``jawfish_ind.lef`` and ``pin_order.txt`` and committed as
+``views/jawfish_ind_6ch.lef`` and ``views/jawfish_ind_6ch_pin_order.txt``,
+beside the six timing models. Sign-off compares the committed files with a
+rebuild.

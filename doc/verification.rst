@@ -104,7 +104,12 @@ plusargs. Everything else goes to ``build/checks``.
 is ``build/1g2``, and the checks that replay the bench's runs (history gate,
 map clock and gate reset) take that grade's vectors in ``tests/cases_1g2`` at
 833 ps, with their own extra runs made by the model at that period.
-``make signoff`` runs every check on both levels.
+``LEVEL=jawfish_ind_6ch`` runs it on the six-channel derivative in
+``build/6ch``, with the vectors of ``tests/cases_6ch`` at 941 ps. The
+testbenches take the channel count from the level package. The scan shift
+takes it from the width of the netlist's channel ports, and the reset and
+test-exit checks fail a netlist whose channel ports differ from the package.
+``make signoff`` runs every check on every level.
 
 A check prints one line that starts with its target name and PASS or FAIL, and
 exits with 0 only on a pass. A missing netlist, report, model or simulator, a
@@ -137,8 +142,8 @@ Reset from an unknown start
 Every register, every SRAM word and every output starts unknown, and every
 input is driven to a known value from time 0. ADC samples, with an impulse
 every 500 cycles and a burst every 1,000, and channel strobes run throughout.
-The ring writes every setting, enables all eight channels, commits, and reads
-the registers back between frames for another node.
+The ring writes every setting, enables every channel of the level, commits,
+and reads the registers back between frames for another node.
 
 Each case runs on the RTL and on the netlist twice, first with ``test_mode``
 at 0 and then with ``test_mode`` held at 1 from time 0 (``+test_mode=1``).
@@ -394,9 +399,10 @@ core edge it takes the values that the SRAM and the word buffer see, it notes
 every change of the gated clock, and it judges the edge in the middle of the
 cycle. A run passes only with ``BENCH PASS``, no monitor error, and at least one
 gated edge, one reset cycle and one word-buffer load checked. The counts are
-summed over the eight channels. As with the history gate, the monitor is bound
-by this check alone and on the RTL only. The bench holds ``scan_en`` at 0, so
-the gate's test enable is never exercised.
+summed over the channels of the level (eight, or six in the derivative). As
+with the history gate, the monitor is bound by this check alone and on the RTL
+only. The bench holds ``scan_en`` at 0, so the gate's test enable is never
+exercised.
 
 At power-up ``ram_ce`` is unknown until the first edge in reset clears it, so
 the gate's latch takes an unknown enable before that edge and the gated clock
@@ -441,7 +447,9 @@ of a reset on, the enable must be 1 in the middle of every cycle.
 with ``BENCH PASS``, no monitor error, the same number of gates as the other
 runs, one exempt gate per channel, and at least one reset cycle seen by every
 other gate. All ten runs pass, with 84 gates (one in the ring node, eight map
-SRAM gates) and 87,833 gate cycles in reset checked, in about 10 s.
+SRAM gates) and 87,833 gate cycles in reset checked, in about 10 s. The
+derivative has 70 gates, with one in the ring node and six map SRAM gates (see
+Release 1.6).
 
 The same runs hold some registers to what the first reset edge must do.
 ``checks/reset_clear_monitor.sv`` binds one monitor into each of four units:
@@ -546,12 +554,12 @@ and ``--x-assign unique``, and runs the bench once for each seed with
 without an initial value then starts from a value that the seed draws. Both
 reset pins are high from time 0, and samples, impulses, bursts and strobes run
 from the first cycle. After 1,000 core cycles both pins are held low for their
-minimum lengths (32 core and 4 ring edges). The ring then enables all eight
-channels, commits and reads ``STATUS`` until 4,000 core cycles after the
-resets. A run fails on any assertion failure, before or after the resets, or
-without its result line. The check also fails unless the runs saw map accesses
-and ring output beats after the resets. It runs 1,000 seeds in 36 to 45 s on 4
-threads, build included, and passed:
+minimum lengths (32 core and 4 ring edges). The ring then enables every
+channel of the level, commits and reads ``STATUS`` until 4,000 core cycles
+after the resets. A run fails on any assertion failure, before or after the
+resets, or without its result line. The check also fails unless the runs saw
+map accesses and ring output beats after the resets. It runs 1,000 seeds in 36
+to 45 s on 4 threads, build included, and passed:
 
 .. code-block:: text
 
@@ -1233,6 +1241,137 @@ vectors and period.
 
 The 1.2 GHz grade's netlist is synthesized at 833 ps and differs from the
 1.0625 GHz grade's, so its equivalence and mutant proofs ran on their own.
+
+Release 1.6
+-----------
+
+Release 1.6 adds the six-channel derivative ``jawfish_ind_6ch`` and leaves the
+eight-channel levels as release 1.5 made them, so the figures of Release 1.5
+stand for those. Every own check ran on the derivative's layout of run r45
+(``make own-checks LEVEL=jawfish_ind_6ch``, which ended with ``own checks:
+PASS``). The checks that replay the bench took the derivative's vectors in
+``tests/cases_6ch`` at 941 ps, and the netlist runs took its routed netlist
+``build/6ch/views/jawfish_ind.v``. The table gives each check's PASS line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result, run r45
+   * - ``check-floorplan``
+     - ``placement checks: 0 failed``: outline 190.08 x 118.80 um, 53.59% of
+       the 15,620 um2 L, 6 SRAMs in 3 pairs, 202 pins, 6,954 scan flops (86
+       spares, 19 plain), 20 chains of 344 to 416 flops
+   * - ``check-scan``
+     - ``PASS, 20 chains of 344 to 416 flops at 10 ns, 86 spare flops among
+       them, 6 channels``: 896 cycles, 10,966 output bits and 6,954 flops
+       compared
+   * - ``check-reset-x``
+     - ``PASS, no unknown output after reset in 6 runs`` (RTL and routed
+       netlist), nor in the 6 runs with ``test_mode`` at 1, and 102 bypass
+       checks
+   * - ``check-test-exit``
+     - ``PASS, no unknown output, no ring beat before the read, blk_data 20
+       cycles after adc_data and no erasure after the exit from test``, RTL and
+       routed netlist
+   * - ``check-latency``
+     - ``PASS``, impulse decision after 6 cycles (limit 12), burst flag after
+       10 cycles (limit 16)
+   * - ``check-history-gate``
+     - ``PASS, 13 runs, 335874 cycles checked, 4172 in reset, gate closed 38
+       times for 48440 cycles and reopened 31 times``
+   * - ``check-map-clock``
+     - ``PASS, 13 runs, 169134 gated edges, 23646 reset cycles and 84508
+       word-buffer loads checked``
+   * - ``check-gate-reset``
+     - ``PASS, 12 runs, 70 clock gates (6 map SRAM gates exempt), 245961 gate
+       cycles in reset checked``, 4,004 reset edges at each register monitor,
+       8 of them with marks in the impulse line and 2 with flags in the flag
+       history, and 5,064 burst flags
+   * - ``check-assertions-start``
+     - ``PASS, no assertion fired in 1000 seeds``, 726 runs reset by the
+       synchronizer's start state, 2,211,000 map accesses and 222,000 ring
+       beats after the resets
+   * - ``equiv-mutants``
+     - ``PASS, 3 mutants proved equal to the unchanged RTL's netlist``
+       (``aligner-141-bit3`` in 12 s, ``envelope-37-bit1`` in 99 s,
+       ``aligner-166-bit5-reset`` in 41 s)
+   * - ``check-stages``
+     - ``KURTOSIS STAGES PASS``, spread 72.5 ps (limit 150 ps)
+   * - ``check-fanout``
+     - ``PASS, 10 registers and clones, at most 7 loads (limit 16)``
+   * - ``check-hold-buffers``
+     - ``PASS, 1052 hold-repair buffers (limit 3500), 27 of them from the ECO
+       after routing (2.6%)``
+   * - ``check-spares``
+     - ``PASS, 29 clusters, 645 spares, 1.95% of the cell area``, every cell
+       within 30 um of a free inverter, NAND2, NOR2 and ``BUFx2``, aligner
+       registers within 23.7 um of every kind, revision 0x10
+   * - ``equiv-final``
+     - ``EQUIVALENT: build/6ch/views/jawfish_ind.v``
+
+The history gate check saw the same 335,874 cycles as on ``jawfish_ind``,
+since the runs keep their lengths at six channels, while the map clock and
+gate reset checks count over six channels and 70 gates. The derivative's flag
+registers drive at most 7 loads and have no clones, so the fold ahead of each
+equivalence proof folded none. The mutant ``aligner-141-bit3`` changes the
+read address of channel 6 alone, which the derivative does not have. It
+changes no logic there, so its proof on the derivative shows nothing, and the
+eight-channel levels' proof of it stands.
+
+The full sign-off of the derivative (``signoff run
+signoff/jawfish_ind_6ch.toml`` into ``build/6ch/signoff/jawfish_ind_6ch``,
+run r45) ended with ``SIGNOFF PASS jawfish_ind_6ch: 29 passed``, with
+``frozen``, ``antenna``, ``levels``, ``faults`` and ``record`` not
+applicable. Its verification figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result, run r45
+   * - ``bench``
+     - 16 of 16 items, all 12 runs ``BENCH PASS`` on ``tests/cases_6ch`` at
+       941 ps
+   * - ``gatesim``
+     - 24 of 24, each run on the synthesized and the routed netlist from
+       three random starts and from all ones
+   * - ``coverage``
+     - lines 504 of 504, branches 178 of 179 (the then branch of
+       ``rtl/ind_envelope.sv:125`` is not covered)
+   * - ``mutants``
+     - all: 27 of 30 caught and 1 more proved equivalent (90%, bar 85%);
+       control: 19 of 20 caught and 1 more proved (95%, bar 70%)
+
+The run drew four survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Status
+   * - 5 (all), ``rtl/ind_envelope.sv:38``
+     - bit 1 of the idle counter inverted at the increment's input
+     - the change of ``envelope-37-bit1``, which ``make equiv-mutants``
+       proved equivalent on the derivative in run r45
+   * - 103 (control), ``rtl/ind_envelope.sv:36``
+     - bit 0 of the idle counter's next value inverted
+     - looks like the change that ``HISTORY_GATE_DAMAGE=never-close`` plants,
+       which was not run on the derivative
+   * - 23 (all)
+     - bit 4 of a constant inverted in the memory write of
+       ``g_channel[5].u_aligner.hold_count``
+     - not examined
+   * - 30 (all), ``rtl/ind_envelope.sv:136``
+     - bit 12 of ``average_next`` inverted where ``average`` loads it
+     - not examined
+
+Survivors 23 and 30 were not drawn in the eight-channel runs recorded here,
+and nothing yet kills or proves them, so they stay open until the release
+run r47 or a check of our own settles them. The draw moves with the design,
+as section The mutant draw explains, so the derivative's figures are those of
+this run alone.
 
 Bad inputs
 ----------
