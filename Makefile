@@ -14,7 +14,8 @@ NUM_CORES := 8
 # design file lists; NUM_CHANNELS here only checks the netlist. FLOORPLAN_STEP is the outline frozen for the
 # level, and SPARE_AREA_UM2 about 2% of its routed cell area. PORT_REGISTERS lists the ports whose registers move
 # to their pins after global placement; the eight-channel levels keep release 1.5's layouts and list none
-# (specification, Six-channel derivative). The SRAM clock settings are those of flow/backend.mk.
+# (specification, Six-channel derivative). The SRAM clock settings are those of flow/backend.mk, and
+# REHEARSAL_TRIM that of eco/rehearsal/settings.mk.
 LEVEL ?= jawfish_ind
 LEVELS := jawfish_ind jawfish_ind_1g2 jawfish_ind_6ch
 ifeq ($(LEVEL),jawfish_ind)
@@ -28,6 +29,7 @@ ifeq ($(LEVEL),jawfish_ind)
   SRAM_CLOCK_MARGIN := 2
   SRAM_CLOCK_REACH := 120
   SRAM_CLOCK_CANDIDATES := 16
+  REHEARSAL_TRIM := lost
 else ifeq ($(LEVEL),jawfish_ind_1g2)
   BUILD := build/1g2
   CORE_PERIOD_PS := 833
@@ -39,6 +41,7 @@ else ifeq ($(LEVEL),jawfish_ind_1g2)
   SRAM_CLOCK_MARGIN := 12
   SRAM_CLOCK_REACH := 250
   SRAM_CLOCK_CANDIDATES := 32
+  REHEARSAL_TRIM := lost
 else ifeq ($(LEVEL),jawfish_ind_6ch)
   BUILD := build/6ch
   CORE_PERIOD_PS := 941
@@ -52,6 +55,7 @@ else ifeq ($(LEVEL),jawfish_ind_6ch)
   SRAM_CLOCK_REACH := 120
   SRAM_CLOCK_CANDIDATES := 16
   SRAM_CLOCK_GATES := ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+  REHEARSAL_TRIM := none
 else
   $(error LEVEL must be one of $(LEVELS))
 endif

@@ -486,3 +486,13 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 5,186 / 5,243
      - ``r44_release_1_5.rst``
+   * - r45
+     - 3c8b43e to 3528fa8
+     - six-channel derivative: synthesis, floorplan, placement, six layouts, sign-off on the working build
+     - +79.9 (sign-off +83.2)
+     - 0
+     - sign-off +10.8 at FF, +29.1 at SS
+     - 0
+     - 0
+     - 4,507
+     - ``r45_six_channel_layout.rst``
