@@ -496,3 +496,13 @@ the paths, the diagnosis and the fix of each run that decided something.
      - 0
      - 4,507
      - ``r45_six_channel_layout.rst``
+   * - r46
+     - 44c6ba0
+     - sign-off's ``rtl`` check on release 1.5's netlists, 13 runs alone and under load, after its one failed ``--release`` run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,186 / 5,243
+     - ``r46_rtl_check.rst``
