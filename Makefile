@@ -255,8 +255,9 @@ signoff-level: backend
 OWN_CHECKS = "check-floorplan PLACED_STAGE=place" \
   "check-scan SCAN_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v SCAN_REPORT=$(BACKEND_REPORTS)/scan_chains.rpt" \
   "check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" \
-  "check-test-exit TEST_EXIT_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-history-gate check-map-clock \
-  check-gate-reset check-assertions-start equiv-mutants check-stages check-fanout check-hold-buffers check-spares equiv-final
+  "check-test-exit TEST_EXIT_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v" check-latency check-history-gate check-average \
+  check-hold-clear check-map-clock check-gate-reset check-assertions-start equiv-mutants check-stages check-fanout \
+  check-hold-buffers check-spares equiv-final
 
 own-checks:
 	@failed=""; \
@@ -316,6 +317,8 @@ TEST_EXIT_NETLIST ?= $(FLOW_DIR)/place.v
 TEST_EXIT_DAMAGE ?= none
 LATENCY_DAMAGE ?= none
 HISTORY_GATE_DAMAGE ?= none
+AVERAGE_DAMAGE ?= none
+HOLD_CLEAR_DAMAGE ?= none
 MAP_CLOCK_DAMAGE ?= none
 GATE_RESET_DAMAGE ?= none
 ASSERTIONS_START_DAMAGE ?= none
@@ -323,8 +326,8 @@ ASSERTIONS_START_SEEDS ?= 1000
 FOLD_NETLIST ?= $(FLOW_DIR)/gpl.v
 FOLD_DAMAGE ?= none
 
-.PHONY: bench-sim check-scan check-reset-x check-test-exit check-latency check-history-gate check-map-clock check-gate-reset check-fold \
-  check-assertions-start
+.PHONY: bench-sim check-scan check-reset-x check-test-exit check-latency check-history-gate check-average check-hold-clear \
+  check-map-clock check-gate-reset check-fold check-assertions-start
 
 # The kit's SRAM model ORs a write into the old word, so the checks use a copy that overwrites it.
 $(CHECKS_DIR)/fakeram_256x64.v:
@@ -380,6 +383,26 @@ check-history-gate: $(CHECK_MODELS)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_history_gate.sh --out $(CHECKS_DIR)/history_gate \
 	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
 	  --case $(HISTORY_GATE_CASES)/reset_idle --damage $(HISTORY_GATE_DAMAGE)
+
+# The IIR update of the envelope's average against its rule, in every cycle of one run in which the partial
+# powers sit at the threshold, so that a change of the average's whole part by one moves flags and blk_data.
+# Like the history gate check, it runs on the RTL only.
+AVERAGE_CASES := $(CHECKS_DIR)/average/cases
+
+check-average: $(CHECK_MODELS)
+	rm -rf $(AVERAGE_CASES)
+	$(PYTHON) scripts/make_average_case.py --out $(AVERAGE_CASES) --period-ps $(CORE_PERIOD_PS) \
+	  --channels $(NUM_CHANNELS)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_average.sh --out $(CHECKS_DIR)/average \
+	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) \
+	  --case $(AVERAGE_CASES)/average_track --damage $(AVERAGE_DAMAGE)
+
+# The hold counts of every aligner at zero after each reset edge, in every cycle of the bench's runs. Like the
+# history gate check, it runs on the RTL only.
+check-hold-clear: $(CHECK_MODELS)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/check_hold_clear.sh --out $(CHECKS_DIR)/hold_clear \
+	  $(addprefix --rtl ,$(RTL_FILES)) $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --run ,$(BENCH_RUNS)) \
+	  --damage $(HOLD_CLEAR_DAMAGE)
 
 # The map SRAM clock gates and the word-buffer loads against the rules of the design review (section Map SRAM
 # clock gate), in every cycle of the bench's runs and of one more run, in which commits move a delay right

@@ -1357,21 +1357,43 @@ The run drew four survivors:
        proved equivalent on the derivative in run r45
    * - 103 (control), ``rtl/ind_envelope.sv:36``
      - bit 0 of the idle counter's next value inverted
-     - looks like the change that ``HISTORY_GATE_DAMAGE=never-close`` plants,
-       which was not run on the derivative
+     - ``make check-history-gate LEVEL=jawfish_ind_6ch
+       HISTORY_GATE_DAMAGE=never-close``: FAIL in ``random`` (49 errors),
+       ``erase_commit`` (22,328), ``erase_reset`` (26,031) and ``reset_idle``
+       (32), while the bench passes every run
    * - 23 (all)
-     - bit 4 of a constant inverted in the memory write of
-       ``g_channel[5].u_aligner.hold_count``
-     - not examined
+     - the reset write of ``hold_count[1]`` (``rtl/ind_aligner.sv:110``) in
+       channel 5 takes 16 instead of 0, so burst bits are forced into the
+       widened codes of the reset cycle and the 8 after it. Those codes only
+       reach map words written before ``history_fresh`` is set at cycle 88,
+       which are never counted and always read as unwritten, so no port shows
+       the change.
+     - ``make check-hold-clear``: both hold counts of every aligner must be
+       zero after each reset edge. The RTL passes (12 runs, 24,024 reset
+       edges at six aligners, 32,032 at eight), and
+       ``HOLD_CLEAR_DAMAGE=hold-reset-bit4`` fails all 12 runs with 4,004
+       monitor errors while the bench passes them. The equivalence checker
+       found the SRAM write data different at the aligner (3 s), and with the
+       first 32 cycles after a reset hidden it gave no answer in 1,099 s, so
+       port equivalence rests on the argument above.
    * - 30 (all), ``rtl/ind_envelope.sv:136``
-     - bit 12 of ``average_next`` inverted where ``average`` loads it
-     - not examined
+     - bit 12 of ``average_next`` inverted where ``average`` loads it. With
+       an IIR shift of 2 or more the error builds up in the loop and moves
+       the threshold by 1 to about 11 in transients, which moves a flag only
+       where a partial power sits within that margin; no bench run has such
+       input.
+     - ``make check-average``: a directed run (``average_track``, samples of
+       400 or 401 with random signs, ``RATIO`` 16, IIR shift 9, guard and
+       hold-off 0) with 1,399 cycles near the threshold, and a monitor that
+       holds every update to its rule. The RTL passes on all three levels;
+       ``AVERAGE_DAMAGE=average-bit12`` fails the monitor (3,937 errors) and
+       the bench on that run (first ``blk_data`` mismatch at core cycle 694).
+       The equivalence checker found no difference in 1,662 s.
 
-Survivors 23 and 30 were not drawn in the eight-channel runs recorded here,
-and nothing yet kills or proves them, so they stay open until the release
-run r47 or a check of our own settles them. The draw moves with the design,
-as section The mutant draw explains, so the derivative's figures are those of
-this run alone.
+``make equiv-mutants`` proves ``aligner-166-bit5-reset`` in about 40 s with 4
+or more threads, and gave no answer in 999 s with 3, so it must not run below
+4. The draw moves with the design, as section The mutant draw explains, so the
+derivative's figures are those of this run alone.
 
 Bad inputs
 ----------

@@ -172,20 +172,40 @@ def read_run(folder, design):
             windows.append(off_die(name, design))
             continue
 
-        # Every shape touches the window with its margin, so the least right edge and the greatest left edge (and so
-        # on) lie within it, and their centre gives the tile. The window must then hold every wire and via of the
+        # Every small shape of the window lies in its tile or the tile's margin, so the tiles that hold the centres of
+        # the shapes under 1 um are tried in order of their count. The window must hold every wire and via of the
         # design within the tile's margin. It may hold more, such as the SRAMs' LEF shapes, but only inside the margin.
         dbu = layout.dbu
-        x = (min(shape[3] for shape in shapes) + max(shape[1] for shape in shapes)) / 2 * dbu
-        y = (min(shape[4] for shape in shapes) + max(shape[2] for shape in shapes)) / 2 * dbu
-        column = min(max(int((x - design.origin[0]) // design.size[0]), 0), design.columns - 1)
-        row = min(max(int((y - design.origin[1]) // design.size[1]), 0), design.rows - 1)
-        expected = design.tile_shapes(column, row)
-        reach = design.tile(column, row, MARGIN_UM).to_itype(dbu)
-        outside = [shape for shape in shapes - expected if not reach.touches(db.Box(*shape[1:5]))]
-        if expected - shapes or outside:
-            fail(f"{path} matches no window: {len(expected - shapes)} wires and vias of tile ({column}, {row}) are "
-                 f"missing, and {len(outside)} of its own lie outside the tile's margin")
+        votes = {}
+        for shape in shapes:
+            if (shape[3] - shape[1]) * dbu > 1.0 or (shape[4] - shape[2]) * dbu > 1.0:
+                continue
+            x = (shape[1] + shape[3]) / 2 * dbu
+            y = (shape[2] + shape[4]) / 2 * dbu
+            column = min(max(int((x - design.origin[0]) // design.size[0]), 0), design.columns - 1)
+            row = min(max(int((y - design.origin[1]) // design.size[1]), 0), design.rows - 1)
+            votes[(column, row)] = votes.get((column, row), 0) + 1
+        found = None
+        tried = []
+        # A window off the die beside its edge holds only the shapes within its margin, whose vias vote for the
+        # neighbouring tile on the die, so each voted tile's neighbours are tried after it.
+        ranked = sorted(votes, key=lambda tile: (-votes[tile], tile))[:4]
+        candidates = []
+        for column, row in ranked:
+            for tile in [(column, row)] + [(column + dx, row + dy) for dx in (-1, 0, 1) for dy in (-1, 0, 1)]:
+                if tile not in candidates and 0 <= tile[0] < design.columns and 0 <= tile[1] < design.rows:
+                    candidates.append(tile)
+        for column, row in candidates:
+            expected = design.tile_shapes(column, row)
+            reach = design.tile(column, row, MARGIN_UM).to_itype(dbu)
+            outside = [shape for shape in shapes - expected if not reach.touches(db.Box(*shape[1:5]))]
+            tried.append(f"tile ({column}, {row}) lacks {len(expected - shapes)} and has {len(outside)} outside")
+            if not expected - shapes and not outside:
+                found = (column, row)
+                break
+        if found is None:
+            fail(f"{path} matches no window: {'; '.join(tried) or 'it holds no shape under 1 um'}")
+        column, row = found
         box = design.tile(column, row)
         windows.append({"name": name, "tile": (column, row), "box": box, "die_um2": design.die_part([box])})
     with open(cache_path, "w") as stream:

@@ -42,10 +42,13 @@ done
 # alone (6 for line 141, 7 for line 166). A unit proof of the aligner takes its default CHANNEL of 0, so there
 # the change is made in every channel. unit is where the proof is made: the top, or one unit with its own
 # files. start is the set of states that the proof begins from: any power-up state, or those after a reset.
+# Names of mutants first reported in release 1.6 give their line in the current RTL. wrapper adds a unit of
+# checks/ around the named files, on both sides of the proof.
 mutant_form() {
   local sum="{read_frame, 5'd0} + 13'd64"
   unit=$top
   unit_files=()
+  wrapper=""
   case $1 in
     aligner-141-bit3) file=ind_aligner.sv line=170 start=any
       expression="170s/$sum/(($sum) \\& ~(CHANNEL == 6 ? 13'd8 : 13'd0))/" ;;
@@ -79,6 +82,12 @@ mutant_form() {
     envelope-22-early) file=ind_envelope.sv line=23 start=reset unit=ind_envelope
       unit_files=(ind_pkg.sv ind_clock_gate.sv ind_envelope.sv)
       expression="23s/~quiet_cycles\[4\]/(quiet_cycles < 5'd15)/" ;;
+    aligner-110-bit4) file=ind_aligner.sv line=110 start=reset unit=ind_aligner
+      unit_files=(ind_pkg.sv ind_clock_gate.sv ind_aligner.sv)
+      expression="110s/hold_count\[1\] <= '0;/hold_count[1] <= 12'h010;/" ;;
+    aligner-110-bit4-settled) file=ind_aligner.sv line=110 start=reset unit=aligner_settled_writes
+      unit_files=(ind_pkg.sv ind_clock_gate.sv ind_aligner.sv) wrapper=checks/aligner_settled_writes.sv
+      expression="110s/hold_count\[1\] <= '0;/hold_count[1] <= 12'h010;/" ;;
     *) fail "unknown mutant $1" ;;
   esac
 }
@@ -125,6 +134,11 @@ for mutant in "${mutants[@]}"; do
     fi
   done
   [[ -s $folder/rtl/$file ]] || fail "$mutant: no $file among the RTL files"
+  if [[ -n $wrapper ]]; then
+    [[ -s $wrapper ]] || fail "$mutant: no wrapper at $wrapper"
+    original+=("$wrapper")
+    mutated+=("$wrapper")
+  fi
   echo "equiv-mutants: $mutant, $file line $line: $(sed -n "${line}s/^ *//p" "$folder/rtl/$file")"
 
   # UNIT NETLIST
