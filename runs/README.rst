@@ -506,3 +506,13 @@ the paths, the diagnosis and the fix of each run that decided something.
      - n/a
      - 5,186 / 5,243
      - ``r46_rtl_check.rst``
+   * - r47
+     - 3528fa8, 6008038
+     - whole sign-off of all three levels from clean checkouts, release 1.6; --release of the derivative; rehearsal; DRC draws
+     - +79.9 (sign-off +83.2) on the derivative; the eight-channel levels as r44
+     - 0
+     - sign-off +10.8 at FF (derivative)
+     - 0
+     - 0
+     - 4,507 (derivative)
+     - ``r47_release_1_6.rst``
