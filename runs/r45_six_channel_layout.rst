@@ -95,6 +95,26 @@ the SRAM leads back to 68 to 77 ps, so the level lists ``blk_*`` alone
 (mean 23.3 um, 41 traced through buffers). A first run with 2 ps of SRAM margin
 left channel 1 at 79.2 ps, which the 12 ps margin mended.
 
+Worst paths by class
+--------------------
+
+The stage timing's ``*.classes`` files give each end class's worst setup slack
+at SS in ``func`` (ps). At placement the kurtosis multipliers lead; after
+routing the input-to-squarer hop leads and the kurtosis stages follow, as in
+``jawfish_ind``. The ``blk_*`` ports went from +94.1 ps at placement of the
+first layout to +158.6 ps on the final one, with their registers at the pins.
+
+.. code-block:: text
+
+   place (first layout)                         final
+    51.7  u_kurtosis.stage7_cross[*]              79.9  u_square.sq_q[*]
+    58.2  u_kurtosis.stage9_high_product3[*]      82.1  u_envelope.average[*]
+    58.4  u_kurtosis.stage10_flag                 85.5  u_kurtosis.stage7_low_square[*]
+    64.6  u_envelope.average[*]                   86.3  u_envelope.threshold[*]
+    67.0  u_kurtosis.stage7_high_square[*]        88.2  u_kurtosis.stage8_s2_square[*]
+    94.1  blk_data[*]                            158.6  blk_data[*]
+                                                 165.3  ch_erasure[*]
+
 Final layout and sign-off
 -------------------------
 
