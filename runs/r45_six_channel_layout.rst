@@ -101,12 +101,13 @@ Worst paths by class
 The stage timing's ``*.classes`` files give each end class's worst setup slack
 at SS in ``func`` (ps). At placement the kurtosis multipliers lead; after
 routing the input-to-squarer hop leads and the kurtosis stages follow, as in
-``jawfish_ind``. The ``blk_*`` ports went from +94.1 ps at placement of the
-first layout to +158.6 ps on the final one, with their registers at the pins.
+``jawfish_ind``. Both columns are of the final layout's flow, in which the
+``blk_*`` ports keep +94.1 ps at placement and +158.6 ps after routing, with
+their registers at the pins.
 
 .. code-block:: text
 
-   place (first layout)                         final
+   place                                        final
     51.7  u_kurtosis.stage7_cross[*]              79.9  u_square.sq_q[*]
     58.2  u_kurtosis.stage9_high_product3[*]      82.1  u_envelope.average[*]
     58.4  u_kurtosis.stage10_flag                 85.5  u_kurtosis.stage7_low_square[*]
