@@ -96,16 +96,47 @@ part of the L.
 
 .. code-block:: text
 
-   default draw and seeds 1 and 2, before the derivative's release run: 91 windows judged, 90 never drawn
+   default draw and seeds 1 and 2, beside the first release run: 91 windows judged, 90 never drawn
    seed 3: 97 windows judged (+6), 84 never drawn
    seed 4: 103 windows judged (+6), 78 never drawn
+   seed 5: 110 windows judged (+7), 71 never drawn
+   seed 6: 113 windows judged (+3), 68 never drawn
+   seed 7: 117 windows judged (+4), 64 never drawn
+   seed 8: 120 windows judged (+3), 61 never drawn
+   union of 9 runs: 120 windows on the die, share of the die 66.11%, 68.35% with the margins
 
-Every draw had 0 violations. After seed 4 the union held 103 of the 180 windows
-on the die (56.7% of the die, 59.3% with the margins). The windows never drawn
-lie over the SRAMs: the south pairs' rows 0 to 4 from column 7 east, and
-columns 5 to 9 of rows 6 to 9 around the upper pair, with a few along the
-notch wall. The draws go on after this record (see the README for the last
-union).
+Every draw had 0 violations. The draws were stopped for time after seed 8, not
+at a stall: the last four added 3 to 7 windows each. The default draw alone
+judged 47 windows on the die; seeds 1 and 2, beside the first release run, took
+the union to 91; seeds 3 and 4, after it, to 103; seeds 5 to 8 to 120. A
+draw of seeds 1 and 2 that was stopped and started again judged the same
+windows, since a seed fixes its draw. The 61 windows never drawn lie over the
+SRAMs and their pair gaps:
+
+.. code-block:: text
+
+   row    y0_um  columns never drawn
+     0    0.000  0 7 8 9 10 11 12 13 14 15 16 17 18 19
+     1    9.900  8 12 13 14 15 16 17 18 19
+     2   19.800  6 8 9 10 12 13 14 15 16 17 19
+     3   29.700  8 11 13 14 15 16 17 18 19
+     4   39.600  9
+     5   49.500  19
+     6   59.400  6 8
+     7   69.300  6 7 8 9
+     8   79.200  6 7 8 9
+     9   89.100  6 8 9
+    10   99.000  9
+    11  108.900  8 9
+
+Rows 0 to 3 from column 7 east hold the south pairs, and columns 6 to 9 of rows
+6 to 11 the upper pair, as on the eight-channel layouts (run r42), where the
+draw seemed to favour windows with more shapes. No window was shown
+undrawable. The script that places the windows on the die
+(``scripts/drc_windows.py``) first failed on the derivative: a window off the
+die beside the notch holds only the shapes within its margin, whose vias
+placed it on the tile below; it now tries each voted tile's neighbours, and
+gives the eight-channel placement unchanged.
 
 Not run
 -------
