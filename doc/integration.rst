@@ -440,7 +440,7 @@ synchronously, so both clocks must run while their reset is asserted.
      - Minimum length (pin low)
      - Clears
    * - ``core_rst_n``
-     - 32 rising edges of ``core_clk``
+     - 32 rising edges of ``core_clk``, longer at power-up (step 1 below)
      - the sample pipeline, detectors, maps and aligners, the shadows (to
        their defaults, every channel disabled), the commit acknowledge and the
        core status bits
@@ -470,10 +470,12 @@ No order between the two resets is required, and both together act as each
 one alone (the interface notes, section Where requests meet). At power-up we
 expect this sequence:
 
-1. Start both clocks and hold both resets low for at least 32 ``core_clk`` and
-   4 ``ring_clk`` rising edges. At the nominal clocks 40 ns covers both.
-2. Release the resets in either order. If the core reset ends last, bit 5 of
-   ``STATUS`` is set.
+1. Start both clocks and hold both resets low: ``ring_rst_n`` for at least 4
+   ``ring_clk`` edges, and ``core_rst_n`` for at least 32 ``core_clk`` edges
+   and until one ``core_clk`` period after the third ``ring_clk`` edge that
+   samples ``ring_rst_n`` low. At the nominal clocks 40 ns covers both.
+2. Release the resets in either order. If the core reset ends at least one
+   ``ring_clk`` period after the ring reset, bit 5 of ``STATUS`` is set.
 3. After one idle ring cycle, write the registers over the ring and commit
    with bit 1 set, which also clears the status bits.
 4. Once ``COMMIT`` reads as not busy, the new settings are in force. An

@@ -38,7 +38,8 @@ is bits [12j+11:12j], two's complement, and the later sample for a larger j.
      - 1
      - async
      - north, west leg
-     - core reset, active low, at least 32 ``core_clk`` edges
+     - core reset, active low, at least 32 ``core_clk`` edges, longer at
+       power-up (specification, section Resets)
    * - ``ring_rst_n``
      - in
      - 1
@@ -187,7 +188,7 @@ Where requests meet
        from cycle 0). No later strobe returns
        a code whose filter window reaches back before the reset. The run sets
        only the unwritten bit, so a commit that clears the status must load
-       after the run's last event, in cycle ceil(Dn / 2) + 3 or later. (In
+       after the run's last event, in cycle ceil(Dn / 2) + 4 or later. (In
        revisions 0x01 and 0x02 strobes after the run read flushed pairs as a
        clean 00, and revision 0x03 set the miss bit as well.) A ring reset
        does not reach the aligners, and the strobe reads the map as before
@@ -214,7 +215,12 @@ Where requests meet
        which discards it. After the reset the node waits for one idle input
        cycle before it decodes or forwards.
    * - Both resets together
-     - Each domain resets as alone. After both end the shadows hold defaults
-       and no commit is pending.
+     - Each domain resets as alone. The ring reset clears the request at its
+       edge E'+2 (specification, section Resets). If ``core_rst_n`` rises one
+       ``core_clk`` period or more before that edge, a commit whose request is
+       high is loaded in cycle 0, as after a core reset alone. If it rises one
+       ``core_clk`` period or more after that edge, the shadows hold defaults
+       after both end and no commit is pending. Between the two either can
+       happen.
    * - Sticky status bit set and cleared in one cycle
      - The event wins: the bit stays set.

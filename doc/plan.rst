@@ -68,7 +68,10 @@ edge E'+2 and the outputs are idle from the cycle after it.
      - Minimum length (pin low)
      - Clears
    * - ``core_rst_n``
-     - 32 ``core_clk`` rising edges
+     - 32 ``core_clk`` rising edges. At power-up also until one ``core_clk``
+       period after edge E'+2 of the ring reset, because the commit request
+       and the ring-side registers have no defined value until the ring reset
+       clears them.
      - every core register: sample pipeline, detectors, code stream, aligners,
        shadows (to their defaults), commit acknowledge, core status
    * - ``ring_rst_n``
@@ -678,8 +681,9 @@ three consecutive valid beats followed by at least one idle cycle (valid low).
   1 and 2 leave with the register's value in place of their data. The whole
   32-bit value is taken in the cycle in which beat 1 arrives.
 - A write addressed to this node takes effect at the edge that samples the idle
-  cycle after beat 2. A run of any other length has no effect on this node and
-  is forwarded as it came.
+  cycle after beat 2. A run of any other length changes no register and is
+  forwarded as it came, except that beats 1 and 2 of a read addressed to this
+  node carry the register's value whatever the run's length.
 - During a ring reset the output is idle and input is ignored. After the reset
   ends the node neither decodes nor forwards any beat until it has sampled one
   idle input cycle, so that a frame cut by the reset is never taken in part.
@@ -689,7 +693,8 @@ Register map
 ~~~~~~~~~~~~
 
 Registers are 32 bits. Unlisted addresses read as zero and ignore writes.
-Read-only registers ignore writes.
+Read-only registers ignore writes. Bits outside the listed fields read as zero
+and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -793,7 +798,8 @@ The settings that the core uses are shadow copies, loaded all together in one
   shadow register and raises the acknowledge. In a cycle in which the
   synchronized request is low and the acknowledge is high, it drops the
   acknowledge.
-- The ring side drops the request when its synchronized acknowledge is high.
+- The ring side synchronizes the acknowledge with two flops and drops the
+  request when the synchronized acknowledge is high.
 - Both request and acknowledge reset to 0. The new settings act from the cycle
   after the load, each at the stage where this document says it is read.
 
@@ -807,9 +813,11 @@ bit 1 set clears the ring-side bits when its write is accepted and the core
 bits at its load (an event in the load cycle still sets its bit). The clear bit
 is held with the other ring-side settings, so a ring reset clears it one
 ``ring_clk`` cycle after the request. A reset clears its own domain's bits.
-"Core reset seen" is set whenever the synchronized core reset is high while
-the ring is out of reset, so at power-up it is set only if the core reset
-outlasts the ring reset.
+"Core reset seen" is set in every ``ring_clk`` cycle out of reset in which the
+core's internal reset, through a two-flop synchronizer on ``ring_clk``, is
+high. At power-up it is set if ``core_rst_n`` rises at least one ``ring_clk``
+period after ``ring_rst_n``, and stays clear if it rises two ``core_clk``
+periods or more before it. Between the two either can happen.
 
 Test
 ----
@@ -1287,11 +1295,14 @@ Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
 The reset lengths are counted in edges of each domain's own clock, so they
-hold in both grades. A minimum core reset of 32 ``core_clk`` edges lasts
-30.1 ns or 26.7 ns, longer than one ``ring_clk`` cycle, so the ring side
+hold in both grades. A minimum core reset alone, of 32 ``core_clk`` edges,
+lasts 30.1 ns or 26.7 ns, longer than one ``ring_clk`` cycle, so the ring side
 always samples it and sets "core reset seen". A minimum ring reset of 4
 ``ring_clk`` edges lasts 40 ns in both grades, which is 42.5 or 48 core
-cycles.
+cycles. When both pins fall together at power-up, edge E'+2 of the ring reset
+comes up to 30 ns after the fall, so the power-up rule of section Resets can
+hold ``core_rst_n`` low for up to 30.9 ns or 30.8 ns, longer than 32
+``core_clk`` edges in both grades.
 
 A ``ring_clk`` cycle is 10.6 core cycles in the slower grade and 12.0 in the
 faster one. A commit loads on the third core edge after the ring edge that

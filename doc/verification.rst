@@ -198,11 +198,10 @@ unless the table says otherwise.
      - The ring reset ends alone while the core pin is held low for 2,000 core
        edges. The commit is written during the core reset and loaded after it.
 
-A core that leaves reset while the ring is still unknown takes an unknown
-commit request and loads unknown shadows, so no case lets the core run before
-the ring reset has acted. A run also fails if its outputs were known before the
-first clock edge (a two-state start) or if it saw no valid output, no marked
-erasure or no ring output beat. Note that the RTL is optimistic about an
+Every case releases ``core_rst_n`` at power-up as the specification's rule
+for it requires (section Resets). A run also fails if its outputs were known
+before the first clock edge (a two-state start) or if it saw no valid output,
+no marked erasure or no ring output beat. Note that the RTL is optimistic about an
 unknown ``if`` condition, which the netlist run does not share.
 
 A run with ``test_mode`` at 1 ends with the same result line as the others,
