@@ -147,8 +147,9 @@ and reads the registers back between frames for another node.
 
 Each case runs on the RTL and on the netlist twice, first with ``test_mode``
 at 0 and then with ``test_mode`` held at 1 from time 0 (``+test_mode=1``).
-``scan_en`` stays at 0 and both clocks keep their functional periods, as in
-capture, where the tester drives the resets straight from the pins.
+``scan_en`` stays at 0 and both clocks run at the functional periods of the
+1.0625 GHz grade (941 ps and 10 ns) on every level, as in capture, where the
+tester drives the resets straight from the pins.
 
 We treat the six functional output ports as control outputs:
 ``blk_valid``, ``blk_data``, ``ch_erasure_valid`` and ``ch_erasure`` for the
@@ -269,8 +270,8 @@ Exit from scan test
 ``TEST_EXIT_NETLIST`` in the four-state simulator (see the specification,
 section Leaving test). The run starts in capture with every register and SRAM
 word unknown, which stands for any scan load: ``test_mode`` at 1, ``scan_en``
-at 0, both clocks at their functional periods and both pins high for 200 core
-cycles. Both pins then fall, ``test_mode`` falls two ring edges later, when
+at 0, both clocks at 941 ps and 10 ns on every level and both pins high for
+200 core cycles. Both pins then fall, ``test_mode`` falls two ring edges later, when
 both synchronizers hold the low pins, and the pins are held for the minimum
 lengths of 32 core and 4 ring edges from there, so the core pin is released
 about 14 ns before the ring pin. Quiet samples of magnitude 64 to 127
